@@ -254,13 +254,19 @@ route outcome.
 Every decided TLP that is not dropped becomes one request to the top, in
 decision order. The partition holds ``REQ_QUEUE_DEPTH`` credits, spends one
 for each request and regains one on each ``xbar_src_req_credit``. The unit tag
-is a per-partition count that increases by one with every request.
+is counted for each target egress and VC, and increases by one with every
+direct or redirect request to them. At most ``POSTED_DEPTH`` + ``NP_DEPTH``
+entries of one stream are outstanding, so a tag never repeats among them.
+Upstream and fence requests carry tag 0.
 
 The top keeps each source's requests in order, and only the oldest one
 competes. It is granted when every resource in the table below is free in the
 same cycle. A grant debits the resources at once, reserves the source's data
 channel for ``max(len, 1)`` beats and, for direct and redirect, sends one entry
-notice to the egress.
+notice to the egress. "Egress output free" means that the crossbar output to
+that egress is not booked. A direct grant books it for ``max(len, 1)`` beats,
+and so does a return, on the same schedule: a return booked in cycle t reaches
+``xbar_dst_*`` in the same cycle as a direct write granted in cycle t.
 
 .. table:: Resources needed for a grant
 
@@ -287,19 +293,32 @@ sources in round-robin order.
 Each egress holds, for every source and VC, ``POSTED_DEPTH`` posted and
 ``NP_DEPTH`` non-posted entry credits, and ``HOLD_SLOTS`` - ``HOLD_RESERVE``
 pool hold slots. The allocator regains them from ``xbar_dst_entry_free`` and
-``xbar_dst_slot_free``.
+``xbar_dst_slot_free``. Each of these carries at most one pulse a cycle. When
+an egress frees two entries or two slots in one cycle (a packet leaves while a
+retire notice retires), it queues the second one.
 
 5.3 Fence
 ---------
 
-Setting ``update_hold`` stops ``rp_rx_`` acceptance at the next TLP boundary.
-Once every accepted TLP has been decided and launched, the partition sets
-``drained`` and sends one fence request. The host bridge returns the fence on
-``hb_ret_`` with ``hb_ret_fence`` 1 and ``hb_ret_src`` set, after every earlier
-item of that source. The top signals ``xbar_src_fence_done`` once the fence has
-left the return FIFO, every egress has held no entry of that source, and every
-egress has been seen with no untracked item since. The partition then sets
-``fence_done``. Clearing ``update_hold`` clears ``drained`` and ``fence_done``.
+Setting ``update_hold`` clears ``fence_done`` and stops ``rp_rx_`` acceptance
+at the next TLP boundary. Once every accepted TLP has been decided and
+launched, the partition sets ``drained`` and sends one fence request. The host
+bridge returns the fence on ``hb_ret_`` with ``hb_ret_fence`` 1 and
+``hb_ret_src`` set, after every earlier item of that source.
+
+The top counts, for each egress, the untracked items that it has sent toward
+it through the crossbar. When the fence leaves the return FIFO, the top takes a
+snapshot of these counts. It signals ``xbar_src_fence_done`` once every egress
+has returned as many ``xbar_dst_untracked_free`` pulses as its snapshot and
+shows ``xbar_dst_stream_empty`` for that source. Untracked items leave an
+egress in arrival order, so every untracked item that arrived before the fence
+has then left.
+
+A partition has at most one fence outstanding. Clearing ``update_hold`` clears
+``drained`` and ``fence_done``. If it is cleared before its fence has
+completed, the partition ignores that fence's ``xbar_src_fence_done``, and a
+later hold sends its own fence only after the old one has completed, so
+``fence_done`` always answers the fence of the current hold.
 
 6 Egress and ordering
 =====================
@@ -331,13 +350,17 @@ The rules below fix the order of delivery on ``rp_tx_``.
    6   streams of different sources or VCs are unordered against each other
    7   a packet leaves whole: once its first beat is on ``rp_tx_``, the next
        beats are its own
+   8   an item that a source requests after its fence has completed leaves
+       after every untracked item of that source that reached the unit before
+       the fence returned, because ``tables_valid`` and the tables change only
+       under a completed fence
    ==  ==========================================================================
 
 6.2 Hold buffer
 ---------------
 
 Every tracked item with data, direct or redirected, owns one hold slot from
-its grant until it has left. Untracked items take one of the egress's
+its grant until it has left or retired. Untracked items take one of the egress's
 ``HOLD_RESERVE`` reserve slots, which the host bridge holds as credits on
 ``hb_ret_credit``. A direct write that is the oldest of its stream and finds
 the output idle passes straight to ``rp_tx_`` and is also written to its slot,
@@ -348,8 +371,13 @@ so that a stall of ``rp_tx_ready`` loses nothing.
 
 For each redirected request the host bridge returns exactly one item to
 ``hb_up<i>_dest``: the request itself, or a header-only retire notice, with its
-tag and the epoch that it was sent with. An item whose epoch is not
-``hb_epoch`` is dropped at the top's input and frees its FIFO credit. A
+tag and the epoch that it was sent with. While ``hb_ready`` is 0 the host
+bridge sends nothing, and the top drops whatever arrives. When ``hb_ready``
+falls, the host bridge discards every item that it holds for the unit, so the
+epoch check guards only against items already on their way. After
+``hb_ready`` has risen, an item whose epoch is not ``hb_epoch`` is dropped at
+the top's input and returns the credits that it used: its return FIFO beats
+and, for an untracked item, one credit of its egress on ``hb_ret_credit``. A
 retargeted write arrives as a retire notice at the first egress and as an
 untracked item at the new one. The host bridge sends a beat only while it holds
 a return FIFO credit, and an untracked item only while it holds a credit of
@@ -431,10 +459,13 @@ Each partition has the targets below.
    3       0-255      64      read, write        policy table, by function
    ======  =========  ======  =================  ============================================
 
-Writes to targets 1 to 3 and reads of targets 2 and 3 are refused unless
-``update_hold`` and ``drained`` are both 1. A write to the control register
-that changes ``tables_valid`` is refused unless ``update_hold`` and
-``fence_done`` are both 1, and then it changes only ``tables_valid``. A
+Writes to targets 1 to 3 are refused unless ``update_hold`` and
+``fence_done`` are both 1, because a change of a window, a boundary or a
+policy can move a route between upstream and a peer. Reads of targets 2 and 3
+are refused unless ``update_hold`` and ``drained`` are both 1. A write to the
+control register that changes ``tables_valid`` is refused unless
+``update_hold`` and ``fence_done`` are both 1, and then it changes only
+``tables_valid``. A
 refused write changes nothing. Index values outside the table are refused.
 
 The window word is [0] ``peer`` and [3:1] ``port``. The policy word is [0]
