@@ -1,0 +1,213 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ============================================================================
+
+===============================
+Loftus-ACS design review
+===============================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Only faults shown with a failing case were kept.
+Rows DR-1 to DR-12 come from the review of the plan. Rows R2-1 to R2-6 come
+from a second review of the request, egress and return protocol, and their
+fixes are in the Loftus-ACS interface specification. Severity is serious where
+the case loses data, breaks order, deadlocks or misses a target, and minor
+where it only removes margin.
+
+Bench runs are named by their plusargs. So far only the two Murphi
+models have run (Loftus-ACS specification, section 12.3). The bench runs, the
+timing and layout checks and the sign-off checks named below have not run
+yet.
+
+2 Findings
+==========
+
+The findings are listed below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 7 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - serious
+     - Port 0 writes to port 5. The request to port 5's allocator and the
+       grant back in one cycle take over 1,300 um of wire, about twice the
+       top's share of the period.
+     - The six allocators sit together at the middle of the spine, and
+       request and grant get a cycle each. Level 6's compare drives level 7's
+       SRAM address without a register. The budget is 21 cycles with the
+       request queue (Loftus-ACS specification, section 3.1).
+     - Placed and routed timing of the request and grant paths at SS;
+       ``+test=workload`` figure ``peer_latency_max_cycles`` for the pairs
+       0 to 5 and 5 to 0.
+   * - DR-2
+     - serious
+     - A stream holds 15 of 16 entries behind a redirect and its source sends
+       one-flit writes back to back. An acceptance level sampled about 8
+       cycles late over-grants about 7 writes. A root port that drops ready
+       with a granted packet in flight leaves flits with no slot.
+     - Credits: tracker entries per stream and hold slots per egress, debited
+       at the grant and returned by the sequencer.
+     - ``+test=hold_fill`` (one stream's tracker and the hold buffer filled
+       while ``rp<j>_tx_ready`` toggles, scoreboard on loss and order);
+       pipeline model.
+   * - DR-3
+     - serious
+     - Four sources load egress 0. A return for egress 0 at the head of the
+       shared return channel blocks a return for idle egress 3 for hundreds of
+       cycles, and egress 3 falls to about 11 GB/s.
+     - Return credits per egress, the return input first at packet
+       boundaries, and a hold-buffer reserve for returns (now the return FIFO
+       and untracked credits of R2-5).
+     - ``+test=congest`` (one egress congested, returns to the others, rate
+       of an uncongested egress).
+   * - DR-4
+     - serious
+     - A ring write to a single-port table takes a lookup's cycle, and
+       rewriting the sorted boundaries in place leaves them unsorted for
+       microseconds, so requests take wrong window attributes.
+     - ``update_hold`` stops ingress at a TLP boundary and drains the
+       pipeline. Table writes are taken only while it is set, as whole words
+       from a staging register.
+     - ``+test=reprogram`` (windows and policy reprogrammed in mid-traffic,
+       checked against the reference model).
+   * - DR-5
+     - serious
+     - A redirected write that the IOMMU drops or retargets never returns.
+       Its stream's head never leaves, the tracker and hold buffer fill and
+       the source port stops. A write that returns to its own source's egress
+       has no stream.
+     - Exactly one tracked item per redirected write (the write or a retire
+       notice) with its tag. Untracked returns (retargeted, own-port) leave in
+       arrival order.
+     - Messages model (returned, retired, retargeted and out-of-order
+       returns); ``+test=returns``.
+   * - DR-6
+     - serious
+     - ``rst_n`` alone clears the flop levels of the search but not the SRAM
+       levels and tables. The first request after the reset takes the wrong
+       window's policy and can go direct, breaking isolation.
+     - ``tables_valid`` resets to 0 and sends all traffic upstream until the
+       ring sets it again.
+     - ``+test=core_reset`` (core reset in mid-traffic, a request in the first
+       cycle after it, checked to go upstream).
+   * - DR-7
+     - serious
+     - ``ring_rst_n`` alone in mid-command resets one side of the ring FIFO.
+       The other side reads stale entries and the ring nodes complete a
+       command that was never sent.
+     - Either reset resets the whole ring path (both FIFO sides and every ring
+       node), synchronized into each domain. A partial frame is dropped and
+       ``ring_out_up`` shows when the ring takes frames again.
+     - ``+test=ring_reset`` and ``+test=resets`` (each reset alone and both, in every cycle of a ring
+       transfer between the clocks, at the 40 ns minimum, from a random start
+       state).
+   * - DR-8
+     - serious
+     - ``rst_n`` alone in mid-traffic loses ``pt_in`` beats, lets the host
+       bridge's credit count diverge from the unit's, and sends returns from
+       before the reset to an empty tracker.
+     - The pass-through takes no reset. The host bridge takes its credits
+       again after ``hb_ready`` rises, and returns carry the reset epoch.
+     - ``+test=core_reset`` (core reset with the pass-through, upstream and
+       return channels busy); messages model, whose findings F1 and F6 on
+       this fix are open (Loftus-ACS specification, section 12.4).
+   * - DR-9
+     - serious
+     - At 145 x 160 um, 21 macros (5,052 um2) and about 26,000 flops as
+       SDFHx1 give 72% utilization, not 62%, and the tracker does not fit the
+       south-east quadrant.
+     - Partition of at least 26,900 um2 (about 154 x 175 um), set from trial
+       synthesis with scan flops, a tracker region of about 13,000 um2 and a
+       die of about 990 x 285 um.
+     - The floorplan check at the first placement (utilization, channels,
+       aspect); placement congestion map.
+   * - DR-10
+     - minor
+     - The top's drop is about 2% at about 2.5 W/mm2, over a 1.75% share.
+     - The 2.5% limit is split 0.5% to the partition and 2.0% to the top, with
+       the M8 and M9 straps and bump pitch sized for that density.
+     - Sign-off IR drop check at both levels.
+   * - DR-11
+     - minor
+     - ``POSTED_DEPTH`` chosen only for cell count can fall below the depth
+       that keeps one flit a cycle through the round trip, failing the
+       43.0 GB/s target.
+     - The floor is derived as ceil(86 / 8) = 11 (Loftus-ACS specification, section
+       4.2), and the value is the one at or above it nearest 51,000 cells a
+       partition.
+     - ``+test=workload`` figure ``egress_gbyte_s`` with redirects in every
+       stream.
+   * - DR-12
+     - minor
+     - The spine's worst cut (about 3,500 signals) fits 100 um only if M2
+       carries long wires, which leaves no margin.
+     - Spine of about 110 um, set by the global-route congestion map. The
+       partition's aspect ratio gives it that height.
+     - Global-route overflow and congestion map of the top.
+   * - R2-1
+     - serious
+     - A redirected write gets its tracker entry only when it returns. A later
+       direct write of the same stream arrives first, finds no older entry
+       and leaves ahead of it.
+     - Every direct and redirected grant sends an entry notice to its egress
+       at once, in source order, on a narrow path of its own
+       (``xbar_dst_note_``) that takes no flit slot.
+     - Messages and pipeline models; ``+test=hold_fill`` (a stream filled
+       behind a late redirect).
+   * - R2-2
+     - serious
+     - Returns arrive out of order and wait in the reserve for older entries
+       of their streams. They fill it, and the return that the oldest entry
+       needs can no longer enter, so the egress deadlocks.
+     - Every tracked item with data, direct or redirected, debits a hold slot
+       at its grant. Untracked items use a separate reserve, whose credits the
+       host bridge holds.
+     - Both models (slot and credit conservation, drain from every state);
+       ``+test=returns`` (reordered returns).
+   * - R2-3
+     - serious
+     - With independent allocators, each egress can reserve its output for a
+       source whose data channel is still held by an older packet waiting on
+       the other egress, so two sources with crossed targets deadlock. A
+       source also waited for each handshake before requesting again, so
+       one-flit writes ran at one per three cycles.
+     - Each source's requests wait in an in-order queue beside the
+       allocators, and only the oldest competes. A grant takes every resource
+       at once and reserves the source's channel for ``max(len, 1)`` beats,
+       so the beats follow back to back.
+     - ``+test=hold_fill`` (crossed one-flit streams at one a cycle).
+   * - R2-4
+     - serious
+     - A direct read issued after a redirected write to the same egress
+       leaves while the write is still upstream, so the read passes an
+       earlier posted write.
+     - A read's entry waits until every earlier posted write of its stream
+       has left or retired, and later posted writes may pass it.
+     - Messages model (order of reads behind writes); ``+test=returns``
+       (reads in the mix behind late redirected writes).
+   * - R2-5
+     - serious
+     - The return channel has no storage for beats whose egress is busy, so a
+       return for a busy egress stops every return behind it on the channel.
+     - A return FIFO in the top with its own credit (``hb_ret_fifo_credit``),
+       and untracked credits for each egress (``hb_ret_credit``).
+     - Messages model (FIFO and reserve credits conserved, finding F1 open);
+       ``+test=congest``.
+   * - R2-6
+     - serious
+     - Setting ``tables_valid`` moves a source from upstream to direct while
+       its untracked writes are still upstream, and a direct write issued
+       next reaches the peer first.
+     - ``tables_valid`` changes only under ``update_hold``, after a fence has
+       come back and every egress has delivered that source's earlier items.
+     - Messages model, whose findings F2, F3 and F4 on this fix are open
+       (Loftus-ACS specification, section 12.4); ``+test=reprogram``.

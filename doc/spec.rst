@@ -1,0 +1,858 @@
+.. ============================================================================
+.. spec.rst : architecture, floorplan and clocking of Loftus-ACS
+.. ============================================================================
+
+============================
+Loftus-ACS specification
+============================
+
+1 Design
+========
+
+Loftus-ACS is the ACS redirect and peer-filtering unit of the root complex. It
+sits between six PCIe root ports (x8, 32 GT/s) and the host bridge, and runs on
+ASAP7 at 1.35 GHz (period 740.7 ps). A TLP from a root port is checked against
+the address windows and the requester's policy, then sent straight to its peer
+port or upstream to the IOMMU. At each egress a merge sequencer keeps posted
+order across both paths.
+
+The two-port 128x64 macro of the previous memory release is withdrawn. Both
+128x256 buffers of a partition are now built from eight two-port 64x64 macros
+each, which takes a partition from 13 to 21 macros. The Loftus-ACS memory map
+gives the banking of every logical memory.
+
+The design has two levels, listed below. Cell counts are estimates until trial
+synthesis.
+
+.. table:: Levels
+
+   =========  ============  =========================  =============  ======
+   Level      Module        Instances                  Cells          Macros
+   =========  ============  =========================  =============  ======
+   partition  ``acs_port``  ``u_port0``-``u_port5``    51,000 each    21
+   top        ``acs_top``   1                          23,000 own     0
+   design                                              about 330,000  126
+   =========  ============  =========================  =============  ======
+
+Ports, protocols and registers are specified in the Loftus-ACS interface
+specification, which this document does not repeat. Sizes named in capitals
+(``POSTED_DEPTH``, ``HOLD_SLOTS`` and so on) are the parameters of its
+section 1.
+
+2 Units and data flow
+=====================
+
+2.1 Partition
+-------------
+
+A partition takes TLPs from its root port as 256-bit flits with a 128-bit
+header sideband, one header and one flit a cycle. Its units are listed below in
+the order of the data flow.
+
+.. table:: Units of acs_port
+
+   ==========  ===============================================  ================================
+   Unit        Function                                         Storage
+   ==========  ===============================================  ================================
+   ingress     port registers, payload write, ``rp_rx_ready``   ingress buffer, 8 x
+                                                                fakeregfile_64x64
+   search      binary search over 127 sorted 46-bit             levels 1-5 in flops (31
+               boundaries, seven levels                         boundaries), level 6 in
+                                                                fakeram_32x46, level 7 in two
+                                                                fakeram7_64x28
+   window      attributes of the 128 windows                    fakeram7_128x64
+   policy      per-function source validation, redirect and     fakeram_256x64
+               egress control
+   route       decision, request to the top, launch of the      launch registers
+               granted TLP on ``xbar_src_`` or ``up_``
+   sequencer   entries for 10 streams (5 sources x 2 VCs),      tracker in flops, hold buffer
+               merge of direct and returned items, credit       on 8 x fakeregfile_64x64
+               returns
+   egress      output register to the root port                 none
+   ring node   access to the tables, boundaries and registers   staging register
+   ==========  ===============================================  ================================
+
+2.2 Top
+-------
+
+The top holds the shared logic and the spine that joins the partitions. Its
+units are listed below.
+
+.. table:: Units of acs_top
+
+   ============  ========================================================================
+   Unit          Function
+   ============  ========================================================================
+   crossbar      7 inputs (six partitions and the return channel) to 6 egresses, 400 bits
+                 a channel, three register stages along the spine
+   allocators    one per egress, all six at the middle of the spine, with the request
+                 queues of ``REQ_QUEUE_DEPTH`` for each source beside them
+   return        input register with the epoch check, return FIFO of
+                 ``RET_FIFO_DEPTH`` beats, untracked credits per egress
+   upstream      one register stage for each partition's upstream channel, at its pins
+   pass-through  576-bit bus west to east through exactly two register stages, no reset
+   ring head     ``ring_clk`` side, asynchronous FIFOs both ways, ring segment on
+                 ``core_clk`` through the six partitions
+   reset         synchronizers for ``rst_n`` and ``ring_rst_n`` on both clocks, registered
+                 distribution to the partitions
+   ============  ========================================================================
+
+2.3 Data flow
+-------------
+
+The ingress writes every flit of a TLP into an ingress slot as it arrives. The
+header's key runs down the search pipeline while the policy table is read with
+the requester's function number. Once the last beat is stored, the route stage
+applies the rules of the interface specification (section 5.1) and sends one
+request to the top.
+
+A direct request goes to the allocator of its egress. The grant debits the
+egress's entry and hold-slot credits, sends an entry notice to the egress and
+reserves the source's data channel, and the partition launches the TLP through
+the crossbar. A redirected request is granted against the same egress credits
+and the source's upstream credits, and leaves on the upstream channel. The host
+bridge returns it, or a retire notice in its place, on the shared return
+channel, which is the crossbar's seventh input. Untracked requests (upstream
+routes, fences) take only upstream credits.
+
+At the egress, the sequencer keeps one list of entries a stream in request
+order. A direct write that is the oldest of its stream and finds the output
+idle passes straight through. Every other write parks in its hold slot until it
+may leave. Each egress delivers one flit a cycle (43.2 GB/s) to its root port.
+
+A request whose window names the source's own port is sent upstream, so no
+crossbar path joins a partition to itself.
+
+3 Latency
+=========
+
+3.1 Direct posted write
+-----------------------
+
+A direct posted write takes at most 21 cycles from the edge at which
+``rp<i>_rx`` accepts its header (edge A) to the edge at which ``rp<j>_tx``
+accepts it, without contention. The budget splits between the levels as in the
+interface specification (section 7). The stages are placed on the edges below.
+
+.. table:: Cycle budget of a direct posted write
+
+   =========  =========  ==================================================================
+   Edge       Level      Stage
+   =========  =========  ==================================================================
+   A          partition  header and first flit taken by the port registers (north edge)
+   A+1-A+5    partition  search levels 1-5 in flops, one 46-bit compare an edge; policy
+                         table read at A+1
+   A+6        partition  level 6 read, address from the level 5 result
+   A+7        partition  level 7 read, address from the level 6 compare without a register
+   A+8        partition  window number registered
+   A+9        partition  window table read
+   A+10       partition  route decision taken into the request register at the south edge
+   A+11       top        request registered at the allocator (half the spine at most)
+   A+12       top        allocation, grant registered; driven to ``xbar_src_gnt``
+   A+13       partition  grant registered at the south edge
+   A+14       partition  header and first flit launched from the south-edge registers
+   A+15-A+17  top        crossbar, three register stages, the last driving ``xbar_dst_``
+   A+18       partition  egress input register (E1)
+   A+19       partition  merge select (E2)
+   A+20       partition  output register (E3) at the north edge, header on ``rp_tx_``
+   A+21       partition  ``rp<j>_tx`` accepts the header
+   =========  =========  ==================================================================
+
+The first allocation of this budget left one cycle spare. The request queue
+in the top now takes it (edge A+11), so the budget is exactly 21 cycles. When the
+source's queue is empty the allocator grants from the arriving request and
+registers the grant at A+11, and the write then takes 20 cycles.
+
+Because every partition port is registered, the route stage cannot read the
+ingress buffer on the grant itself. The first beat of the oldest request is
+read ahead into a launch holding register, so that the grant registered at
+A+13 sends it at A+14. Later beats are read one edge ahead of their launch, so
+the beats follow back to back.
+
+3.2 Pass-through
+----------------
+
+The pass-through delivers ``pt_in`` on ``pt_out`` exactly two cycles later.
+The two register stages take no reset, so the latency holds through a core
+reset. They are placed along the 990 um bus where the three wire segments fit
+their budgets. The input and output segments have about 355 ps and 330 ps
+after the 330 ps edge delays, the uncertainty, OCV and the register's own
+delays, and the middle segment about 630 ps. Shared in that ratio, stage 1
+stands about 270 um from the west edge and stage 2 about 740 um. These
+positions are estimates that assume the same buffered-wire delay per micron
+on every segment, and placed timing decides them.
+
+4 Credit loops
+==============
+
+Every resource that a grant needs is held as a credit at the place that
+grants, because the loop from a grant to the resource is several cycles long.
+The loops are listed below with their sizes.
+
+.. table:: Credit loops
+
+   ==================  ===================  ====================  ==================
+   Loop                Counted at           Size                  Loop length
+   ==================  ===================  ====================  ==================
+   request queue       partition            4 requests            4 cycles
+   entry credits       allocator            16 posted, 2 read     86 cycles
+                                            a stream
+   hold slots          allocator            14 pool a egress      86 cycles
+   upstream credits    top                  16 beats a channel    5 + host bridge
+   return FIFO         host bridge          16 beats              4 + host bridge
+   untracked reserve   host bridge          2 items a egress      about 21 + host
+                                                                  bridge
+   ==================  ===================  ====================  ==================
+
+4.1 Request queue
+-----------------
+
+A request leaves the partition's register at edge r and is queued at r+1. Its
+queue entry is freed at the grant (r+1 at the earliest), the
+``xbar_src_req_credit`` pulse is registered at r+2, and the partition counts
+it at r+3 and can spend it at r+4. The loop is 4 cycles, so 4 credits let one
+request go every cycle, which one-flit writes need.
+
+4.2 Entry credits and the floor of POSTED_DEPTH
+-----------------------------------------------
+
+A redirected write holds its posted entry from its grant until its return has
+left the egress and the free pulse is counted again. The steps are listed
+below, from the edge G that registers the grant.
+
+.. table:: Entry loop of a redirected 256-byte write
+
+   ===================================================  ======
+   Step                                                 Cycles
+   ===================================================  ======
+   grant to first beat at ``up_`` (``LAUNCH_DELAY``)    2
+   upstream register stage in the top                   1
+   translation round trip, ``hb_up`` to ``hb_ret``      64
+   return input register and FIFO                       2
+   crossbar, three stages                               3
+   E1, E2, E3 to the header on ``rp_tx_``               3
+   eight beats accepted                                 8
+   free pulse registered at the partition pin           1
+   credit registered at the allocator, next grant       2
+   total (T)                                            86
+   ===================================================  ======
+
+A stream of 256-byte writes at one flit a cycle starts a write every
+``MAX_FLITS`` = 8 cycles, so it keeps
+
+   depth_min = ceil(T / MAX_FLITS) = ceil(86 / 8) = 11
+
+entries in flight. This is the floor of ``POSTED_DEPTH``. The value is the one
+at or above 11 that brings ``acs_port`` nearest 51,000 cells in trial
+synthesis, within the accepted range of 4 to 18. It stays 16 until trial
+synthesis, and the run that chooses it records the value. The scan limit in
+section 10 caps it from above.
+
+Reads need no rate, so ``NP_DEPTH`` is 2 (one read waiting, one arriving).
+
+4.3 Hold slots
+--------------
+
+Every tracked item with data owns one hold slot from its grant until it has
+left (interface specification, section 6.2). A retired item frees its slot
+with its entry. A slot follows the same 86-cycle loop as the entry, and the
+egress delivers one flit a cycle for all its streams together, so the egress
+needs 11 slots for full rate. It has
+``HOLD_SLOTS`` - ``HOLD_RESERVE`` = 14 pool slots, which leaves three slots of
+margin.
+
+4.4 Upstream credits
+--------------------
+
+A grant debits ``max(len, 1)`` beats. The first beat reaches ``hb_up<i>`` at
+G+3, and a credit that the host bridge returns L cycles later is registered at
+G+4+L and spent at G+5+L. The 16 credits keep one beat a cycle while the host
+bridge returns each credit within 11 cycles.
+
+4.5 Return FIFO
+---------------
+
+A beat at ``hb_ret`` is registered at t+1, written into the FIFO and read at
+t+2 at the earliest, and its credit pulse is registered at t+3. With a host
+bridge turnaround of L cycles the loop is 4 + L. A return may also wait at the
+FIFO head for its egress's packet boundary, at most ``MAX_FLITS`` - 1 = 7
+cycles and the booking cycle. The 16 beats hold one such 8-beat packet and
+cover a loop of 8 cycles (host bridge turnaround of 4) at one beat a cycle.
+
+4.6 Untracked reserve
+---------------------
+
+Untracked items take one of the egress's ``HOLD_RESERVE`` = 2 reserve slots,
+so one can drain to the root port while the next arrives. An item's credit
+returns about 13 + L cycles after its last beat leaves (free pulse, top
+register, ``hb_ret_credit``, host bridge, return path and egress pipeline), so
+an egress takes about 16 untracked beats every 21 + L cycles. Untracked
+traffic (own-port and retargeted writes, and all traffic while
+``tables_valid`` is 0) therefore runs at about two thirds of an egress's rate.
+This is accepted, because the tracked paths carry the stream rate.
+
+5 Ordering
+==========
+
+5.1 Rules
+---------
+
+The order at an egress follows the rules of the interface specification
+(section 6.1). The mechanisms that carry them are these:
+
+- Each source's requests wait in order in its request queue, and only the
+  oldest competes. A grant takes every resource it needs in one cycle, so no
+  grant waits on a partly held resource and crossed targets cannot deadlock.
+- The entry notice is sent at the grant, on its own narrow path, so entries
+  appear at the egress in request order whatever path the data takes. The
+  notice reaches ``xbar_dst_note_`` at least two cycles before the first beat
+  (interface specification, section 7), and the egress needs one: the notice
+  is registered at the pin and written into the tracker at the next edge.
+- A read's entry records how many posted entries of its stream were ahead of
+  it and leaves when that count reaches zero. Later posted writes may pass it.
+- An egress's allocator books its crossbar output for ``max(len, 1)`` beats a
+  packet. A waiting return takes the output first at a packet boundary. The
+  FIFO head is read out on the same schedule as a direct grant of the same
+  cycle, so its beats reach ``xbar_dst_`` in the cycles that were booked.
+
+5.2 Sequencer pipeline
+----------------------
+
+The egress pipeline has three registers: E1 (input), E2 (merge select) and E3
+(output, the ``rp_tx_`` pins). The crossbar never stalls, so every beat that
+reaches E1 with data is written into its owner's hold slot at the next edge.
+E3 holds while ``rp_tx_ready`` is low, and E2 holds behind it.
+
+E2 is filled at every edge where it is empty or moves into E3. While a packet
+is in progress, E2 takes that packet's next beat. Between packets, it starts
+the oldest entry of the stream that the output's round robin picks. The beat
+comes from one of two places:
+
+- from E1, for a direct write that is the oldest of its stream and finds no
+  packet in progress (the bypass), and for its next beats while E2 keeps up
+  with E1;
+- from the hold buffer in every other case, and only for a beat written at an
+  earlier edge.
+
+The hold buffer returns the old word when a word is read at the edge that
+writes it, so a beat in E1 is never read from its slot at that edge. When a
+stall breaks a bypass, the packet goes on from the hold buffer, where each
+missing beat has already been written.
+
+An item frees its entry and slot when its last beat is accepted on ``rp_tx_``,
+or when its retire notice reaches E1. A leave and a retire can fall in the
+same cycle, while ``xbar_dst_entry_free`` and ``xbar_dst_slot_free`` carry one
+pulse a cycle. The egress therefore keeps a count of pending frees for each
+stream and for the slots, and sends one of each a cycle.
+
+5.3 Returns, retire notices and epochs
+--------------------------------------
+
+For every redirected request the host bridge returns exactly one tracked item
+to the egress that the route chose: the request itself, or a header-only
+retire notice where the IOMMU blocked or retargeted it. The egress finds the
+entry by source, VC and tag. A returned write becomes ready and leaves in its
+stream's order. A retire notice removes its entry and frees its credits
+without delivering anything. A retargeted write also reaches its new egress as
+an untracked item, whose order is free.
+
+The top drops an item whose epoch differs from ``hb_epoch`` at its input and
+frees its FIFO credit. A core reset advances the epoch, so returns sent before
+the reset never reach the new, empty trackers.
+
+5.4 tables_valid, update_hold and the fence
+-------------------------------------------
+
+``tables_valid`` resets to 0, and while it is 0 the route sends every request
+upstream, untracked. Tables are written only under ``update_hold``.
+
+Software sets ``update_hold``. The partition stops ``rp_rx_`` at the next TLP
+boundary, and once every accepted TLP has been decided and launched it sets
+``drained`` and sends one fence upstream. The host bridge returns the fence
+after every earlier item of that source. The top signals
+``xbar_src_fence_done`` once the fence has left the return FIFO, no egress
+holds an entry of that source, and every egress has been seen with no
+untracked item since. Only then may ``tables_valid`` change, so a direct write
+issued afterwards cannot overtake an untracked write of the same source that
+was still upstream. Section 12.4 lists the cases in which this sequence, as
+the interface specification now states it, still lets a write overtake.
+
+6 Resets
+========
+
+6.1 Effects
+-----------
+
+Both resets are asserted asynchronously at the pins, synchronized in the top
+and applied synchronously to every flop, because ASAP7's scan flops have no
+asynchronous reset. No port accepts a transfer while the logic behind it is in
+reset. The effect of each reset is given below.
+
+.. table:: Effect of each reset
+
+   ======================  ======================  ======================  ======================
+   State                   ``rst_n`` alone         ``ring_rst_n`` alone    both
+   ======================  ======================  ======================  ======================
+   core logic, queues,     reset                   kept, traffic goes on   reset
+   credits, FIFOs
+   ring path (head, both   reset, partial frame    reset, partial frame    reset
+   FIFO sides, nodes)      dropped                 dropped
+   ``ring_out_up``         falls, rises after      falls, rises after      falls, rises after
+                           release                 release                 release
+   ``tables_valid``,       cleared                 kept                    cleared
+   ``update_hold``
+   tables, boundaries      kept                    kept                    kept (undefined at
+                                                                           power-up)
+   ``hb_epoch``            advances by one         kept                    cleared to 0
+   ``hb_ready``            low, host bridge        kept                    low, host bridge
+                           takes credits again                             takes credits again
+   pass-through            kept, 2-cycle latency   kept                    kept
+                           holds
+   ======================  ======================  ======================  ======================
+
+The boundary flops of search levels 1 to 5 take no reset, so that a core
+reset leaves every table as it was. While ``tables_valid`` is 0 the route
+drives every request field from that rule alone, so no unknown boundary
+reaches a port after power-up. The control register belongs to the core
+domain, so a ring reset alone leaves it. A table word is written whole from the staging register, so a ring reset
+in mid-frame either has written the word or has not touched it. The host sees
+no returned frame in either case and must read the word back.
+
+6.2 Minimum length
+------------------
+
+Each reset must be held low for at least 4 periods of ``ring_clk`` (40 ns).
+The slow clock sets the length, because either reset must reach both sides of
+the ring head's FIFOs. The derivation is given below.
+
+.. table:: Minimum reset length
+
+   ==========================================================  ==============
+   Requirement                                                 ``ring_clk``
+                                                               periods
+   ==========================================================  ==============
+   one ``ring_clk`` edge samples the low level at the first    1
+   synchronizer stage outside its setup and hold window
+   that sample may resolve either way, so the next edge must   1
+   also see the low level
+   ring-side pointer synchronizers (2 stages) cleared while    2
+   the core side already holds its reset pointers
+   total                                                       4
+   ==========================================================  ==============
+
+Each pin has a 2-stage synchronizer on each clock, so ``rst_n`` reaches the
+ring side of the head and ``ring_rst_n`` reaches the core side of the head and
+every partition's ring node. On the core side, 40 ns is 54 periods of
+``core_clk``. The path needs 2 cycles of synchronizer, 1 register in the top
+and the ``rst_n`` or ``ring_rst_n`` input register of each partition (4
+cycles), and every flop is cleared at the first edge that sees the reset,
+so the core side has 50 cycles of margin. ``hb_ready`` stays low for the whole
+reset, far longer than the one cycle the host bridge needs to see it. On
+release, the core side leaves reset 4 ``core_clk`` cycles after the pin and
+the ring side 2 ``ring_clk`` cycles after. The head raises ``ring_out_up`` once
+the core side's release has passed a further 2-stage synchronizer into the
+ring domain.
+
+7 Clocks and modes
+==================
+
+The design has two clocks and two modes, listed below.
+
+.. table:: Clocks
+
+   =======  =================  ============  ========  =========================
+   Mode     Clock (SDC name)   Port          Period    Notes
+   =======  =================  ============  ========  =========================
+   func     ``core_clk``       ``clk``       740.7 ps  partitions and top
+   func     ``ring_clk``       ``ring_clk``  10 ns     ring head, asynchronous
+   shift    ``scan_clk``       ``clk``       10 ns     ``scan_en`` = 1
+   shift    ``scan_ring_clk``  ``ring_clk``  10 ns     ring-domain chain
+   =======  =================  ============  ========  =========================
+
+Uncertainty is 22 ps for setup and 8 ps for hold, with 5% OCV. Setup is
+checked at SS, 0.63 V, 100 C, and hold there and at FF. The only clock-domain
+crossings are in the ring head and the reset synchronizers. In ``shift`` every
+clock gate is open.
+
+The I/O delays of the top are given below, from the mean clock arrival at the
+port registers.
+
+.. table:: I/O delays
+
+   ================================  ==========  ==========
+   Ports                             Edge        Delay
+   ================================  ==========  ==========
+   ``rp<i>_rx_``, ``rp<i>_tx_``      north       300 ps
+   ``hb_up<i>_``, ``hb_ret_``,       south       370 ps
+   ``hb_ready``, ``hb_epoch``
+   ``pt_in_``                        west        330 ps
+   ``pt_out_``                       east        330 ps
+   ``ring_in_``, ``ring_out_``       west        4 ns
+   ``rst_n``, ``scan_*`` in shift    south       4 ns
+   ================================  ==========  ==========
+
+A partition uses at most a quarter of the period (185 ps) between each of its
+pins and the register behind it, and the top owns the rest of the path.
+
+The core clock enters at the middle of the south edge. The top's tree runs as
+a trunk along the spine, with a branch to each partition's ``clk`` pin at the
+middle of its south edge, balanced against the partition's own insertion
+delay. Clock gates (ICGx*_ASAP7_75t) sit behind one wrapper with their test
+enable on ``scan_en``.
+
+8 Floorplan
+===========
+
+8.1 Sizes
+---------
+
+The outline is a rectangle of about 3.5:1, with the six partitions in one row
+along the north in port order from west to east, and the top's spine along
+the south. The figures in this section are estimates from the kit's LEF
+views, whose SRAM macros are abstract, and from the cell estimates of
+section 1. Trial synthesis sets them.
+
+A partition is sized at 62% utilization, counting standard cells after the
+scan swap and macros. The estimate is given below.
+
+.. table:: Partition area
+
+   ===============================================  ============
+   Item                                             um2
+   ===============================================  ============
+   26,000 flops as SDFHx1 (1.35 x 0.27 um)          9,480
+   25,000 other cells, about 0.086 um2 each         2,150
+   21 macros (memory map, section 3)                5,050
+   sum                                              16,680
+   at 62%                                           26,900
+   ===============================================  ============
+
+That gives about 154 x 175 um per partition. Six partitions and five channels
+of 10 um make 974 um, and with the core margin the die is about 990 um wide.
+The spine of about 110 um (below) makes it about 285 um high, a ratio of 3.5.
+
+The spine is sized by its wires. Its worst cut, at the middle, carries three
+crossbar channels each way (6 x 400 bits), the return channel (400), the
+pass-through bus (577) and the request, grant, notice and free signals of
+three partitions (about 170), about 3,500 signals. They run east-west on the
+horizontal layers M4 (48 nm pitch, 20.8 tracks/um) and M6 (64 nm, 15.6
+tracks/um), which give 36.4 tracks/um, while M2 is left to the cells' own
+wiring. At 110 um the cut takes 88% of those tracks, and at 100 um it would
+take 96% with no margin. The global-route congestion map confirms the height,
+and the partition's aspect ratio is the free variable that gives it.
+
+The tracker holds 10 streams of ``POSTED_DEPTH`` posted entries and
+``NP_DEPTH`` read entries. A posted entry holds the 128-bit header, the 8-bit
+tag, the 4-bit hold slot, the path bit and 2 state bits (143 bits). A read
+entry holds the header, tag, path, state and a 5-bit count (144 bits). At
+depth 16 that is 10 x 16 x 143 = 22,880 flops and 10 x 2 x 144 = 2,880 flops,
+about 25,800 flops or 9,400 um2 as scan flops. The earlier estimate of
+21,000 flops counted 134 bits an entry and no read entries, so the partition
+may come out about 4,800 flops over the cell estimate. In that case it grows
+to about 29,700 um2 and the die to about 1,040 x 294 um.
+
+8.2 Placement
+-------------
+
+Each root port's pins stand on the north edge above its partition, the host
+bridge channels and the return channel on the south edge, the pass-through
+enters on the west edge and leaves on the east, and the ring is on the west
+edge. A partition has ``rp_rx_`` and ``rp_tx_`` on its north edge, ``xbar_src_``,
+``xbar_dst_`` and ``up_`` on its south edge, ``ring_in_`` on the west and
+``ring_out_`` on the east.
+
+Inside a partition the ingress runs down the west half and the egress up the
+east half. The ingress buffer stands at the middle of the west edge between
+the root-port pins and the crossbar pins. The tables and the search pipeline
+sit north of the middle. The hold buffer stands in the north-east next to the
+``rp_tx_`` pins. The tracker (about 13,000 um2 at 62% for 21,000 flops, and
+about 15,200 um2 at the figure of section 8.1) takes the east half
+south of the hold buffer and a band along the south edge, with the
+``xbar_dst_`` pins at its middle, so no macro lies between its head selection
+and the spine. Macro pins face the logic they serve.
+
+In the spine the pass-through takes its own band along the south edge, with
+its stages at the positions of section 3.2. The six allocators and request
+queues sit together at the middle, each egress's output mux below its
+partition, and the crossbar's register stages along the bus.
+
+8.3 Layers
+----------
+
+Partitions route on M1 to M6 and the top up to M7. M8 and M9 carry power
+only.
+
+9 Power grid and IR drop
+========================
+
+The partition's grid uses M1 and M2 rails and M5 and M6 straps, with its
+supply pins on M6. The top's grid uses M7, M8 and M9 and joins the partitions
+on M6. It is fed at its bump positions on M9, and its M8 and M9 straps and
+bump pitch are sized for about 2.5 W/mm2.
+
+The static drop limit of 2.5% per rail is shared between the levels, because
+their drops add. The top's M9 mesh carries the whole die's current, so it
+takes the larger share, as listed below.
+
+.. table:: IR drop budget at 0.63 V
+
+   =========  =====  ========
+   Level      Share  Drop
+   =========  =====  ========
+   partition  0.5%   3.2 mV
+   top        2.0%   12.6 mV
+   total      2.5%   15.8 mV
+   =========  =====  ========
+
+Macro power is 1.8 mW for each two-port and 1.2 mW for each single-port
+macro, 16 x 1.8 + 5 x 1.2 = 34.8 mW a partition.
+
+10 Scan
+=======
+
+Flops are swapped for SDFHx1 after the floorplan and stitched by location
+after the first global placement. Each partition has 16 chains and the top's
+own logic 16 (15 on ``core_clk``, chain 15 on ``ring_clk``). A chain holds at
+most 2,000 flops and stays within one level and one clock domain. A chain
+never ends on a synchronizer's first stage, so that stage drives only its
+second stage and never the long wire to ``scan_out``.
+
+A partition can therefore hold at most 32,000 scan flops. By the tracker
+figure of section 8.1 and about 5,000 other flops (ingress, search, launch and
+egress registers, an estimate), it holds about 30,800 at depth 16, and each
+further unit of ``POSTED_DEPTH`` adds 1,430. Depth 17 would pass the limit, so
+trial synthesis must confirm the flop count before a depth above 16 is
+chosen.
+
+11 Vt mix
+=========
+
+At each level at most 28% of the cells are SLVT, and LVT is unrestricted. SLVT
+goes first to the spine crossings (request, grant and crossbar stages), the
+SRAM compares of search levels 6 and 7, and the tracker's head selection.
+
+12 Ordering model
+=================
+
+12.1 Models
+-----------
+
+Posted ordering across the two paths is a main job of the unit, so the
+protocol was model-checked in Murphi before the sequencer's RTL. ``make
+model`` generates each verifier with rumur, compiles it with ``-O2 -mcx16``
+and runs it on two threads with a limit of five minutes. Constants of a model
+can be set for one run with ``MODEL_SET`` (``make model
+MODEL_SET='TAG_MOD=2'``). The two models are listed below.
+
+.. table:: Models
+
+   =========  ================================================================
+   Model      Scope
+   =========  ================================================================
+   messages   one source, one egress, one VC; three data requests (direct
+              write, redirected write, direct read or upstream write), each
+              chosen when issued; fences and two table updates; returns that
+              are returned, retired (blocked or retargeted), out of order, or
+              from before a core reset; one core reset; 2 posted and 1 read
+              credit, 2 pool slots, 1 reserve slot, return FIFO of 2 items
+   pipeline   one stream of three writes, direct or redirected, of 1 or 2
+              beats; allocator with credits and output booking, notice path,
+              crossbar stages, E1, E2 and E3, tracker, 2 hold slots with
+              their words, retire notices, ``rp_tx_ready`` stalls, credit
+              loop of 2 cycles; one cycle a rule
+   =========  ================================================================
+
+Both check ownership (every credit and slot is conserved, and a slot is
+written only by its owner), data (every delivered beat is the one its owner
+sent), order (stream order, reads behind earlier writes, packets whole, and no
+item passing a posted write requested under an earlier route), and deadlock
+(from every state the unit can drain, as a rumur liveness property). A message
+that a state does not expect, such as a beat or return with no entry, is an
+error.
+
+12.2 Decisions
+--------------
+
+These choices were made in writing the models, and the design follows them:
+
+- An egress matches data and returns to entries by tag, taking the oldest
+  match.
+- A retired write frees its hold slot with its entry.
+- The notice of a grant is written into the tracker before any beat of its
+  item arrives. The messages model makes this atomic, since the notice path
+  is shorter than every path that it races (interface specification, section
+  7). The pipeline model keeps the real lead.
+- The crossbar output to an egress is one ordered channel, and the top books
+  it for direct data and returns alike.
+- The host bridge keeps its items unordered and returns a fence only after
+  every earlier item of its source.
+- The property that the fence protects is written as a check: an item may not
+  leave before a posted write of its source that was requested under the
+  previous route. Rule 8 of section 6.1 of the interface specification states
+  it.
+- The top counts the untracked items that it sends toward each egress, so an
+  item still in the crossbar stages is counted (FIX_FENCE_COUNT).
+- Upstream credits are left out of the messages model, because they gate only
+  the grant.
+
+12.3 Runs
+---------
+
+The runs below were made with ``make model`` on this machine. Settings name
+the constants changed. FIX_DROP_CREDIT, FIX_FENCE_COUNT, FIX_FENCE_PAIR and
+FIX_WINDOW_FENCE switch on the changes of section 12.4, which the interface
+specification now contains. The model sets all four by default, so "as
+written" below means the first version of the protocol, with all four off,
+and "all fixes" is the model as committed.
+
+.. table:: Model runs
+
+   ========  ===================================  =========  =====  =====================================
+   Model     Settings                             States     Time   Result
+   ========  ===================================  =========  =====  =====================================
+   messages  as written                           56         0 s    fails, reserve credit lost (F1)
+   messages  all fixes but FIX_FENCE_COUNT        16,980     0 s    fails, order across a route change
+                                                                    (F2)
+   messages  all fixes but FIX_FENCE_PAIR         46,539     0 s    fails, order across a route change
+                                                                    (F3)
+   messages  all fixes but FIX_WINDOW_FENCE       46,000     0 s    fails, order across a route change
+                                                                    (F4)
+   messages  all fixes                            203,805    2 s    no error
+   messages  all fixes, ``NREQ=4``                1,438,497  18 s   no error
+   messages  all fixes, ``MAX_CORE_RESETS=3``     794,990    8 s    no error
+   messages  all fixes, ``TAG_MOD=2``             11,071     0 s    fails, return matched the wrong
+                                                                    entry (F5)
+   messages  all fixes, ``MAX_CORE_RESETS=4``     3,025      0 s    fails, item delivered after a reset
+                                                                    (F6)
+   messages  all fixes, ``RESET_BOTH=true``       1,741      0 s    fails, item delivered after a reset
+                                                                    (F6)
+   messages  all fixes, ``EPOCH_CHECK=false``     1,162      0 s    fails, item delivered after a reset
+   pipeline  as written                           56,410     9 s    no error
+   pipeline  ``MAXF=3``                           212,222    40 s   no error
+   pipeline  ``NOTE_LEAD=1``                      46,638     8 s    no error
+   pipeline  ``CREDIT_DELAY=3``                   64,138     13 s   no error
+   pipeline  ``POOL=1``                           6,296      1 s    no error
+   pipeline  ``READ_SAME_EDGE=true``              4,597      0 s    fails, hold buffer read before its
+                                                                    write
+   pipeline  ``NOTE_LEAD=0``                      490        0 s    fails, beat with no tracker entry
+   ========  ===================================  =========  =====  =====================================
+
+State counts of failing runs vary between runs, because two threads explore
+in a different order each time. Every run finished well inside the five-minute
+limit, so neither model was cut down for time. The last three messages runs
+and the last two pipeline runs are checks on deliberately wrong settings, and
+each fails as it should.
+
+12.4 Findings
+-------------
+
+With the first version of the interface specification, the messages model
+failed. Each fault it found is listed below with the change that the model was
+run with. All six are closed in the interface specification: F1 by returning
+the credits of a dropped item (section 6.3), F2 and F3 by the fence's counts
+and its pairing with the current hold (section 5.3), F4 by requiring a
+completed fence for every table write (section 8.2), F5 by a tag counted per
+egress and VC (section 5.2), and F6 by the host bridge discarding the unit's
+items when ``hb_ready`` falls (section 6.3).
+
+F1. An untracked item dropped for its epoch keeps its reserve credit. After a
+core reset the host bridge takes ``HOLD_RESERVE`` credits again and may spend
+one on an untracked item from before the reset. The top drops it and frees
+only its FIFO credit, so the egress loses a reserve credit for good, and after
+two such drops no untracked item can reach it. The model frees the egress
+credit with the FIFO credit (FIX_DROP_CREDIT).
+
+F2. The fence completes while an earlier untracked item is still in the
+crossbar stages. The egress reports no untracked item because the item has
+not reached it, ``tables_valid`` is set, and a direct write issued next leaves
+first, since the egress orders untracked items freely against streams. The
+model counts untracked items in the crossbar as well (FIX_FENCE_COUNT). A
+count of untracked items sent to each egress, snapshotted when the fence
+leaves the FIFO and compared with the egress's free pulses, would also end the
+wait for an egress that never empties under other sources' traffic, which the
+present condition allows.
+
+F3. ``fence_done`` can answer an older fence. Software sets ``update_hold``,
+clears it before ``fence_done`` and sets it again, with an upstream write sent
+in between. The first fence then completes, ``fence_done`` is set under the
+second hold, and ``tables_valid`` changes while that write is still upstream.
+The model sets ``fence_done`` only for the fence sent under the current hold
+and sends no new fence while one is outstanding (FIX_FENCE_PAIR).
+
+F4. A window or boundary write moves a route between upstream and peer
+without a fence, because table writes need only ``drained``. Under that
+change a direct write passes an untracked write still upstream, or an
+untracked write passes a direct write still at the egress, which is the case
+that the fence exists for. The model requires ``fence_done`` for window writes
+too (FIX_WINDOW_FENCE).
+
+F5. The unit tag counts every request of a partition, so after 256 requests
+(upstream, fences, writes to other egresses) it repeats while a redirected
+write with the same tag may still be upstream. If the host bridge returns the
+later write first, it matches the earlier entry and is delivered in its place.
+The model shows this with 2 tag values. A tag that counts only the direct and
+redirected requests of each egress and VC cannot repeat within the 18 entries
+of a stream, and the model's 8 tag values stand for that.
+
+F6. The epoch cannot reject every stale item. It has 2 bits, so an item that
+the host bridge holds across four core resets matches again, and a reset of
+both domains clears it to 0, so an item sent in epoch 0 matches after one.
+Either case delivers a stale write, or a stale return that matches a new entry
+because the tags restart. The model passes with at most three core resets and
+no reset of both. The host bridge needs a rule, such as discarding the unit's
+items when ``hb_ready`` falls.
+
+The pipeline model passes as specified. It also shows that the notice needs
+only one cycle of lead with this pipeline (the interface specification gives
+two), and that a read of a beat at the edge that writes it returns the old
+word.
+
+12.5 What the models leave out
+------------------------------
+
+The messages model has one source and one egress, so it has no crossed
+targets, no retargeted item arriving at a second egress, and no competition
+between streams. Redirected reads, upstream reads and untracked header-only
+items are not modeled, and neither are upstream credits or the ring. It
+checks that the unit can always drain, but not that a fence completes under
+endless traffic from other sources, which would need fairness.
+
+The pipeline model has one stream and one source, and other traffic appears
+only as a request held back or a stall. It has no reads, no untracked items
+and no reserve slots, and no reset. Writes have at most two beats (three in
+the ``MAXF=3`` run).
+
+12.6 Bench cases
+----------------
+
+Each counterexample becomes a bench case, listed below with its run name.
+
+.. table:: Bench cases from the models
+
+   =====================================  ======================================================
+   Run                                    Case
+   =====================================  ======================================================
+   ``+test=stale_untracked_credit``       core reset with an untracked write held by the host
+                                          bridge, which sends it after ``hb_ready`` rises; the
+                                          egress must regain its reserve credit (F1)
+   ``+test=fence_untracked_in_flight``    untracked write returned just ahead of the fence,
+                                          ``tables_valid`` set at ``fence_done``, direct write at
+                                          once; the untracked write leaves first (F2)
+   ``+test=fence_stale_done``             ``update_hold`` cleared before ``fence_done`` and set
+                                          again after an upstream write; ``tables_valid`` must
+                                          not change before that write has left (F3)
+   ``+test=window_write_order``           window write from peer to upstream while a direct
+                                          write waits at the egress; the next untracked write
+                                          leaves after it (F4)
+   ``+test=tag_wrap``                     redirected write held upstream while the source sends
+                                          255 further requests, then a redirected write to the
+                                          same egress and VC returned first (F5)
+   ``+test=epoch_wrap``                   item held by the host bridge across four core resets,
+                                          and across a reset of both (F6)
+   ``+test=stale_return``                 core reset with a redirected write upstream, returned
+                                          after ``hb_ready`` rises; it must be dropped
+   ``+test=hold_read_after_write``        redirected one-beat write returned at once and made
+                                          head while its beat is in E1; data checked
+   ``+test=notice_lead``                  direct write granted from an empty queue; the notice
+                                          must lead the first beat by two cycles
+   =====================================  ======================================================
