@@ -24,7 +24,7 @@ localparams of ``acs_pkg``.
    Name                    Value    Meaning
    ======================  =======  ===============================================
    ``NUM_PORTS``           6        root ports, partitions and egresses
-   ``POSTED_DEPTH``        16       posted entries a stream at one egress
+   ``POSTED_DEPTH``        11       posted entries a stream at one egress
    ``NP_DEPTH``            2        non-posted entries a stream at one egress
    ``MAX_FLITS``           8        longest payload (256 bytes)
    ``ING_SLOTS``           16       ingress buffer slots of 8 flits

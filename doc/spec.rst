@@ -244,9 +244,25 @@ A stream of 256-byte writes at one flit a cycle starts a write every
 
 entries in flight. This is the floor of ``POSTED_DEPTH``. The value is the one
 at or above 11 that brings ``acs_port`` nearest 51,000 cells in trial
-synthesis, within the accepted range of 4 to 18. It stays 16 until trial
-synthesis, and the run that chooses it records the value. The scan limit in
-section 10 caps it from above.
+synthesis, within the accepted range of 4 to 18. Trial synthesis of the
+first complete RTL gave the counts below, so ``POSTED_DEPTH`` is 11. The scan
+limit in section 10 caps it from above at 12.
+
+.. table:: Trial synthesis of acs_port against POSTED_DEPTH
+
+   ============  =======  ======
+   Depth         Cells    Flops
+   ============  =======  ======
+   8             49,826   24,350
+   9             52,834   25,822
+   10            55,449   27,272
+   11            58,244   28,722
+   12            61,032   30,172
+   16            72,098   36,002
+   ============  =======  ======
+
+Depth 9 is nearest 51,000 cells but lies below the floor, so the floor sets
+the value.
 
 Reads need no rate, so ``NP_DEPTH`` is 2 (one read waiting, one arriving).
 
@@ -791,7 +807,7 @@ F5. The unit tag counts every request of a partition, so after 256 requests
 write with the same tag may still be upstream. If the host bridge returns the
 later write first, it matches the earlier entry and is delivered in its place.
 The model shows this with 2 tag values. A tag that counts only the direct and
-redirected requests of each egress and VC cannot repeat within the 18 entries
+redirected requests of each egress and VC cannot repeat within the 13 entries
 of a stream, and the model's 8 tag values stand for that.
 
 F6. The epoch cannot reject every stale item. It has 2 bits, so an item that

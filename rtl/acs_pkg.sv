@@ -9,7 +9,7 @@ package acs_pkg;
   localparam int NUM_SRC          = 5;
   localparam int NUM_VC           = 2;
   localparam int NUM_STREAMS      = NUM_SRC * NUM_VC;
-  localparam int POSTED_DEPTH     = 16;
+  localparam int POSTED_DEPTH     = 11;
   localparam int NP_DEPTH         = 2;
   localparam int MAX_FLITS        = 8;
   localparam int ING_SLOTS        = 16;

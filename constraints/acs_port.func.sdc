@@ -1,0 +1,43 @@
+# ============================================================================
+# acs_port.func.sdc : partition constraints, functional mode
+# ============================================================================
+
+# ---------------------------------------------------------------- clocks
+set core_period 740.7
+
+create_clock -name core_clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# ---------------------------------------------------------------- mode
+# Scan enable is held low in functional mode. Shift paths are timed in the
+# shift mode's own file.
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macros have a typical view only, so their delays take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# ---------------------------------------------------------------- boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ---------------------------------------------------------------- port budgets
+# Every port is registered next to its pin, and the partition may spend at
+# most a quarter of the period between pin and flop. The top owns the other
+# three quarters, which stand here as the outside delay.
+source /opt/signoff/sdc.tcl
+
+set outside_delay [expr {0.75 * $core_period}]
+set core_edge     [at_mean_arrival core_clk]
+
+set_input_delay  {*}$core_edge -max $outside_delay [all_inputs -no_clocks]
+set_input_delay  {*}$core_edge -min 0              [all_inputs -no_clocks]
+set_output_delay {*}$core_edge -max $outside_delay [all_outputs]
+set_output_delay {*}$core_edge -min 0              [all_outputs]
