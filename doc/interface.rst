@@ -67,7 +67,8 @@ the fields below and carries every bit to the egress unchanged.
 
 A TLP is malformed when ``len`` is over 8, when a posted write has ``len`` 0,
 when a read has ``len`` other than 0, or when its number of beats is not
-``max(len, 1)`` (the beat with ``eop`` ends it). A malformed TLP is dropped
+``max(len, 1)`` (the beat with ``eop`` ends it). A first beat without ``sop``,
+or a ``sop`` inside a TLP, also makes the TLP malformed. A malformed TLP is dropped
 whole at the ingress and counted in ``drop_malformed``. A header-only TLP is
 one beat with ``sop`` and ``eop`` both high, and its data bits are ignored.
 
@@ -236,7 +237,7 @@ below, and the first rule that applies wins.
    2   ``tables_valid`` is 0                                       upstream, untracked
    3   ``sv_en`` and ``bus`` outside [``bus_lo``, ``bus_hi``]      dropped, ``drop_blocked`` + 1
    4   kind is 2 or 3                                              upstream, untracked
-   5   window's ``peer`` is 0                                      upstream, untracked
+   5   window's ``peer`` is 0, or its ``port`` is 6 or 7           upstream, untracked
    6   window's ``port`` equals ``port_id``                        upstream, untracked
    7   ``rr``, or ``ec_en`` and ``ec_mask[port]`` is 0             redirect (tracked) to ``port``
    8   otherwise                                                   direct to ``port``
@@ -461,8 +462,11 @@ Each partition has the targets below.
 
 Writes to targets 1 to 3 are refused unless ``update_hold`` and
 ``fence_done`` are both 1, because a change of a window, a boundary or a
-policy can move a route between upstream and a peer. Reads of targets 2 and 3
-are refused unless ``update_hold`` and ``drained`` are both 1. A write to the
+policy can move a route between upstream and a peer. Reads of targets 1 to 3
+are refused unless ``update_hold`` and ``drained`` are both 1, because most
+boundaries and all table words sit in single-port macros that the search
+reads every cycle. Every access to a partition is refused while its core is
+in reset, and so is every access to targets 4 to 7. A write to the
 control register that changes ``tables_valid`` is refused unless
 ``update_hold`` and ``fence_done`` are both 1, and then it changes only
 ``tables_valid``. A
