@@ -1,0 +1,153 @@
+// ============================================================================
+// acs_xbar_out.sv : crossbar select, mux and stages of one egress
+// ============================================================================
+
+module acs_xbar_out
+  import acs_pkg::*;
+#(
+  parameter int EGRESS = 0
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  // ---------------------------------------------------------------- first stage of every input
+  input  logic [NUM_PORTS:0]               in_valid,
+  input  logic [NUM_PORTS:0]               in_sop,
+  input  logic [NUM_PORTS:0]               in_eop,
+  input  logic [NUM_PORTS:0][HDR_W-1:0]    in_hdr,
+  input  logic [NUM_PORTS:0][FLIT_W-1:0]   in_data,
+
+  // ---------------------------------------------------------------- owner from the allocator
+  input  logic [NUM_PORTS:0]               route_sel,
+  input  logic [2:0]                       route_src,
+  input  logic                             route_return,
+  input  logic                             route_tracked,
+  input  logic                             route_retire,
+  input  logic [TAG_W-1:0]                 route_tag,
+
+  // ---------------------------------------------------------------- egress pins
+  output logic                             dst_valid,
+  output logic                             dst_sop,
+  output logic                             dst_eop,
+  output logic [HDR_W-1:0]                 dst_hdr,
+  output logic [FLIT_W-1:0]                dst_data,
+  output logic [2:0]                       dst_src,
+  output logic                             dst_return,
+  output logic                             dst_tracked,
+  output logic                             dst_retire,
+  output logic [TAG_W-1:0]                 dst_tag
+);
+
+  localparam int SIDE_W = 3 + 1 + 1 + 1;
+  localparam int DELAY  = 3;
+
+  logic [DELAY-1:0][NUM_PORTS:0]  sel_pipe;
+  logic [DELAY-1:0][SIDE_W-1:0]   side_pipe;
+  logic [DELAY-1:0][TAG_W-1:0]    tag_pipe;
+  logic [NUM_PORTS:0]             sel;
+  logic [SIDE_W-1:0]              side;
+
+  logic                           mux_valid;
+  logic                           mux_sop;
+  logic                           mux_eop;
+  logic [HDR_W-1:0]               mux_hdr;
+  logic [FLIT_W-1:0]              mux_data;
+
+  logic                           mid_valid;
+  logic                           mid_sop;
+  logic                           mid_eop;
+  logic [HDR_W-1:0]               mid_hdr;
+  logic [FLIT_W-1:0]              mid_data;
+  logic [SIDE_W-1:0]              mid_side;
+  logic [TAG_W-1:0]               mid_tag;
+  logic [HDR_W-1:0]               dst_hdr_n;
+  logic [FLIT_W-1:0]              dst_data_n;
+
+  // ---------------------------------------------------------------- select delay
+  // The owner is set at the grant edge G, and the source's first beat
+  // reaches the first stage at G+3, so the select is three edges late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sel_pipe  <= '0;
+      side_pipe <= '0;
+    end else begin
+      sel_pipe[0]  <= route_sel;
+      side_pipe[0] <= {route_src, route_return, route_tracked, route_retire};
+      for (int d = 1; d < DELAY; d++) begin
+        sel_pipe[d]  <= sel_pipe[d-1];
+        side_pipe[d] <= side_pipe[d-1];
+      end
+    end
+  end
+
+  // The tag only qualifies a valid beat, so its stages take no reset.
+  always_ff @(posedge clk) begin
+    tag_pipe[0] <= route_tag;
+    for (int d = 1; d < DELAY; d++) begin
+      tag_pipe[d] <= tag_pipe[d-1];
+    end
+    mid_tag <= tag_pipe[DELAY-1];
+    dst_tag <= mid_tag;
+  end
+
+  assign sel  = sel_pipe[DELAY-1];
+  assign side = side_pipe[DELAY-1];
+
+  // ---------------------------------------------------------------- mux, without the own partition
+  always_comb begin
+    mux_valid = 1'b0;
+    mux_sop   = 1'b0;
+    mux_eop   = 1'b0;
+    mux_hdr   = '0;
+    mux_data  = '0;
+    for (int k = 0; k <= NUM_PORTS; k++) begin
+      if (k != EGRESS) begin
+        mux_valid |= sel[k] && in_valid[k];
+        mux_sop   |= sel[k] && in_sop[k];
+        mux_eop   |= sel[k] && in_eop[k];
+        mux_hdr   |= {HDR_W{sel[k]}} & in_hdr[k];
+        mux_data  |= {FLIT_W{sel[k]}} & in_data[k];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- second and third stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mid_valid   <= 1'b0;
+      mid_sop     <= 1'b0;
+      mid_eop     <= 1'b0;
+      mid_side    <= '0;
+      dst_valid   <= 1'b0;
+      dst_sop     <= 1'b0;
+      dst_eop     <= 1'b0;
+      dst_src     <= '0;
+      dst_return  <= 1'b0;
+      dst_tracked <= 1'b0;
+      dst_retire  <= 1'b0;
+    end else begin
+      mid_valid   <= mux_valid;
+      mid_sop     <= mux_sop;
+      mid_eop     <= mux_eop;
+      mid_side    <= side;
+      dst_valid   <= mid_valid;
+      dst_sop     <= mid_sop;
+      dst_eop     <= mid_eop;
+      {dst_src, dst_return, dst_tracked, dst_retire} <= mid_side;
+    end
+  end
+
+  // The third stage holds the complement of the header and flit. The
+  // library's flops have only an inverting output, so this spares an
+  // inverter on every bit between the stages and at the pins.
+  always_ff @(posedge clk) begin
+    mid_hdr    <= mux_hdr;
+    mid_data   <= mux_data;
+    dst_hdr_n  <= ~mid_hdr;
+    dst_data_n <= ~mid_data;
+  end
+
+  assign dst_hdr  = ~dst_hdr_n;
+  assign dst_data = ~dst_data_n;
+
+endmodule
