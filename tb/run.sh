@@ -1,0 +1,59 @@
+#!/bin/sh
+# ============================================================================
+# run.sh : build the acs_top testbench and run every test
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/tb
+period_ns=0.7407
+mkdir -p "$build"
+
+rtl="rtl/acs_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/acs_pkg.sv$') $(ls models/*.v)"
+
+if ! verilator --binary --timing -Wno-fatal -j 3 --top-module acs_tb -Itb \
+       -Mdir "$build/obj" -o acs_tb \
+       $rtl tb/acs_ref_model.sv tb/acs_tb.sv > "$build/build.log" 2>&1; then
+  tail -20 "$build/build.log"
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+# One line a run; the same plusargs are listed for sign-off.
+runs='+test=workload +ring_ns=0.9
++test=hold_fill +ring_ns=0.9 +seed=2
++test=congest +ring_ns=0.9 +seed=3
++test=reprogram +ring_ns=0.9 +seed=4
++test=returns +ring_ns=0.9 +seed=5
++test=core_reset +ring_ns=0.9 +seed=6
++test=ring_reset +ring_ns=10 +seed=7 +verilator+rand+reset+2
++test=resets +ring_ns=10 +seed=8 +verilator+rand+reset+2
++test=malformed +ring_ns=0.9 +seed=9
++test=mixed +ring_ns=0.9 +seed=10
++test=mixed +ring_ns=2.1 +seed=11'
+
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+while IFS= read -r args; do
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g; s/=/-/g')
+  log="$build/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/acs_tb" $args +period_ns=$period_ns > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | tail -1)
+  printf '%-60s %6.1f s  %s\n' "$args" "$seconds" "$last"
+  if [ "$last" = "BENCH PASS" ] && ! grep -q '^%Error' "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done <<EOF
+$runs
+EOF
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+echo "simulation time ${total} s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
