@@ -1,0 +1,67 @@
+# ============================================================================
+# acs_port.toml : sign-off configuration of the root-port partition
+# ============================================================================
+
+include = "signoff/acs_port.limits.toml"
+design  = "designs/acs_port.json"
+
+[files]
+synth = "build/acs_port/1_synth.v"
+def   = "build/acs_port/final.def"
+gds   = "build/acs_port/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/acs_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acs_port.shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# Every port is registered inside the partition, which keeps a quarter of the
+# period between pin and flop; the top owns the other three quarters.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["models/fakeram_32x46.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"

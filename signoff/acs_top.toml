@@ -1,0 +1,55 @@
+# ============================================================================
+# acs_top.toml : sign-off configuration of the unit's top level
+# ============================================================================
+
+include = "signoff/acs_top.limits.toml"
+design  = "designs/acs_top.json"
+
+[files]
+synth = "build/acs_top/1_synth.v"
+def   = "build/acs_top/final.def"
+gds   = "build/acs_top/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/acs_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acs_top.shift.sdc"]
+
+# ---------------------------------------------------------------- partition
+[[macro]]
+name = "acs_port"
+lef  = "build/acs_port/acs_port.lef"
+gds  = "build/acs_port/final.gds"
+lib  = { slow = "build/acs_port/acs_port.slow.lib", typical = "build/acs_port/acs_port.typical.lib", fast = "build/acs_port/acs_port.fast.lib" }
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["models/fakeram_32x46.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
