@@ -41,3 +41,10 @@ set_input_delay  {*}$core_edge -max $outside_delay [all_inputs -no_clocks]
 set_input_delay  {*}$core_edge -min 0              [all_inputs -no_clocks]
 set_output_delay {*}$core_edge -max $outside_delay [all_outputs]
 set_output_delay {*}$core_edge -min 0              [all_outputs]
+
+# ---------------------------------------------------------------- scan ports
+# scan_in and scan_out carry data only in shift, where scan_en is 1 and the
+# shift mode's file times them at 100 MHz. Their setup is cut here, and hold
+# stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]

@@ -61,6 +61,12 @@ for {set chain 0} {$chain < 111} {incr chain} {
 port_budget $core_edge 300 [concat scan_en $core_chains]
 port_budget $ring_edge 300 {scan_in[111] scan_out[111]}
 
+# scan_in and scan_out carry data only in shift, where scan_en is 1 and the
+# shift mode's file times them at 100 MHz. Their setup is cut here, and hold
+# stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
+
 # ---------------------------------------------------------------- asynchronous inputs
 # rst_n and ring_rst_n are asserted asynchronously and enter two-stage
 # synchronizers on both clocks. One core period bounds each pin's path, so the

@@ -1,0 +1,100 @@
+# ============================================================================
+# acs_top.cfg.tcl : settings of the top, by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- views
+# The partition's views come from its own placed build; CORNER is replaced
+# by the corner of the session.
+set cell_flavours   {L SL}
+set lib_flavours    {LVT SLVT}
+set sram_masters    {}
+set partition_dir   [file normalize $::env(PARTITION_DIR)]
+set block_lefs      [list $partition_dir/acs_port.lef]
+set block_libs      [list $partition_dir/acs_port.CORNER.lib]
+
+# ---------------------------------------------------------------- floorplan
+set site_name       asap7sc7p5t
+set row_height      0.27
+set tap_master      TAPCELL_ASAP7_75t_L
+set tap_distance    25.0
+set top_core_inset  1.08
+
+# Rows narrower than this get no tap, so the rows in the channels between
+# partitions are dropped and the top's cells stay in the spine.
+set row_min_width   14.0
+set macro_halo      1.08
+set partition_master acs_port
+
+# ---------------------------------------------------------------- pins
+# Root-port pins stand straight above the partition's own pins, and the
+# upstream pins straight below its up_ pins. The rest take spans given as
+# shares of the edge, from west to east or from south to north.
+set pin_layers_vertical   {M5 M3}
+set pin_layers_horizontal {M4 M6}
+set pin_depth             0.384
+# The middle group stays west of the clock, since partition 3's upstream
+# pins begin just east of the middle.
+set pin_spans {
+  south {hb_ret_* hb_ready hb_epoch*}                    0.390 0.460
+  south {scan_in* rst_n}                                 0.461 0.480
+  south {scan_en scan_out*}                              0.481 0.4985
+  south {clk}                                            0.4995 0.5005
+  west  {pt_in_*}                                        0.020 0.300
+  west  {ring_clk ring_rst_n ring_in_* ring_out_*}       0.305 0.360
+  east  {pt_out_*}                                       0.020 0.300
+}
+
+# ---------------------------------------------------------------- power
+# Straps: layer, width, spacing, pitch and offset in um. Connections: the
+# two layers and the cut pitch, empty for the default.
+set supply_pin_layer M9
+set rail_width       0.018
+set power_straps {
+  M5  0.120  0.072   5.400  0.300
+  M6  0.288  0.096   5.400  0.513
+  M7  0.544  0.192  10.800  2.000
+  M8  1.600  2.400   8.000  2.000
+  M9  1.600  2.400   8.000  2.000
+}
+
+# The deck wants 45 nm between V6 cuts and the grid's default via arrays
+# break gds wires on V8, so both connections take a set cut pitch.
+set power_connects {
+  M1  M2  {}
+  M2  M5  {}
+  M5  M6  {}
+  M6  M7  {0.078 0.078}
+  M7  M8  {}
+  M8  M9  {0.114 0.114}
+}
+set sram_straps     {}
+set sram_connects   {}
+set block_masters   {^acs_port$}
+set block_connects {
+  M6  M7  {0.078 0.078}
+}
+
+# Bumps: one array a supply net at this pitch, the two nets staggered by
+# half of it, each over an M9 strap of its net.
+set bump_pitch      40.0
+
+# ---------------------------------------------------------------- scan
+set scan_master     SDFHx1_ASAP7_75t_L
+set scan_flops      {DFFHQNx1_ASAP7_75t_* DFFHQNx2_ASAP7_75t_* DFFHQNx3_ASAP7_75t_* DFFHQx4_ASAP7_75t_*}
+set scan_inverter   INVx1_ASAP7_75t_L
+set scan_end_buffer BUFx2_ASAP7_75t_L
+set clock_gates     {ICGx*_ASAP7_75t_*}
+set scan_enable     scan_en
+# Chains by clock port, numbered in this order from scan_in[scan_port_base];
+# chains 0 to 14 on core_clk and chain 15 on ring_clk.
+set scan_chains     {clk 15 ring_clk 1}
+set scan_port_base  96
+set chain_limit     2000
+set synchronizers   {*sync*stage1* *reset*stage1*}
+
+# ---------------------------------------------------------------- place
+set place_density   0.60
+set routing_layers  M2-M7
+set clock_layers    M4-M7
+set layer_adjust    0.25
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}

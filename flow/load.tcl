@@ -1,0 +1,83 @@
+# ============================================================================
+# load.tcl : libraries, settings and the design of one stage
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+
+foreach name {LEVEL PLATFORM_DIR BUILD_DIR} {
+  if {![info exists ::env($name)]} {
+    error "load.tcl: $name is not set"
+  }
+}
+
+set level     $::env(LEVEL)
+set platform  $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+set corner    SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set corner_view [dict get {SS slow TT typical FF fast} $corner]
+file mkdir $build_dir/reports
+
+source $flow_dir/outline.cfg.tcl
+source $flow_dir/$level.cfg.tcl
+
+# ---------------------------------------------------------------- views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $cell_flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $sram_masters {
+  read_lef $platform/lef/$macro.lef
+}
+foreach view $block_lefs {
+  read_lef $view
+}
+
+set lib_dir $platform/lib/NLDM
+foreach flavour $lib_flavours {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+  }
+}
+foreach macro $sram_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+foreach view $block_libs {
+  read_liberty [string map [list CORNER $corner_view] $view]
+}
+
+# ---------------------------------------------------------------- design
+# The floorplan starts from the netlist, every later stage from the
+# database of the stage before it.
+proc load_design {from} {
+  global level
+  if {[file extension $from] eq ".odb"} {
+    read_db $from
+  } else {
+    read_verilog $from
+    link_design $level
+  }
+}
+
+proc load_constraints {sdc} {
+  global platform
+  read_sdc $sdc
+  source $platform/setRC.tcl
+}
+
+# ---------------------------------------------------------------- outputs
+proc save_stage {name} {
+  global build_dir
+  write_db  $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
+
+proc micron {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {micron} {
+  return [expr {round($micron * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

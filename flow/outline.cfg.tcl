@@ -1,0 +1,21 @@
+# ============================================================================
+# outline.cfg.tcl : outline shared by the partition and the top
+# ============================================================================
+
+# ---------------------------------------------------------------- outline
+set outline_aspect       3.5
+set partition_count      6
+set spine_height         110.0
+set channel_width        10.0
+set channel_limit        12.0
+set die_margin_north     2.16
+set die_margin_side      4.32
+
+# ---------------------------------------------------------------- partition
+set partition_utilization 0.62
+set partition_core_inset  1.08
+
+# Partition origins sit on this grid, which holds every vertical track of
+# M3, M5 and M7 in line with the top's own.
+set partition_grid_x     0.576
+set partition_grid_y     0.192
