@@ -15,7 +15,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all platform synth synth-port synth-top test tool-versions FORCE
+.PHONY: all platform synth synth-port synth-top test unit-tests model tool-versions FORCE
 
 all: synth
 
@@ -78,6 +78,9 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.md5
 TESTS := $(sort $(wildcard tests/*_test.sh))
 
 test:
+	scripts/ci_test.sh
+
+unit-tests:
 	@for test in $(TESTS); do echo "== $$test"; $$test || exit 1; done
 
 # ---------------------------------------------------------------- tools
@@ -88,3 +91,4 @@ FORCE:
 
 # ---------------------------------------------------------------- layout
 -include flow/pnr.mk
+include model/model.mk

@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_test.sh : checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+jobs=${CI_JOBS:-4}
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "-- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# A sign-off run passes on PASS, OPEN (every miss listed as pending) and
+# PARTIAL (only some checks asked for); its exit code tells.
+signoff_step() {
+  local config=$1 out=$2
+  shift 2
+  signoff run "$config" -j "$jobs" --out "$out" "$@"
+}
+
+# ---------------------------------------------------------------- set-up
+step platform make platform
+
+# ---------------------------------------------------------------- own tests
+for test in tests/*_test.sh; do
+  step "$(basename "$test" .sh)" "$test"
+done
+
+# ---------------------------------------------------------------- function
+step "signoff acs_top function" \
+  signoff_step signoff/acs_top.toml build/signoff/ci_top_function --only lock,design,bench
+step "signoff acs_port function" \
+  signoff_step signoff/acs_port.toml build/signoff/ci_port_function --only lock,design,bench
+
+# ---------------------------------------------------------------- layout
+step "layout acs_port" make layout-port
+step "layout acs_top" make layout-top
+step "withdrawn macro" flow/check_withdrawn.sh build/platform/asap7 \
+  build/acs_port/5_place.def build/acs_top/5_place.def build/acs_port/1_synth.v build/acs_top/1_synth.v
+step "floorplan targets" make check-floorplan
+
+# ---------------------------------------------------------------- early sign-off
+step "signoff acs_port early" \
+  signoff_step signoff/acs_port.toml build/signoff/ci_port_early --early build/acs_port/5_place.def
+step "signoff acs_top early" \
+  signoff_step signoff/acs_top.toml build/signoff/ci_top_early --early build/acs_top/5_place.def
+
+# ---------------------------------------------------------------- summary
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
