@@ -57,17 +57,15 @@ $(PORT_DIR)/1_synth.v: $(PORT_DIR)/synth.md5
 	$(PORT_SYNTH)
 	cat $(PORT_DIR)/synth_summary.txt
 
-# Top, with the partition as a black box, or as its abstract once the layout
-# has written one
-PORT_ABSTRACT ?= $(PORT_DIR)/acs_port.slow.lib
-TOP_ABSTRACT  := $(wildcard $(PORT_ABSTRACT))
-TOP_BLACKBOX  := $(if $(TOP_ABSTRACT),,acs_port)
+# Top, against the partition's slow timing view from its placed abstract, so
+# the partition's layout comes first
+PORT_ABSTRACT := $(PORT_DIR)/acs_port.slow.lib
 
 TOP_SDC    := constraints/acs_top.func.sdc
-TOP_INPUTS := $(RTL_FILES) $(TOP_SDC) $(TOP_ABSTRACT) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_DIR)/.stamp
-TOP_SYNTH   = $(call synth_run,acs_top,$(RTL_FILES),$(TOP_SDC),$(TOP_DIR),$(TOP_BLACKBOX),$(TOP_ABSTRACT))
+TOP_INPUTS := $(RTL_FILES) $(TOP_SDC) $(PORT_ABSTRACT) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_DIR)/.stamp
+TOP_SYNTH   = $(call synth_run,acs_top,$(RTL_FILES),$(TOP_SDC),$(TOP_DIR),,$(PORT_ABSTRACT))
 
-$(TOP_DIR)/synth.md5: FORCE | platform
+$(TOP_DIR)/synth.md5: FORCE | platform $(PORT_DIR)/acs_port.lef
 	$(call content_stamp,$(TOP_INPUTS),$(TOP_SYNTH))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.md5

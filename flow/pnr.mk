@@ -61,6 +61,7 @@ $(PORT_DIR)/abstract.md5: FORCE | $(PORT_DIR)/5_place.odb
 
 $(PORT_DIR)/acs_port.lef: $(PORT_DIR)/abstract.md5 | $(PORT_DIR)/5_place.odb
 	$(call layout_run,$(PORT_ENV) CORNER=FF,flow/abstract.tcl,$(PORT_DIR)/abstract_fast.log)
+	$(call layout_run,$(PORT_ENV) CORNER=TT,flow/abstract.tcl,$(PORT_DIR)/abstract_typical.log)
 	$(call layout_run,$(PORT_ENV) CORNER=SS,flow/abstract.tcl,$(PORT_DIR)/abstract_slow.log)
 
 port-abstract: $(PORT_DIR)/acs_port.lef
