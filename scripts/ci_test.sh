@@ -41,6 +41,10 @@ for test in tests/*_test.sh; do
   step "$(basename "$test" .sh)" "$test"
 done
 
+for bench in tests/unit/*/run.sh; do
+  step "unit $(basename "$(dirname "$bench")")" "$bench"
+done
+
 # ---------------------------------------------------------------- function
 step "signoff acs_top function" \
   signoff_step signoff/acs_top.toml build/signoff/ci_top_function --only lock,design,bench
@@ -53,6 +57,7 @@ step "layout acs_top" make layout-top
 step "withdrawn macro" flow/check_withdrawn.sh build/platform/asap7 \
   build/acs_port/5_place.def build/acs_top/5_place.def build/acs_port/1_synth.v build/acs_top/1_synth.v
 step "floorplan targets" make check-floorplan
+step "floorplan check on faulty layouts" make test-check-floorplan
 
 # ---------------------------------------------------------------- early sign-off
 step "signoff acs_port early" \
