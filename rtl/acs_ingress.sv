@@ -238,17 +238,21 @@ module acs_ingress
   // Ready is set a cycle ahead, so it must cover a start in the register
   // stage, a beat that may be taken at the next edge and the beat it admits.
   // Under update_hold one beat is taken at a time, and only while a TLP is
-  // open, so acceptance stops exactly at the next eop.
+  // open, so acceptance stops exactly at the next eop. Slots returned in
+  // this cycle count at once, because a beat admitted now takes its slot two
+  // edges later, when the returned slot is back in the mask.
   logic       open_after;
   logic       may_start;
   logic [4:0] slots_needed;
+  logic [4:0] slots_free;
   logic       slots_ok;
   logic       ready_d;
 
   assign open_after   = rx_valid_q ? ~rx_eop_q : open_q;
   assign may_start    = ready_q & ~open_after;
   assign slots_needed = 5'd1 + 5'(first) + 5'(may_start);
-  assign slots_ok     = (free_count_q >= slots_needed);
+  assign slots_free   = free_count_q + 5'(free_drop) + 5'(free_launch);
+  assign slots_ok     = (slots_free >= slots_needed);
   assign ready_d      = update_hold ? (open_after & ~ready_q) : slots_ok;
 
   // The pin copy drives the port alone.

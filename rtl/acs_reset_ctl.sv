@@ -97,14 +97,17 @@ module acs_reset_ctl
   assign core_zero = ring_hold_at_core;
 
   // ---------------------------------------------------------------- distribution, two stages
-  // hb_ready is a copy of the last stage, so it is high exactly while the
-  // top's own logic is out of reset.
+  // hb_ready falls at the edge that applies the reset to the top's own
+  // logic, and rises one edge after that logic leaves reset. The last credit
+  // pulse and upstream beat before a reset therefore still see it high.
   logic core_pin_q_n;
+  logic core_pin_qq_n;
   logic core_hold_q;
   logic core_zero_q;
 
   always_ff @(posedge clk) begin
     core_pin_q_n    <= core_pin_n;
+    core_pin_qq_n   <= core_pin_q_n;
     core_hold_q     <= core_hold;
     core_zero_q     <= core_zero;
     top_rst_n       <= {(NUM_PORTS+1){core_pin_q_n}};
@@ -112,24 +115,18 @@ module acs_reset_ctl
     port_ring_rst_n <= {NUM_PORTS{!core_zero_q}};
     head_hold       <= core_hold_q;
     head_zero       <= core_zero_q;
-    hb_ready        <= core_pin_q_n;
+    hb_ready        <= core_pin_qq_n;
   end
 
   // ---------------------------------------------------------------- epoch
-  // The epoch survives a core reset, so only both resets together clear it.
-  logic core_in_reset;
-  logic core_in_reset_q;
-  logic both_in_reset;
-
-  assign core_in_reset = !core_pin_n;
-  assign both_in_reset = !core_pin_n && !ring_pin_at_core_n;
-
+  // The epoch advances at the edge where hb_ready falls, so every item sent
+  // before the reset carries the epoch shown beside it. It survives a core
+  // reset alone and is cleared while a ring reset overlaps the core reset.
   always_ff @(posedge clk) begin
-    core_in_reset_q <= core_in_reset;
-    if (both_in_reset) begin
-      hb_epoch <= '0;
-    end else if (core_in_reset && !core_in_reset_q) begin
+    if (hb_ready && !core_pin_qq_n) begin
       hb_epoch <= hb_epoch + 1'b1;
+    end else if (!hb_ready && !ring_pin_at_core_n) begin
+      hb_epoch <= '0;
     end
   end
 

@@ -349,11 +349,15 @@ module acs_route
   logic       issue_pending;
   logic       issue_fence;
   logic       issue;
+  logic       has_credit;
   logic [3:0] issue_entry;
 
+  // A credit registered at the pin is spent in the same cycle, which closes
+  // the loop in four cycles so that four credits carry a request a cycle.
+  assign has_credit    = (credits_q != 3'd0) | credit_q;
   assign issue_entry   = issue_ptr_q[3:0];
-  assign issue_pending = (issue_ptr_q != tail_ptr_q) & (credits_q != 3'd0);
-  assign issue_fence   = (issue_ptr_q == tail_ptr_q) & (credits_q != 3'd0)
+  assign issue_pending = (issue_ptr_q != tail_ptr_q) & has_credit;
+  assign issue_fence   = (issue_ptr_q == tail_ptr_q) & has_credit
                        & update_hold & drained_q & ~fence_sent_q & ~fence_wait_q;
   assign issue         = issue_pending | issue_fence;
 

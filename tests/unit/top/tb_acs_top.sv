@@ -279,20 +279,24 @@ module tb_acs_top;
   end
 
   // ---------------------------------------------------------------- reset watch
-  // While the core is in reset, hb_ready must be low. The first edge at
-  // which partition 0 is out of reset is noted for the first-cycle request.
+  // While the core is in reset, hb_ready must be low. The top's flops take
+  // the registered reset one edge after it falls, so hb_ready is checked
+  // from that edge on. The first edge at which partition 0 is out of reset
+  // is noted for the first-cycle request.
   int     ready_in_reset = 0;
   longint port0_first_edge = 0;
   logic   port0_rst_n_q = 1'b0;
+  logic   top_rst_n_q = 1'b0;
 
   always @(posedge clk) begin
     if (dut.port_rst_n[0] && !port0_rst_n_q) begin
       port0_first_edge = edges + 1;
     end
     port0_rst_n_q = dut.port_rst_n[0];
-    if (!dut.u_reset_ctl.top_rst_n[NUM_PORTS] && hb_ready) begin
+    if (!dut.u_reset_ctl.top_rst_n[NUM_PORTS] && !top_rst_n_q && hb_ready) begin
       ready_in_reset++;
     end
+    top_rst_n_q = dut.u_reset_ctl.top_rst_n[NUM_PORTS];
   end
 
   // ---------------------------------------------------------------- unit under test
