@@ -165,7 +165,7 @@ package acs_ref_pkg;
     int           dest;
     int           window;
     int           gen;
-    int           request_index;
+    int           stream_index;
     longint       sop_cycle;
     bit           accepted;
     bit           measure;
@@ -184,7 +184,7 @@ package acs_ref_pkg;
       dest          = -1;
       window        = -1;
       gen           = 0;
-      request_index = 0;
+      stream_index  = 0;
       sop_cycle     = -1;
       accepted      = 0;
       measure       = 0;
@@ -391,22 +391,18 @@ package acs_ref_pkg;
     // ---------------------------------------------------------------- resets
 
     function void core_reset();
-      int keys [$];
       tables_valid     = 0;
       update_hold      = 0;
       control_doubtful = 0;
       drained_seen     = 0;
       fence_done_seen  = 0;
-      // Boundary levels held in flops may be cleared, so boundaries are
-      // treated as unknown until written again.
-      foreach (value[k])
-        if (k / 256 == TARGET_BOUNDARY)
-          keys.push_back(k);
-      foreach (keys[i]) begin
-        value.delete(keys[i]);
-        if (alternative.exists(keys[i]))
-          alternative.delete(keys[i]);
-      end
+    endfunction
+
+    function bit boundaries_known();
+      for (int k = 0; k < NUM_BOUNDARIES; k++)
+        if (!is_known(TARGET_BOUNDARY, k))
+          return 0;
+      return 1;
     endfunction
 
     // ---------------------------------------------------------------- ring access
@@ -436,13 +432,17 @@ package acs_ref_pkg;
             return 0;
           if (target == TARGET_WINDOW && index >= NUM_WINDOWS)
             return 0;
-          if (target == TARGET_BOUNDARY && op == OP_READ)
-            return 1;
           if (!update_hold && !control_doubtful)
             return 0;
-          if (drained_seen && !control_doubtful)
+          if (op == OP_READ) begin
+            if (drained_seen && !control_doubtful)
+              return 1;
+            needs = 1;
+            return 2;
+          end
+          if (fence_done_seen && !control_doubtful)
             return 1;
-          needs = 1;
+          needs = 2;
           return 2;
         end
         default:
@@ -627,8 +627,9 @@ package acs_ref_pkg;
     // items in flight by source * 2^16 + generation
     int                   outstanding [int];
 
-    int           request_count [NUM_PORTS];
-    int           tag_base [NUM_PORTS];
+    // unit tags by source, egress and VC
+    int           stream_count [NUM_PORTS][NUM_PORTS][NUM_VC];
+    int           tag_base [NUM_PORTS][NUM_PORTS][NUM_VC];
     int           gen [NUM_PORTS];
     bit           fence_allowed [NUM_PORTS];
 
@@ -651,18 +652,26 @@ package acs_ref_pkg;
             streams[e][s][vc] = new;
         untracked[e]       = new;
         up_expect[e]       = new;
-        request_count[e]   = 0;
-        tag_base[e]        = -1;
         gen[e]             = 0;
         fence_allowed[e]   = 0;
         drops_malformed[e] = 0;
         drops_blocked[e]   = 0;
       end
+      clear_tags();
       latency_max    = -1;
       latency_count  = 0;
       deepest_stream = 0;
       delivered      = 0;
       retired        = 0;
+    endfunction
+
+    function void clear_tags();
+      for (int s = 0; s < NUM_PORTS; s++)
+        for (int e = 0; e < NUM_PORTS; e++)
+          for (int vc = 0; vc < NUM_VC; vc++) begin
+            stream_count[s][e][vc] = 0;
+            tag_base[s][e][vc]     = -1;
+          end
     endfunction
 
     static function longint entry_key(int egress, int unsigned id);
@@ -686,8 +695,10 @@ package acs_ref_pkg;
         ROUTE_DROP_MALFORMED: drops_malformed[s]++;
         ROUTE_DROP_BLOCKED:   drops_blocked[s]++;
         default: begin
-          tlp.request_index = request_count[s];
-          request_count[s]++;
+          if (tlp.route == ROUTE_DIRECT || tlp.route == ROUTE_REDIRECT) begin
+            tlp.stream_index = stream_count[s][tlp.dest][tlp.vc()];
+            stream_count[s][tlp.dest][tlp.vc()]++;
+          end
           tlp.gen = gen[s];
           outstanding[gen_key(s, tlp.gen)]++;
           if (tlp.route != ROUTE_DIRECT) begin
@@ -740,11 +751,9 @@ package acs_ref_pkg;
     // ---------------------------------------------------------------- upstream
 
     function acs_tlp up_packet(int s, logic [127:0] hdr, logic [255:0] beats [$], bit tracked, bit fence,
-                               int dest, int tag, int epoch, int expected_epoch);
+                               int dest, int tag);
       acs_list #(acs_tlp) expect_list = up_expect[s];
       acs_tlp             tlp;
-      if (epoch != expected_epoch)
-        fail($sformatf("hb_up%0d: epoch %0d, hb_epoch %0d", s, epoch, expected_epoch));
       if (fence) begin
         if (!fence_allowed[s])
           fail($sformatf("hb_up%0d: fence without update_hold", s));
@@ -756,7 +765,6 @@ package acs_ref_pkg;
         if (tracked)
           fail($sformatf("hb_up%0d: fence marked tracked", s));
         fence_allowed[s] = 0;
-        request_count[s]++;
         return null;
       end
 
@@ -781,11 +789,14 @@ package acs_ref_pkg;
       if (tracked) begin
         if (dest != tlp.dest)
           fail($sformatf("hb_up%0d: %s with dest %0d", s, tlp.describe(), dest));
-        if (tag_base[s] < 0)
-          tag_base[s] = (tag - tlp.request_index) & 255;
-        else if (tag != ((tag_base[s] + tlp.request_index) & 255))
-          fail($sformatf("hb_up%0d: %s tag %0d, expected %0d (request %0d)", s, tlp.describe(), tag,
-                         (tag_base[s] + tlp.request_index) & 255, tlp.request_index));
+        // The tag's value after a reset is not specified, so the first
+        // tracked item of each stream sets the base.
+        if (tag_base[s][tlp.dest][tlp.vc()] < 0)
+          tag_base[s][tlp.dest][tlp.vc()] = (tag - tlp.stream_index) & 255;
+        else if (tag != ((tag_base[s][tlp.dest][tlp.vc()] + tlp.stream_index) & 255))
+          fail($sformatf("hb_up%0d: %s tag %0d, expected %0d (request %0d to egress %0d VC %0d)", s,
+                         tlp.describe(), tag, (tag_base[s][tlp.dest][tlp.vc()] + tlp.stream_index) & 255,
+                         tlp.stream_index, tlp.dest, tlp.vc()));
       end
       return tlp;
     endfunction
@@ -945,9 +956,8 @@ package acs_ref_pkg;
         for (int i = 0; i < list.size(); i++)
           voided[list.get(i).id] = 1;
         list.clear();
-        request_count[e] = 0;
-        tag_base[e]      = -1;
       end
+      clear_tags();
     endfunction
 
     // ---------------------------------------------------------------- end of run

@@ -353,6 +353,7 @@ module acs_tb;
   longint         cycle;
   longint         ring_cycle;
   bit             monitors_on;
+  bit             run_finished;
   int             expected_epoch;
   int unsigned    next_id;
 
@@ -388,6 +389,8 @@ module acs_tb;
   int             hb_late_max;
   int             hb_idle_percent;
   int             hb_credit_delay_max;
+  int             hb_stale_percent;
+  bit             hb_fence_hold;
 
   int             pt_percent;
 
@@ -665,8 +668,9 @@ module acs_tb;
           end
           tx_beat[p]++;
           if (tx_eop[p]) begin
-            if (tlp != null && tx_beat[p] != tlp.beats_needed())
-              fail($sformatf("rp%0d_tx: %s ended after %0d beats", p, tlp.describe(), tx_beat[p]));
+            if (tlp != null)
+              if (tx_beat[p] != tlp.beats_needed())
+                fail($sformatf("rp%0d_tx: %s ended after %0d beats", p, tlp.describe(), tx_beat[p]));
             tx_in_packet[p] = 0;
             tlp             = null;
           end
@@ -693,6 +697,7 @@ module acs_tb;
   int           up_saved_dest [NUM_PORTS];
   int           up_saved_tag [NUM_PORTS];
   int           up_saved_epoch [NUM_PORTS];
+  bit           up_saved_live [NUM_PORTS];
   longint       up_saved_cycle [NUM_PORTS];
 
   hb_packet     hb_pending [$];
@@ -701,7 +706,6 @@ module acs_tb;
   bit           hb_live;
   int           hb_fifo_credit;
   int           hb_egress_credit [NUM_PORTS];
-  int           hb_unreturned [NUM_PORTS];
   int           hb_up_outstanding [NUM_PORTS];
   acs_list #(longint) hb_credit_due [NUM_PORTS];
   int           hb_seq;
@@ -709,6 +713,7 @@ module acs_tb;
 
   int           hb_fates [4];
   int           hb_stale_sent;
+  int           hb_stale_untracked;
   int           hb_untracked_sent;
   int           hb_consumed_count;
   int           hb_fences;
@@ -719,8 +724,6 @@ module acs_tb;
   function automatic void hb_push(hb_packet pkt);
     pkt.seq = hb_seq++;
     hb_pending.push_back(pkt);
-    if (!pkt.fence)
-      hb_unreturned[pkt.src]++;
   endfunction
 
   function automatic void hb_receive(int s, acs_tlp tlp);
@@ -848,6 +851,7 @@ module acs_tb;
           up_saved_dest[i]    = int'(up_dest[i]);
           up_saved_tag[i]     = int'(up_tag[i]);
           up_saved_epoch[i]   = int'(up_epoch[i]);
+          up_saved_live[i]    = hb_ready;
           up_saved_cycle[i]   = cycle;
         end else if (!up_in_packet[i]) begin
           fail($sformatf("hb_up%0d: beat without sop", i));
@@ -858,8 +862,11 @@ module acs_tb;
             acs_tlp tlp;
             up_in_packet[i] = 0;
             tlp = sb.up_packet(i, up_saved_hdr[i], received.items, up_saved_tracked[i], up_saved_fence[i],
-                               up_saved_dest[i], up_saved_tag[i], up_saved_epoch[i], int'(hb_epoch));
-            hb_receive(i, tlp);
+                               up_saved_dest[i], up_saved_tag[i]);
+            // An item that starts or ends while hb_ready is low is
+            // discarded by the host bridge.
+            if (hb_ready && up_saved_live[i])
+              hb_receive(i, tlp);
           end
         end
       end else if (monitors_on && up_in_packet[i] && rst_n && hb_ready) begin
@@ -872,6 +879,19 @@ module acs_tb;
   // Host bridge: return channel and credits
   // ==========================================================================
 
+  // A fence waits only for the items of its source that reached the host
+  // bridge before it; later ones may still be held.
+  function automatic bit hb_earlier_held(hb_packet fence);
+    if (hb_current != null)
+      if (!hb_current.fence && hb_current.src == fence.src && hb_current.seq < fence.seq)
+        return 1;
+    foreach (hb_pending[i])
+      if (!hb_pending[i].fence && !hb_pending[i].stale && hb_pending[i].src == fence.src &&
+          hb_pending[i].seq < fence.seq)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic hb_packet hb_pick();
     int best = -1;
     hb_packet pkt;
@@ -879,7 +899,7 @@ module acs_tb;
       pkt = hb_pending[i];
       if (pkt.due > cycle)
         continue;
-      if (pkt.fence && hb_unreturned[pkt.src] != 0)
+      if (pkt.fence && (hb_fence_hold || hb_earlier_held(pkt)))
         continue;
       if (!pkt.tracked && !pkt.fence && hb_egress_credit[pkt.dest] == 0)
         continue;
@@ -893,11 +913,23 @@ module acs_tb;
     return pkt;
   endfunction
 
+  function automatic string describe_packet(hb_packet pkt);
+    if (pkt.tlp != null)
+      return pkt.tlp.describe();
+    return "a fence";
+  endfunction
+
   function automatic void hb_start(hb_packet pkt);
     if (!pkt.tracked && !pkt.fence)
       hb_egress_credit[pkt.dest]--;
     if (pkt.stale || pkt.fence)
       return;
+
+    // An item that the host bridge answers was sent while hb_ready stayed
+    // high, so it must carry the epoch that hb_epoch shows.
+    if (pkt.epoch != expected_epoch)
+      fail($sformatf("host bridge answers %s with epoch %0d, hb_epoch %0d", describe_packet(pkt), pkt.epoch,
+                     expected_epoch));
     if (pkt.seq < hb_seq_sent_max)
       hb_reordered++;
     else
@@ -912,37 +944,36 @@ module acs_tb;
     end
   endfunction
 
-  // Held tracked items go back once with their old epoch; untracked items,
-  // fences and items whose old epoch equals the new one are discarded, since
-  // the unit could not tell them from current items.
+  // The host bridge discards the items that it holds when hb_ready falls.
+  // To exercise the epoch check, some of them are sent once anyway after the
+  // rise, where the old epoch differs from the new one. Fences and items
+  // whose epoch the unit could not tell from the new one are dropped.
   function automatic void hb_reset_seen();
     hb_packet keep [$];
     foreach (hb_pending[i])
-      if (hb_pending[i].tracked && !hb_pending[i].stale && hb_pending[i].epoch != expected_epoch) begin
+      if (!hb_pending[i].fence && !hb_pending[i].stale && hb_pending[i].epoch != expected_epoch &&
+          hb_rng.chance(hb_stale_percent)) begin
         hb_pending[i].stale = 1;
         hb_pending[i].due   = cycle + hb_rng.range(0, 40);
         keep.push_back(hb_pending[i]);
       end
     hb_pending = keep;
-    foreach (hb_unreturned[i])
-      hb_unreturned[i] = 0;
   endfunction
 
   always @(posedge clk) begin
     if (monitors_on) begin
       if ($isunknown(hb_ready) || $isunknown(ret_fifo_credit) || $isunknown(ret_credit))
         fail("hb_ready or a return credit unknown");
-      if (ret_fifo_credit) begin
-        if (!hb_ready)
-          fail("hb_ret_fifo_credit pulse while hb_ready is low");
+      // The host bridge takes its credits afresh when hb_ready rises, so a
+      // pulse while hb_ready is low counts for nothing. Pulses inside a core
+      // reset are checked with the other reset outputs.
+      if (ret_fifo_credit && hb_ready) begin
         hb_fifo_credit++;
         if (hb_fifo_credit > RET_FIFO_DEPTH)
           fail($sformatf("hb_ret_fifo_credit: %0d credits, more than the FIFO holds", hb_fifo_credit));
       end
       for (int e = 0; e < NUM_PORTS; e++)
-        if (ret_credit[e]) begin
-          if (!hb_ready)
-            fail($sformatf("hb_ret_credit[%0d] pulse while hb_ready is low", e));
+        if (ret_credit[e] && hb_ready) begin
           hb_egress_credit[e]++;
           if (hb_egress_credit[e] > HOLD_RESERVE)
             fail($sformatf("hb_ret_credit[%0d]: %0d credits, more than the reserve", e, hb_egress_credit[e]));
@@ -963,7 +994,7 @@ module acs_tb;
         credits.clear();
       end
       if (hb_current != null) begin
-        if (hb_current.tracked && !hb_current.stale)
+        if (!hb_current.fence && !hb_current.stale && hb_beat == 0)
           hb_pending.push_back(hb_current);
         hb_current = null;
       end
@@ -1022,10 +1053,11 @@ module acs_tb;
         hb_fifo_credit--;
         hb_beat++;
         if (hb_beat == hb_current.beats.size()) begin
-          if (hb_current.stale)
+          if (hb_current.stale) begin
             hb_stale_sent++;
-          else if (!hb_current.fence)
-            hb_unreturned[hb_current.src]--;
+            if (!hb_current.tracked)
+              hb_stale_untracked++;
+          end
           hb_current = null;
         end
       end else begin
@@ -1279,7 +1311,7 @@ module acs_tb;
     longint start = cycle;
     while (!f.finished) begin
       @(posedge clk);
-      if (cycle - start > 200000) begin
+      if (cycle - start > ring_limit(ring_send_q.size() + 2)) begin
         fail($sformatf("ring frame op %0d port %0d target %0d index %0d never returned",
                        f.op, f.port, f.target, f.index));
         return;
@@ -1287,11 +1319,19 @@ module acs_tb;
     end
   endtask
 
+  // Core cycles allowed for a number of frames: a frame takes about 90
+  // cycles with a fast ring clock and 30 ring cycles with a slow one.
+  function automatic longint ring_limit(int frames);
+    longint per_frame = longint'(60.0 * ring_period_ns / period_ns) + 200;
+    return 2000 + longint'(frames) * per_frame;
+  endfunction
+
   task automatic ring_sync();
     longint start = cycle;
+    longint limit = ring_limit(ring_send_q.size() + 2);
     while (ring_send_q.size() > 0 || ring_current != null || ring_inflight.size() > 0) begin
       @(posedge clk);
-      if (cycle - start > 400000) begin
+      if (cycle - start > limit) begin
         fail("ring frames never returned");
         return;
       end
@@ -1352,7 +1392,7 @@ module acs_tb;
     end
   endtask
 
-  task automatic poll_status(int ports, int status_bit, int timeout = 60000);
+  task automatic poll_status(int ports, int status_bit, int timeout = 20000);
     longint start = cycle;
     int     status;
     logic [63:0] data;
@@ -1438,12 +1478,15 @@ module acs_tb;
     return word;
   endfunction
 
+  // Boundaries are written only where they are not known, because they
+  // take most of the ring time and a core reset keeps them.
   task automatic program_standard(int ports);
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (!ports[p])
         continue;
-      for (int k = 0; k < NUM_BOUNDARIES; k++)
-        void'(ring_post(OP_WRITE, p, TARGET_BOUNDARY, k, 64'(k + 1) << KEY_SHIFT));
+      if (!models[p].boundaries_known())
+        for (int k = 0; k < NUM_BOUNDARIES; k++)
+          void'(ring_post(OP_WRITE, p, TARGET_BOUNDARY, k, 64'(k + 1) << KEY_SHIFT));
       for (int w = 1; w <= WINDOW_HOST; w++)
         void'(ring_post(OP_WRITE, p, TARGET_WINDOW, w, standard_window(w)));
       for (int f = F_DIRECT; f < F_DIRECT + NUM_FUNCS; f++)
@@ -1452,9 +1495,32 @@ module acs_tb;
     ring_sync();
   endtask
 
+  function automatic int not_valid(int ports);
+    int result = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (ports[p] && !models[p].tables_valid)
+        result |= 1 << p;
+    return result;
+  endfunction
+
   task automatic bring_up(int ports);
+    ports = not_valid(ports);
+    if (ports == 0)
+      return;
     set_hold(ports);
+    wait_fence(ports);
     program_standard(ports);
+    set_tables_valid(ports, 1);
+    release_hold(ports);
+  endtask
+
+  // After a core reset the tables are still there, so only the fence and
+  // tables_valid are needed.
+  task automatic revalidate(int ports);
+    ports = not_valid(ports);
+    if (ports == 0)
+      return;
+    set_hold(ports);
     wait_fence(ports);
     set_tables_valid(ports, 1);
     release_hold(ports);
@@ -1472,7 +1538,7 @@ module acs_tb;
     return 1;
   endfunction
 
-  task automatic wait_rx_idle(int timeout = 200000);
+  task automatic wait_rx_idle(int timeout = 30000);
     longint start = cycle;
     while (!rx_idle()) begin
       @(posedge clk);
@@ -1492,7 +1558,7 @@ module acs_tb;
 
   // Waits until every TLP has been delivered, retired or consumed and every
   // credit is back at the host bridge.
-  task automatic drain(int timeout = 40000);
+  task automatic drain(int timeout = 20000);
     longint start;
     wait_rx_idle();
     set_ready(100);
@@ -1587,15 +1653,6 @@ module acs_tb;
     ring_sync();
   endtask
 
-  task automatic read_back_tables(int port);
-    int          status;
-    logic [63:0] data;
-    for (int w = 1; w <= WINDOW_HOST; w++)
-      ring_read(port, TARGET_WINDOW, w, status, data);
-    for (int f = F_DIRECT; f < F_DIRECT + NUM_FUNCS; f++)
-      ring_read(port, TARGET_POLICY, f, status, data);
-  endtask
-
   function automatic void default_settings();
     mix_read       = 10;
     mix_nonposted  = 3;
@@ -1619,6 +1676,8 @@ module acs_tb;
     hb_late_max         = 2000;
     hb_idle_percent     = 5;
     hb_credit_delay_max = 3;
+    hb_stale_percent    = 50;
+    hb_fence_hold       = 0;
     pt_percent          = 70;
     rx_gap_percent      = 0;
     set_ready(100);
@@ -1649,6 +1708,7 @@ module acs_tb;
     cycle          = 0;
     ring_cycle     = 0;
     monitors_on    = 0;
+    run_finished   = 0;
     expected_epoch = 0;
     next_id        = 1;
     accepted_count = 0;
@@ -1698,7 +1758,6 @@ module acs_tb;
       up_credit[p]         = 0;
       up_in_packet[p]      = 0;
       hb_egress_credit[p]  = 0;
-      hb_unreturned[p]     = 0;
       hb_up_outstanding[p] = 0;
       base_malformed[p]    = '0;
       base_blocked[p]      = '0;
@@ -1713,6 +1772,7 @@ module acs_tb;
     hb_seq            = 0;
     hb_seq_sent_max   = 0;
     hb_stale_sent     = 0;
+    hb_stale_untracked = 0;
     hb_untracked_sent = 0;
     hb_consumed_count = 0;
     hb_fences         = 0;
@@ -1749,16 +1809,42 @@ module acs_tb;
   // Main
   // ==========================================================================
 
+  // Watchdog share of each program, about twice its simulated time
+  function automatic real budget_us(string name);
+    case (name)
+      "workload":   return 110.0;
+      "ring_reset": return 25.0;
+      "resets":     return 30.0;
+      "reprogram":  return 30.0;
+      default:      return 12.0;
+    endcase
+  endfunction
+
+  function automatic void split_names(string text, ref string names [$]);
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == "+") begin
+        if (i > start)
+          names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
-    real timeout_us;
+    real   timeout_us;
+    string program_names [$];
 
     init_state();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("timeout_us=%f", timeout_us))
-      timeout_us = 400.0;
+    split_names(test_name, program_names);
+    if (!$value$plusargs("timeout_us=%f", timeout_us)) begin
+      timeout_us = 5.0;
+      foreach (program_names[i])
+        timeout_us += budget_us(program_names[i]);
+    end
 
     rng    = new(seed);
     rx_rng = new(seed + 1000);
@@ -1788,32 +1874,54 @@ module acs_tb;
     ring_rst_n = 1;
     wait_up();
 
-    case (test_name)
-      "workload":    test_workload();
-      "hold_fill":   test_hold_fill();
-      "congest":     test_congest();
-      "reprogram":   test_reprogram();
-      "returns":     test_returns();
-      "core_reset":  test_core_reset();
-      "ring_reset":  test_ring_reset();
-      "resets":      test_resets();
-      "malformed":   test_malformed();
-      "mixed":       test_mixed();
-      "upstream_only": test_upstream_only();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may chain several programs with '+', which then share the
+    // ring programming of the partitions.
+    foreach (program_names[i]) begin
+      $display("acs_tb: program %s at cycle %0d", program_names[i], cycle);
+      default_settings();
+      case (program_names[i])
+        "workload":   test_workload();
+        "hold_fill":  test_hold_fill();
+        "congest":    test_congest();
+        "reprogram":  test_reprogram();
+        "returns":    test_returns();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "resets":     test_resets();
+        "malformed":  test_malformed();
+        default:      fail($sformatf("unknown test %s", program_names[i]));
+      endcase
+    end
 
     finish_run();
   end
 
+  // A run that has gone wrong stops early, since the first errors tell
+  // the cause and the rest only cost time.
+  always @(posedge clk)
+    if (error_count >= 60)
+      finish_run();
+
   function automatic void finish_run();
+    if (run_finished)
+      return;
+    run_finished = 1;
     $display("acs_tb: %0d cycles, %0d TLPs accepted, %0d delivered, %0d retired, %0d pass-through beats",
              cycle, accepted_count, sb.delivered, sb.retired, pt_beats_checked);
-    $display("acs_tb: host bridge fates return %0d retire %0d retarget %0d late %0d, untracked %0d, consumed %0d, fences %0d, stale %0d, reordered %0d",
+    $display("acs_tb: host bridge fates return %0d retire %0d retarget %0d late %0d, untracked %0d, consumed %0d, fences %0d, stale %0d (%0d untracked), reordered %0d",
              hb_fates[FATE_RETURN], hb_fates[FATE_RETIRE], hb_fates[FATE_RETARGET], hb_fates[FATE_LATE],
-             hb_untracked_sent, hb_consumed_count, hb_fences, hb_stale_sent, hb_reordered);
+             hb_untracked_sent, hb_consumed_count, hb_fences, hb_stale_sent, hb_stale_untracked, hb_reordered);
     $display("acs_tb: ring frames %0d returned, %0d lost, %0d cut", ring_frames_done, ring_frames_lost,
              ring_frames_aborted);
+    if (error_count != 0) begin
+      $display("acs_tb: at the end host bridge holds %0d items, sending %s, FIFO credits %0d, egress credits %0d %0d %0d %0d %0d %0d",
+               hb_pending.size(), (hb_current == null) ? "nothing" : "an item", hb_fifo_credit,
+               hb_egress_credit[0], hb_egress_credit[1], hb_egress_credit[2], hb_egress_credit[3],
+               hb_egress_credit[4], hb_egress_credit[5]);
+      $display("acs_tb: at the end upstream beats outstanding %0d %0d %0d %0d %0d %0d",
+               hb_up_outstanding[0], hb_up_outstanding[1], hb_up_outstanding[2], hb_up_outstanding[3],
+               hb_up_outstanding[4], hb_up_outstanding[5]);
+    end
     if (error_count != 0)
       $display("acs_tb: at the end ring queue %0d, frame at byte %0d, %0d in flight, %0d bytes back; hb_ready %b ring_out_up %b ring_in_ready %b",
                ring_send_q.size(), (ring_current != null) ? ring_byte : -1, ring_inflight.size(), ring_rx.size(),

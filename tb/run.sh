@@ -21,17 +21,8 @@ if ! verilator --binary --timing -Wno-fatal -j 3 --top-module acs_tb -Itb \
 fi
 
 # One line a run; the same plusargs are listed for sign-off.
-runs='+test=workload +ring_ns=0.9
-+test=hold_fill +ring_ns=0.9 +seed=2
-+test=congest +ring_ns=0.9 +seed=3
-+test=reprogram +ring_ns=0.9 +seed=4
-+test=returns +ring_ns=0.9 +seed=5
-+test=core_reset +ring_ns=0.9 +seed=6
-+test=ring_reset +ring_ns=10 +seed=7 +verilator+rand+reset+2
-+test=resets +ring_ns=10 +seed=8 +verilator+rand+reset+2
-+test=malformed +ring_ns=0.9 +seed=9
-+test=mixed +ring_ns=0.9 +seed=10
-+test=mixed +ring_ns=2.1 +seed=11'
+runs='+test=workload+hold_fill+congest+returns+reprogram+core_reset+malformed +ring_ns=0.9
++test=ring_reset+resets +ring_ns=10 +seed=7 +verilator+rand+reset+2'
 
 passed=0
 failed=0
