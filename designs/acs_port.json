@@ -5,6 +5,7 @@
     "rtl/acs_buf_128x256.sv",
     "rtl/acs_egress.sv",
     "rtl/acs_egress_credit.sv",
+    "rtl/acs_egress_depart.sv",
     "rtl/acs_egress_feed.sv",
     "rtl/acs_egress_out.sv",
     "rtl/acs_ingress.sv",

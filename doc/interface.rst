@@ -311,7 +311,10 @@ The top counts, for each egress, the untracked items that it has sent toward
 it through the crossbar. When the fence leaves the return FIFO, the top takes a
 snapshot of these counts. It signals ``xbar_src_fence_done`` once every egress
 has returned as many ``xbar_dst_untracked_free`` pulses as its snapshot and
-shows ``xbar_dst_stream_empty`` for that source. Untracked items leave an
+shows ``xbar_dst_stream_empty`` for that source. That bit is low while the
+egress holds an entry of the source, and also while a packet of the source
+that has left its entry waits for ``rp_tx_`` to take its last beat. It rises
+at most two edges after that beat. Untracked items leave an
 egress in arrival order, so every untracked item that arrived before the fence
 has then left.
 

@@ -52,6 +52,7 @@ module egress_tb;
   always #5 clk = ~clk;
 
   int cyc;
+  int left_cyc [NUM_PORTS] = '{default: -100};
   always @(posedge clk) cyc <= cyc + 1;
 
   // ---------------------------------------------------------------- items
@@ -326,6 +327,16 @@ module egress_tb;
           held += POSTED_DEPTH - cred_posted[stream_of(src, vc)] + NP_DEPTH - cred_np[stream_of(src, vc)];
         end
       end
+      // A packet popped from its entry still counts until rp_tx_ has taken
+      // its last beat, and the status shows that two edges later.
+      for (int id = 0; id < n_items; id++) begin
+        if (it_src[id] == src && it_sent[id] && !it_done[id] && !it_untracked[id] && !it_retire[id]) begin
+          held++;
+        end
+      end
+      if (cyc - left_cyc[src] <= 2) begin
+        held++;
+      end
       if (rst_n && !xbar_dst_stream_empty[src] && held == 0) begin
         fail($sformatf("stream_empty[%0d] low with no entry of that source", src));
       end
@@ -386,6 +397,9 @@ module egress_tb;
         out_beat++;
         if (rp_tx_eop) begin
           it_done[id] = 1'b1;
+          if (!it_untracked[id]) begin
+            left_cyc[it_src[id]] = cyc;
+          end
           delivered++;
           out_item = -1;
         end
