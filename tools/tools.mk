@@ -32,6 +32,10 @@ SIM          := poppy
 SIM_RUN       = $(SIM) sim
 SIM_VERILATE  = $(SIM) verilate
 
+# Gate netlists in four states, without the cells' timing paths and checks;
+# the bench's top module and then its files follow the last word.
+SIM_GATES     = $(SIM_RUN) -nospecify --threads $(THREADS) --top
+
 # ---------------------------------------------------------------- equivalence
 EQUIV := eqcheck
 
