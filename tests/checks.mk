@@ -1,0 +1,70 @@
+# ============================================================================
+# checks.mk : scan shift and reset checks of both levels
+# ============================================================================
+
+.PHONY: scan-shift test-scan-shift xcheck test-xcheck
+
+CHECK_DIR    := $(BUILD_DIR)/checks
+CELL_MODELS  := $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
+MACRO_MODELS := $(sort $(wildcard models/*.v))
+KIT_MODELS    = $(PLATFORM_DIR)/verilog/stdcell
+
+CHECK_ENV = SIM_GATES='$(SIM_GATES)'
+
+# ---------------------------------------------------------------- cell models
+# The kit models its RVT cells only. The LVT and SLVT cells have the same
+# function, so each takes the RVT model under its own name.
+$(CHECK_DIR)/cells_%.v: $(PLATFORM_DIR)/.stamp
+	@mkdir -p $(@D)
+	for model in $(KIT_MODELS)/asap7sc7p5t_*.v $(KIT_MODELS)/empty.v; do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $$model; \
+	done > $@
+
+# ---------------------------------------------------------------- placed netlists
+$(PORT_DIR)/5_place.v: $(PORT_DIR)/5_place.odb tests/scan_netlist.tcl
+	$(call layout_run,$(PORT_ENV),tests/scan_netlist.tcl,$(PORT_DIR)/scan_netlist.log)
+
+$(TOP_DIR)/5_place.v: $(TOP_DIR)/5_place.odb tests/scan_netlist.tcl
+	$(call layout_run,$(TOP_ENV),tests/scan_netlist.tcl,$(TOP_DIR)/scan_netlist.log)
+
+# ---------------------------------------------------------------- scan shift
+# The top runs with the placed partition netlist in each of its six
+# instances, so the partitions' chains are shifted through the top's ports.
+SHIFT_PORT = tests/scan_shift.py --level acs_port --netlist $(PORT_DIR)/5_place.v \
+  --chains $(PORT_DIR)/reports/scan_chains.txt --models $(CELL_MODELS) $(MACRO_MODELS)
+SHIFT_TOP  = tests/scan_shift.py --level acs_top --netlist $(TOP_DIR)/5_place.v \
+  --chains $(TOP_DIR)/reports/scan_chains.txt --partition-netlist $(PORT_DIR)/5_place.v \
+  --partition-chains $(PORT_DIR)/reports/scan_chains.txt --partitions 6 \
+  --models $(CELL_MODELS) $(MACRO_MODELS)
+SHIFT_INPUTS = $(CELL_MODELS) $(PORT_DIR)/5_place.v $(TOP_DIR)/5_place.v
+
+scan-shift: $(SHIFT_INPUTS)
+	@status=0; \
+	$(CHECK_ENV) $(SHIFT_PORT) --dir $(CHECK_DIR)/shift_port || status=1; \
+	$(CHECK_ENV) $(SHIFT_TOP) --dir $(CHECK_DIR)/shift_top || status=1; \
+	exit $$status
+
+test-scan-shift: $(SHIFT_INPUTS)
+	@status=0; \
+	$(CHECK_ENV) $(SHIFT_PORT) --dir $(CHECK_DIR)/shift_port_swap --swap || status=1; \
+	$(CHECK_ENV) $(SHIFT_TOP) --dir $(CHECK_DIR)/shift_top_swap --swap || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------- unknowns after reset
+XCHECK_PORT = tests/xcheck.py --level acs_port --netlist $(PORT_DIR)/1_synth.v \
+  --models $(CELL_MODELS) $(MACRO_MODELS)
+XCHECK_TOP  = tests/xcheck.py --level acs_top --netlist $(TOP_DIR)/1_synth.v \
+  --partition-netlist $(PORT_DIR)/1_synth.v --models $(CELL_MODELS) $(MACRO_MODELS)
+XCHECK_INPUTS = $(CELL_MODELS) $(PORT_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
+
+xcheck: $(XCHECK_INPUTS)
+	@status=0; \
+	$(CHECK_ENV) $(XCHECK_PORT) --dir $(CHECK_DIR)/xcheck_port || status=1; \
+	$(CHECK_ENV) $(XCHECK_TOP) --dir $(CHECK_DIR)/xcheck_top || status=1; \
+	exit $$status
+
+test-xcheck: $(XCHECK_INPUTS)
+	@status=0; \
+	$(CHECK_ENV) $(XCHECK_PORT) --dir $(CHECK_DIR)/xcheck_port_unreset --unreset rp_rx_ready || status=1; \
+	$(CHECK_ENV) $(XCHECK_TOP) --dir $(CHECK_DIR)/xcheck_top_unreset --unreset hb_ready || status=1; \
+	exit $$status
