@@ -90,3 +90,4 @@ FORCE:
 # ---------------------------------------------------------------- layout
 -include flow/pnr.mk
 include model/model.mk
+include tests/checks.mk

@@ -58,6 +58,10 @@ step "withdrawn macro" flow/check_withdrawn.sh build/platform/asap7 \
   build/acs_port/5_place.def build/acs_top/5_place.def build/acs_port/1_synth.v build/acs_top/1_synth.v
 step "floorplan targets" make check-floorplan
 step "floorplan check on faulty layouts" make test-check-floorplan
+step "scan shift" make scan-shift
+step "scan shift on a broken chain" make test-scan-shift
+step "unknowns after reset" make xcheck
+step "unknowns after reset on a faulty netlist" make test-xcheck
 
 # ---------------------------------------------------------------- early sign-off
 step "signoff acs_port early" \
