@@ -27,14 +27,8 @@ module acs_egress_out
 
   localparam int BEAT_W = HDR_W + FLIT_W;
   localparam int DEPTH  = 3;
-  localparam int OUT_W  = 3 + BEAT_W;
-  localparam int GROUP  = 8;
-  localparam int COPIES = (OUT_W + GROUP - 1) / GROUP;
 
-  logic [COPIES-1:0] advance_q;
-  logic [OUT_W-1:0]  next_all;
-  logic [OUT_W-1:0]  last_all;
-  logic [OUT_W-1:0]  shown_all;
+  logic              advance_q;
   logic [1:0]        queue_mark [DEPTH];
   logic [BEAT_W-1:0] queue      [DEPTH];
   logic [1:0]        wr_ptr;
@@ -42,20 +36,20 @@ module acs_egress_out
   logic [1:0]        count;
   logic              pop;
   logic              load;
-  logic              advance;
   logic              take;
+  logic              show;
   logic [1:0]        head_mark;
   logic [BEAT_W-1:0] head_beat;
 
   logic              next_valid;
   logic [1:0]        next_mark;
   logic [BEAT_W-1:0] next_beat;
-  logic              last_valid;
-  logic [1:0]        last_mark;
-  logic [BEAT_W-1:0] last_beat;
-  logic              shown_valid;
-  logic [1:0]        shown_mark;
-  logic [BEAT_W-1:0] shown_beat;
+  logic              next_valid_d;
+  logic [1:0]        next_mark_d;
+  logic [BEAT_W-1:0] next_beat_d;
+  logic              out_valid_n;
+  logic [1:0]        out_mark_n;
+  logic [BEAT_W-1:0] out_beat_n;
 
   function automatic logic [1:0] q_next(input logic [1:0] ptr);
     logic [1:0] result;
@@ -119,61 +113,51 @@ module acs_egress_out
     end
   end
 
-  // ---------------------------------------------------------------- output pair
-  // Whether the shown beat was taken is known only at the next edge. The
-  // last shown beat is kept, its successor is held beside it, and a register
-  // loaded from rp_tx_ready picks one of the two for the pins. The pick is
-  // kept in one copy for every eight pins, so that each pin is one mux behind
-  // a flop within the port budget.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      advance_q <= '1;
-    end else begin
-      advance_q <= {COPIES{rp_tx_ready | ~shown_valid}};
-    end
-  end
+  // ---------------------------------------------------------------- successor and output registers
+  // The pins come straight from the output registers, and only their enable
+  // sees rp_tx_ready within the cycle. The successor and the queue act on a
+  // registered copy of that enable, so rp_tx_ready reaches a few clock gates
+  // and not the wide selects. The output registers hold the complement: the
+  // library's flops have only an inverting output, which then drives the pin
+  // with no gate behind it.
+  assign load = advance_q | ~next_valid;
+  assign show = rp_tx_ready | out_valid_n;
 
-  assign advance = advance_q[0];
-  assign load    = advance | ~next_valid;
+  assign next_valid_d = load ? count != 2'd0 : next_valid;
+  assign next_mark_d  = load ? head_mark : next_mark;
+  assign next_beat_d  = load ? head_beat : next_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_valid <= 1'b0;
-      next_mark  <= '0;
-      last_valid <= 1'b0;
-      last_mark  <= '0;
+      advance_q   <= 1'b1;
+      next_valid  <= 1'b0;
+      next_mark   <= '0;
+      out_valid_n <= 1'b1;
+      out_mark_n  <= '1;
     end else begin
-      last_valid <= shown_valid;
-      last_mark  <= shown_mark;
-      if (load) begin
-        next_valid <= count != 2'd0;
-        next_mark  <= head_mark;
+      advance_q   <= show;
+      next_valid  <= next_valid_d;
+      next_mark   <= next_mark_d;
+      if (show) begin
+        out_valid_n <= ~next_valid_d;
+        out_mark_n  <= ~next_mark_d;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    last_beat <= shown_beat;
     if (load) begin
       next_beat <= head_beat;
     end
-  end
-
-  assign next_all = {next_valid, next_mark, next_beat};
-  assign last_all = {last_valid, last_mark, last_beat};
-
-  always_comb begin
-    for (int i = 0; i < OUT_W; i++) begin
-      shown_all[i] = advance_q[i / GROUP] ? next_all[i] : last_all[i];
+    if (show) begin
+      out_beat_n <= ~next_beat_d;
     end
   end
 
-  assign {shown_valid, shown_mark, shown_beat} = shown_all;
-
-  assign rp_tx_valid = shown_valid;
-  assign rp_tx_sop   = shown_mark[1];
-  assign rp_tx_eop   = shown_mark[0];
-  assign rp_tx_hdr   = shown_beat[FLIT_W +: HDR_W];
-  assign rp_tx_data  = shown_beat[FLIT_W-1:0];
+  assign rp_tx_valid = ~out_valid_n;
+  assign rp_tx_sop   = ~out_mark_n[1];
+  assign rp_tx_eop   = ~out_mark_n[0];
+  assign rp_tx_hdr   = ~out_beat_n[FLIT_W +: HDR_W];
+  assign rp_tx_data  = ~out_beat_n[FLIT_W-1:0];
 
 endmodule

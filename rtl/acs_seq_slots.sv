@@ -21,7 +21,10 @@ module acs_seq_slots
   localparam int CRED_W = $clog2(POOL + FREES + 1);
 
   logic [POOL-1:0]   free_map;
-  logic [POOL-1:0]   lowest;
+  logic [POOL-1:0]   kept;
+  logic [POOL-1:0]   pick;
+  logic [POOL-1:0]   next_pick;
+  logic [SLOT_W-1:0] next_slot;
   logic [POOL-1:0]   returned;
   logic [CRED_W-1:0] owed;
   logic [CRED_W-1:0] owed_less;
@@ -31,16 +34,30 @@ module acs_seq_slots
   logic              slot_free_q;
 
   // ---------------------------------------------------------------- allocation
-  // The allocator grants only against freed slots, so the map is never
-  // empty when a notice asks for one.
-  assign lowest = free_map & (~free_map + 1'b1);
+  // The next notice's slot is picked a cycle ahead and registered, so the
+  // wide fanout of alloc_slot starts at a flop. A slot returned in this
+  // cycle can be picked only from the next one, which never starves a
+  // notice: its credit's pulse left at an earlier edge, and a slot is in the
+  // map by the edge that sends its pulse.
+  assign kept      = alloc ? free_map & ~pick : free_map;
+  assign next_pick = kept & (~kept + 1'b1);
 
   always_comb begin
-    alloc_slot = '0;
+    next_slot = '0;
     for (int i = 0; i < POOL; i++) begin
-      if (lowest[i]) begin
-        alloc_slot = alloc_slot | SLOT_W'(i);
+      if (next_pick[i]) begin
+        next_slot = next_slot | SLOT_W'(i);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick       <= POOL'(1);
+      alloc_slot <= '0;
+    end else begin
+      pick       <= next_pick;
+      alloc_slot <= next_slot;
     end
   end
 
@@ -59,10 +76,8 @@ module acs_seq_slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map <= '1;
-    end else if (alloc) begin
-      free_map <= (free_map & ~lowest) | returned;
     end else begin
-      free_map <= free_map | returned;
+      free_map <= kept | returned;
     end
   end
 

@@ -40,18 +40,22 @@ module acs_xbar_out
 
   localparam int SIDE_W = 3 + 1 + 1 + 1;
   localparam int DELAY  = 3;
+  localparam int BEAT_W = HDR_W + FLIT_W;
+  localparam int SLICE  = 64;
+  localparam int SLICES = BEAT_W / SLICE;
 
   logic [DELAY-1:0][NUM_PORTS:0]  sel_pipe;
   logic [DELAY-1:0][SIDE_W-1:0]   side_pipe;
   logic [DELAY-1:0][TAG_W-1:0]    tag_pipe;
   logic [NUM_PORTS:0]             sel;
+  logic [SLICES-1:0][NUM_PORTS:0] sel_slice;
   logic [SIDE_W-1:0]              side;
 
   logic                           mux_valid;
   logic                           mux_sop;
   logic                           mux_eop;
-  logic [HDR_W-1:0]               mux_hdr;
-  logic [FLIT_W-1:0]              mux_data;
+  logic [NUM_PORTS:0][BEAT_W-1:0] in_beat;
+  logic [BEAT_W-1:0]              mux_beat;
 
   logic                           mid_valid;
   logic                           mid_sop;
@@ -65,10 +69,13 @@ module acs_xbar_out
 
   // ---------------------------------------------------------------- select delay
   // The owner is set at the grant edge G, and the source's first beat
-  // reaches the first stage at G+3, so the select is three edges late.
+  // reaches the first stage at G+3, so the select is three edges late. Its
+  // last stage is kept once for every 64 bits of the beat, because one copy
+  // cannot reach muxes spread over the whole crossbar in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sel_pipe  <= '0;
+      sel_slice <= '0;
       side_pipe <= '0;
     end else begin
       sel_pipe[0]  <= route_sel;
@@ -77,6 +84,7 @@ module acs_xbar_out
         sel_pipe[d]  <= sel_pipe[d-1];
         side_pipe[d] <= side_pipe[d-1];
       end
+      sel_slice <= {SLICES{sel_pipe[DELAY-2]}};
     end
   end
 
@@ -95,18 +103,24 @@ module acs_xbar_out
 
   // ---------------------------------------------------------------- mux, without the own partition
   always_comb begin
+    for (int k = 0; k <= NUM_PORTS; k++) begin
+      in_beat[k] = {in_hdr[k], in_data[k]};
+    end
+  end
+
+  always_comb begin
     mux_valid = 1'b0;
     mux_sop   = 1'b0;
     mux_eop   = 1'b0;
-    mux_hdr   = '0;
-    mux_data  = '0;
+    mux_beat  = '0;
     for (int k = 0; k <= NUM_PORTS; k++) begin
       if (k != EGRESS) begin
         mux_valid |= sel[k] && in_valid[k];
         mux_sop   |= sel[k] && in_sop[k];
         mux_eop   |= sel[k] && in_eop[k];
-        mux_hdr   |= {HDR_W{sel[k]}} & in_hdr[k];
-        mux_data  |= {FLIT_W{sel[k]}} & in_data[k];
+        for (int b = 0; b < BEAT_W; b++) begin
+          mux_beat[b] |= sel_slice[b / SLICE][k] && in_beat[k][b];
+        end
       end
     end
   end
@@ -141,8 +155,8 @@ module acs_xbar_out
   // library's flops have only an inverting output, so this spares an
   // inverter on every bit between the stages and at the pins.
   always_ff @(posedge clk) begin
-    mid_hdr    <= mux_hdr;
-    mid_data   <= mux_data;
+    mid_hdr    <= mux_beat[FLIT_W +: HDR_W];
+    mid_data   <= mux_beat[FLIT_W-1:0];
     dst_hdr_n  <= ~mid_hdr;
     dst_data_n <= ~mid_data;
   end
