@@ -90,6 +90,8 @@ set synchronizers   {}
 
 # ---------------------------------------------------------------- place
 set place_density   0.70
+set place_options   {}
+set place_regions   {}
 set routing_layers  M2-M6
 set clock_layers    M4-M6
 set layer_adjust    0.25

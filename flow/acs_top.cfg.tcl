@@ -33,15 +33,17 @@ set pin_layers_vertical   {M5 M3}
 set pin_layers_horizontal {M4 M6}
 set pin_depth             0.384
 # The middle group stays west of the clock, since partition 3's upstream
-# pins begin just east of the middle.
+# pins begin just east of the middle. The pass-through keeps to the south
+# band of the spine, below the crossbar, whose channels fill the rows next
+# to the partitions.
 set pin_spans {
   south {hb_ret_* hb_ready hb_epoch*}                    0.390 0.460
   south {scan_in* rst_n}                                 0.461 0.480
   south {scan_en scan_out*}                              0.481 0.4985
   south {clk}                                            0.4995 0.5005
-  west  {pt_in_*}                                        0.020 0.300
+  west  {pt_in_*}                                        0.010 0.140
   west  {ring_clk ring_rst_n ring_in_* ring_out_*}       0.305 0.360
-  east  {pt_out_*}                                       0.020 0.300
+  east  {pt_out_*}                                       0.010 0.140
 }
 
 # ---------------------------------------------------------------- power
@@ -94,6 +96,24 @@ set synchronizers   {*sync*stage1* *reset*stage1*}
 
 # ---------------------------------------------------------------- place
 set place_density   0.60
+
+# The crossbar's muxes crowd their wires at the middle of the spine, where
+# the global router finds more demand than tracks, so cells there are
+# swollen to spread them.
+set place_options   {-routability_driven}
+
+# Regions: name, flop patterns, then x span as shares of the core's width
+# and y span as shares of the spine's height. The pass-through stages stand
+# where the three wire segments keep about the same slack, with 330 ps taken
+# at each pin and a flop's weak output driving the middle and east
+# segments. The allocators and request queues stand in a tight block at the
+# middle, next to the partitions, so that no request crosses more than half
+# the spine and the allocation loop stays short.
+set place_regions {
+  pass_in     {u_pass.stage1_*}         0.343 0.363  0.03 0.40
+  pass_out    {u_pass.stage2_*}         0.808 0.828  0.03 0.40
+  allocators  {u_alloc_array.*}         0.475 0.525  0.62 0.98
+}
 set routing_layers  M2-M7
 set clock_layers    M4-M7
 set layer_adjust    0.25

@@ -12,8 +12,126 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjust
 
+# ---------------------------------------------------------------- regions
+# The placer fences a region: its members are placed inside the box and
+# every other cell outside it. Logic carries no unit names, so a region
+# takes its flops by name and then the cells that drive nothing but those
+# flops and each other, or the unit's logic would crowd round the box.
+proc region_members {patterns} {
+  global scan_master
+  set inside [dict create]
+  set frontier {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_master} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set inside $inst 1
+        lappend frontier $inst
+        break
+      }
+    }
+  }
+
+  # Input cones back to flops, ports, macros and clock gates
+  set cone {}
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+          set cell [$driver getInst]
+          if {![$driver isOutputSignal] || [dict exists $inside $cell]} {
+            continue
+          }
+          set master [$cell getMaster]
+          if {[$master isBlock] || [$master isSequential]} {
+            continue
+          }
+          dict set inside $cell 1
+          lappend cone $cell
+          lappend next $cell
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  # Shared logic stays free
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set kept {}
+    foreach cell $cone {
+      set shared 0
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$iterm getNet] getBTerms]] > 0} {
+          set shared 1
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $inside [$load getInst]]} {
+            set shared 1
+          }
+        }
+      }
+      if {$shared} {
+        dict unset inside $cell
+        set changed 1
+      } else {
+        lappend kept $cell
+      }
+    }
+    set cone $kept
+  }
+  return [dict keys $inside]
+}
+
+set core [$block getCoreArea]
+foreach {name patterns x_from x_to y_from y_to} $place_regions {
+  set region [odb::dbRegion_create $block $name]
+  set x_low  [expr {[micron [$core xMin]] + $x_from * [micron [$core dx]]}]
+  set x_high [expr {[micron [$core xMin]] + $x_to * [micron [$core dx]]}]
+  set y_low  [expr {[micron [$core yMin]] + $y_from * $spine_height}]
+  set y_high [expr {[micron [$core yMin]] + $y_to * $spine_height}]
+  odb::dbBox_create $region [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]
+
+  set region_cells [region_members $patterns]
+  if {[llength $region_cells] == 0} {
+    error "place: region $name holds no cell"
+  }
+  set area 0.0
+  foreach inst $region_cells {
+    $region addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+  }
+  puts [format "region %-12s %5d cells, %.1f um2 in %.1f-%.1f x %.1f-%.1f um" \
+    $name [llength $region_cells] $area $x_low $x_high $y_low $y_high]
+}
+
 # ---------------------------------------------------------------- global placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
+
+# ---------------------------------------------------------------- setup repair
+# The placer buffers long wires for slew alone, in chains of small buffers.
+# A setup repair buffers and sizes them again for timing. The logic keeps its
+# form, which keeps the netlist's equivalence check short. It runs before
+# the chains are stitched, because its buffering may put an inverter pair
+# behind a flop, and the chain check cannot follow a scan input taken
+# behind one.
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+set design_wns [worst_slack -max]
+set design_tns [total_negative_slack -max]
+repair_timing -setup -skip_pin_swap
 
 # ---------------------------------------------------------------- scan chains
 source $flow_dir/stitch.tcl
@@ -21,6 +139,16 @@ source $flow_dir/stitch.tcl
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# The stitch and the legalization lengthen late paths again. This pass has
+# inverters barred, so that it buffers with buffers alone and every scan
+# input stays where the chain check can follow it.
+estimate_parasitics -placement
+set_dont_use INV*
+repair_timing -setup -skip_pin_swap
+unset_dont_use INV*
+set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -78,6 +206,8 @@ set summary [open $reports/place_summary.txt w]
 puts $summary [format "%-22s %.1f" wns_ps [worst_slack -max]]
 puts $summary [format "%-22s %.1f" tns_ps [total_negative_slack -max]]
 puts $summary [format "%-22s %.1f" hold_wns_ps [worst_slack -min]]
+puts $summary [format "%-22s %.1f" wns_before_repair_ps $design_wns]
+puts $summary [format "%-22s %.1f" tns_before_repair_ps $design_tns]
 puts $summary [format "%-22s %d"   cells $cells]
 puts $summary [format "%-22s %.1f" cell_area_um2 $cell_area]
 puts $summary [format "%-22s %.1f" macro_area_um2 $macro_area]
@@ -88,8 +218,8 @@ puts $summary [format "%-22s %d"   scan_enable_pins $enable_pins]
 close $summary
 
 # ---------------------------------------------------------------- congestion
-# Global routing here only measures congestion; the database was saved
-# before it.
+# Global routing here only measures congestion and the timing of routed
+# wires; the database was saved before it.
 global_route -congestion_report_file $reports/place_congestion.rpt -allow_congestion
 
 set overflow 0
@@ -102,7 +232,14 @@ foreach line [split [read $congestion] "\n"] {
   }
 }
 close $congestion
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -fields {capacitance slew fanout} -digits 1 \
+  > $reports/place_route_paths.txt
+
 set summary [open $reports/place_summary.txt a]
 puts $summary [format "%-22s %d" route_overflow $overflow]
 puts $summary [format "%-22s %d" congested_edges $hot_spots]
+puts $summary [format "%-22s %.1f" route_wns_ps [worst_slack -max]]
+puts $summary [format "%-22s %.1f" route_tns_ps [total_negative_slack -max]]
 close $summary
