@@ -178,9 +178,13 @@ reset. They are placed along the 990 um bus where the three wire segments fit
 their budgets. The input and output segments have about 355 ps and 330 ps
 after the 330 ps edge delays, the uncertainty, OCV and the register's own
 delays, and the middle segment about 630 ps. Shared in that ratio, stage 1
-stands about 270 um from the west edge and stage 2 about 740 um. These
-positions are estimates that assume the same buffered-wire delay per micron
-on every segment, and placed timing decides them.
+would stand about 270 um from the west edge and stage 2 about 740 um, if
+every segment had the same buffered-wire delay per micron. Placed timing
+moved them. Stage 2's flop drives the east pins through a weak output, so
+the east segment must be shorter, and the stages are held at 0.35 and 0.82
+of the core width (about 375 um and 875 um on the 1,074 um core), with the
+pins in the spine's lower band below the crossbar's rows. All three
+segments meet at placement (layout run top-4).
 
 4 Credit loops
 ==============

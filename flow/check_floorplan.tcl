@@ -377,7 +377,8 @@ proc first_stage {flop} {
 }
 
 # Next link of a chain: the scan input or scan_out port that a net reaches
-# through buffers, which repair may have shared with functional loads.
+# through buffers and inverters, which repair and the stitch may have shared
+# with functional loads. The shift simulation checks the polarity.
 proc next_flop {net} {
   global scan_master
   set found {}
@@ -394,7 +395,7 @@ proc next_flop {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI" && [[$inst getMaster] getName] eq $scan_master} {
         lappend found [list flop $inst]
-      } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
