@@ -17,10 +17,10 @@ fixes are in the Loftus-ACS interface specification. Severity is serious where
 the case loses data, breaks order, deadlocks or misses a target, and minor
 where it only removes margin.
 
-Bench runs are named by their plusargs. So far only the two Murphi
-models have run (Loftus-ACS specification, section 12.3). The bench runs, the
-timing and layout checks and the sign-off checks named below have not run
-yet.
+Bench programs are named by their plusargs (``+test=congest`` and so on).
+The bench chains them into two runs, listed with their results in section
+3. The timing, layout and sign-off checks named below have not all run yet:
+section 3 says which have.
 
 2 Findings
 ==========
@@ -211,3 +211,84 @@ The findings are listed below.
        come back and every egress has delivered that source's earlier items.
      - Messages model, whose findings F2, F3 and F4 on this fix are open
        (Loftus-ACS specification, section 12.4); ``+test=reprogram``.
+
+3 Runs that cover the findings
+==============================
+
+The bench has two runs, each a chain of programs after one programming of
+every partition's tables. The results below are those of ``sh tb/run.sh`` on
+the RTL of this revision.
+
+.. table:: Bench runs
+
+   ===  ===============================================================  ==========================================
+   Run  Plusargs                                                         Result
+   ===  ===============================================================  ==========================================
+   A    ``+test=workload+hold_fill+congest+returns+reprogram``           fails one check: egress 3 in ``congest``
+        ``+core_reset+malformed +ring_ns=0.9``                           delivers 0.83 flits a cycle, where 0.95
+                                                                         is asked (finding B-1); every other check
+                                                                         passes, ``egress_gbyte_s`` is 38.70 and
+                                                                         ``peer_latency_max_cycles`` 21
+   B    ``+test=ring_reset+resets +ring_ns=10 +seed=7``                  passes
+        ``+verilator+rand+reset+2``
+   ===  ===============================================================  ==========================================
+
+DR-9 and DR-12 are judged by the floorplan check and the global-route
+congestion of the placed design (Loftus-ACS layout runs). DR-10 needs the
+routed power grid, and no IR drop has been computed yet. DR-1 is also judged
+by the placed timing of the request and grant paths, which meets at both
+levels after placement-stage repair, and not yet on routed wires.
+
+4 Findings from the bench
+=========================
+
+The bench found the faults below in the design. The first is open.
+
+.. list-table:: Bench findings
+   :header-rows: 1
+   :widths: 6 7 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - B-1
+     - serious
+     - Each egress is fed by one source (port s to port 5-s), with one write
+       in eight redirected and a 64-cycle translation round trip. While the
+       source sends a redirected write upstream for 8 cycles, only a return
+       can fill its egress's crossbar output. A waiting return is granted
+       first at the next packet boundary, so it takes the output while the
+       source has direct writes ready, and the source waits. Both channels
+       are full only if every return is ready exactly when the next redirect
+       goes up, which a return delay of more than 64 cycles never allows. The
+       egress delivers 38.7 GB/s, where 43.0 is the target, and egress 3 in
+       ``congest`` 0.83 flits a cycle. ``POSTED_DEPTH`` of 16 gives the same
+       38.95 GB/s, so the entry credits are not the limit.
+     - Open. The return shares the egress's one crossbar output with the
+       direct path, so the sum of both must be exactly one flit a cycle.
+       Ways out are a second input into each egress for returns, or letting
+       a source's younger redirect go upstream while its older direct write
+       waits for an output that a return holds, with the entry notices still
+       in source order. Both change the architecture and the interface.
+     - ``+test=workload`` figure ``egress_gbyte_s``; ``+test=congest``.
+   * - B-2
+     - serious
+     - A direct write stalled at ``rp_tx_ready`` after leaving its tracker
+       entry let ``xbar_dst_stream_empty`` rise, so a fence completed while
+       an earlier item of its port had not been delivered.
+     - Fixed. The egress counts each source's packets past the tracker until
+       their last beat is taken, and keeps the status low meanwhile
+       (Loftus-ACS interface specification, section 5.3).
+     - ``+test=reprogram`` (a direct write and an untracked item stuck at
+       their egress keep the fence open).
+   * - B-3
+     - serious
+     - The request credit loop took five cycles with four credits, so
+       crossed one-flit writes ran at 400 in 500 cycles, and freed ingress
+       slots counted one edge late.
+     - Fixed. The credit counts in the cycle it arrives at the pin, and a
+       freed slot counts at once.
+     - ``+test=hold_fill`` (one-flit writes at one a cycle).
+

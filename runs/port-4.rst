@@ -14,7 +14,7 @@ took a partition of 177.84 x 211.68 um at a starting utilization of 61.94%.
 After placement and repair the cells, taps and macros fill 64.15% of the
 core, global routing leaves 16 tracks over the adjusted capacity on 15 edges
 (each with free tracks), and the scan enable has a tree of 691 buffers to
-its 37,958 pins. The picture is ``port-4_place.png``.
+its 37,958 pins. The picture of this run is not kept.
 
 The SRAMs and pins stand as planned: the ingress buffer at the middle of the
 west edge, the tables in one column west of the centre line and north of

@@ -24,27 +24,57 @@ The SRAM views are typical only, so every figure here is an estimate.
    Run               Level      Netlist                    WNS (ps)  TNS (ps)     Hold (ps)  Overflow (tracks, edges)        DRC      Area (um2)
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
    dev-standin       both       stand-in, not the design   -232.6    -33,085      -10.1      31, 31 (port); free             not run  16,150
-   port-1            acs_port   first, 71,038 cells        stopped at scan stitch: 35,880 flops over 16 chains of 2,000
+   port-1            acs_port   first, 71,038 cells        none      none         none       stopped at the scan stitch:     not run
+                                                                                             35,880 flops over 16 chains
+                                                                                             of 2,000
    port-2            acs_port   first, 71,038 cells        -124.3    -37,932      -10.2      13, 13; free                    not run  18,411
    port-3            acs_port   first, 71,038 cells        -124.3    -37,857      -10.2      15, 14; free                    not run  18,412
    port-4            acs_port   second, 71,339 cells       -127.1    -42,103      -9.7       16, 15; free                    not run  18,557
    top-1             acs_top    first, 51,459 cells        -235.4    -59,909      -7.3       144,645, 91,804; free           not run  13,324
    top-regions-1     acs_top    first, 51,459 cells        -1105.3   -2,977,946   -7.3       not routable (953% at the       not run  15,202
-                                                                                           spine's middle)
+                                                                                             spine's middle)
    top-regions-2     acs_top    first, 51,459 cells        -462.3    -164,459     -7.3       not routable (222% in the       not run  13,702
-                                                                                           return band)
+                                                                                             return band)
    top-regions-3     acs_top    first, 51,459 cells        -332.4    -99,578      -7.3       congested, some edges full      not run  13,835
    top-2             acs_top    second, 50,647 cells       -286.4    -16,306      -7.3       141,224, 91,010; free           not run  13,404
+   port-5            acs_port   depth 11, 61,069 cells     -36.3     -149         -9.9       24, 23; free                    not run  15,436
+   top-3             acs_top    depth 11, 52,134 cells     -99.5     -6,010       -7.3       peak 146%, 39,791 tracks over   not run  13,192
+                                                                                             115%; free
+   closure-1         acs_port   run 5 RTL, flops at pins   -9.1      -16          -10.1      30, 29; free                    not run
+   closure-1         acs_top    regions for stages         -115.8    -20,766      -7.3       35,136, 30,001; free            not run
+   closure-2         acs_port   pins from QN               -6.7      -20          -8.2       17, 15; free                    not run
+   closure-2         acs_top    tight allocator region     -73.7     -8,765       -8.0       41,950, 34,854; free            not run
+   closure-3         acs_port   setup repair added         +26.8     0            -8.2       28, 18; free                    not run
+   closure-3         acs_top    setup repair added         +28.7     0            -9.3       178 edges over the physical     not run
+                                                                                             tracks
+   closure-4         acs_top    region takes its logic     +26.5     0            -10.7      21,799, 20,396; free            not run
+   closure-5         acs_top    select copy per 64 bits    +27.3     0            -7.3       3 edges of one wire over        not run
+                                                                                             capacity 0 at u_port0's west
+   closure-6         acs_port   repair before the stitch   +0.8      0            -8.2       23, 20; free                    not run
+   closure-6         acs_top    as above                   -42.4     -3,642       -9.7       27,331, 25,296; free            not run
+   closure-7         acs_port   second repair, buffers     +5.6      0            -8.2       24, 21; free                    not run
+   closure-7         acs_top    as above                   +23.8     0            -11.1      26,215, 24,427; free            not run
+   port-6            acs_port   main line, 60,944 cells    +24.8     0            -8.1       24, 23; free                    not run  15,560
+   top-4             acs_top    main line, 51,652 cells    +17.2     0            -9.6       25,087, 23,420; free            not run  14,669
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
-partition through the abstract and slow timing view written from port-4.
+partition through the abstract and slow timing view of the partition run
+before it. From closure-3 on, the figures are read after the setup repair of
+the placement stage. The overflow of the later top runs is the router's own
+line (tracks over the adjusted capacity, edges), because the congestion
+report stops at 10,000 entries a direction. The closure runs were made on a
+branch that held only the timing changes; port-6 and top-4 add the
+functional fixes of the same revision and are the runs that the README
+quotes.
 
 2 Records
 =========
 
 The runs that decided something have a record of their own:
 ``dev-standin.rst``, ``port-1.rst``, ``port-2.rst``, ``port-4.rst``,
-``top-1.rst``, ``top-regions.rst`` and ``top-2.rst``. Pictures of the last
-placement of each level are ``port-4_place.png``, ``top-2_place.png`` and
-``top-2_spine.png`` (the middle of the spine, where the cells show).
+``top-1.rst``, ``top-regions.rst``, ``top-2.rst`` and ``closure.rst`` (port-5
+and top-3, the closure runs, port-6 and top-4). Pictures of the last
+placement of each level are ``port-6_place.png``, ``top-4_place.png`` and
+``top-4_spine.png`` (the middle of the spine, where the cells show), and
+``top-2_place.png`` is kept for comparison.

@@ -15,7 +15,7 @@ die is 1126.08 x 324.00 um (3.48:1), the channels 9.94 um and the spine
 110.02 um. WNS is -286.4 ps and TNS -16,306 ps. Global routing puts 141,224
 tracks over the adjusted capacity on 91,010 edges, each with free tracks.
 The floorplan check passes at this level. The pictures are
-``top-2_place.png`` and ``top-2_spine.png``.
+``top-2_place.png``; the picture of the spine is not kept.
 
 2 Failing paths
 ===============

@@ -52,3 +52,13 @@ The top is placed without regions (top-2), against the plan's layout of the
 crossbar along the bus. The plan's crossbar and allocator placement should
 be reviewed again with the congestion map of top-2: a spine of 110 um
 carries the crossbar only as one block at the middle.
+
+4 Correction
+============
+
+The diagnosis above assumed that a unit's logic follows its flops into a
+region. It does not: the placer keeps every cell that is not a member out of
+a region's box, so the logic of a region of flops is pushed round its border
+(run closure-3). Regions that take the private input cones of their flops
+place the allocators and the pass-through stages as planned
+(``closure.rst``).
