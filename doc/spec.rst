@@ -266,7 +266,15 @@ limit in section 10 caps it from above at 12.
    ============  =======  ======
 
 Depth 9 is nearest 51,000 cells but lies below the floor, so the floor sets
-the value.
+the value. The RTL of this revision gives 60,944 cells and 29,851 flops at
+depth 11 (layout run port-6), and the top's own logic 51,652 cells.
+
+The floor counts only the entry loop. With one source for each egress and a
+64-cycle round trip, a return waits for the egress output that the same
+source's direct writes hold. A ``+test=workload`` run with ``POSTED_DEPTH``
+set to 16 gave 38.95 GB/s, as depth 11 does (Loftus-ACS design review,
+section 4, B-1), so a larger depth would not reach the throughput target
+either.
 
 Reads need no rate, so ``NP_DEPTH`` is 2 (one read waiting, one arriving).
 
