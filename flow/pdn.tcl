@@ -85,6 +85,7 @@ if {$bump_pitch > 0} {
   set vss_straps [strap_centres VSS $supply_pin_layer]
   set half [expr {$bump_pitch / 2}]
   set bumps [open $build_dir/reports/bumps.txt w]
+  set bump_sites {}
   puts $bumps [format "%-4s %-4s %10s %10s" net layer x_um y_um]
   set last -1e9
   foreach x $vdd_straps {
@@ -95,12 +96,35 @@ if {$bump_pitch > 0} {
     set x_vss [nearest [expr {$x + $half}] $vss_straps]
     for {set y [expr {[micron [$core yMin]] + $half}]} {$y < [micron [$core yMax]]} {set y [expr {$y + $bump_pitch}]} {
       puts $bumps [format "%-4s %-4s %10.3f %10.3f" VDD $supply_pin_layer $x $y]
+      dict lappend bump_sites VDD [list $x $y]
       if {$y + $half < [micron [$core yMax]] && $x_vss > $x} {
         puts $bumps [format "%-4s %-4s %10.3f %10.3f" VSS $supply_pin_layer $x_vss [expr {$y + $half}]]
+        dict lappend bump_sites VSS [list $x_vss [expr {$y + $half}]]
       }
     }
   }
   close $bumps
+
+  # Sign-off feed points: each bump's pad touches every M9 strap of its net
+  # that lies under it, so each such strap gets a point at the bump.
+  set half_pad [expr {$bump_pad / 2}]
+  set sources  [open $build_dir/reports/bumps.toml w]
+  foreach net {VDD VSS} {
+    set straps [strap_centres $net $supply_pin_layer]
+    set points {}
+    foreach site [dict get $bump_sites $net] {
+      lassign $site x y
+      foreach strap $straps {
+        if {abs($strap - $x) <= $half_pad + 1e-6} {
+          lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer $strap $y]
+        }
+      }
+    }
+    puts $sources "sources.$net = \["
+    puts $sources "  [join $points ",\n  "]"
+    puts $sources "\]"
+  }
+  close $sources
 }
 
 save_stage 3_pdn
