@@ -54,8 +54,10 @@ set pin_spans {
 # two layers and the cut pitch, empty for the default.
 set supply_pin_layer M6
 set rail_width       0.018
+# M5 at twice the density of M6: at 5.4 um the drop to the SRAMs and rails
+# was 1.7% against the partition's 0.5% share.
 set power_straps {
-  M5  0.120  0.072  5.400  0.300
+  M5  0.216  0.072  2.700  0.300
   M6  0.288  0.096  5.400  0.513
 }
 set power_connects {
@@ -94,3 +96,26 @@ set routing_layers  M2-M6
 set clock_layers    M4-M6
 set layer_adjust    0.25
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# ---------------------------------------------------------------- ports
+set port_buffers         1
+
+# ---------------------------------------------------------------- clock tree
+# Clock wires are estimated on M5, not at the platform's mean of all layers,
+# which is nearly three times as resistive.
+set clock_wire_layer     M5
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx24_ASAP7_75t_L
+set sram_clock_buffer    BUFx12f_ASAP7_75t_L
+set setup_margin         0
+set hold_margin          5
+set hold_buffer_percent  35
+
+# ---------------------------------------------------------------- route
+# Global routing may end a few tracks over the adjusted capacity on edges
+# that still have free tracks, which the detailed router absorbs; a full
+# edge, or more overflow than this, stops the flow before detailed routing.
+set route_overflow_limit 64
+set route_iterations     64
+set route_hold_margin    3
+set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -77,6 +77,7 @@ set block_connects {
 # Bumps: one array a supply net at this pitch, the two nets staggered by
 # half of it, each over an M9 strap of its net.
 set bump_pitch      40.0
+set bump_pad        16.0
 
 # ---------------------------------------------------------------- scan
 set scan_master     SDFHx1_ASAP7_75t_L
@@ -98,3 +99,31 @@ set routing_layers  M2-M7
 set clock_layers    M4-M7
 set layer_adjust    0.25
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# ---------------------------------------------------------------- ports
+# The top's root-port pins stand over the partitions, where there are no
+# rows, so a port buffer would be legalized into the spine and its wire
+# would run there and back (160 ps at SS on rp3_rx_data into u_port3).
+set port_buffers         0
+
+# ---------------------------------------------------------------- clock tree
+# Clock wires are estimated on M5, not at the platform's mean of all layers,
+# which is nearly three times as resistive. The tree is balanced at SS
+# only, so the partitions' branches, mostly wire, run ahead of the spine's
+# buffered flops at FF; large buffers alone kept that within about 10 ps.
+set clock_wire_layer     M5
+set clock_buffers        {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer    BUFx24_ASAP7_75t_L
+set sram_clock_buffer    BUFx12f_ASAP7_75t_L
+set setup_margin         0
+set hold_margin          5
+set hold_buffer_percent  35
+
+# ---------------------------------------------------------------- route
+# Global routing may end a few tracks over the adjusted capacity on edges
+# that still have free tracks, which the detailed router absorbs; a full
+# edge, or more overflow than this, stops the flow before detailed routing.
+set route_overflow_limit 64
+set route_iterations     64
+set route_hold_margin    3
+set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -6,7 +6,9 @@ include tools/pnr.mk
 
 .PHONY: layout layout-port layout-top check-floorplan test-check-floorplan \
         port-floorplan port-pdn port-scan port-place port-abstract \
-        top-floorplan top-pdn top-scan top-place
+        top-floorplan top-pdn top-scan top-place \
+        route gds views port-cts port-groute port-route port-final port-gds \
+        top-cts top-groute top-route top-final top-gds
 
 layout: layout-port layout-top
 layout-port: port-abstract
@@ -18,6 +20,7 @@ PORT_LAYOUT_SDC := constraints/acs_port.func.sdc
 TOP_LAYOUT_SDC  := constraints/acs_top.func.sdc
 
 LAYOUT_COMMON := flow/load.tcl flow/outline.cfg.tcl tools/pnr.mk tools/tools.mk $(PLATFORM_DIR)/.stamp
+STAGE_COMMON  := flow/corners.tcl flow/summary.tcl
 
 PORT_ENV = LEVEL=acs_port PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) BUILD_DIR=$(abspath $(PORT_DIR)) \
            SDC=$(abspath $(PORT_LAYOUT_SDC))
@@ -36,6 +39,32 @@ $(1)/$(3).md5: FORCE | $(7)
 $(1)/$(4).odb: $(1)/$(3).md5 | $(7)
 	$$(call layout_run,$(2),$(5),$(1)/$(3).log)
 endef
+
+# ---------------------------------------------------------------- GDS rule
+# $(call gds_stage,DIR,MACRO_LEFS,MACRO_GDS)
+# The kit has no layout for the SRAMs, so their cells stay empty; any other
+# cell without layout stops the merge.
+PYTHON_EXE ?= python3
+GDS_MERGE   = $(PYTHON_EXE) flow/gds.py
+CELL_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+              $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+PORT_MACRO_LEFS := $(foreach macro,fakeregfile_64x64 fakeram_32x46 fakeram7_64x28 fakeram7_128x64 fakeram_256x64,\
+                     $(PLATFORM_DIR)/lef/$(macro).lef)
+
+define gds_stage
+$(1)/gds.md5: FORCE | $(1)/final.odb $(3)
+	$$(call content_stamp,flow/gds.py $(PLATFORM_DIR)/.stamp $(1)/final.md5 $(3),$$(call gds_command,$(1),$(2),$(3)))
+
+$(1)/final.gds: $(1)/gds.md5 | $(1)/final.odb $(3)
+	$$(call gds_command,$(1),$(2),$(3)) > $(1)/gds.log 2>&1 || { tail -n 30 $(1)/gds.log; exit 1; }
+endef
+
+gds_command = $(GDS_MERGE) --def $(abspath $(1)/final.def) --tech $(abspath $(PLATFORM_DIR)/KLayout/asap7.lyt) \
+  $(addprefix --lef ,$(abspath $(CELL_LEFS) $(2))) $(addprefix --gds ,$(abspath $(CELL_GDS) $(3))) \
+  --allow-empty 'fake*' --out $(1)/final.gds
 
 # ---------------------------------------------------------------- partition
 PORT_CFG := flow/acs_port.cfg.tcl
@@ -66,6 +95,43 @@ $(PORT_DIR)/acs_port.lef: $(PORT_DIR)/abstract.md5 | $(PORT_DIR)/5_place.odb
 
 port-abstract: $(PORT_DIR)/acs_port.lef
 
+# Clock tree, routing and the final database
+$(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV),cts,6_cts,flow/cts.tcl,\
+  $(PORT_CFG) $(STAGE_COMMON) $(PORT_LAYOUT_SDC) $(PORT_DIR)/place.md5,$(PORT_DIR)/5_place.odb))
+$(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV),groute,7_groute,flow/groute.tcl,\
+  $(PORT_CFG) $(STAGE_COMMON) $(PORT_LAYOUT_SDC) $(PORT_DIR)/cts.md5,$(PORT_DIR)/6_cts.odb))
+$(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV),route,8_route,flow/route.tcl,\
+  $(PORT_CFG) $(STAGE_COMMON) $(PORT_LAYOUT_SDC) $(PORT_DIR)/groute.md5,$(PORT_DIR)/7_groute.odb))
+$(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV),final,final,flow/final.tcl,\
+  $(PORT_CFG) $(STAGE_COMMON) $(PORT_LAYOUT_SDC) $(PORT_DIR)/route.md5,$(PORT_DIR)/8_route.odb))
+
+port-cts:    $(PORT_DIR)/6_cts.odb
+port-groute: $(PORT_DIR)/7_groute.odb
+port-route:  $(PORT_DIR)/8_route.odb
+port-final:  $(PORT_DIR)/final.odb
+
+# GDS
+$(eval $(call gds_stage,$(PORT_DIR),$(PORT_MACRO_LEFS),))
+
+port-gds: $(PORT_DIR)/final.gds
+
+# Hand-off views of the routed partition: timing views a corner, each
+# corner in a session of its own, the abstract, netlist and constraints in
+# the slow session, and copies of the parasitics and the GDS.
+PORT_VIEWS := $(PORT_DIR)/views
+
+$(PORT_DIR)/views.md5: FORCE | $(PORT_DIR)/final.odb $(PORT_DIR)/final.gds
+	$(call content_stamp,$(LAYOUT_COMMON) flow/views.tcl $(PORT_CFG) $(PORT_LAYOUT_SDC) $(PORT_DIR)/final.md5 $(PORT_DIR)/gds.md5,$(PORT_ENV))
+
+$(PORT_VIEWS)/acs_port.lef: $(PORT_DIR)/views.md5 | $(PORT_DIR)/final.odb $(PORT_DIR)/final.gds
+	$(call layout_run,$(PORT_ENV) CORNER=FF,flow/views.tcl,$(PORT_DIR)/views_fast.log)
+	$(call layout_run,$(PORT_ENV) CORNER=TT,flow/views.tcl,$(PORT_DIR)/views_typical.log)
+	$(call layout_run,$(PORT_ENV) CORNER=SS,flow/views.tcl,$(PORT_DIR)/views_slow.log)
+	cp $(PORT_DIR)/final.spef $(PORT_VIEWS)/acs_port.spef
+	cp $(PORT_DIR)/final.gds $(PORT_VIEWS)/acs_port.gds
+
+views: $(PORT_VIEWS)/acs_port.lef
+
 # ---------------------------------------------------------------- top
 TOP_CFG   := flow/acs_top.cfg.tcl
 TOP_VIEWS := $(PORT_DIR)/acs_port.lef $(PORT_DIR)/acs_port.slow.lib
@@ -83,6 +149,33 @@ top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn:       $(TOP_DIR)/3_pdn.odb
 top-scan:      $(TOP_DIR)/4_scan.odb
 top-place:     $(TOP_DIR)/5_place.odb $(TOP_DIR)/reports/place.png
+
+# From the clock tree on, the top reads the routed partition's views, whose
+# timing holds the partition's own insertion delay. Its layout abstract
+# matches the placed one in size, pins and obstructions.
+TOP_ROUTE_ENV   = LEVEL=acs_top PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) BUILD_DIR=$(abspath $(TOP_DIR)) \
+                  SDC=$(abspath $(TOP_LAYOUT_SDC)) PARTITION_DIR=$(abspath $(PORT_VIEWS))
+TOP_ROUTE_VIEWS = $(addprefix $(PORT_VIEWS)/acs_port.,lef slow.lib typical.lib fast.lib)
+
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),cts,6_cts,flow/cts.tcl,\
+  $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_ROUTE_VIEWS) $(TOP_DIR)/place.md5,$(TOP_DIR)/5_place.odb $(PORT_VIEWS)/acs_port.lef))
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),groute,7_groute,flow/groute.tcl,\
+  $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_DIR)/cts.md5,$(TOP_DIR)/6_cts.odb))
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),route,8_route,flow/route.tcl,\
+  $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_DIR)/groute.md5,$(TOP_DIR)/7_groute.odb))
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),final,final,flow/final.tcl,\
+  $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_DIR)/route.md5,$(TOP_DIR)/8_route.odb))
+$(eval $(call gds_stage,$(TOP_DIR),$(PORT_VIEWS)/acs_port.lef,$(PORT_VIEWS)/acs_port.gds))
+
+top-cts:    $(TOP_DIR)/6_cts.odb
+top-groute: $(TOP_DIR)/7_groute.odb
+top-route:  $(TOP_DIR)/8_route.odb
+top-final:  $(TOP_DIR)/final.odb
+top-gds:    $(TOP_DIR)/final.gds
+
+# ---------------------------------------------------------------- routed levels
+route: port-route top-route
+gds:   port-gds top-gds
 
 # ---------------------------------------------------------------- pictures
 %/reports/place.png: %/5_place.odb flow/picture.tcl
