@@ -8,16 +8,34 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+misses=()
 jobs=${CI_JOBS:-4}
+
+# A step whose key stands in signoff/pending is a listed miss: its failure
+# is reported but not counted. A listed step that passes fails, so that the
+# row is removed.
+listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
 
 step() {
   local name=$1
   shift
+  local key=${name// /-}
   echo "== $name"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
-    echo "-- $name: pass ($((SECONDS - start)) s)"
+    if listed "$key"; then
+      failed=$((failed + 1))
+      failures+=("$name (passes, but $key is still listed in signoff/pending)")
+      echo "-- $name: pass, but listed as a miss ($((SECONDS - start)) s)"
+    else
+      passed=$((passed + 1))
+      echo "-- $name: pass ($((SECONDS - start)) s)"
+    fi
+  elif listed "$key"; then
+    misses+=("$name")
+    echo "-- $name: FAIL, listed in signoff/pending ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -69,9 +87,17 @@ step "signoff acs_port early" \
 step "signoff acs_top early" \
   signoff_step signoff/acs_top.toml build/signoff/ci_top_early --early build/acs_top/5_place.def
 
+# ---------------------------------------------------------------- routing
+step "route acs_port" make port-final
+step "views acs_port" make views
+step "route acs_top" make top-route
+
 # ---------------------------------------------------------------- summary
+for name in "${misses[@]}"; do
+  echo "listed miss: $name"
+done
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, ${#misses[@]} listed misses"
 [ "$failed" -eq 0 ]
