@@ -12,7 +12,8 @@ Layout runs
 Every layout run is listed below, the last of each level at the bottom.
 Figures are read at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 setup uncertainty of 22 ps, on estimated wires and ideal clocks, so hold is
-only a placement-stage reading and no run has reached detailed routing.
+only a placement-stage reading, except port-7 (routed and extracted, hold at
+FF) and top-5 (after its clock tree, hold at FF).
 Overflow is the global router's figure over its adjusted capacity (a layer
 adjustment of 0.25), and "free" means that every such edge still had free
 tracks. Area is the standard-cell area after placement, macros excluded.
@@ -56,6 +57,9 @@ The SRAM views are typical only, so every figure here is an estimate.
    closure-7         acs_top    as above                   +23.8     0            -11.1      26,215, 24,427; free            not run
    port-6            acs_port   main line, 60,944 cells    +24.8     0            -8.1       24, 23; free                    not run  15,560
    top-4             acs_top    main line, 51,652 cells    +17.2     0            -9.6       25,087, 23,420; free            not run  14,669
+   port-7            acs_port   port-6, routed, extracted  -48.1     -3,046       +1.2       17, 17; free                    0        17,687
+   top-5             acs_top    top-4, clock tree          -163.5    -416,028     -10.3      stopped: 38,859, 20,000;        not run  14,666
+                                                                                             24 edges full
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -73,8 +77,11 @@ quotes.
 
 The runs that decided something have a record of their own:
 ``dev-standin.rst``, ``port-1.rst``, ``port-2.rst``, ``port-4.rst``,
-``top-1.rst``, ``top-regions.rst``, ``top-2.rst`` and ``closure.rst`` (port-5
-and top-3, the closure runs, port-6 and top-4). Pictures of the last
+``top-1.rst``, ``top-regions.rst``, ``top-2.rst``, ``closure.rst`` (port-5
+and top-3, the closure runs, port-6 and top-4) and ``route-first.rst``
+(port-7 and top-5). Figures of port-7 are read on extracted parasitics,
+and its hold at FF, the worse corner. Pictures of the last
 placement of each level are ``port-6_place.png``, ``top-4_place.png`` and
 ``top-4_spine.png`` (the middle of the spine, where the cells show), and
-``top-2_place.png`` is kept for comparison.
+``top-2_place.png`` is kept for comparison. ``port-7_route.png`` shows the
+routed partition.
