@@ -853,34 +853,43 @@ the ``MAXF=3`` run).
 12.6 Bench cases
 ----------------
 
-Each counterexample becomes a bench case, listed below with its run name.
+Each counterexample becomes a bench case, listed below with the bench
+program that holds it. The programs run chained in two bench runs
+(Loftus-ACS design review, section 3).
 
 .. table:: Bench cases from the models
 
    =====================================  ======================================================
-   Run                                    Case
+   Program                                Case
    =====================================  ======================================================
-   ``+test=stale_untracked_credit``       core reset with an untracked write held by the host
+   ``core_reset``                         core reset with an untracked write held by the host
                                           bridge, which sends it after ``hb_ready`` rises; the
                                           egress must regain its reserve credit (F1)
-   ``+test=fence_untracked_in_flight``    untracked write returned just ahead of the fence,
+   ``reprogram``, in part                 untracked write returned just ahead of the fence,
                                           ``tables_valid`` set at ``fence_done``, direct write at
                                           once; the untracked write leaves first (F2)
-   ``+test=fence_stale_done``             ``update_hold`` cleared before ``fence_done`` and set
+   ``reprogram``                          ``update_hold`` cleared before ``fence_done`` and set
                                           again after an upstream write; ``tables_valid`` must
                                           not change before that write has left (F3)
-   ``+test=window_write_order``           window write from peer to upstream while a direct
+   ``reprogram``                          window write from peer to upstream while a direct
                                           write waits at the egress; the next untracked write
                                           leaves after it (F4)
-   ``+test=tag_wrap``                     redirected write held upstream while the source sends
+   ``returns``                            redirected write held upstream while the source sends
                                           255 further requests, then a redirected write to the
                                           same egress and VC returned first (F5)
-   ``+test=epoch_wrap``                   item held by the host bridge across four core resets,
+   not covered                            item held by the host bridge across four core resets,
                                           and across a reset of both (F6)
-   ``+test=stale_return``                 core reset with a redirected write upstream, returned
+   ``core_reset``                         core reset with a redirected write upstream, returned
                                           after ``hb_ready`` rises; it must be dropped
-   ``+test=hold_read_after_write``        redirected one-beat write returned at once and made
+   ``hold_fill``                          redirected one-beat write returned at once and made
                                           head while its beat is in E1; data checked
-   ``+test=notice_lead``                  direct write granted from an empty queue; the notice
+   not covered                            direct write granted from an empty queue; the notice
                                           must lead the first beat by two cycles
    =====================================  ======================================================
+
+Two cases are not in the bench. ``epoch_wrap`` cannot arise, because the
+host bridge discards every held item when ``hb_ready`` falls, so no item is
+held across four core resets. ``notice_lead`` is inside the unit, which the
+bench does not reach. The untracked write of ``fence_untracked_in_flight``
+is not timed to return just ahead of the fence. The fence is checked
+against untracked items upstream and held at the egress instead.
