@@ -52,9 +52,19 @@ at the enable of a clock gate of the output registers::
 
 The input budget is counted from the mean arrival at the port registers,
 while a clock gate sits higher in the tree and takes its clock about 90 ps
-earlier, and the gate's own setup time is 54 ps. The output registers must
-take ``rp_tx_ready`` at a data input (a load select), not through a clock
-gate, or the gate must be clocked at its flops' latency.
+earlier, and the gate's own setup time is 54 ps.
+
+A trial run (port-7-select, not kept) kept the output registers out of
+clock gating, so that ``rp_tx_ready`` reaches them at a load select. It gave
+-50.9 ps and a TNS of -15,868 ps: the input now fans out through four buffer
+levels to about 390 flops and a select in front of each, 143 ps in all,
+against about 130 ps left by the quarter-period budget and the flops' setup
+time. Neither form fits. Either the output stage is restructured so that
+``rp_tx_ready`` drives few loads within the cycle, or the partition's budget
+for this pin is set from the top's, which gives the root ports 300 ps
+outside the top while the partition's pin lies a few micrometres under the
+top's. The quarter-period rule of the specification leaves the partition
+185 ps.
 
 The top's tree is 13 levels deep and clocks its port registers about 570 ps
 after the root. The partitions' ``clk`` pins take their branch at about
