@@ -39,10 +39,54 @@ SIM_GATES     = $(SIM_RUN) -nospecify --threads $(THREADS) --top
 # ---------------------------------------------------------------- equivalence
 EQUIV := eqcheck
 
-# $(call equiv_reference,DESIGN,RTL,BLACKBOX,OUT)
-equiv_reference = $(SYNTH) ref --top $(1) $(addprefix --blackbox ,$(3)) -o $(4) $(2)
+# $(call equiv_reference,DESIGN,RTL,BLACKBOX,OUT,REMOVED_PORTS,LIBRARIES)
+# The reference leaves out the ports that the netlist copy lacks, and takes
+# the macros from their libraries, so they are compared at their pins.
+equiv_reference = $(SYNTH) ref --top $(1) $(addprefix --blackbox ,$(3)) $(addprefix --remove-port ,$(5)) \
+  $(addprefix --lib ,$(6)) --findings $(4).findings -o $(4) $(2) > $(4).log 2>&1 || { tail -n 30 $(4).log; exit 1; }
 
 EQUIV_RUN = $(EQUIV) --config
+
+# Job libraries: the cells of synthesis at the slow corner, then the macros
+EQUIV_LIBRARIES = $(foreach flavour,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))
+EQUIV_MACROS    = $(foreach macro,fakeregfile_64x64 fakeram_32x46 fakeram7_64x28 fakeram7_128x64 fakeram_256x64,\
+  $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+EQUIV_BUDGET_S := 1200
+
+# $(call equiv_job,DESIGN,REFERENCE,NETLIST,CLOCKS,CONSTANTS,HINTS,REPORT,LOG,LIBRARIES)
+# Paths are taken from the working folder, which must be a real one with the
+# inputs one folder below. The RTL reads some arrays past their end (SV-276),
+# which the reference holds as x: golden_x dont_care lets the netlist take any
+# value there. With more than one clock the control rule is turned off, so
+# glitches and clock crossings go unchecked. Clock gates stand for enables, as
+# the hints of synthesis ask.
+define equiv_job
+input_paths:
+  - ['$(2)', '$(2).boxes']
+  - ['$(3)', '$(2).boxes']
+verilog_design1_top: '$(1)'
+verilog_design2_top: '$(1)'
+liberty_files: [$(call equiv_list,$(9))]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: [$(call equiv_list,$(4))]
+$(if $(word 2,$(4)),control_rule: off)
+constants: {$(5)}
+clock_gates: as_enables
+hints: ['$(6)']
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_BUDGET_S)
+report_json: $(7)
+log_file: $(8)
+endef
+
+empty :=
+comma := ,
+space := $(empty) $(empty)
+equiv_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 
 # ---------------------------------------------------------------- versions
 tool_versions = $(foreach tool,$(SYNTH) $(PNR) $(SIM) $(EQUIV),$(shell $(tool) --version 2>&1 | head -n 1);)
