@@ -91,3 +91,4 @@ FORCE:
 -include flow/pnr.mk
 include model/model.mk
 include tests/checks.mk
+include tests/equiv.mk

@@ -80,6 +80,8 @@ step "scan shift" make scan-shift
 step "scan shift on a broken chain" make test-scan-shift
 step "unknowns after reset" make xcheck
 step "unknowns after reset on a faulty netlist" make test-xcheck
+step "equivalence of the placed netlists" make equiv
+step "equivalence on a faulty netlist" make test-equiv
 
 # ---------------------------------------------------------------- early sign-off
 step "signoff acs_port early" \
