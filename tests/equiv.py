@@ -103,6 +103,11 @@ def pick_gate(text, start, end):
                 continue
             seen.add(net)
             match, cell, name, pins = driver[net]
+            # Outputs leave from flops, so the search goes on through a
+            # flop's data input, but never picks the flop itself.
+            if cell.startswith(("SDFH", "DFF")):
+                frontier += [pins[pin] for pin in ("D",) if pin in pins]
+                continue
             if cell.startswith(STOPS):
                 continue
             kind = CELL_NAME.match(cell)
@@ -112,6 +117,35 @@ def pick_gate(text, start, end):
     return None
 
 
+# Outputs that a net reaches forward, through gates and through flops' data
+# inputs, so that the fault may show at any of them.
+def reached_outputs(text, start, end, net):
+    loads = {}
+    for match in INSTANCE.finditer(text, start, end):
+        cell, pins = match.group(1), dict(PIN.findall(match.group(3)))
+        if cell in ("module", "input", "output", "wire", "assign") or cell.startswith(("ICG", "fake")):
+            continue
+        outputs = [pins[pin] for pin in ("Y", "QN", "Q") if pin in pins]
+        inputs = ["D"] if cell.startswith(("SDFH", "DFF")) else [pin for pin in pins if pin not in ("Y", "QN", "Q")]
+        for pin in inputs:
+            if pin in pins:
+                loads.setdefault(pins[pin], []).extend(outputs)
+    for assign in re.finditer(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", text[start:end], re.M):
+        loads.setdefault(assign.group(2), []).append(assign.group(1))
+    ports = set()
+    for width, port in re.findall(r"^\s*output\s+(?:\[(\d+):\d+\]\s+)?(\w+)\s*;", text[start:end], re.M):
+        ports.update([f"{port}[{bit}]" for bit in range(int(width) + 1)] if width else [port])
+    seen = set()
+    frontier = [net]
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        frontier += loads.get(net, [])
+    return sorted(seen & ports)
+
+
 def write_fault(text, module, netlist, out):
     start, end = module_span(text, module, netlist)
     picked = pick_gate(text, start.end(), end)
@@ -119,8 +153,11 @@ def write_fault(text, module, netlist, out):
         fail(f"no gate of {', '.join(SWAPS)} behind an output of {netlist}")
     port, match, cell, swapped, name = picked
     cell_start = match.start(1)
-    print(f"{CHECK}: fault, {name} changed from {cell} to {swapped}, behind {port}")
-    Path(out).with_suffix(".point").write_text(port + "\n")
+    gate_output = dict(PIN.findall(match.group(3)))["Y"]
+    points = reached_outputs(text, start.end(), end, gate_output) or [port]
+    print(f"{CHECK}: fault, {name} changed from {cell} to {swapped}, behind {port} and {len(points) - 1} more outputs")
+    Path(out).parent.mkdir(parents=True, exist_ok=True)
+    Path(out).with_suffix(".point").write_text("\n".join(points) + "\n")
     return text[:cell_start] + swapped + text[cell_start + len(cell):]
 
 
@@ -192,8 +229,8 @@ def run(args):
 
     # A fault has to show at the output it was put behind, not elsewhere.
     wanted = args.expect
-    point = read_text(CHECK, args.point_file).strip() if args.point_file else None
-    if result.returncode == wanted and verdict != "none" and (not point or point in points):
+    point = read_text(CHECK, args.point_file).split() if args.point_file else None
+    if result.returncode == wanted and verdict != "none" and (not point or set(point) & set(points)):
         print(f"{CHECK}: {'fault seen' if point else 'PASS'}, {line}")
         return 0
     print(f"{CHECK}: FAIL, {line}, exit {wanted} wanted; see {args.log}")
