@@ -79,7 +79,8 @@ The runs that decided something have a record of their own:
 ``dev-standin.rst``, ``port-1.rst``, ``port-2.rst``, ``port-4.rst``,
 ``top-1.rst``, ``top-regions.rst``, ``top-2.rst``, ``closure.rst`` (port-5
 and top-3, the closure runs, port-6 and top-4) and ``route-first.rst``
-(port-7 and top-5). Figures of port-7 are read on extracted parasitics,
+(port-7 and top-5). ``signoff-excerpts.rst`` holds the lines of the
+sign-off runs that CI makes. Figures of port-7 are read on extracted parasitics,
 and its hold at FF, the worse corner. Pictures of the last
 placement of each level are ``port-6_place.png``, ``top-4_place.png`` and
 ``top-4_spine.png`` (the middle of the spine, where the cells show), and
