@@ -351,6 +351,13 @@ The egress pipeline has three registers: E1 (input), E2 (merge select) and E3
 reaches E1 with data is written into its owner's hold slot at the next edge.
 E3 holds while ``rp_tx_ready`` is low, and E2 holds behind it.
 
+E3 is built as two output registers that take turns at the pins, so that
+``rp_tx_ready`` reaches only the D pins of a few select flops and no clock
+gate or load enable. An empty register is loaded from the output queue at
+every edge, and each edge with ``rp_tx_ready`` high moves the pins to the
+other register. A beat accepted at an edge leaves the pins at that edge, as
+with a single register, and the latency is unchanged.
+
 E2 is filled at every edge where it is empty or moves into E3. While a packet
 is in progress, E2 takes that packet's next beat. Between packets, it starts
 the oldest entry of the stream that the output's round robin picks. The beat

@@ -27,29 +27,32 @@ module acs_egress_out
 
   localparam int BEAT_W = HDR_W + FLIT_W;
   localparam int DEPTH  = 3;
+  localparam int SLICE  = 16;
+  localparam int SLICES = BEAT_W / SLICE;
+  localparam int MARKS  = SLICES;
 
-  logic              advance_q;
   logic [1:0]        queue_mark [DEPTH];
   logic [BEAT_W-1:0] queue      [DEPTH];
   logic [1:0]        wr_ptr;
   logic [1:0]        rd_ptr;
   logic [1:0]        count;
   logic              pop;
-  logic              load;
   logic              take;
-  logic              show;
   logic [1:0]        head_mark;
   logic [BEAT_W-1:0] head_beat;
 
-  logic              next_valid;
-  logic [1:0]        next_mark;
-  logic [BEAT_W-1:0] next_beat;
-  logic              next_valid_d;
-  logic [1:0]        next_mark_d;
-  logic [BEAT_W-1:0] next_beat_d;
-  logic              out_valid_n;
-  logic [1:0]        out_mark_n;
-  logic [BEAT_W-1:0] out_beat_n;
+  logic [1:0]              out_valid;
+  logic [1:0]              out_free;
+  logic [1:0][1:0]         out_mark;
+  logic [1:0][BEAT_W-1:0]  out_beat;
+  logic                    queued;
+  logic [1:0]              valid_held;
+  logic [1:0]              valid_taken;
+  logic [SLICES:0]         show_zero;
+  logic [SLICES:0]         show_one;
+  logic [1:0]              shown;
+  logic [1:0]              show_mark;
+  logic [BEAT_W-1:0]       show_beat;
 
   function automatic logic [1:0] q_next(input logic [1:0] ptr);
     logic [1:0] result;
@@ -66,7 +69,7 @@ module acs_egress_out
   // the output's pop stays off the read issue and the buffer address. A free
   // entry is written every cycle whether or not a beat is pushed, so the wide
   // write enable depends on registers only.
-  assign pop  = load & (count != 2'd0);
+  assign pop  = (|out_free) & queued;
   assign take = (count != 2'(DEPTH)) | pop;
   assign fill = count;
 
@@ -113,51 +116,76 @@ module acs_egress_out
     end
   end
 
-  // ---------------------------------------------------------------- successor and output registers
-  // The pins come straight from the output registers, and only their enable
-  // sees rp_tx_ready within the cycle. The successor and the queue act on a
-  // registered copy of that enable, so rp_tx_ready reaches a few clock gates
-  // and not the wide selects. The output registers hold the complement: the
-  // library's flops have only an inverting output, which then drives the pin
-  // with no gate behind it.
-  assign load = advance_q | ~next_valid;
-  assign show = rp_tx_ready | out_valid_n;
+  // ---------------------------------------------------------------- output register pair
+  // Two output registers take turns at the pins. An empty register is
+  // loaded from the queue head at every edge, so the wide load enables come
+  // from registers alone. When both are empty, both take the head, and only
+  // the one that is shown after the edge keeps it as valid.
+  assign shown  = {show_one[MARKS], show_zero[MARKS]};
+  assign queued = count != 2'd0;
 
-  assign next_valid_d = load ? count != 2'd0 : next_valid;
-  assign next_mark_d  = load ? head_mark : next_mark;
-  assign next_beat_d  = load ? head_beat : next_beat;
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      valid_held[i]  = out_valid[i] | (queued & (out_valid[1-i] | shown[i]));
+      valid_taken[i] = out_valid[i] ? ~shown[i] : queued & (out_valid[1-i] | ~shown[i]);
+    end
+  end
 
+  // The load enables and the pop take their own copy of the valid bits, to
+  // keep that fanout off the flops that drive rp_tx_valid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      advance_q   <= 1'b1;
-      next_valid  <= 1'b0;
-      next_mark   <= '0;
-      out_valid_n <= 1'b1;
-      out_mark_n  <= '1;
+      out_valid <= '0;
+      out_free  <= '1;
+      out_mark  <= '0;
     end else begin
-      advance_q   <= show;
-      next_valid  <= next_valid_d;
-      next_mark   <= next_mark_d;
-      if (show) begin
-        out_valid_n <= ~next_valid_d;
-        out_mark_n  <= ~next_mark_d;
+      out_valid <= rp_tx_ready ? valid_taken : valid_held;
+      out_free  <= rp_tx_ready ? ~valid_taken : ~valid_held;
+      for (int i = 0; i < 2; i++) begin
+        if (out_free[i]) begin
+          out_mark[i] <= head_mark;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      next_beat <= head_beat;
-    end
-    if (show) begin
-      out_beat_n <= ~next_beat_d;
+    for (int i = 0; i < 2; i++) begin
+      if (out_free[i]) begin
+        out_beat[i] <= head_beat;
+      end
     end
   end
 
-  assign rp_tx_valid = ~out_valid_n;
-  assign rp_tx_sop   = ~out_mark_n[1];
-  assign rp_tx_eop   = ~out_mark_n[0];
-  assign rp_tx_hdr   = ~out_beat_n[FLIT_W +: HDR_W];
-  assign rp_tx_data  = ~out_beat_n[FLIT_W-1:0];
+  // ---------------------------------------------------------------- show select
+  // The pins take the shown register through an AND-OR select, whose one-hot
+  // select pair is kept once for the valid and marks and once for every
+  // SLICE bits of the beat. Every cycle with rp_tx_ready high swaps the pair.
+  // Each bit is loaded from its partner and never from itself, so synthesis
+  // finds no hold to turn into a clock gate on rp_tx_ready.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      show_zero <= '1;
+      show_one  <= '0;
+    end else begin
+      show_zero <= ~(show_one ^ {(SLICES + 1){rp_tx_ready}});
+      show_one  <= ~(show_zero ^ {(SLICES + 1){rp_tx_ready}});
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BEAT_W; b++) begin
+      show_beat[b] = (show_zero[b / SLICE] & out_beat[0][b]) | (show_one[b / SLICE] & out_beat[1][b]);
+    end
+    for (int m = 0; m < 2; m++) begin
+      show_mark[m] = (shown[0] & out_mark[0][m]) | (shown[1] & out_mark[1][m]);
+    end
+  end
+
+  assign rp_tx_valid = (shown[0] & out_valid[0]) | (shown[1] & out_valid[1]);
+  assign rp_tx_sop   = show_mark[1];
+  assign rp_tx_eop   = show_mark[0];
+  assign rp_tx_hdr   = show_beat[FLIT_W +: HDR_W];
+  assign rp_tx_data  = show_beat[FLIT_W-1:0];
 
 endmodule

@@ -513,10 +513,31 @@ module egress_tb;
   int ready_hold;
   bit ready_level;
 
+  // Modes: 0 held high, 1 random, 2 bursts and stalls, 3 toggling every
+  // cycle, 4 long stalls with short bursts, 5 low in most cycles that show a
+  // beat loaded at the edge before.
   function automatic bit next_ready();
     case (ready_mode)
       0: return 1'b1;
       1: return $urandom_range(0, 99) < 70;
+      3: begin
+        ready_level = !ready_level;
+        return ready_level;
+      end
+      4: begin
+        if (ready_hold == 0) begin
+          ready_level = !ready_level;
+          ready_hold  = ready_level ? $urandom_range(1, 6) : $urandom_range(40, 300);
+        end
+        ready_hold--;
+        return ready_level;
+      end
+      5: begin
+        if (rp_tx_valid && (!prev_valid || prev_ready)) begin
+          return $urandom_range(0, 99) < 25;
+        end
+        return 1'b1;
+      end
       default: begin
         if (ready_hold == 0) begin
           ready_level = !ready_level;
@@ -883,6 +904,7 @@ module egress_tb;
   int window_start;
   int window_beats;
   int ready_cycles;
+  int stall_modes [3] = '{1, 3, 5};
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1012,19 +1034,25 @@ module egress_tb;
     // ---------------------------------------------------------------- throughput with a stalling root port
     // Every cycle that the root port is ready must take a beat while the
     // input keeps the egress full.
-    gen_enable    = 1'b1;
-    ready_mode    = 1;
-    run(200);
-    window_start = beats_out;
-    ready_cycles = 0;
-    for (int c = 0; c < 1000; c++) begin
-      step();
-      ready_cycles += int'(rp_tx_ready);
+    foreach (stall_modes[m]) begin
+      gen_enable    = 1'b1;
+      ready_mode    = stall_modes[m];
+      only_src_mask = 8'h03;
+      run(200);
+      window_start = beats_out;
+      ready_cycles = 0;
+      for (int c = 0; c < 1000; c++) begin
+        step();
+        ready_cycles += int'(rp_tx_ready);
+      end
+      window_beats = beats_out - window_start;
+      $display("throughput: %0d beats in %0d ready cycles, ready mode %0d, direct 256-byte writes",
+               window_beats, ready_cycles, ready_mode);
+      if (window_beats * 100 < ready_cycles * 97) begin
+        fail($sformatf("stalled throughput below 97 percent of ready cycles in ready mode %0d", ready_mode));
+      end
+      drain("stalled throughput");
     end
-    window_beats = beats_out - window_start;
-    $display("throughput: %0d beats in %0d ready cycles, direct 256-byte writes", window_beats, ready_cycles);
-    if (window_beats * 100 < ready_cycles * 97) fail("stalled throughput below 97 percent of ready cycles");
-    drain("stalled throughput");
 
     // ---------------------------------------------------------------- throughput with redirects
     gen_enable    = 1'b1;
@@ -1046,7 +1074,7 @@ module egress_tb;
     p_retire    = 25;
     p_untracked = 10;
     p_gap       = 10;
-    for (int phase = 0; phase < 3; phase++) begin
+    for (int phase = 0; phase < 6; phase++) begin
       ready_mode = phase;
       run(cycles / 4);
     end
