@@ -101,6 +101,7 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # ---------------------------------------------------------------- ports
 set port_buffers         1
+set direct_ports         {}
 
 # ---------------------------------------------------------------- clock tree
 # Clock wires are estimated on M5, not at the platform's mean of all layers,
@@ -109,9 +110,15 @@ set clock_wire_layer     M5
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer    BUFx24_ASAP7_75t_L
 set sram_clock_buffer    BUFx12f_ASAP7_75t_L
+set clock_trunk          0
 set setup_margin         0
 set hold_margin          5
 set hold_buffer_percent  35
+
+# The platform bars the HB delay cells with its other weak cells. Hold
+# repair takes them, so that a scan link or a port path needs one cell and
+# not a chain of buffers.
+set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ---------------------------------------------------------------- route
 # Global routing may end a few tracks over the adjusted capacity on edges

@@ -125,6 +125,7 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # rows, so a port buffer would be legalized into the spine and its wire
 # would run there and back (160 ps at SS on rp3_rx_data into u_port3).
 set port_buffers         0
+set direct_ports         {rp*_rx_* rp*_tx_*}
 
 # ---------------------------------------------------------------- clock tree
 # Clock wires are estimated on M5, not at the platform's mean of all layers,
@@ -135,15 +136,42 @@ set clock_wire_layer     M5
 set clock_buffers        {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer    BUFx24_ASAP7_75t_L
 set sram_clock_buffer    BUFx12f_ASAP7_75t_L
+
+# Trunk: the root at the clock pin, a buffer under each partition at
+# trunk_y, and a branch buffer branch_gap below each partition's clk pin.
+# The partitions' registers lead the top's mean at FF by trunk_lead, within
+# trunk_window either side: the root ports' hold at FF needs the partitions
+# no later than the top, and rp_tx_ hold needs them no more than about one
+# clock-to-output earlier. Times in ps, places in um.
+set clock_trunk          1
+set trunk_clock          core_clk
+set trunk_clock_port     clk
+set trunk_other_clocks   {ring_clk}
+set trunk_buffer         BUFx24_ASAP7_75t_L
+set branch_buffer        BUFx12f_ASAP7_75t_L
+set delay_buffer         BUFx12f_ASAP7_75t_L
+set trunk_y              55.0
+set trunk_step           60.0
+set branch_gap           3.0
+set trunk_lead           12.0
+set trunk_window         8.0
+set trunk_rounds         8
+set delay_step           9.0
 set setup_margin         0
 set hold_margin          5
 set hold_buffer_percent  35
 
+# The platform bars the HB delay cells with its other weak cells. Hold
+# repair takes them, so that a scan link or a port path needs one cell and
+# not a chain of buffers.
+set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # ---------------------------------------------------------------- route
-# Global routing may end a few tracks over the adjusted capacity on edges
-# that still have free tracks, which the detailed router absorbs; a full
+# The crossbar's middle block takes about 25,000 tracks over the adjusted
+# capacity at global route, on edges that all keep free tracks, and the
+# detailed router absorbed that with no violation left (run top-6). A full
 # edge, or more overflow than this, stops the flow before detailed routing.
-set route_overflow_limit 64
+set route_overflow_limit 40000
 set route_iterations     64
 set route_hold_margin    3
 set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -15,6 +15,15 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjust
 set_wire_rc -clock -layer $clock_wire_layer
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ---------------------------------------------------------------- dead drivers
 # Buffers, inverters and ties that drive nothing are taken out, such as
 # those that held scan_out low before the chains were stitched. Their nets
@@ -79,8 +88,12 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
-report_cts -out_file $build_dir/reports/cts.txt
+if {$clock_trunk} {
+  source $flow_dir/clock_trunk.tcl
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+  report_cts -out_file $build_dir/reports/cts.txt
+}
 
 # ---------------------------------------------------------------- SRAM clocks back
 # Each SRAM gets a buffer of its own, driven from the net that feeds the
@@ -88,15 +101,6 @@ report_cts -out_file $build_dir/reports/cts.txt
 # level. Its clock pins take 25 fF each, too much to hang on a leaf.
 # Leaves are reached from the SRAM's old net through buffers alone, so no
 # gated branch or inverted edge is taken.
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc register_leaves {net_name} {
   global clock_gates
   set block  [ord::get_db_block]
@@ -178,7 +182,9 @@ write_summary cts_tree
 
 # ---------------------------------------------------------------- repair
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -23,20 +23,43 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjust
 
 # Tracks over the adjusted capacity, the edges that carry them, and the
-# edges whose use surely fills the capacity before the adjustment (the
-# report gives the adjusted one, rounded down). The report stops at 10,000
-# edges a direction, so on a crowded die the sums are lower bounds.
+# edges whose use surely fills the capacity before the adjustment. The
+# report gives an edge's adjusted capacity as the sum over its direction's
+# layers, each rounded down, so an edge is surely full only where its use
+# reaches the adjusted sum plus one track a layer, scaled back up. The
+# report stops at 10,000 edges a direction, so on a crowded die the sums
+# are lower bounds.
+proc direction_layers {} {
+  global routing_layers
+  lassign [split $routing_layers -] bottom top
+  set tech  [[ord::get_db] getTech]
+  set low   [[$tech findLayer $bottom] getRoutingLevel]
+  set high  [[$tech findLayer $top] getRoutingLevel]
+  set count [dict create Horizontal 0 Vertical 0]
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < $low || $level > $high} {
+      continue
+    }
+    dict incr count [expr {[$layer getDirection] eq "HORIZONTAL" ? "Horizontal" : "Vertical"}]
+  }
+  return $count
+}
+
 proc overflow_of {report} {
   global layer_adjust
+  set layers   [direction_layers]
   set overflow 0
   set edges    0
   set full     0
+  set kind     Horizontal
   set congestion [open $report]
   foreach line [split [read $congestion] "\n"] {
+    regexp {^violation type: (\w+) congestion} $line -> kind
     if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
       incr overflow [expr {max(0, $usage - $capacity)}]
       incr edges
-      if {$usage >= ($capacity + 1) / (1.0 - $layer_adjust)} {
+      if {$usage >= ($capacity + [dict get $layers $kind]) / (1.0 - $layer_adjust)} {
         incr full
       }
     }
@@ -77,7 +100,9 @@ write_summary groute_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 check_placement -verbose

@@ -116,6 +116,23 @@ foreach {name patterns x_from x_to y_from y_to} $place_regions {
     $name [llength $region_cells] $area $x_low $x_high $y_low $y_high]
 }
 
+# ---------------------------------------------------------------- direct ports
+# Ports wired straight to a partition's pins keep a bare wire. Their budgets
+# are the partition's, and a repair at this level would put its buffers in
+# the spine, far below the pins.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach pattern $direct_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      $net setDoNotTouch 1
+      break
+    }
+  }
+}
+
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density {*}$place_options
 

@@ -158,7 +158,7 @@ TOP_ROUTE_ENV   = LEVEL=acs_top PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) BUILD_DI
 TOP_ROUTE_VIEWS = $(addprefix $(PORT_VIEWS)/acs_port.,lef slow.lib typical.lib fast.lib)
 
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),cts,6_cts,flow/cts.tcl,\
-  $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_ROUTE_VIEWS) $(TOP_DIR)/place.md5,$(TOP_DIR)/5_place.odb $(PORT_VIEWS)/acs_port.lef))
+  $(TOP_CFG) flow/clock_trunk.tcl $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_ROUTE_VIEWS) $(TOP_DIR)/place.md5,$(TOP_DIR)/5_place.odb $(PORT_VIEWS)/acs_port.lef))
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),groute,7_groute,flow/groute.tcl,\
   $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_DIR)/cts.md5,$(TOP_DIR)/6_cts.odb))
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),route,8_route,flow/route.tcl,\
