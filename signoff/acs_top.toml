@@ -2,7 +2,7 @@
 # acs_top.toml : sign-off configuration of the unit's top level
 # ============================================================================
 
-include = "signoff/acs_top.limits.toml"
+include = ["signoff/acs_top.limits.toml", "signoff/acs_top.power.toml"]
 design  = "designs/acs_top.json"
 
 [files]
@@ -22,9 +22,9 @@ sdc  = ["constraints/acs_top.shift.sdc"]
 # ---------------------------------------------------------------- partition
 [[macro]]
 name = "acs_port"
-lef  = "build/acs_port/acs_port.lef"
-gds  = "build/acs_port/final.gds"
-lib  = { slow = "build/acs_port/acs_port.slow.lib", typical = "build/acs_port/acs_port.typical.lib", fast = "build/acs_port/acs_port.fast.lib" }
+lef  = "build/acs_port/views/acs_port.lef"
+gds  = "build/acs_port/views/acs_port.gds"
+lib  = { slow = "build/acs_port/views/acs_port.slow.lib", typical = "build/acs_port/views/acs_port.typical.lib", fast = "build/acs_port/views/acs_port.fast.lib" }
 
 # ---------------------------------------------------------------- macros
 [[macro]]
