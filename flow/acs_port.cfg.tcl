@@ -115,10 +115,10 @@ set setup_margin         0
 set hold_margin          5
 set hold_buffer_percent  35
 
-# The platform bars the HB delay cells with its other weak cells. Hold
-# repair takes them, so that a scan link or a port path needs one cell and
-# not a chain of buffers.
-set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The HB delay cells slow down about 2.2 times from FF to SS, against 1.6
+# for a buffer, so hold padding on a port path with a tight budget costs
+# too much setup at SS. The partition pads with buffers alone.
+set hold_cells           {}
 
 # ---------------------------------------------------------------- route
 # Global routing may end a few tracks over the adjusted capacity on edges

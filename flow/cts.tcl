@@ -182,9 +182,13 @@ write_summary cts_tree
 
 # ---------------------------------------------------------------- repair
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
+if {[llength $hold_cells] > 0} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
+if {[llength $hold_cells] > 0} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

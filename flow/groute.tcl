@@ -100,9 +100,13 @@ write_summary groute_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
+if {[llength $hold_cells] > 0} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
+if {[llength $hold_cells] > 0} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 check_placement -verbose

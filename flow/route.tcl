@@ -47,9 +47,13 @@ write_summary route_first
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
+if {[llength $hold_cells] > 0} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $route_hold_margin
-set_dont_use $hold_cells
+if {[llength $hold_cells] > 0} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 global_route -end_incremental
 route_in_detail
