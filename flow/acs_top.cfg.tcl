@@ -146,7 +146,6 @@ set sram_clock_buffer    BUFx12f_ASAP7_75t_L
 set clock_trunk          1
 set trunk_clock          core_clk
 set trunk_clock_port     clk
-set trunk_other_clocks   {ring_clk}
 set trunk_buffer         BUFx24_ASAP7_75t_L
 set branch_buffer        BUFx12f_ASAP7_75t_L
 set delay_buffer         BUFx12f_ASAP7_75t_L

@@ -2,12 +2,14 @@
 # clock_trunk.tcl : the top's clock trunk and partition branches
 # ============================================================================
 
-# Sourced by cts.tcl at the top, in place of the stock tree. The root buffer
-# stands at the clock pin. A trunk runs west and east along the spine with a
-# buffer under each partition, and each of those drives a branch up to the
-# partition's clk pin. The root also drives the tree of the top's own
-# registers, which the tree builder makes. The branches and the top tree are
-# then balanced against the partitions' insertion delay from their views.
+# Sourced by cts.tcl at the top, in place of the stock tree. The tree
+# builder first makes the tree of the top's own registers, clock gates
+# included, with the partitions taken off the clock. A root buffer at the
+# clock pin then drives that tree through a buffer of its own, and a trunk
+# that runs west and east along the spine with a buffer under each
+# partition, each of which drives a branch up to the partition's clk pin.
+# The branches and the top tree are then balanced against the partitions'
+# insertion delay from their views.
 
 set block [ord::get_db_block]
 
@@ -44,19 +46,27 @@ proc pin_centre {iterm} {
 set clock_port [$block findBTerm $trunk_clock_port]
 set port_net   [$clock_port getNet]
 set partition_pins {}
-set register_pins  {}
 foreach iterm [$port_net getITerms] {
   if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
     lappend partition_pins $iterm
-  } else {
-    lappend register_pins $iterm
   }
 }
 if {[llength $partition_pins] == 0} {
   error "clock_trunk: no partition on $trunk_clock_port"
 }
-foreach iterm [concat $partition_pins $register_pins] {
+foreach iterm $partition_pins {
   $iterm disconnect
+}
+
+# ---------------------------------------------------------------- top tree
+# Built on the clock pin as a whole, so that the branches behind the clock
+# gates are balanced against the rest. Left to itself on the gated nets
+# alone, the builder clocked the gates' registers 100 to 160 ps late.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -balance_levels
+report_cts -out_file $build_dir/reports/cts.txt
+set tree_loads {}
+foreach iterm [$port_net getITerms] {
+  lappend tree_loads $iterm
 }
 
 # ---------------------------------------------------------------- root
@@ -68,12 +78,13 @@ set root [place_buffer clk_trunk_root $trunk_buffer $root_x $root_y]
 drive $root $port_net
 set root_net [output_net $root]
 
-# ---------------------------------------------------------------- top registers
-# The top's registers hang on a buffer of their own above the root. The
-# delay chain in front of it is lengthened by the balance below.
+# ---------------------------------------------------------------- top tree root
+# The top's tree hangs on a buffer of its own above the root. The delay
+# chain in front of it is lengthened by the balance below.
 set top_root [place_buffer clk_top_root $trunk_buffer $root_x $trunk_y]
 drive $top_root $root_net
-foreach iterm $register_pins {
+foreach iterm $tree_loads {
+  $iterm disconnect
   $iterm connect [output_net $top_root]
 }
 
@@ -132,24 +143,6 @@ foreach side {west east} {
     dict set branch_heads $name $branch
   }
 }
-
-# ---------------------------------------------------------------- top tree
-# Gated branches get a tree only if their nets are named too.
-set tree_nets [list [[output_net $top_root] getName]]
-foreach inst [$block getInsts] {
-  if {![matches_any [[$inst getMaster] getName] $clock_gates]} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} {
-    lappend tree_nets [$gated getName]
-  }
-}
-foreach port $trunk_other_clocks {
-  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
-}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $tree_nets
-report_cts -out_file $build_dir/reports/cts.txt
 
 # ---------------------------------------------------------------- balance
 # Each partition's registers are taken as its clk pin's arrival plus the mean

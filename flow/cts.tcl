@@ -168,6 +168,39 @@ dict for {sram_name pins} $sram_pins {
   puts $sram_report [format "%-60s %-24s %-24s %8.1f" $sram_name [$buffer getName] [$best getName] [micron $best_distance]]
 }
 close $sram_report
+
+# ---------------------------------------------------------------- clock buffers in regions
+# A region's fence keeps out every cell that is not a member, so a clock
+# buffer whose sinks all lie in a region joins it. Otherwise legalisation
+# moves it outside, and its wires run back in (200 ps of skew at SS inside
+# the allocator block in run top-6). Leaves join first, then the buffers
+# above them, until no more join.
+set joined 1
+while {$joined > 0} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set region ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load_region [[$iterm getInst] getRegion]
+      if {$load_region eq "NULL" || ($region ne "" && $load_region ne $region)} {
+        set region ""
+        break
+      }
+      set region $load_region
+    }
+    if {$region ne ""} {
+      $region addInst $inst
+      incr joined
+    }
+  }
+}
 detailed_placement
 
 # ---------------------------------------------------------------- constraints again
