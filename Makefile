@@ -15,7 +15,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all platform synth synth-port synth-top test unit-tests model tool-versions FORCE
+.PHONY: all platform synth synth-port synth-top test unit-tests model tool-versions signoff FORCE
 
 all: synth
 
@@ -80,6 +80,26 @@ test:
 
 unit-tests:
 	@for test in $(TESTS); do echo "== $$test"; $$test || exit 1; done
+
+# ---------------------------------------------------------------- sign-off
+# Every level to GDS, the sign-off runs of the partition and then the top,
+# and the project's own checks. Only SIGNOFF PASS at both levels passes,
+# since an OPEN verdict still leaves misses. Outside CI.
+SIGNOFF_DIR    := $(BUILD_DIR)/signoff
+SIGNOFF_CHECKS := check-floorplan scan-shift xcheck equiv check-routed flat-timing
+
+signoff: platform gds views
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	for level in port:acs_port top:acs_top; do \
+	  out=$(SIGNOFF_DIR)/$${level%:*}; \
+	  signoff run signoff/$${level#*:}.toml -j $(THREADS) --out $$out 2>&1 | tee $$out.log || status=1; \
+	  tail -n 1 $$out.log | grep -q "SIGNOFF PASS" || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------- tools
 tool-versions:

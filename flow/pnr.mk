@@ -8,7 +8,8 @@ include tools/pnr.mk
         port-floorplan port-pdn port-scan port-place port-abstract \
         top-floorplan top-pdn top-scan top-place \
         route gds views port-cts port-groute port-route port-final port-gds \
-        top-cts top-groute top-route top-final top-gds power-sources check-power-sources
+        top-cts top-groute top-route top-final top-gds power-sources check-power-sources \
+        check-routed test-check-routed flat-timing test-flat-timing
 
 layout: layout-port layout-top
 layout-port: port-abstract
@@ -215,3 +216,67 @@ power-sources: $(TOP_DIR)/power.toml
 check-power-sources: $(TOP_DIR)/power.toml
 	@cmp -s $< $(POWER_SOURCES) || { echo "$(POWER_SOURCES) differs from the power grid's bumps: make power-sources"; exit 1; }
 	@echo "power sources: $(POWER_SOURCES) matches the power grid"
+
+# ---------------------------------------------------------------- routed checks
+# One session a mode and corner, since the top's partition view differs by
+# corner. The report gathers every session's lines, failing ones too, and
+# routed_class.sh gives the verdict of the whole or of one class. A session
+# that stops before its verdict leaves a report with too few verdicts.
+ROUTED_RUNS    := func:SS func:FF shift:SS shift:FF
+ROUTED_INPUTS  := flow/check_routed.tcl flow/load.tcl $(LAYOUT_COMMON)
+ROUTED_REPORTS := $(PORT_DIR)/reports/check_routed.txt $(TOP_DIR)/reports/check_routed.txt
+
+# $(call routed_check,DIR,ENVIRONMENT,LEVEL)
+define routed_check
+	@rm -f $(1)/reports/check_routed_*_??.txt
+	@for run in $(ROUTED_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; echo "routed check $(3) $$mode $$corner"; \
+	  env $(2) SDC=$(abspath constraints/$(3).$$mode.sdc) MODE=$$mode CORNER=$$corner \
+	    $(PNR_RUN) flow/check_routed.tcl > $(1)/check_routed_$${mode}_$$corner.log 2>&1 || true; \
+	done
+	@for run in $(ROUTED_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  cat $(1)/reports/check_routed_$${mode}_$$corner.txt 2>/dev/null \
+	    || echo "no report of $$mode $$corner: see $(1)/check_routed_$${mode}_$$corner.log"; \
+	done > $@
+endef
+
+$(PORT_DIR)/reports/check_routed.txt: $(PORT_DIR)/final.odb $(ROUTED_INPUTS) $(PORT_CFG) constraints/acs_port.func.sdc constraints/acs_port.shift.sdc
+	$(call routed_check,$(PORT_DIR),$(PORT_ENV),acs_port)
+
+# The top's balance check reads the partition's own insertion delay.
+$(TOP_DIR)/reports/check_routed.txt: $(TOP_DIR)/final.odb $(PORT_DIR)/reports/check_routed.txt $(ROUTED_INPUTS) $(TOP_CFG) \
+                                     constraints/acs_top.func.sdc constraints/acs_top.shift.sdc
+	$(call routed_check,$(TOP_DIR),$(TOP_ROUTE_ENV) PARTITION_BUILD=$(abspath $(PORT_DIR)),acs_top)
+
+check-routed: $(ROUTED_REPORTS)
+	@status=0; \
+	for report in $^; do echo "== $$report"; flow/routed_class.sh $$report || status=1; done; \
+	exit $$status
+
+test-check-routed: $(PORT_DIR)/final.odb
+	PNR_RUN='$(PNR_RUN)' PORT_DIR=$(abspath $(PORT_DIR)) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	  TOP_DIR=$(abspath $(TOP_DIR)) PORT_VIEWS=$(abspath $(PORT_VIEWS)) tests/check_routed_test.bash
+
+# ---------------------------------------------------------------- flat timing
+# The top's routed netlist with each partition's routed netlist in its six
+# instances, one session a mode and corner.
+FLAT_DIR   := $(BUILD_DIR)/flat
+FLAT_FILES  = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+              TOP_NETLIST=$(abspath $(TOP_DIR)/final.v) TOP_SPEF=$(abspath $(TOP_DIR)/final.spef) \
+              PARTITION_NETLIST=$(abspath $(PORT_DIR)/final.v) PARTITION_SPEF=$(abspath $(PORT_DIR)/final.spef)
+
+flat-timing: $(TOP_DIR)/final.odb $(PORT_DIR)/final.odb
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for run in $(ROUTED_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(FLAT_DIR)/$${mode}_$$corner.log; \
+	  rm -f $(FLAT_DIR)/$${mode}_$$corner/summary.txt; \
+	  env $(FLAT_FILES) SDC=$(abspath constraints/acs_top.$$mode.sdc) MODE=$$mode CORNER=$$corner \
+	    OUT_DIR=$(abspath $(FLAT_DIR))/$${mode}_$$corner $(PNR_RUN) flow/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  cat $(FLAT_DIR)/$${mode}_$$corner/summary.txt 2>/dev/null || { tail -n 20 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+test-flat-timing: $(TOP_DIR)/final.odb $(PORT_DIR)/final.odb
+	env $(FLAT_FILES) PNR_RUN='$(PNR_RUN)' tests/flat_timing_test.bash

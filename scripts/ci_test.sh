@@ -80,8 +80,6 @@ step "scan shift" make scan-shift
 step "scan shift on a broken chain" make test-scan-shift
 step "unknowns after reset" make xcheck
 step "unknowns after reset on a faulty netlist" make test-xcheck
-step "equivalence of the placed netlists" make equiv
-step "equivalence on a faulty netlist" make test-equiv
 
 # ---------------------------------------------------------------- early sign-off
 step "signoff acs_port early" \
@@ -92,7 +90,43 @@ step "signoff acs_top early" \
 # ---------------------------------------------------------------- routing
 step "route acs_port" make port-final
 step "views acs_port" make views
-step "route acs_top" make top-route
+step "route acs_top" make top-final
+
+# ---------------------------------------------------------------- routed checks
+# One step a level and class, so that a listed miss of one class hides no
+# other. A level that has not routed fails every class, without a second
+# attempt at its routing.
+routed() {
+  local level=$1 class=$2
+  if [[ ! -f build/$level/final.odb ]]; then
+    echo "no routed database of $level"
+    return 1
+  fi
+  make -s "build/$level/reports/check_routed.txt" &&
+    flow/routed_class.sh "build/$level/reports/check_routed.txt" "$class"
+}
+
+for level in acs_port acs_top; do
+  for class in constraints setup hold clocks drc nets supply macros vt; do
+    step "routed $level $class" routed "$level" "$class"
+  done
+done
+step "routed check on a faulty layout" make test-check-routed
+
+top_routed() {
+  if [[ ! -f build/acs_top/final.odb ]]; then
+    echo "no routed database of acs_top"
+    return 1
+  fi
+  make "$@"
+}
+step "flat timing" top_routed flat-timing
+step "flat timing on a faulty input" top_routed test-flat-timing
+
+# ---------------------------------------------------------------- equivalence
+# Each level's last netlist, as far as its flow has gone.
+step "equivalence of the last netlists" make equiv
+step "equivalence on a faulty netlist" make test-equiv
 
 # ---------------------------------------------------------------- summary
 for name in "${misses[@]}"; do

@@ -1,5 +1,5 @@
 # ============================================================================
-# equiv.mk : placed netlists of both levels against the RTL
+# equiv.mk : last netlists of both levels against the RTL
 # ============================================================================
 
 .PHONY: equiv test-equiv
@@ -23,15 +23,36 @@ $(TOP_DIR)/equiv/reference.v: $(EQUIV_INPUTS) $(EQUIV_MACROS)
 	@mkdir -p $(@D)
 	$(call equiv_reference,acs_top,$(RTL_FILES),acs_port,$@,scan_out,$(EQUIV_MACROS))
 
+# ---------------------------------------------------------------- last netlists
+# Each level is proved on the netlist of the last stage that its flow has
+# reached, placement at least. The final stage writes its own netlist, and
+# the stages between are written from their databases.
+last_stage = $(notdir $(basename $(firstword $(wildcard $(addprefix $(1)/,final.odb 8_route.odb 7_groute.odb 6_cts.odb)) 5_place)))
+PORT_LAST := $(PORT_DIR)/$(call last_stage,$(PORT_DIR)).v
+TOP_LAST  := $(TOP_DIR)/$(call last_stage,$(TOP_DIR)).v
+
+$(PORT_DIR)/6_cts.v $(PORT_DIR)/7_groute.v $(PORT_DIR)/8_route.v: $(PORT_DIR)/%.v: $(PORT_DIR)/%.odb flow/stage_netlist.tcl
+	$(call layout_run,$(PORT_ENV) STAGE=$*,flow/stage_netlist.tcl,$(PORT_DIR)/$*_netlist.log)
+
+$(TOP_DIR)/6_cts.v $(TOP_DIR)/7_groute.v $(TOP_DIR)/8_route.v: $(TOP_DIR)/%.v: $(TOP_DIR)/%.odb flow/stage_netlist.tcl
+	$(call layout_run,$(TOP_ROUTE_ENV) STAGE=$*,flow/stage_netlist.tcl,$(TOP_DIR)/$*_netlist.log)
+
 # ---------------------------------------------------------------- netlist copies
-$(PORT_DIR)/equiv/netlist.v: $(PORT_DIR)/5_place.v tests/equiv.py
-	tests/equiv.py strip --netlist $< --module acs_port --ports scan_out --out $@
+# A copy is made again when its source netlist changes, in name or content.
+$(PORT_DIR)/equiv/source.md5: FORCE | $(PORT_LAST)
+	$(call content_stamp,$(PORT_LAST),$(PORT_LAST))
 
-$(TOP_DIR)/equiv/netlist.v: $(TOP_DIR)/5_place.v tests/equiv.py
-	tests/equiv.py strip --netlist $< --module acs_top --ports scan_out --out $@
+$(TOP_DIR)/equiv/source.md5: FORCE | $(TOP_LAST)
+	$(call content_stamp,$(TOP_LAST),$(TOP_LAST))
 
-$(PORT_DIR)/equiv_fault/netlist.v: $(PORT_DIR)/5_place.v tests/equiv.py
-	tests/equiv.py strip --netlist $< --module acs_port --ports scan_out --fault --out $@
+$(PORT_DIR)/equiv/netlist.v: $(PORT_DIR)/equiv/source.md5 tests/equiv.py
+	tests/equiv.py strip --netlist $(PORT_LAST) --module acs_port --ports scan_out --out $@
+
+$(TOP_DIR)/equiv/netlist.v: $(TOP_DIR)/equiv/source.md5 tests/equiv.py
+	tests/equiv.py strip --netlist $(TOP_LAST) --module acs_top --ports scan_out --out $@
+
+$(PORT_DIR)/equiv_fault/netlist.v: $(PORT_DIR)/equiv/source.md5 tests/equiv.py
+	tests/equiv.py strip --netlist $(PORT_LAST) --module acs_port --ports scan_out --fault --out $@
 
 # ---------------------------------------------------------------- stages of synthesis
 # The top's stages name the partition without defining it, and the checker
@@ -53,7 +74,8 @@ equiv_check = $(equiv_write)$(EQUIV_ENV) tests/equiv.py run --name $(2)/$(3) --d
 # Both levels run before the verdict, so one report shows both.
 equiv: $(PORT_DIR)/equiv/reference.v $(PORT_DIR)/equiv/netlist.v \
        $(TOP_DIR)/equiv/reference.v $(TOP_DIR)/equiv/netlist.v $(TOP_DIR)/equiv/stages.done
-	@status=0; \
+	@echo "netlists: $(PORT_LAST) $(TOP_LAST)"; \
+	status=0; \
 	$(call equiv_check,$(PORT_DIR),acs_port,equiv,clk,1_synth_hints,0) || status=1; \
 	$(call equiv_check,$(TOP_DIR),acs_top,equiv,clk ring_clk,equiv/stages,0) || status=1; \
 	exit $$status

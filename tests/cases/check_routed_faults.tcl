@@ -1,0 +1,69 @@
+# ============================================================================
+# check_routed_faults.tcl : faults put into a routed partition
+# ============================================================================
+
+set db [ord::get_db]
+
+# A two-pin signal net whose wires are taken away
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 2 && [$net getWire] ne "NULL"} {
+    set unrouted $net
+    break
+  }
+}
+odb::dbWire_destroy [$unrouted getWire]
+puts "fault: [$unrouted getName] unrouted"
+
+# A cell whose VDD pin is off the supply
+foreach inst [$block getInsts] {
+  if {[string match NAND2* [[$inst getMaster] getName]]} {
+    set unpowered $inst
+    break
+  }
+}
+[$unpowered findITerm VDD] disconnect
+puts "fault: [$unpowered getName] without VDD"
+
+# A scan flop whose clock pin is cut off, which leaves its data unclocked
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set unclocked $inst
+    break
+  }
+}
+[$unclocked findITerm CLK] disconnect
+puts "fault: [$unclocked getName] without a clock"
+
+# 17,000 LVT cells swapped for their SLVT twins, which crosses 28%
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(?!FILLER|TAPCELL)(.*)_ASAP7_75t_L$} $name -> base]} {
+    continue
+  }
+  set twin [$db findMaster ${base}_ASAP7_75t_SL]
+  if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+    incr swapped
+  }
+  if {$swapped >= 17000} {
+    break
+  }
+}
+puts "fault: $swapped cells swapped to SLVT"
+
+# One SRAM removed, and another moved past the die's east edge
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match fake* [[$inst getMaster] getName]]} {
+    lappend srams [$inst getName]
+  }
+}
+set removed [lindex $srams 0]
+odb::dbInst_destroy [$block findInst $removed]
+puts "fault: $removed removed"
+
+set moved [$block findInst [lindex $srams 1]]
+$moved setPlacementStatus PLACED
+$moved setLocation [expr {[[$block getDieArea] xMax] - 1000}] [[$moved getBBox] yMin]
+$moved setPlacementStatus FIRM
+puts "fault: [$moved getName] moved past the east edge"
