@@ -78,7 +78,7 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload+hold_fill+congest+returns+reprogram+core_reset+malformed +ring_ns=0.9",
+      "+test=workload+notice_lead+readback+hold_fill+congest+returns+reprogram+core_reset+epoch_wrap+malformed +ring_ns=0.9",
       "+test=ring_reset+resets +ring_ns=10 +seed=7 +verilator+rand+reset+2"
     ]
   },

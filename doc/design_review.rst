@@ -47,7 +47,8 @@ The findings are listed below.
        request queue (Loftus-ACS specification, section 3.1).
      - Placed and routed timing of the request and grant paths at SS;
        ``+test=workload`` figure ``peer_latency_max_cycles`` for the pairs
-       0 to 5 and 5 to 0.
+       0 to 5 and 5 to 0; ``+test=notice_lead`` (every pair on both VCs
+       from an empty request queue, against the 21-cycle limit).
    * - DR-2
      - serious
      - A stream holds 15 of 16 entries behind a redirect and its source sends
@@ -58,7 +59,9 @@ The findings are listed below.
        at the grant and returned by the sequencer.
      - ``+test=hold_fill`` (one stream's tracker and the hold buffer filled
        while ``rp<j>_tx_ready`` toggles, scoreboard on loss and order);
-       pipeline model.
+       ``+test=readback`` (three reads behind a late redirect on every pair
+       and VC, one more than the stream's non-posted credits, and upstream
+       credits held back by the host bridge); pipeline model.
    * - DR-3
      - serious
      - Four sources load egress 0. A return for egress 0 at the head of the
@@ -107,9 +110,10 @@ The findings are listed below.
      - Either reset resets the whole ring path (both FIFO sides and every ring
        node), synchronized into each domain. A partial frame is dropped and
        ``ring_out_up`` shows when the ring takes frames again.
-     - ``+test=ring_reset`` and ``+test=resets`` (each reset alone and both, in every cycle of a ring
-       transfer between the clocks, at the 40 ns minimum, from a random start
-       state).
+     - ``+test=ring_reset`` and ``+test=resets`` (the ring reset alone, the
+       core reset alone and both, taken in turn at successive ring cycles of
+       one frame, so that every cycle of the transfer between the clocks is
+       hit by one of them, at the 40 ns minimum, from a random start state).
    * - DR-8
      - serious
      - ``rst_n`` alone in mid-traffic loses ``pt_in`` beats, lets the host
@@ -118,8 +122,11 @@ The findings are listed below.
      - The pass-through takes no reset. The host bridge takes its credits
        again after ``hb_ready`` rises, and returns carry the reset epoch.
      - ``+test=core_reset`` (core reset with the pass-through, upstream and
-       return channels busy); messages model, whose findings F1 and F6 on
-       this fix are open (Loftus-ACS specification, section 12.4).
+       return channels busy); ``+test=epoch_wrap`` (items sent after one,
+       two and three core resets and after a reset of both are dropped by
+       their epoch, and their credits come back); messages model, whose
+       findings F1 and F6 on this fix are closed in the interface
+       specification (Loftus-ACS specification, section 12.4).
    * - DR-9
      - serious
      - At 145 x 160 um, 21 macros (5,052 um2) and about 26,000 flops as
@@ -162,7 +169,9 @@ The findings are listed below.
        at once, in source order, on a narrow path of its own
        (``xbar_dst_note_``) that takes no flit slot.
      - Messages and pipeline models; ``+test=hold_fill`` (a stream filled
-       behind a late redirect).
+       behind a late redirect); ``+test=notice_lead`` (direct writes granted
+       from an empty request queue, and two notices to one egress in one
+       cycle).
    * - R2-2
      - serious
      - Returns arrive out of order and wait in the reserve for older entries
@@ -200,8 +209,9 @@ The findings are listed below.
        return for a busy egress stops every return behind it on the channel.
      - A return FIFO in the top with its own credit (``hb_ret_fifo_credit``),
        and untracked credits for each egress (``hb_ret_credit``).
-     - Messages model (FIFO and reserve credits conserved, finding F1 open);
-       ``+test=congest``.
+     - Messages model (FIFO and reserve credits conserved, after the fix
+       of its finding F1); ``+test=congest``; ``+test=epoch_wrap`` (reserve
+       credits of dropped items come back).
    * - R2-6
      - serious
      - Setting ``tables_valid`` moves a source from upstream to direct while
@@ -209,24 +219,25 @@ The findings are listed below.
        next reaches the peer first.
      - ``tables_valid`` changes only under ``update_hold``, after a fence has
        come back and every egress has delivered that source's earlier items.
-     - Messages model, whose findings F2, F3 and F4 on this fix are open
-       (Loftus-ACS specification, section 12.4); ``+test=reprogram``.
+     - Messages model, whose findings F2, F3 and F4 on this fix are closed
+       in the interface specification (Loftus-ACS specification, section
+       12.4); ``+test=reprogram``.
 
 3 Runs that cover the findings
 ==============================
 
 The bench has two runs, each a chain of programs after one programming of
-every partition's tables. The results below are those of ``sh tb/run.sh`` on
-the RTL of this revision.
+every partition's tables. The results below are those of the sign-off bench
+check on the RTL of this revision.
 
 .. table:: Bench runs
 
    ===  ===============================================================  ==========================================
    Run  Plusargs                                                         Result
    ===  ===============================================================  ==========================================
-   A    ``+test=workload+hold_fill+congest+returns+reprogram``           fails one check: egress 3 in ``congest``
-        ``+core_reset+malformed +ring_ns=0.9``                           delivers 0.83 flits a cycle, where 0.95
-                                                                         is asked (finding B-1); every other check
+   A    ``+test=workload+notice_lead+readback+hold_fill``                fails one check: egress 3 in ``congest``
+        ``+congest+returns+reprogram+core_reset+epoch_wrap``             delivers 0.87 flits a cycle, where 0.95
+        ``+malformed +ring_ns=0.9``                                      is asked (finding B-1); every other check
                                                                          passes, ``egress_gbyte_s`` is 38.70 and
                                                                          ``peer_latency_max_cycles`` 21
    B    ``+test=ring_reset+resets +ring_ns=10 +seed=7``                  passes
@@ -237,7 +248,21 @@ DR-9 and DR-12 are judged by the floorplan check and the global-route
 congestion of the placed design (Loftus-ACS layout runs). DR-10 needs the
 routed power grid, and no IR drop has been computed yet. DR-1 is also judged
 by the placed timing of the request and grant paths, which meets at both
-levels after placement-stage repair, and not yet on routed wires.
+levels after placement-stage repair, and not yet on routed wires. The top's
+global route does not finish yet, so DR-12 is open.
+
+Sign-off measures coverage and mutants over the same two runs, and both
+need every run to pass, so neither gives a figure while finding B-1 fails
+run A. With only the rate check of ``congest`` turned into a message, the
+runs cover 99.9% of the RTL's lines and 99.8% of its branches at the top.
+At both levels the one point not reached is three hold slots freed in one
+cycle (``acs_seq_slots``). That measurement caught 23 of 30 mutants over all
+modules and 16 of 20 in control logic at the top, where 26 and 14 are asked.
+``+test=readback`` was added after it and catches two of the survivors (a
+stuck bit of a policy word and a wrong reset value of a non-posted credit
+count) when they are run again. The runs take 69 s together, over the 40 s
+that sign-off asks, and about 26 s of it is the ring writing 127 boundaries
+into each of the six partitions.
 
 4 Findings from the bench
 =========================
@@ -264,8 +289,9 @@ The bench found the faults below in the design. The first is open.
        are full only if every return is ready exactly when the next redirect
        goes up, which a return delay of more than 64 cycles never allows. The
        egress delivers 38.7 GB/s, where 43.0 is the target, and egress 3 in
-       ``congest`` 0.83 flits a cycle. ``POSTED_DEPTH`` of 16 gives the same
-       38.95 GB/s, so the entry credits are not the limit.
+       ``congest`` 0.83 to 0.87 flits a cycle, as the random traffic ahead
+       of it varies. ``POSTED_DEPTH`` of 16 gives the same 38.95 GB/s, so
+       the entry credits are not the limit.
      - Open. The return shares the egress's one crossbar output with the
        direct path, so the sum of both must be exactly one flit a cycle.
        Ways out are a second input into each egress for returns, or letting
@@ -282,7 +308,8 @@ The bench found the faults below in the design. The first is open.
        their last beat is taken, and keeps the status low meanwhile
        (Loftus-ACS interface specification, section 5.3).
      - ``+test=reprogram`` (a direct write and an untracked item stuck at
-       their egress keep the fence open).
+       their egress keep the fence open); ``+test=readback`` (every
+       partition fenced twice after traffic on every pair).
    * - B-3
      - serious
      - The request credit loop took five cycles with four credits, so

@@ -884,19 +884,26 @@ program that holds it. The programs run chained in two bench runs
    ``returns``                            redirected write held upstream while the source sends
                                           255 further requests, then a redirected write to the
                                           same egress and VC returned first (F5)
-   not covered                            item held by the host bridge across four core resets,
-                                          and across a reset of both (F6)
+   ``epoch_wrap``                         items held by the host bridge across one, two and
+                                          three core resets and across a reset of both, sent
+                                          after ``hb_ready`` rises; each must be dropped and its
+                                          credits returned. Items whose epoch has come round
+                                          again are discarded by the host bridge (F6)
    ``core_reset``                         core reset with a redirected write upstream, returned
                                           after ``hb_ready`` rises; it must be dropped
    ``hold_fill``                          redirected one-beat write returned at once and made
                                           head while its beat is in E1; data checked
-   not covered                            direct write granted from an empty queue; the notice
-                                          must lead the first beat by two cycles
+   ``notice_lead``                        direct write granted from an empty queue, on every
+                                          pair and both VCs; a notice that trails its first beat
+                                          shows as a lost or misplaced packet
    =====================================  ======================================================
 
-Two cases are not in the bench. ``epoch_wrap`` cannot arise, because the
-host bridge discards every held item when ``hb_ready`` falls, so no item is
-held across four core resets. ``notice_lead`` is inside the unit, which the
-bench does not reach. The untracked write of ``fence_untracked_in_flight``
+The host bridge must discard every held item when ``hb_ready`` falls. In
+``epoch_wrap`` the bench's host bridge breaks that rule on purpose, to
+exercise the epoch check. An item held across four core resets, or sent in
+epoch 0 before a reset of both, matches the new epoch and cannot be told
+apart by the unit, so the bench still discards it. The lead of the notice is
+inside the unit, and ``notice_lead`` judges it only through the delivered
+packets and their latency. The untracked write of ``fence_untracked_in_flight``
 is not timed to return just ahead of the fence. The fence is checked
 against untracked items upstream and held at the egress instead.

@@ -31,7 +31,8 @@ module acs_tb;
   localparam int FATE_RETARGET = 2;
   localparam int FATE_LATE     = 3;
 
-  localparam real RESET_NS = 40.0;
+  localparam real    RESET_NS = 40.0;
+  localparam longint HELD_DUE = 64'h7FFF_FFFF_FFFF;
 
   // ==========================================================================
   // Helper classes
@@ -391,6 +392,7 @@ module acs_tb;
   int             hb_credit_delay_max;
   int             hb_stale_percent;
   bit             hb_fence_hold;
+  bit             hb_keep_held;
 
   int             pt_percent;
 
@@ -719,6 +721,8 @@ module acs_tb;
   int           hb_fences;
   int           hb_reordered;
   int           hb_rises;
+  int           hb_held_sent [4];
+  int           hb_held_discarded;
   bit           epoch_reported;
 
   function automatic void hb_push(hb_packet pkt);
@@ -950,13 +954,40 @@ module acs_tb;
   // whose epoch the unit could not tell from the new one are dropped.
   function automatic void hb_reset_seen();
     hb_packet keep [$];
-    foreach (hb_pending[i])
-      if (!hb_pending[i].fence && !hb_pending[i].stale && hb_pending[i].epoch != expected_epoch &&
-          hb_rng.chance(hb_stale_percent)) begin
+    foreach (hb_pending[i]) begin
+      if (hb_pending[i].fence)
+        continue;
+      if (hb_keep_held) begin
+        hb_pending[i].stale = 1;
+        hb_pending[i].due   = HELD_DUE;
+        keep.push_back(hb_pending[i]);
+      end else if (!hb_pending[i].stale && hb_pending[i].epoch != expected_epoch &&
+                   hb_rng.chance(hb_stale_percent)) begin
         hb_pending[i].stale = 1;
         hb_pending[i].due   = cycle + hb_rng.range(0, 40);
         keep.push_back(hb_pending[i]);
       end
+    end
+    hb_pending = keep;
+  endfunction
+
+  // Items kept across several resets go out once where their epoch differs
+  // from hb_epoch. One whose epoch has come round again is discarded, since
+  // the unit cannot tell it from a new item.
+  function automatic void hb_release_held();
+    hb_packet keep [$];
+    foreach (hb_pending[i]) begin
+      hb_packet pkt = hb_pending[i];
+      if (!pkt.stale || pkt.due != HELD_DUE) begin
+        keep.push_back(pkt);
+      end else if (pkt.epoch == expected_epoch) begin
+        hb_held_discarded++;
+      end else begin
+        pkt.due = cycle + hb_rng.range(0, 40);
+        hb_held_sent[(expected_epoch - pkt.epoch + 4) % 4]++;
+        keep.push_back(pkt);
+      end
+    end
     hb_pending = keep;
   endfunction
 
@@ -1678,6 +1709,7 @@ module acs_tb;
     hb_credit_delay_max = 3;
     hb_stale_percent    = 50;
     hb_fence_hold       = 0;
+    hb_keep_held        = 0;
     pt_percent          = 70;
     rx_gap_percent      = 0;
     set_ready(100);
@@ -1778,6 +1810,9 @@ module acs_tb;
     hb_fences         = 0;
     hb_reordered      = 0;
     hb_rises          = 0;
+    hb_held_discarded = 0;
+    foreach (hb_held_sent[d])
+      hb_held_sent[d] = 0;
     epoch_reported    = 0;
     foreach (hb_fates[f])
       hb_fates[f] = 0;
@@ -1816,6 +1851,7 @@ module acs_tb;
       "ring_reset": return 25.0;
       "resets":     return 30.0;
       "reprogram":  return 30.0;
+      "readback":   return 20.0;
       default:      return 12.0;
     endcase
   endfunction
@@ -1880,16 +1916,19 @@ module acs_tb;
       $display("acs_tb: program %s at cycle %0d", program_names[i], cycle);
       default_settings();
       case (program_names[i])
-        "workload":   test_workload();
-        "hold_fill":  test_hold_fill();
-        "congest":    test_congest();
-        "reprogram":  test_reprogram();
-        "returns":    test_returns();
-        "core_reset": test_core_reset();
-        "ring_reset": test_ring_reset();
-        "resets":     test_resets();
-        "malformed":  test_malformed();
-        default:      fail($sformatf("unknown test %s", program_names[i]));
+        "workload":    test_workload();
+        "notice_lead": test_notice_lead();
+        "readback":    test_readback();
+        "hold_fill":   test_hold_fill();
+        "congest":     test_congest();
+        "reprogram":   test_reprogram();
+        "returns":     test_returns();
+        "core_reset":  test_core_reset();
+        "ring_reset":  test_ring_reset();
+        "resets":      test_resets();
+        "malformed":   test_malformed();
+        "epoch_wrap":  test_epoch_wrap();
+        default:       fail($sformatf("unknown test %s", program_names[i]));
       endcase
     end
 

@@ -117,6 +117,118 @@
   endtask
 
   // ==========================================================================
+  // notice_lead: direct writes granted from an empty request queue
+  // ==========================================================================
+
+  // A source whose request queue is empty is granted a cycle early, which
+  // leaves the entry notice its smallest lead over the first beat.
+  task automatic check_lone(acs_tlp tlp);
+    tlp.measure = 1;
+    send(tlp);
+    wait_left(tlp, 400);
+    if (tlp.latency > LATENCY_LIMIT)
+      fail($sformatf("notice_lead: %s took %0d cycles, limit %0d", tlp.describe(), tlp.latency, LATENCY_LIMIT));
+  endtask
+
+  task automatic test_notice_lead();
+    acs_tlp first;
+    acs_tlp second;
+
+    bring_up(ALL_PORTS);
+    set_ready(100);
+
+    // Every pair on both VCs, one flit on VC 0 and whole packets on VC 1
+    for (int s = 0; s < NUM_PORTS; s++)
+      for (int d = 0; d < NUM_PORTS; d++)
+        for (int vc = 0; vc < NUM_VC; vc++)
+          if (s != d) begin
+            check_lone(make_write(s, d, (vc == 0) ? 1 : MAX_FLITS, vc, F_DIRECT));
+            cycles(rng.range(0, 3));
+          end
+
+    // Two sources granted the same egress in one cycle, so that the second
+    // notice follows the first and its data waits for the output
+    for (int d = 0; d < NUM_PORTS; d++) begin
+      first  = make_write((d + 1) % NUM_PORTS, d, rng.range(1, MAX_FLITS), 0, F_DIRECT);
+      second = make_write((d + 2) % NUM_PORTS, d, 1, 1, F_DIRECT);
+      send(first);
+      send(second);
+      wait_left(first, 400);
+      wait_left(second, 400);
+      cycles(2);
+    end
+    drain();
+  endtask
+
+  // ==========================================================================
+  // readback: every pair and VC used to its non-posted credit, upstream
+  // credits held back, every partition fenced twice, tables read back
+  // ==========================================================================
+
+  task automatic fence_all();
+    set_hold(ALL_PORTS);
+    wait_fence(ALL_PORTS);
+  endtask
+
+  task automatic test_readback();
+    bring_up(ALL_PORTS);
+    set_ready(100);
+
+    // A write and a read on every pair and VC
+    for (int s = 0; s < NUM_PORTS; s++)
+      for (int d = 0; d < NUM_PORTS; d++)
+        for (int vc = 0; vc < NUM_VC; vc++)
+          if (s != d) begin
+            send(make_write(s, d, rng.range(1, MAX_FLITS), vc, F_DIRECT));
+            send(make_read(s, d, vc));
+          end
+    wait_rx_idle();
+
+    // Three reads behind a late redirect on every pair and VC, more than
+    // the stream's non-posted credits
+    for (int s = 0; s < NUM_PORTS; s++)
+      for (int d = 0; d < NUM_PORTS; d++)
+        for (int vc = 0; vc < NUM_VC; vc++)
+          if (s != d) begin
+            send(make_held(s, d, 1, vc, FATE_RETURN, 200));
+            for (int n = 0; n < 3; n++)
+              send(make_read(s, d, vc));
+          end
+    wait_rx_idle();
+
+    // Upstream writes of every port while the host bridge holds its credits
+    // back, so that every upstream channel runs out of them
+    hb_credit_delay_max = 300;
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int n = 0; n < 6; n++)
+        send(make_tlp(p, KIND_WRITE, MAX_FLITS, 0, F_DIRECT, 0, WINDOW_HOST));
+    wait_rx_idle();
+    hb_credit_delay_max = 3;
+
+    // Each fence needs every egress to have let that source's packets go.
+    fence_all();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int w = 1; w <= WINDOW_HOST; w++)
+        void'(ring_post(OP_READ, p, TARGET_WINDOW, w, '0));
+      for (int f = F_DIRECT; f < F_DIRECT + NUM_FUNCS; f++)
+        void'(ring_post(OP_READ, p, TARGET_POLICY, f, '0));
+    end
+    ring_sync();
+    release_hold(ALL_PORTS);
+
+    // One more packet on every pair, so that a count of packets that is
+    // wrong by a whole wrap at the first fence cannot pass the second
+    for (int s = 0; s < NUM_PORTS; s++)
+      for (int d = 0; d < NUM_PORTS; d++)
+        if (s != d)
+          send(make_write(s, d, 1, 0, F_DIRECT));
+    wait_rx_idle();
+    fence_all();
+    release_hold(ALL_PORTS);
+    drain();
+  endtask
+
+  // ==========================================================================
   // hold_fill: crossed streams, a stream and the hold pool filled behind
   // late redirects while the root port toggles ready
   // ==========================================================================
@@ -653,4 +765,80 @@
     for (int k = 2; k < steps; k += 3)
       reset_step(k, 1, 1);
     sweep_end();
+  endtask
+
+  // ==========================================================================
+  // epoch_wrap: items held by the host bridge across up to four core resets
+  // and across a reset of both
+  // ==========================================================================
+
+  // Redirected writes of the programmed port and untracked writes of the
+  // others reach the host bridge, which keeps them past the reset.
+  task automatic epoch_round(int round, bit both);
+    int epoch_before = expected_epoch;
+    int expect_epoch;
+
+    revalidate(1 << PROGRAM_PORT);
+    for (int n = 0; n < 4; n++)
+      send(make_write(PROGRAM_PORT, (PROGRAM_PORT + 1 + n) % NUM_PORTS, rng.range(1, MAX_FLITS), n % 2,
+                      F_REDIRECT));
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (p != PROGRAM_PORT)
+        send(make_write(p, (p + 1) % NUM_PORTS, rng.range(1, MAX_FLITS), 0, F_DIRECT));
+    wait_rx_idle();
+    cycles(150);
+
+    apply_reset(1, both, RESET_NS);
+    wait_up();
+    expect_epoch = both ? 0 : (epoch_before + 1) % 4;
+    if (int'(hb_epoch) != expect_epoch)
+      fail($sformatf("epoch_wrap round %0d: hb_epoch %0d after a %s reset, was %0d", round, hb_epoch,
+                     both ? "core and ring" : "core", epoch_before));
+  endtask
+
+  task automatic test_epoch_wrap();
+    bit wrapped         = 0;
+    int untracked_start = hb_stale_untracked;
+
+    bring_up(1 << PROGRAM_PORT);
+    hb_keep_held        = 1;
+    hb_delay_min        = 20000;
+    hb_delay_max        = 20000;
+    hb_untracked_min    = 20000;
+    hb_untracked_max    = 20000;
+    hb_retire_percent   = 25;
+    hb_retarget_percent = 10;
+    set_ready(100);
+
+    // Four core resets: items held across one, two and three of them go
+    // out and must be dropped, those held across all four are discarded.
+    for (int round = 0; round < 4; round++) begin
+      int epoch_before = expected_epoch;
+      epoch_round(round, 0);
+      if (epoch_before == 3 && expected_epoch == 0)
+        wrapped = 1;
+    end
+    if (!wrapped)
+      fail("epoch_wrap: hb_epoch did not wrap from 3 to 0");
+    hb_release_held();
+    drain();
+
+    // A reset of both clears the epoch, so it must not be 0 before it.
+    if (expected_epoch == 0)
+      epoch_round(4, 0);
+    epoch_round(5, 1);
+    hb_release_held();
+    drain();
+
+    $display("acs_tb: epoch_wrap sent %0d, %0d and %0d held items with an epoch 1, 2 and 3 behind (%0d untracked), discarded %0d",
+             hb_held_sent[1], hb_held_sent[2], hb_held_sent[3], hb_stale_untracked - untracked_start,
+             hb_held_discarded);
+    for (int d = 1; d < 4; d++)
+      if (hb_held_sent[d] == 0)
+        fail($sformatf("epoch_wrap: no held item sent with an epoch %0d behind", d));
+    if (hb_stale_untracked == untracked_start)
+      fail("epoch_wrap: no held untracked item sent");
+    if (hb_held_discarded == 0)
+      fail("epoch_wrap: no item was held across four core resets");
+    hb_keep_held = 0;
   endtask

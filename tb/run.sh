@@ -21,7 +21,7 @@ if ! verilator --binary --timing -Wno-fatal -j 3 --top-module acs_tb -Itb \
 fi
 
 # One line a run; the same plusargs are listed for sign-off.
-runs='+test=workload+hold_fill+congest+returns+reprogram+core_reset+malformed +ring_ns=0.9
+runs='+test=workload+notice_lead+readback+hold_fill+congest+returns+reprogram+core_reset+epoch_wrap+malformed +ring_ns=0.9
 +test=ring_reset+resets +ring_ns=10 +seed=7 +verilator+rand+reset+2'
 
 passed=0
