@@ -172,5 +172,11 @@ set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # edge, or more overflow than this, stops the flow before detailed routing.
 set route_overflow_limit 40000
 set route_iterations     64
+
+# After the repair on extracted wires, the router went on for 20 minutes
+# between 24 and 280 violations in the crowded middle of the spine (run
+# top-8). Its routes there stop after this many passes, and the nets that
+# still carry a violation are routed again from scratch.
+set route_eco_iterations 20
 set route_hold_margin    3
 set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
