@@ -9,7 +9,7 @@ include tools/pnr.mk
         top-floorplan top-pdn top-scan top-place \
         route gds views port-cts port-groute port-route port-final port-gds \
         top-cts top-groute top-route top-final top-gds power-sources check-power-sources \
-        check-routed test-check-routed flat-timing test-flat-timing
+        check-routed test-check-routed flat-timing test-flat-timing pictures
 
 layout: layout-port layout-top
 layout-port: port-abstract
@@ -182,6 +182,12 @@ gds:   port-gds top-gds
 %/reports/place.png: %/5_place.odb flow/picture.tcl
 	$(call picture_run,LEVEL=$(notdir $*) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) PARTITION_DIR=$(abspath $(PORT_DIR)) \
 	  DEF=$(abspath $*/5_place.def) IMAGE=$(abspath $@),$*/picture.log)
+
+%/reports/route.png: %/final.odb flow/picture.tcl
+	$(call picture_run,LEVEL=$(notdir $*) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) PARTITION_DIR=$(abspath $(PORT_DIR)) \
+	  DEF=$(abspath $*/final.def) IMAGE=$(abspath $@),$*/picture_route.log)
+
+pictures: $(PORT_DIR)/reports/route.png $(TOP_DIR)/reports/route.png
 
 # ---------------------------------------------------------------- checks
 # Both levels are checked before the verdict, so one report shows every miss.

@@ -60,6 +60,20 @@ The SRAM views are typical only, so every figure here is an estimate.
    port-7            acs_port   port-6, routed, extracted  -48.1     -3,046       +1.2       17, 17; free                    0        17,687
    top-5             acs_top    top-4, clock tree          -163.5    -416,028     -10.3      stopped: 38,859, 20,000;        not run  14,666
                                                                                              24 edges full
+   port-8            acs_port   output pair, HB cells,     -67.1     -46,042      -58.2      not kept                        0        17,414
+                                50 ps root-port margin
+   port-9            acs_port   as port-8, 25 ps margin    -68.0     -43,617      -25.7      not kept                        0        not kept
+   port-10           acs_port   as port-8, no margin       -46.7     -21,478      -0.5       not kept                        0        not kept
+   port-11           acs_port   as port-10, buffers for    -39.0     -14,746      +0.7       18, 18; free                    0        17,496
+                                hold
+   top-6             acs_top    trunk, gated nets built    -166.0    -231,213     -62.0      19,499, 10,062; free            0        16,862
+                                one by one
+   top-7             acs_top    trunk, whole top tree      -4.5      -242         -52.0      14,739, 14,423; free            not run  not kept
+                                (clock tree stage)
+   top-8             acs_top    as top-7, make flow        none      none         none       18,452, 10,027; free            stopped  not kept
+                                                                                             after repair: 20,048, 11,369
+   top-9             acs_top    top-8 routed again,        -186.5    -107,949     -54.1      as top-8                        0        17,336
+                                20 passes after repair
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -69,8 +83,8 @@ the placement stage. The overflow of the later top runs is the router's own
 line (tracks over the adjusted capacity, edges), because the congestion
 report stops at 10,000 entries a direction. The closure runs were made on a
 branch that held only the timing changes; port-6 and top-4 add the
-functional fixes of the same revision and are the runs that the README
-quotes.
+functional fixes of the same revision. Port-11 and top-9 are the runs that
+the README quotes.
 
 2 Records
 =========
@@ -78,11 +92,15 @@ quotes.
 The runs that decided something have a record of their own:
 ``dev-standin.rst``, ``port-1.rst``, ``port-2.rst``, ``port-4.rst``,
 ``top-1.rst``, ``top-regions.rst``, ``top-2.rst``, ``closure.rst`` (port-5
-and top-3, the closure runs, port-6 and top-4) and ``route-first.rst``
-(port-7 and top-5). ``signoff-excerpts.rst`` holds the lines of the
-sign-off runs that CI makes. Figures of port-7 are read on extracted parasitics,
-and its hold at FF, the worse corner. Pictures of the last
-placement of each level are ``port-6_place.png``, ``top-4_place.png`` and
+and top-3, the closure runs, port-6 and top-4), ``route-first.rst``
+(port-7 and top-5), ``port-8.rst`` (port-8 to port-11, the new output
+stage and the root-port hold), ``top-6.rst`` (top-6 and top-7, the clock
+trunk) and ``top-9.rst`` (top-8 and top-9, the first routed top).
+``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
+port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
+their hold at the worse corner. Pictures of the last placement of each
+level are ``port-6_place.png``, ``top-4_place.png`` and
 ``top-4_spine.png`` (the middle of the spine, where the cells show), and
-``top-2_place.png`` is kept for comparison. ``port-7_route.png`` shows the
-routed partition.
+``top-2_place.png`` is kept for comparison. ``port-7_route.png``,
+``port-11_route.png``, ``top-9_route.png`` and ``top-9_route_spine.png``
+show the routed levels.
