@@ -1,5 +1,5 @@
 .. ============================================================================
-.. signoff-excerpts.rst : lines of the sign-off runs made in CI
+.. signoff-excerpts.rst : lines of the sign-off runs
 .. ============================================================================
 
 =================
@@ -9,54 +9,100 @@ Sign-off excerpts
 1 Runs
 ======
 
-The lines below are copied from the CI run of this revision, in a fresh
-clone. Only the function items and the early runs on the placed designs
-have been run. No whole sign-off run has been made.
+The first whole sign-off run of the partition was made on the routed
+database of port-11, with ``signoff run signoff/acs_port.toml -j 6``. The
+top's run, on top-9 with the routed partition's views, was started with
+``-j 8`` and stopped after its first checks, since the partition's run had
+taken more than two hours and the top's would not have ended within the
+session. Only the lines that the top's run printed before it was stopped
+are given. The bench of the partition's run is the one before the
+``notice_lead``, ``readback`` and ``epoch_wrap`` programs were added; the
+top's run has them. Notes that only name files are left out.
 
-2 Function items
-================
+2 Partition, run on port-11
+===========================
 
-``signoff run signoff/acs_top.toml --only lock,design,bench``::
+::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 2 s
-    OPEN  bench        5 of 6 items passed, 187 s
+    PASS  design       14 of 14 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 88 s
+    PASS  structure    6 of 6 items passed, 112 s
+    PASS  placement    4 of 4 items passed, 657 s
+    OPEN  bench        4 of 5 items passed, 813 s
             fail run/test=workload+hold_fill+congest+returns+reprogram+core_reset+malformed,ring_ns=0.9:
             BENCH FAIL 1 errors, first: congest: egress 3 delivered 0.828 flits a cycle, expected at least 0.95
-    SIGNOFF PARTIAL acs_top (not signed off): 2 passed; open: bench
+            note: the runs took 60 s in all; over 40 s makes gatesim and mutants slow
+    ERROR coverage     1 of 2 items passed, 962 s
+            error run: run test=workload+... of acs_tb does not pass: BENCH FAIL 1 errors
+    PASS  grid         7 of 7 items passed, 973 s
+    PASS  lvs          7 of 7 items passed, 1049 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins,
+            and no device was extracted
+    ERROR mutants      0 of 1 items passed, 1287 s
+            error run: with no mutant on, run test=workload+... of acs_tb does not pass on the RTL
+    PASS  equiv        6 of 6 items passed, 1369 s
+    PASS  parasitics   3 of 3 items passed, 2066 s
+    PASS  electrical   13 of 13 items passed, 2066 s
+    FAIL  slack        32 of 36 items passed, 2075 s
+            fail setup/func/SS: -0.036295 ns (at least 0), rp_tx_ready to
+            u_egress.u_out.show_zero[7]$_DFF_P_/D; 384 of 63198 endpoints miss, by 2.687 ns in all
+            fail output_setup/func/SS: -0.00025 ns (at least 0), u_egress.u_out.show_zero[3]$_DFF_P_/QN
+            to rp_tx_data[48]; 1 of 1219 endpoints miss
+            fail hold/func/FF: -1.9e-05 ns (at least 0), rp_rx_data[146] to
+            u_ingress.rx_data_q[146]$_DFF_P_/D; 1 of 63214 endpoints miss
+            fail hold/shift/FF: -1.9e-05 ns (at least 0), the same endpoint
+    PASS  corners      11 of 11 items passed, 2075 s
+    PASS  exceptions   3 of 3 items passed, 5684 s
+    PASS  clocks       10 of 10 items passed, 5687 s
+    PASS  constrained  19 of 19 items passed, 5688 s
+    PASS  sdc          20 of 20 items passed, 5691 s
+    PASS  crossings    2 of 2 items passed, 6860 s
+    PASS  macros       23 of 23 items passed, 7249 s
+    PASS  routing      6 of 6 items passed, 7530 s
+    FAIL  gatesim      1 of 4 items passed, 7756 s
+            fail synth/test=workload+...: BENCH FAIL 1 errors, first: congest: egress 3 delivered 0.828
+            flits a cycle, expected at least 0.95
+            fail final/test=workload+...: no verdict after 20 minutes
+            fail final/test=ring_reset+...: not run, since test=workload+... had timed out
+    PASS  rtl          6 of 6 items passed, 7897 s
 
-``signoff run signoff/acs_port.toml --only lock,design,bench``::
+The run had not given its verdict and its power and IR-drop lines when
+this record was written.
+
+3 Top, run on top-9, stopped
+============================
+
+::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 1 s
-    OPEN  bench        4 of 5 items passed, 166 s
-            fail run/test=workload+hold_fill+congest+returns+reprogram+core_reset+malformed,ring_ns=0.9:
-            BENCH FAIL 1 errors, first: congest: egress 3 delivered 0.828 flits a cycle, expected at least 0.95
-    SIGNOFF PARTIAL acs_port (not signed off): 2 passed; open: bench
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 253 s
+            note: cells inside acs_port are not counted
+    PASS  structure    6 of 6 items passed, 301 s
+    PASS  equiv        6 of 6 items passed, 720 s
+            note: compared only with scan_en = 0
+    OPEN  bench        5 of 6 items passed, 809 s
+            fail run/test=workload+notice_lead+readback+hold_fill+congest+returns+reprogram+core_reset+epoch_wrap+malform:
+            BENCH FAIL 1 errors, first: congest: egress 3 delivered 0.867 flits a cycle, expected at least 0.95
+            note: the runs took 88 s in all; over 40 s makes gatesim and mutants slow
+    ERROR coverage     1 of 2 items passed, 898 s
+            error run: run test=workload+... of acs_tb does not pass: BENCH FAIL 1 errors
+    PASS  rtl          6 of 6 items passed, 902 s
 
-The failing run is the one listed in ``signoff/pending`` (Loftus-ACS design
-review, section 4, B-1).
+The run was stopped here. Timing, power and IR drop, DRC, LVS, routing,
+crossings, gate simulation and mutants of the top have not been judged by
+sign-off. The top's routed figures in ``top-9.rst`` come from the flow's
+own final report and the routed check.
 
-3 Early runs on the placed designs
-==================================
+4 Reading
+=========
 
-``signoff run signoff/acs_port.toml --early build/acs_port/5_place.def``::
-
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  placement    2 of 2 items passed
-    PASS  exceptions   3 of 3 items passed, 295 s
-    PASS  constrained  19 of 19 items passed, 296 s
-    PASS  sdc          20 of 20 items passed, 297 s
-    figures: timed_endpoints=1.2861e+05 exceptions=4 excepted_endpoints=32
-    SIGNOFF PARTIAL acs_port (not signed off): 5 passed
-
-``signoff run signoff/acs_top.toml --early build/acs_top/5_place.def``::
-
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  placement    2 of 2 items passed
-    PASS  exceptions   3 of 3 items passed
-    PASS  constrained  19 of 19 items passed
-            note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
-    PASS  sdc          21 of 21 items passed, 509 s
-    figures: timed_endpoints=1.0128e+05 exceptions=16 excepted_endpoints=392 max_delays_ns=0.7407
-    SIGNOFF PARTIAL acs_top (not signed off): 5 passed
+Every failure of the partition's run is a listed miss or follows from one.
+The bench's congest check is finding B-1, and while it fails, coverage and
+mutants cannot run and the gate simulation of the synthesized netlist fails
+the same way. The gate simulation of the routed netlist gave no verdict in
+20 minutes, with the bench at 60 s on RTL. Setup at SS is the root-port miss
+of ``port-8.rst``. The two hold items miss by 0.02 ps on one endpoint,
+which the flow's own report, one corner read with the other, saw as met.
