@@ -68,8 +68,23 @@ top's run has them. Notes that only name files are left out.
             fail final/test=ring_reset+...: not run, since test=workload+... had timed out
     PASS  rtl          6 of 6 items passed, 7897 s
 
-The run had not given its verdict and its power and IR-drop lines when
-this record was written.
+::
+
+    PASS  drc          3 of 3 items passed, 8098 s
+            note: the deck ran on 68 of the die's 340 windows; --seed draws others
+            note: 66486 markers lie in 10 rules that stock blocks break too, and are not judged
+    ERROR power        0 of 1 items passed, 9614 s
+            error run: the workload test=workload+... fails on the final netlist: no verdict after 40 minutes
+    ERROR ir           0 of 1 items passed, 9614 s
+            error run: the workload test=workload+... fails on the final netlist: no verdict after 40 minutes
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for acs_port: run once with --record, and commit it
+    figures: synth_cells=61902 die_area_um2=33004 core_area_um2=32222 cell_area_um2=17355
+    wire_length_um=7.3998e+05 period_ns=0.7407 setup_slack_ns=-0.036295 hold_slack_ns=-1.9e-05
+    SIGNOFF FAIL acs_port (not signed off): 20 passed; failed: coverage, mutants, gatesim, power, ir,
+    slack, record; open: bench; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 3 Top, run on top-9, stopped
 ============================
@@ -103,6 +118,9 @@ Every failure of the partition's run is a listed miss or follows from one.
 The bench's congest check is finding B-1, and while it fails, coverage and
 mutants cannot run and the gate simulation of the synthesized netlist fails
 the same way. The gate simulation of the routed netlist gave no verdict in
-20 minutes, with the bench at 60 s on RTL. Setup at SS is the root-port miss
+20 minutes, with the bench at 60 s on RTL, and the workload that gives the
+activity for power gave none in 40 minutes, so power and IR drop were not
+computed. The record check wants a row of the run in ``runs/signoff.csv``,
+which a run with ``--record`` writes; none was made. Setup at SS is the root-port miss
 of ``port-8.rst``. The two hold items miss by 0.02 ps on one endpoint,
 which the flow's own report, one corner read with the other, saw as met.
