@@ -34,9 +34,25 @@ foreach inst [$block getInsts] {
 [$unclocked findITerm CLK] disconnect
 puts "fault: [$unclocked getName] without a clock"
 
-# 17,000 LVT cells swapped for their SLVT twins, which crosses 28%
+# LVT cells swapped for their SLVT twins until SLVT cells are 32% of the
+# cells other than fillers and taps, which crosses 28%
+set total 0
+set slvt  0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|TAPCELL)} $name] || [string match fake* $name]} {
+    continue
+  }
+  incr total
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
 set swapped 0
 foreach inst [$block getInsts] {
+  if {$slvt + $swapped >= 0.32 * $total} {
+    break
+  }
   set name [[$inst getMaster] getName]
   if {![regexp {^(?!FILLER|TAPCELL)(.*)_ASAP7_75t_L$} $name -> base]} {
     continue
@@ -44,9 +60,6 @@ foreach inst [$block getInsts] {
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
   if {$twin ne "NULL" && [$inst swapMaster $twin]} {
     incr swapped
-  }
-  if {$swapped >= 17000} {
-    break
   }
 }
 puts "fault: $swapped cells swapped to SLVT"
