@@ -1,5 +1,5 @@
 // ============================================================================
-// acs_ret_fifo.sv : return beat FIFO written straight from the pins
+// acs_ret_fifo.sv : return beat FIFO behind the input register
 // ============================================================================
 
 module acs_ret_fifo #(
@@ -24,17 +24,15 @@ module acs_ret_fifo #(
   logic [COUNT_W-1:0]          count;
   logic [COUNT_W-1:0]          count_next;
 
-  // ---------------------------------------------------------------- staging entry
-  // Every beat at the pins is written into the first free entry, which is
-  // the input register of the return channel. The control stage decides a
-  // cycle later, and commit then keeps the beat. The host bridge's credits
-  // keep a valid beat from arriving while every entry is taken.
+  // ---------------------------------------------------------------- write position
+  // A committed beat goes into the first entry left free after this
+  // cycle's pop.
   assign shifted    = {{WIDTH{1'b0}}, entry[DEPTH-1:1]};
   assign count_next = count + COUNT_W'(commit) - COUNT_W'(pop);
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      load[k] = count_next == COUNT_W'(k);
+      load[k] = commit && count - COUNT_W'(pop) == COUNT_W'(k);
       move[k] = pop && !load[k];
       keep[k] = !pop && !load[k];
     end
