@@ -148,10 +148,12 @@ set layer_adjust    0.25
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # ---------------------------------------------------------------- ports
-# The top's root-port pins stand over the partitions, where there are no
-# rows, so a port buffer would be legalized into the spine and its wire
-# would run there and back (160 ps at SS on rp3_rx_data into u_port3).
-set port_buffers         0
+# Spine ports get a buffer each. The root-port pins stand over the
+# partitions, where there are no rows, so a buffer there would be legalized
+# into the spine and its wire would run there and back (160 ps at SS on
+# rp3_rx_data into u_port3). Their nets are left untouched, and the port
+# buffers pass them by.
+set port_buffers         1
 set direct_ports         {rp*_rx_* rp*_tx_*}
 
 # ---------------------------------------------------------------- clock tree
