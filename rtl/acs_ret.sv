@@ -171,21 +171,22 @@ module acs_ret
   // The oldest beat sits in entry 0, which is also the crossbar's first
   // stage for the return input, so the FIFO needs no read mux. Header and
   // flit are registered at the pins beside the control fields, and a beat
-  // is written into the FIFO once the control stage commits it. The input
-  // register and the FIFO hold the complement, because the library's flops
-  // have only an inverting output and this spares an inverter on every pin.
+  // is written into the FIFO once the control stage commits it. The FIFO
+  // holds the complement, because the library's flops have only an
+  // inverting output: the input register's output is then the FIFO's input,
+  // and no inverter stands at a pin.
   localparam int BEAT_W = 2 + HDR_W + FLIT_W;
 
   logic              send;
   logic              send_fence;
   logic [2:0]        send_src;
-  logic [BEAT_W-1:0] in_beat_n;
+  logic [BEAT_W-1:0] in_beat;
   logic [BEAT_W-1:0] beat_head_n;
   logic              head_sop;
   logic              head_eop;
 
   always_ff @(posedge clk) begin
-    in_beat_n <= ~{hb_sop, hb_eop, hb_hdr, hb_data};
+    in_beat <= {hb_sop, hb_eop, hb_hdr, hb_data};
   end
 
   acs_ret_fifo #(
@@ -194,7 +195,7 @@ module acs_ret
   ) u_beats (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_data   (in_beat_n),
+    .in_data   (~in_beat),
     .commit    (accept),
     .pop       (send),
     .head_data (beat_head_n)
