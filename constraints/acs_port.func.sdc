@@ -42,6 +42,23 @@ set_input_delay  {*}$core_edge -min 0              [all_inputs -no_clocks]
 set_output_delay {*}$core_edge -max $outside_delay [all_outputs]
 set_output_delay {*}$core_edge -min 0              [all_outputs]
 
+# ---------------------------------------------------------------- root ports
+# The top wires its root-port pins straight to these, so the outside delay
+# is the top's 300 ps pin budget and 30 ps for its wire and pin.
+# The top times these pins against a register of its own tree whose clock
+# path shares only the root with this partition's, and the 5% derates on
+# the two paths cost up to 46 ps of hold there (layout run top-11). The
+# minimum delays of -60 ps keep that much hold margin at the pins.
+set root_port_delay 330
+set root_port_hold  -60
+set root_inputs  [get_ports -filter "direction == input"  {rp_rx_* rp_tx_*}]
+set root_outputs [get_ports -filter "direction == output" {rp_rx_* rp_tx_*}]
+
+set_input_delay  {*}$core_edge -max $root_port_delay $root_inputs
+set_input_delay  {*}$core_edge -min $root_port_hold  $root_inputs
+set_output_delay {*}$core_edge -max $root_port_delay $root_outputs
+set_output_delay {*}$core_edge -min $root_port_hold  $root_outputs
+
 # ---------------------------------------------------------------- scan ports
 # scan_in and scan_out carry data only in shift, where scan_en is 1 and the
 # shift mode's file times them at 100 MHz. Their setup is cut here, and hold

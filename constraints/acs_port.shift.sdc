@@ -40,3 +40,13 @@ set_input_delay  {*}$scan_edge -max $outside_delay [all_inputs -no_clocks]
 set_input_delay  {*}$scan_edge -min 0              [all_inputs -no_clocks]
 set_output_delay {*}$scan_edge -max $outside_delay [all_outputs]
 set_output_delay {*}$scan_edge -min 0              [all_outputs]
+
+# ---------------------------------------------------------------- root ports
+# The same hold margin at the root-port pins as in functional mode, since
+# the top checks them in both modes.
+set root_port_hold -60
+set root_inputs    [get_ports -filter "direction == input"  {rp_rx_* rp_tx_*}]
+set root_outputs   [get_ports -filter "direction == output" {rp_rx_* rp_tx_*}]
+
+set_input_delay  {*}$scan_edge -min $root_port_hold $root_inputs
+set_output_delay {*}$scan_edge -min $root_port_hold $root_outputs

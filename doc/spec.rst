@@ -527,7 +527,13 @@ port registers.
    ================================  ==========  ==========
 
 A partition uses at most a quarter of the period (185 ps) between each of its
-pins and the register behind it, and the top owns the rest of the path.
+pins and the register behind it, and the top owns the rest of the path. The
+root ports are the exception. The top wires them straight to the partition's
+pins, so the partition takes the top's 300 ps and 30 ps for that wire as its
+outside delay, and keeps 60 ps of hold margin at each of those pins. The top
+times them against a register of its own tree, whose clock path shares only
+the root with the partition's, and the 5% derates on the two paths take up to
+46 ps of hold there.
 
 The core clock enters at the middle of the south edge. The top's tree runs as
 a trunk along the spine, with a branch to each partition's ``clk`` pin at the

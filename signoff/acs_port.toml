@@ -24,10 +24,20 @@ name = "shift"
 sdc  = ["constraints/acs_port.shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
-# Every port is registered inside the partition, which keeps a quarter of the
-# period between pin and flop; the top owns the other three quarters.
+# Every port is registered inside the partition. The root ports take the
+# top's 300 ps pin budget and 30 ps for the top's wire, since the top wires
+# its pins straight to them. Every other port keeps a quarter of the period
+# between pin and flop, and the top owns the other three quarters.
 [[timing.port]]
 name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["xbar_*", "up_*", "ring_*", "port_id*", "rst_n", "scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.555]
 output_ns = [0.0, 0.555]
