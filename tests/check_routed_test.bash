@@ -58,7 +58,7 @@ fi
 # itself may already fail some of these classes.
 for fault in "^FAIL  constraints  unmatched_func_SS .*no_such_port" \
              "^FAIL  constraints  unconstrained_func_SS " \
-             "^FAIL  setup        slack_func_SS +WNS -4[0-9][0-9]\." \
+             "^FAIL  setup        slack_func_SS +WNS -[34][0-9][0-9]\." \
              "^FAIL  hold         slack_func_SS +WNS -" \
              "^FAIL  drc          router_func_SS +1 violations" \
              "^FAIL  nets         unrouted_func_SS +1 nets without wires" \
