@@ -83,6 +83,18 @@ The SRAM views are typical only, so every figure here is an estimate.
                                 partition, no limit                                           repair; free
    top-10d           acs_top    last stage at partitions   -56.0     -15,479      -40.9      18,367, first; 22,522 after     0        17,626
                                 0, 1, 4 and 5, routed                                         repair; free
+   top-11            acs_top    return input register,     -7.0      -130         -45.8      19,727, first; 19,499 after     0        13,729
+                                port buffers, routed                                          repair; free
+   port-12           acs_port   root ports 330 ps, 60 ps   +0.9      0            +1.9       not kept                        0        15,532
+                                hold margin, routed
+   top-13            acs_top    top-11 without the pin     -38.6     -3,321       +1.9       not kept                        0        not kept
+                                inverter, port-12, routed
+   port-13           acs_port   root-port inputs 330 ps,   -35.5     -9,741       +1.7       24, 23; free                    0        15,628
+                                30 ps margin, routed
+   top-14            acs_top    as top-13, port-13         none      none         none       stopped in detailed routing     not run  not kept
+   port-14           acs_port   root ports 390 ps, inputs  -8.1      -82          +2.8       37, 39; free                    0        15,575
+                                30 ps margin, routed
+   top-15            acs_top    as top-13, port-14         none      none         none       not kept                        28       not kept
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -93,8 +105,9 @@ line (tracks over the adjusted capacity, edges), because the congestion
 report stops at 10,000 entries a direction. The closure runs were made on a
 branch that held only the timing changes; port-6 and top-4 add the
 functional fixes of the same revision. Top-10a to top-10c are read at
-global route after its repair, with hold at SS. Port-11 and top-10d are
-the runs that the README quotes.
+global route after its repair, with hold at SS. Port-11 to port-14 and top-11 to top-13 are read on extracted wires
+after routing, with hold at the worse corner; top-13 is read with the
+views of port-12. Port-12 and top-13 are the runs that the README quotes.
 
 2 Records
 =========
@@ -107,7 +120,9 @@ and top-3, the closure runs, port-6 and top-4), ``route-first.rst``
 stage and the root-port hold), ``top-6.rst`` (top-6 and top-7, the clock
 trunk), ``top-9.rst`` (top-8 and top-9, the first routed top) and
 ``top-10.rst`` (top-10a to top-10d, the crossbar's last stage at the outer
-partitions).
+partitions) and ``top-11.rst`` (top-11 to top-15 and port-12 to port-14,
+the return channel's input register, the port buffers and the root-port
+budgets).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
 port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
 their hold at the worse corner. Pictures of the last placement of each
