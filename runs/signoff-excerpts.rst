@@ -14,20 +14,22 @@ database of port-11, with ``signoff run signoff/acs_port.toml -j 6``. Its
 bench is the one before the ``notice_lead``, ``readback`` and
 ``epoch_wrap`` programs were added.
 
-The top's whole run was made on the routed database of top-9 with the
-views of port-11, with ``signoff run signoff/acs_top.toml -j 8`` from a
-copy of the checkout at the revision that set the power workload and
-patience 3, and a copy of top-9's files, so that later layout runs could
-not change its inputs. Top-9 is the top before the crossbar's last stage
-moved to the outer partitions (``top-10.rst``); its setup figures are
-therefore those of top-9. The run took more than four hours (section 3).
+The top's whole run was made on the routed database of top-11 with the
+views of port-11, with ``signoff run signoff/acs_top.toml -j 11 --record``
+from a copy of the checkout at the revision that listed top-11's pending
+items, and a copy of top-11's files, so that later layout runs could not
+change its inputs. Top-11 is the top before the partition's root-port
+budgets changed (``top-11.rst``). An earlier whole run on top-9 did not end
+within its session and is not kept here.
 
-A partial run (``--only`` crossings, power, IR drop and the timing group)
-was made on the routed top-10d after the crossings were listed
-(section 4), and a partial run of power and IR drop on the partition with
-the new workload (section 5).
+Partial runs were made on the layouts that followed: slack, electrical
+limits, power and IR drop on top-13 (section 4), slack, electrical limits
+and constraints on the partition's port-12 (section 5), and power and IR
+drop on port-11 with the new workload (section 6).
 
-Notes that only name files are left out, and long lines are cut.
+Notes that only name files are left out, long lines are wrapped, and the
+pending row's reason that sign-off prints after each listed failure is
+left out. ``OUT`` stands for the run's folder.
 
 2 Partition, run on port-11
 ===========================
@@ -96,99 +98,190 @@ Notes that only name files are left out, and long lines are cut.
     SIGNOFF FAIL acs_port (not signed off): 20 passed; failed: coverage, mutants, gatesim, power, ir,
     slack, record; open: bench; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-3 Top, whole run on top-9
-=========================
+3 Top, whole run on top-11
+==========================
 
 ::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 3 s
-    PASS  size         2 of 2 items passed, 190 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 126 s
             note: cells inside acs_port are not counted
-    PASS  structure    6 of 6 items passed, 215 s
-    PASS  equiv        6 of 6 items passed, 500 s
-            note: compared only with scan_en = 0
-    OPEN  coverage     1 of 2 items passed, 661 s
-            error run: run test=workload+... of acs_tb does not pass: BENCH FAIL 1 errors, first:
-            congest: egress 3 delivered 0.867 flits a cycle, expected at least 0.95
-    PASS  rtl          6 of 6 items passed, 698 s
-    OPEN  bench        5 of 6 items passed, 712 s
-            fail run/test=workload+...: BENCH FAIL 1 errors, first: congest: egress 3 delivered
-            0.867 flits a cycle, expected at least 0.95
-            note: the runs took 59 s in all; over 40 s makes gatesim and mutants slow
+    PASS  structure    6 of 6 items passed, 134 s
     N/A   antenna      the kit has no antenna rules
-    OPEN  mutants      0 of 1 items passed, 2193 s
-            error run: with no mutant on, run test=workload+... of acs_tb does not pass on the RTL
-    OPEN  gatesim      2 of 4 items passed, 2950 s
-            fail synth/test=workload+...: fails from seed1, seed2, seed3, ones: BENCH FAIL 1 errors,
-            first: congest: egress 3 delivered 0.867 flits a cycle, expected at least 0.95
-            fail final/test=workload+...: the same
-    PASS  placement    4 of 4 items passed, 2958 s
-    PASS  lvs          7 of 7 items passed, 3847 s
-            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins,
-            and no device was extracted
-            note: traced to their pins, and not checked inside: acs_port
-    FAIL  drc          3 of 4 items passed, 8798 s
-            fail rule/M4.W.3: 3234 of 'M4 vertical width may not be an even integer multiple of
-            its minimum width' at (348.10, 300.77) in acs_top ... and 3231 more; stock blocks have none
+    PASS  equiv        6 of 6 items passed, 420 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+                scan_out[4] and 107 more
+    OPEN  bench        5 of 6 items passed, 453 s
+            fail run/test=workload+...: BENCH FAIL 1 errors, first: congest: egress 3 delivered
+                0.867 flits a cycle, expected at least 0.95, after: ERROR cycle 92443: congest:
+                egress 3 delivered 0.867 flits a cycle, expected at least 0.95
+            note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+    OPEN  coverage     1 of 2 items passed, 473 s
+            error run: run test=workload+... of acs_tb does not pass: BENCH FAIL 1 errors,
+                first: congest: egress 3 delivered 0.867 flits a cycle, expected at least 0.95,
+                after: ERROR cycle 92443: congest: egress 3 delivered 0.867 flits a cycle, expected
+                at least 0.95
+    PASS  rtl          6 of 6 items passed, 538 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+                scan_out[4] and 107 more
+    OPEN  mutants      0 of 1 items passed, 1025 s
+            error run: with no mutant on, run test=workload+... of acs_tb does not pass on the
+                RTL as Yosys reads it: BENCH FAIL 1 errors, first: congest: egress 3 delivered 0.867
+                flits a cycle, expected at least 0.95, after: ERROR cycle 92443: congest: egress 3
+                delivered 0.867 flits a cycle, expected at least 0.95 (Yosys drops delays: a module
+                that needs them goes under [[mutants.keep]])
+    PASS  placement    4 of 4 items passed, 1103 s
+    OPEN  gatesim      2 of 4 items passed, 1194 s
+            fail synth/test=workload+...: fails from seed1, seed2, seed3, ones: BENCH FAIL 1
+                errors, first: congest: egress 3 delivered 0.867 flits a cycle, expected at least
+                0.95, after: ERROR cycle 92443: congest: egress 3 delivered 0.867 flits a cycle,
+                expected at least 0.95
+            fail final/test=workload+...: fails from seed1, seed2, seed3, ones: BENCH FAIL 1
+                errors, first: congest: egress 3 delivered 0.867 flits a cycle, expected at least
+                0.95, after: ERROR cycle 92443: congest: egress 3 delivered 0.867 flits a cycle,
+                expected at least 0.95
+    PASS  crossings    9 of 9 items passed, 1508 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a
+                [[crossing]] names it
+            note: listed with a reason, and not verified: static/scan_in
+            note: structure only: Gray coding, pulse widths and the data's stability are left to
+                the bench
+    OPEN  drc          3 of 4 items passed, 4559 s
+            fail rule/M4.W.3: 2968 of 'M4 vertical width may not be an even integer multiple of
+                its minimum width' at (348.10, 300.77) in acs_top, (347.88, 300.77) in acs_top,
+                (345.40, 300.77) in acs_top and 2965 more; stock blocks have none
             note: the deck ran on 670 of the die's 3348 windows; --seed draws others
-            note: 685964 markers lie in 15 rules that stock blocks break too, and are not judged
-    FAIL  power        4 of 5 items passed, 9084 s
-            fail pending/*: nothing fails under the pending row acs_*:power:*: remove the row
-            note: activity comes from a run without cell delays, so glitch power is left out
-            note: activity is counted from 116234 to 116974 ns of the run's 117378
-            note: the power of acs_port is only what Liberty and power.macro_mw state, if anything,
-            so power and IR drop are estimates
-    FAIL  crossings    1 of 2 items passed, 10522 s
-            fail unlisted/func: 378 crossings with no [[crossing]] entry: ring_rst_n (asynchronous)
-            to u_reset_ctl.u_ring_pin.stage1 (ring_clk), ... and 10 more
-    PASS  grid         7 of 7 items passed, 10924 s
-    FAIL  electrical   4 of 13 items passed, 11707 s
-            fail slew/func/SS: 67 pins over; worst rebuffer131341/A 0.6564 ns (at most 0.32)
-            fail slew/func/TT, slew/func/FF and the shift mode alike (30 to 67 pins)
-            fail capacitance/func/FF: 1 pins over; worst hold113814/Y 23.06 fF (at most 23.04)
-            fail port_buffers: 4668 ports meet logic with no buffer or pad between: hb_ret_dest[0],
-            hb_ret_fence, hb_ret_hdr[21], hb_ret_tag[0], hb_ret_tag[1] and 4663 more
-    PASS  parasitics   3 of 3 items passed, 11707 s
-    FAIL  slack        28 of 36 items passed, 11713 s
-            fail setup/func/SS: -0.17968 ns (at least 0), u_xbar.g_out[5].u_out.dst_data_n[74]/QN
-            to u_port5/xbar_dst_data[74]; 3582 of 45240 endpoints miss, by 82.22 ns in all
-            fail hold/func/SS: -0.051058 ns (at least 0), rp2_tx_ready to u_port2/rp_tx_ready;
-            2308 of 45346 endpoints miss, by 41.36 ns in all
-            fail setup/func/TT: -0.001066 ns, the same path; 1 endpoint
-            fail hold/func/TT: -0.046106 ns, rp5_tx_ready to u_port5/rp_tx_ready; 2328 endpoints
-            fail hold/func/FF: -0.043386 ns, rp5_rx_data[146] to u_port5/rp_rx_data[146];
-            2328 of 45346 endpoints miss, by 63.81 ns in all
-            fail hold/shift/SS, TT, FF: as in the functional mode
+            note: 659359 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  parasitics   3 of 3 items passed, 6211 s
+    OPEN  electrical   6 of 13 items passed, 6212 s
+            fail slew/func/SS: 64 pins over; worst load_slew29298/A 0.476 ns (at most 0.32),
+                load_slew35376/A 0.4153 ns (at most 0.32)
+            fail slew/func/TT: 7 pins over; worst load_slew29298/A 0.442 ns (at most 0.32),
+                load_slew35376/A 0.3993 ns (at most 0.32)
+            fail slew/func/FF: 7 pins over; worst load_slew29298/A 0.4244 ns (at most 0.32),
+                load_slew35376/A 0.3915 ns (at most 0.32)
+            fail slew/shift/SS: 64 pins over; worst load_slew29298/A 0.476 ns (at most 0.32),
+                load_slew35376/A 0.4153 ns (at most 0.32)
+            fail slew/shift/TT: 7 pins over; worst load_slew29298/A 0.442 ns (at most 0.32),
+                load_slew35376/A 0.3993 ns (at most 0.32)
+            fail slew/shift/FF: 7 pins over; worst load_slew29298/A 0.4244 ns (at most 0.32),
+                load_slew35376/A 0.3915 ns (at most 0.32)
+            fail port_buffers: 4656 ports meet logic with no buffer or pad between:
+                rp0_rx_data[0], rp0_rx_data[100], rp0_rx_data[101], rp0_rx_data[102],
+                rp0_rx_data[103] and 4651 more
+            note: neither Liberty nor the SDC limits fanout
+    OPEN  slack        29 of 36 items passed, 6216 s
+            fail setup/func/SS: -0.005098 ns (at least 0), hb_ret_data[55] to
+                u_ret.in_beat_n[55]$_DFF_P_/D; 23 of 45986 endpoints miss, by 0.0574 ns in all
+            fail hold/func/SS: -0.043598 ns (at least 0), rp2_tx_ready to u_port2/rp_tx_ready;
+                1660 of 46092 endpoints miss, by 14.89 ns in all
+            fail hold/func/TT: -0.036401 ns (at least 0), rp0_tx_ready to u_port0/rp_tx_ready;
+                2326 of 46092 endpoints miss, by 40.88 ns in all
+            fail hold/func/FF: -0.039011 ns (at least 0), rp0_rx_data[146] to
+                u_port0/rp_rx_data[146]; 2330 of 46092 endpoints miss, by 56.89 ns in all
+            fail hold/shift/SS: -0.043598 ns (at least 0), rp2_tx_ready to u_port2/rp_tx_ready;
+                1660 of 46092 endpoints miss, by 14.89 ns in all
+            fail hold/shift/TT: -0.036401 ns (at least 0), rp0_tx_ready to u_port0/rp_tx_ready;
+                2326 of 46092 endpoints miss, by 40.88 ns in all
+            fail hold/shift/FF: -0.039011 ns (at least 0), rp0_rx_data[146] to
+                u_port0/rp_rx_data[146]; 2330 of 46092 endpoints miss, by 56.89 ns in all
             note: timed by the project's Liberty views as given, not flat: acs_port
-    PASS  corners      11 of 11 items passed, 11713 s
-    PASS  macros       7 of 7 items passed, 11714 s
-            note: fakeregfile_64x64 and the other SRAMs are not placed at this level, so their
-            views were not compared
+    PASS  corners      11 of 11 items passed, 6225 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  lvs          7 of 7 items passed, 6628 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells'
+                pins, and no device was extracted
+            note: traced to their pins, and not checked inside: acs_port
 
-The run went on past this point (the timing audit of the shift mode at SS,
-then clocks, constraints, exceptions, IR drop, routing and the record) and
-had not printed more when this record was written, about four hours and
-forty minutes after it started; its verdict is not known here.
+The run went on past this point, in the timing audit of the shift mode,
+which takes each of the 8,893 ports once before and once after reading
+the constraints. After two hours it had done 8,796 and 5,134 of them, at
+30 to 190 ports a minute, with the functional mode's audit, power, IR
+drop, routing and the record still to come. It was stopped four hours
+after it started, near the end of the session's working time, and gave
+no verdict. Power and IR drop were run apart on top-13 (section 4).
 
-4 Top, partial run on top-10d
+4 Top, partial runs on top-13
 =============================
 
-``signoff run signoff/acs_top.toml --only crossings,power,ir,parasitics,
-corners,slack,clocks,electrical,sdc,constrained,exceptions -j 4``, on the
-routed top-10d with the crossings listed:
+``signoff run signoff/acs_top.toml --only slack,electrical -j 2`` on
+top-13 with port-12's views, from a checkout at the revision that changed
+the root-port budgets; its pending list was that of top-11:
 
 ::
 
-    PASS  crossings    9 of 9 items passed, 1632 s
-            note: mode shift only shifts scan chains, and was not searched
-            note: listed with a reason, and not verified: static/scan_in
-            note: structure only: Gray coding, pulse widths and the data's stability are left
-            to the bench
+    FAIL  electrical   12 of 14 items passed, 4707 s
+            fail pending/slew/*: nothing fails under the pending row acs_top:electrical:slew/*:
+                remove the row
+            fail port_buffers: 4656 ports meet logic with no buffer or pad between:
+                rp0_rx_data[0], rp0_rx_data[100], rp0_rx_data[101], rp0_rx_data[102],
+                rp0_rx_data[103] and 4651 more
+            note: neither Liberty nor the SDC limits fanout
+    OPEN  slack        33 of 36 items passed, 4709 s
+            fail setup/func/SS: -0.036582 ns (at least 0), u_port0/xbar_src_data[221] to
+                u_xbar.stage1_data[221]$_DFF_P_/D; 71 of 45986 endpoints miss, by 0.6989 ns in all
+            fail hold/func/FF: -0.005771 ns (at least 0), hb_ret_data[73] to
+                u_ret.in_beat[73]$_DFF_P_/D; 20 of 46092 endpoints miss, by 0.03151 ns in all
+            fail hold/shift/FF: -0.005771 ns (at least 0), hb_ret_data[73] to
+                u_ret.in_beat[73]$_DFF_P_/D; 20 of 46092 endpoints miss, by 0.03151 ns in all
+            note: timed by the project's Liberty views as given, not flat: acs_port
+    figures: period_ns=0.7407 setup_slack_ns=-0.036582 hold_slack_ns=-0.005771
+    SIGNOFF FAIL acs_top (not signed off): 0 passed; failed: electrical; open: slack; not run:
+          lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+          frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
+          clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-TOP10D_END
+The slew row has since been removed. ``--only power,ir -j 3`` on the same
+files:
 
-5 Partition, power and IR drop on port-11
+::
+
+    PASS  power        4 of 4 items passed, 2294 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: activity is counted from 116234 to 116974 ns of the run's 117378
+            note: the power of acs_port is only what Liberty and power.macro_mw state, if
+                anything, so power and IR drop are estimates
+    OPEN  ir           0 of 2 items passed, 4571 s
+            fail drop/VDD: 7.1883 % (at most 2), 50.3 mV at u_port1 (269.208, 206.493)
+            fail drop/VSS: 7.2921 % (at most 2), 51 mV at u_port4 (808.344, 206.109)
+            note: static, with ideal supplies: VDD at the 640 points of power.sources; VSS at
+                the 560 points of power.sources
+    figures: power_mw=1401
+    SIGNOFF PARTIAL acs_top (not signed off): 1 passed; open: ir; not run: lock, design, bench,
+          coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement,
+          macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical,
+          sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+5 Partition, partial run on port-12
+===================================
+
+``signoff run signoff/acs_port.toml --only slack,electrical,sdc,constrained
+-j 3`` on port-12, from a checkout at the revision that changed the
+root-port budgets:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 588 s
+    FAIL  slack        35 of 38 items passed, 591 s
+            fail pending/output_setup/func/SS: nothing fails under the pending row
+                acs_port:slack:output_setup/func/SS: remove the row
+            fail pending/hold/*/FF: nothing fails under the pending row acs_port:slack:hold/*/FF:
+                remove the row
+            fail setup/func/SS: -6.5e-05 ns (at least 0), xbar_dst_hdr[111] to
+                u_egress.in_hdr[111]$_DFF_P_/D; 1 of 63198 endpoints miss, by 6.5e-05 ns in all
+    PASS  constrained  19 of 19 items passed, 4199 s
+    PASS  sdc          20 of 20 items passed, 4200 s
+    figures: period_ns=0.7407 setup_slack_ns=-6.5e-05 hold_slack_ns=0.002284
+
+The two stale rows have since been removed.
+
+6 Partition, power and IR drop on port-11
 =========================================
 
 ``signoff run signoff/acs_port.toml --only power,ir -j 2``, with the
@@ -218,29 +311,26 @@ and 12 minutes to compile and 86 minutes to run.
 The power row of the pending list has since been removed, since power
 passes at both levels.
 
-6 Reading
+7 Reading
 =========
 
-Partition. Every failure of the whole run is a listed miss or follows from
-one. The bench's congest check is finding B-1, and while it fails,
-coverage and mutants cannot run and the gate simulation fails the same
-way. The record check wants a row of the run in ``runs/signoff.csv``,
-which a run with ``--record`` writes; none was made. Setup at SS is the
-root-port miss of ``port-8.rst``. The two hold items miss by 0.02 ps on one
-endpoint, which the flow's own report saw as met. With the new workload,
-power runs and IR drop misses the partition's 0.5% share at an SRAM.
+Partition. Every failure of the whole run on port-11 is a listed miss or
+follows from one. The bench's congest check is finding B-1, and while it
+fails, coverage and mutants cannot run and the gate simulation fails the
+same way. The record check wants a row of the run in ``runs/signoff.csv``,
+which a run with ``--record`` writes; none has ended. With the new
+workload, power runs and IR drop misses the partition's 0.5% share at an
+SRAM. On port-12, with the root-port budgets of ``top-11.rst``, the
+partition's slack misses setup by 0.065 ps on one endpoint and passes
+hold, and its electrical and constraint checks pass.
 
-Top. The run on top-9 passes LVS (traced), grid, placement, equivalence and
-the RTL match; its power check computed the power and failed only on the
-list's stale power row. Its failures:
-
-- DRC, M4.W.3: every sampled marker lies inside a partition's SRAM, on the
-  M4 pads of the vias onto the SRAMs' M4 supply pins; the partition's run,
-  which takes the SRAMs as their LEF pins, passes.
-- Crossings: no ``[[crossing]]`` was listed at the top. The entries are now
-  in ``signoff/acs_top.toml``, and the run on top-10d passes.
-- Electrical: the ports have no buffers, and top-9's long crossbar wires
-  break the slew limit.
-- Slack: top-9's setup miss on the crossbar outputs, which top-10d removes,
-  and the hold misses at the root ports, which remain.
-- Bench, coverage, mutants and gate simulation: B-1, as at the partition.
+Top. Every failure that the whole run on top-11 printed is a listed item:
+the bench, coverage, mutants and gate simulation (B-1), DRC on M4.W.3
+inside the partitions' SRAMs, the 4,656 root-port pins without a port
+buffer, the slew of 64 pins at SS, setup by 5.1 ps at the return input
+register and hold at the root ports by up to 43.6 ps. It passes the
+equivalence, RTL, LVS (traced), grid, placement, crossings, corners and
+parasitics checks. On top-13 the root ports meet hold and the slew limit
+is met; setup misses by 36.6 ps on ``u_port0``'s crossbar inputs and hold
+at FF by 5.8 ps on the return input register. Its static drop of 7.2% on
+each rail, over the partitions, is far above the top's 2.0% share.
