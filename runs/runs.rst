@@ -95,6 +95,10 @@ The SRAM views are typical only, so every figure here is an estimate.
    port-14           acs_port   root ports 390 ps, inputs  -8.1      -82          +2.8       37, 39; free                    0        15,575
                                 30 ps margin, routed
    top-15            acs_top    as top-13, port-14         none      none         none       not kept                        28       not kept
+   port-15           acs_port   root-port outputs 390 ps,  -3.1      -48          -3.3       not kept                        0        15,527
+                                inputs as port-12, routed
+   top-16            acs_top    as top-13, port-15,        -75.7     -5,324       -0.9       not kept                        0        not kept
+                                routed
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -120,7 +124,7 @@ and top-3, the closure runs, port-6 and top-4), ``route-first.rst``
 stage and the root-port hold), ``top-6.rst`` (top-6 and top-7, the clock
 trunk), ``top-9.rst`` (top-8 and top-9, the first routed top) and
 ``top-10.rst`` (top-10a to top-10d, the crossbar's last stage at the outer
-partitions) and ``top-11.rst`` (top-11 to top-15 and port-12 to port-14,
+partitions) and ``top-11.rst`` (top-11 to top-16 and port-12 to port-15,
 the return channel's input register, the port buffers and the root-port
 budgets).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of

@@ -11,7 +11,7 @@ top-11
 
 The runs of this record take the top from the routed top-10d to its next
 layouts. Top-11 changes the top alone, the later runs the partition's
-root-port constraints with it. Every run used 4 threads.
+root-port constraints with it. Every run used 4 threads but port-15 and top-16, which used 8.
 
 .. table:: Runs of top-11 and the partitions with them
 
@@ -30,6 +30,9 @@ root-port constraints with it. Every run used 4 threads.
    port-14   root-port pins: outside delay 390 ps; inputs with 30 ps of hold
              margin
    top-15    as top-13, partition port-14
+   port-15   root-port inputs as port-12, outputs with 390 ps outside delay and
+             60 ps of hold margin
+   top-16    as top-13, partition port-15
    ========  =====================================================================
 
 The partition runs are read on extracted parasitics from the flow's
@@ -52,6 +55,8 @@ constraints, so it stands for neither.
    port-13   -35.5       -9,741       +12.4      +1.7       91,024    0
    port-14   -8.1        -82          +14.8      +2.8       90,924    0
    top-15    not routed  none         none       none       none      28 left
+   port-15   -3.1        -48          +19.1      -3.3       92,180    0
+   top-16    -75.7       -5,324       +22.7      -0.9       127,458   0
    ========  ==========  ===========  =========  =========  ========  =======
 
 Top-15 kept 28 router violations after its first detailed route, and
@@ -135,11 +140,19 @@ root-port pin 390 ps and the inputs alone a margin; the partition missed
 setup by 8.1 ps on ring and crossbar pins, and its top (top-15) did not
 route clean.
 
+Port-15 and top-16 were run after top-13 had been chosen. With the outputs
+at 390 ps, top-16 misses setup by 75.7 ps on ``u_port0``'s crossbar inputs
+and by 52.0 ps at ``rp0_tx_ready``, whose 60 ps hold margin lengthens its
+path inside the partition, and hold at FF by 0.9 ps. Between such runs
+the top's routed setup moves by tens of picoseconds.
+
 5 Next
 ======
 
 - The root-port outputs need an outside delay that also holds the top's
-  clock offset (about 390 ps), with the inputs as in port-12.
+  clock offset (about 390 ps), and ``rp_tx_ready`` a smaller hold margin
+  than the other inputs, since its path inside the partition is the
+  longest (top-16).
 - The balance of the clock trunk delays the top's tree by 16 buffers and
   then each inner partition's branch by 17 to 19, so the two chains are
   unshared and their derates cost about 27 ps at SS at the inner
@@ -151,5 +164,5 @@ route clean.
 6 Not checked
 =============
 
-Top-14 and top-15 were not finished. No whole sign-off run was made on
+Top-14 and top-15 were not finished, and top-16 did not go to GDS. No whole sign-off run was made on
 top-13 or port-12.
