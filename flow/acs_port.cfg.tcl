@@ -73,9 +73,15 @@ set sram_straps {}
 set sram_connects {
   M4  M5  {}
 }
+# The final database draws the SRAMs' supply pins as strips of their nets.
+set sram_pin_strips 1
 set block_masters   {}
 set block_connects  {}
 set bump_pitch      0
+
+# The hand-off view gives each supply strap on the pin layer as segments of
+# about this length (um), one for each VDD strap of the top's M7 above it.
+set supply_pin_segment 10.8
 
 # ---------------------------------------------------------------- scan
 set scan_master     SDFHx1_ASAP7_75t_L

@@ -171,7 +171,11 @@ set sram_clock_buffer    BUFx12f_ASAP7_75t_L
 # The partitions' registers lead the top's mean at FF by trunk_lead, within
 # trunk_window either side: the root ports' hold at FF needs the partitions
 # no later than the top, and rp_tx_ hold needs them no more than about one
-# clock-to-output earlier. Times in ps, places in um.
+# clock-to-output earlier. They lead it at SS by at
+# least trunk_lead_ss, so that setup out of the partitions holds there: the
+# routed check reads the partitions' port registers 33 to 42 ps later
+# against the top's mean at SS than this estimate does (run top-13), and
+# its limit is 30 ps. Times in ps, places in um.
 set clock_trunk          1
 set trunk_clock          core_clk
 set trunk_clock_port     clk
@@ -183,7 +187,8 @@ set trunk_step           60.0
 set branch_gap           3.0
 set trunk_lead           12.0
 set trunk_window         8.0
-set trunk_rounds         8
+set trunk_lead_ss        12.0
+set trunk_rounds         10
 set delay_step           9.0
 set setup_margin         0
 set hold_margin          5
@@ -207,5 +212,16 @@ set route_iterations     64
 # top-8). Its routes there stop after this many passes, and the nets that
 # still carry a violation are routed again from scratch.
 set route_eco_iterations 20
-set route_hold_margin    3
-set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Sign-off read hold at FF 7.7 ps worse than the routed check on the return
+# channel's input register (run top-13), so the repair on extracted wires
+# keeps this margin; at 10 ps the routed check read +8.5 ps at FF (top-17).
+set route_hold_margin    16
+# The spine's rows are mostly empty. Filled with two-site fillers alone they
+# took 3.4 million instances, five sixths of the routed database's 0.93 GB
+# (top-19); the decap cells of 4 to 22 sites fill the gaps first.
+set filler_cells {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -345,13 +345,15 @@ if {$mode eq "func" && $corner eq "SS"} {
   }
 
   # -------------------------------------------------------------- threshold voltage
-  # Cells are counted as in the stage summaries, fillers and macros aside.
+  # Cells are counted as in the stage summaries, fillers (decap cells
+  # among them) and macros aside.
   item vt slvt {
     set cells 0
     set slvt  0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+      if {[$master isBlock] || [string match FILLER* [$master getName]]
+          || [string match DECAP* [$master getName]]} {
         continue
       }
       incr cells

@@ -147,11 +147,16 @@ foreach side {west east} {
 # ---------------------------------------------------------------- balance
 # Each partition's registers are taken as its clk pin's arrival plus the mean
 # of the view's shortest and longest clock path. They should lead the top's
-# mean register arrival at FF by trunk_lead, within trunk_window either side.
-# Arrivals are read without the OCV derates, as the views give theirs. A
-# late partition delays the whole top tree, an early one is delayed at the
-# foot of its branch, by as many buffers of delay_step as the miss takes, and
-# the arrivals are read again.
+# mean register arrival at FF by trunk_lead, within trunk_window either side,
+# and at SS by at least trunk_lead_ss. Arrivals are read without the OCV
+# derates, as the views give theirs. A partition that leads too little in
+# either corner delays the whole top tree; one that leads too much at FF is
+# delayed at the foot of its branch, by as many buffers of delay_step as the
+# FF miss takes and its SS lead allows, and the arrivals are read again.
+# A chain of delay buffers slows more from FF to SS than the trunk's wires
+# and the top's tree do, so balancing at FF alone left the inner
+# partitions, which take the longest chains, up to 34 ps late at SS
+# (run top-13).
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
@@ -207,27 +212,38 @@ puts $balance_report [format "%-6s %-9s %8s %8s %8s %8s %8s %8s %8s" \
 for {set round 1} {$round <= $trunk_rounds} {incr round} {
   estimate_parasitics -placement
   lassign [register_means $trunk_clock] top_early top_late register_count
-  set least_lead 1e9
+  # A delay buffer's step at SS, scaled as the top's tree scales
+  set delay_step_ss [expr {$delay_step * $top_late / $top_early}]
+  set top_steps 0
   set early_names {}
   dict for {name branch} $branch_heads {
     set pin   [get_pins $name/$trunk_clock_port]
     set registers [expr {[get_property $pin arrival_min_rise] + $view_insertion_ff}]
     set lead  [expr {$top_early - $registers}]
     set registers_ss [expr {[get_property $pin arrival_max_rise] + $view_insertion_ss}]
+    set lead_ss [expr {$top_late - $registers_ss}]
     puts $balance_report [format "%-6d %-9s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
       $round $name [get_property $pin arrival_min_rise] $registers $top_early $lead \
-      $registers_ss $top_late [expr {$top_late - $registers_ss}]]
-    set least_lead [expr {min($least_lead, $lead)}]
+      $registers_ss $top_late $lead_ss]
+    if {$lead < $trunk_lead - $trunk_window} {
+      set top_steps [expr {max($top_steps, int(round(($trunk_lead - $lead) / $delay_step)), 1)}]
+    }
+    if {$lead_ss < $trunk_lead_ss} {
+      set top_steps [expr {max($top_steps, int(ceil(($trunk_lead_ss - $lead_ss) / $delay_step_ss)))}]
+    }
     if {$lead > $trunk_lead + $trunk_window} {
-      dict set early_names $name [expr {int(round(($lead - $trunk_lead) / $delay_step))}]
+      set count [expr {min(int(round(($lead - $trunk_lead) / $delay_step)), \
+                           int(floor(($lead_ss - $trunk_lead_ss) / $delay_step_ss)))}]
+      if {$count > 0} {
+        dict set early_names $name $count
+      }
     }
   }
-  if {$least_lead < $trunk_lead - $trunk_window} {
-    set count [expr {max(1, int(round(($trunk_lead - $least_lead) / $delay_step)))}]
-    insert_before $top_root clk_top_delay_$round $count
+  if {$top_steps > 0} {
+    insert_before $top_root clk_top_delay_$round $top_steps
   } elseif {[dict size $early_names] > 0} {
     dict for {name count} $early_names {
-      insert_before [dict get $branch_heads $name] clk_branch_delay_${name}_$round [expr {max(1, $count)}]
+      insert_before [dict get $branch_heads $name] clk_branch_delay_${name}_$round $count
     }
   } else {
     break

@@ -28,7 +28,8 @@ proc write_summary {stage} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
-    if {[string match FILLER* [$master getName]]} {
+    # Fillers, the decap cells among them, are left out of the cell count.
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
       continue
     }
     set cell_area [expr {$cell_area + $area}]

@@ -35,12 +35,12 @@ foreach inst [$block getInsts] {
 puts "fault: [$unclocked getName] without a clock"
 
 # LVT cells swapped for their SLVT twins until SLVT cells are 32% of the
-# cells other than fillers and taps, which crosses 28%
+# cells other than fillers, decap cells and taps, which crosses 28%
 set total 0
 set slvt  0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(FILLER|TAPCELL)} $name] || [string match fake* $name]} {
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $name] || [string match fake* $name]} {
     continue
   }
   incr total
@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
     break
   }
   set name [[$inst getMaster] getName]
-  if {![regexp {^(?!FILLER|TAPCELL)(.*)_ASAP7_75t_L$} $name -> base]} {
+  if {![regexp {^(?!FILLER|TAPCELL|DECAP)(.*)_ASAP7_75t_L$} $name -> base]} {
     continue
   }
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
