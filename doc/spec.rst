@@ -538,7 +538,7 @@ the root with the partition's, and the 5% derates on the two paths take up to
 The core clock enters at the middle of the south edge. The top's tree runs as
 a trunk along the spine, with a branch to each partition's ``clk`` pin at the
 middle of its south edge, balanced against the partition's own insertion
-delay. Clock gates (ICGx*_ASAP7_75t) sit behind one wrapper with their test
+delay at both the fast and the slow corner. Clock gates (ICGx*_ASAP7_75t) sit behind one wrapper with their test
 enable on ``scan_en``.
 
 8 Floorplan
@@ -630,6 +630,13 @@ The partition's grid uses M1 and M2 rails and M5 and M6 straps, with its
 supply pins on M6. The top's grid uses M7, M8 and M9 and joins the partitions
 on M6. It is fed at its bump positions on M9, and its M8 and M9 straps and
 bump pitch are sized for about 2.5 W/mm2.
+
+The partition's layout view gives each M6 supply strap as segments of about
+10.8 um, one under each VDD strap of the top's M7, so that the top's drop
+analysis, which draws a block's current at the middle of each of its pin
+shapes, draws it along the straps as the partition's rails do. The SRAMs have
+no layout, and the partition draws each of their M4 supply pins as a strip of
+its net, so that the grid's via pads on them stand in a wire at the top.
 
 The static drop limit of 2.5% per rail is shared between the levels, because
 their drops add. The top's M9 mesh carries the whole die's current, so it

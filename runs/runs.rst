@@ -99,6 +99,27 @@ The SRAM views are typical only, so every figure here is an estimate.
                                 inputs as port-12, routed
    top-16            acs_top    as top-13, port-15,        -75.7     -5,324       -0.9       not kept                        0        not kept
                                 routed
+   port-16           acs_port   port-12, segmented         +0.9      0            +1.9       not kept                        0        15,532
+                                supply pins in its view,
+                                routed
+   top-17            acs_top    balance at SS too, 10 ps   -32.2     -2,184       +9.9       18,794, first; 18,955 after     0        13,660
+                                hold margin, port-16,                                        repair; free
+                                routed
+   port-17           acs_port   SRAM pin strips at the     -1.4      -4           -1.1       not kept                        0        not kept
+                                grid stage, routed
+   top-18            acs_top    as top-17, port-17,        -107.5    -71,260      -30.7      17,607, first; 18,604 after     0        13,660
+                                routed                                                       repair; free
+   port-18           acs_port   SRAM pin strips at the     +0.9      0            +1.9       not kept                        0        15,532
+                                final stage, routed
+   top-19            acs_top    as top-17, port-18,        -32.2     -2,184       +9.9       as top-17                       0        13,660
+                                routed
+   top-20            acs_top    16 ps hold margin, decap   -32.2     -2,592       +9.8       as top-17                       0        13,660
+                                fillers, port-18, routed
+   port-19           acs_port   strips 48 nm from the      +0.9      0            +1.9       27, first; 15 after repair      0        15,532
+                                SRAMs' signal pins,
+                                routed
+   top-21            acs_top    top-20 with port-19,       -32.2     -2,592       +9.8       as top-17                       0        13,660
+                                routed
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -109,9 +130,9 @@ line (tracks over the adjusted capacity, edges), because the congestion
 report stops at 10,000 entries a direction. The closure runs were made on a
 branch that held only the timing changes; port-6 and top-4 add the
 functional fixes of the same revision. Top-10a to top-10c are read at
-global route after its repair, with hold at SS. Port-11 to port-14 and top-11 to top-13 are read on extracted wires
+global route after its repair, with hold at SS. Port-11 to port-19 and top-11 to top-21 are read on extracted wires
 after routing, with hold at the worse corner; top-13 is read with the
-views of port-12. Port-12 and top-13 are the runs that the README quotes.
+views of port-12. Port-19 and top-21 are the runs that the README quotes.
 
 2 Records
 =========
@@ -126,7 +147,9 @@ trunk), ``top-9.rst`` (top-8 and top-9, the first routed top) and
 ``top-10.rst`` (top-10a to top-10d, the crossbar's last stage at the outer
 partitions) and ``top-11.rst`` (top-11 to top-16 and port-12 to port-15,
 the return channel's input register, the port buffers and the root-port
-budgets).
+budgets) and ``top-17.rst`` (top-17 to top-21 and port-16 to port-19, the
+partition's supply pins, the clock balance at SS, the hold margin, the
+decap fillers and the SRAM pin strips).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
 port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
 their hold at the worse corner. Pictures of the last placement of each
