@@ -168,6 +168,10 @@ $(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),final,final,flow/final.tc
   $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_DIR)/route.md5,$(TOP_DIR)/8_route.odb))
 $(eval $(call gds_stage,$(TOP_DIR),$(PORT_VIEWS)/acs_port.lef,$(PORT_VIEWS)/acs_port.gds))
 
+# The views' rule writes the partition's GDS copy, parasitics and timing
+# views with its abstract, so a clean build reaches them through it.
+$(PORT_VIEWS)/acs_port.gds $(PORT_VIEWS)/acs_port.spef $(filter %.lib,$(TOP_ROUTE_VIEWS)): $(PORT_VIEWS)/acs_port.lef ;
+
 top-cts:    $(TOP_DIR)/6_cts.odb
 top-groute: $(TOP_DIR)/7_groute.odb
 top-route:  $(TOP_DIR)/8_route.odb
