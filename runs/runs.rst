@@ -120,6 +120,18 @@ The SRAM views are typical only, so every figure here is an estimate.
                                 routed
    top-21            acs_top    top-20 with port-19,       -32.2     -2,592       +9.8       as top-17                       0        13,660
                                 routed
+   top-22            acs_top    top-21, 10 ps setup        -32.3     -1,233       +9.8       not kept                        0        not kept
+                                margin after routing,
+                                routed
+   port-20           acs_port   root-port inputs 390 ps,   -6.0      -159         +2.7       not kept                        0        not kept
+                                25 ps margin, routed
+   top-23            acs_top    top-22, port-20, routed    -18.6     -1,379       +6.6       not kept                        0        not kept
+   top-24            acs_top    top-23, tree skew bound    -5.8      -44          -6.8       not kept                        0        not kept
+                                40 ps, routed
+   top-25            acs_top    top-22, design repair      -163.5    -2,689       +10.3      not kept                        0        not kept
+                                after routing, routed
+   top-26            acs_top    top-24 and top-25, lead    none      none         none       stopped at the clock tree       not run  not kept
+                                4 ps at FF
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -132,7 +144,8 @@ branch that held only the timing changes; port-6 and top-4 add the
 functional fixes of the same revision. Top-10a to top-10c are read at
 global route after its repair, with hold at SS. Port-11 to port-19 and top-11 to top-21 are read on extracted wires
 after routing, with hold at the worse corner; top-13 is read with the
-views of port-12. Port-19 and top-21 are the runs that the README quotes.
+views of port-12. Port-19 and top-21 are the runs that the README quotes. Port-20 and top-22 to top-26 are
+trials that were not adopted (``top-22.rst``).
 
 2 Records
 =========
@@ -149,7 +162,8 @@ partitions) and ``top-11.rst`` (top-11 to top-16 and port-12 to port-15,
 the return channel's input register, the port buffers and the root-port
 budgets) and ``top-17.rst`` (top-17 to top-21 and port-16 to port-19, the
 partition's supply pins, the clock balance at SS, the hold margin, the
-decap fillers and the SRAM pin strips).
+decap fillers and the SRAM pin strips) and ``top-22.rst`` (the closure
+trials top-22 to top-26 and port-20).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
 port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
 their hold at the worse corner. Pictures of the last placement of each
