@@ -112,6 +112,20 @@ foreach {check side} $sides {
   }
 }
 
+# ---------------------------------------------------------------- electrical
+# The libraries' slew and load limits, as the timer reads them on the
+# extracted wires of this mode and corner.
+item electrical slew {
+  set count [sta::max_slew_violation_count]
+  judge electrical slew [expr {$count == 0}] "$count pins over the slew limit"
+}
+item electrical capacitance {
+  set count [sta::max_capacitance_violation_count]
+  judge electrical capacitance [expr {$count == 0}] "$count pins over the load limit"
+}
+report_check_types -max_slew -max_capacitance -violators -digits 1 \
+  > $build_dir/reports/routed_electrical_${mode}_$corner.txt
+
 # ---------------------------------------------------------------- clocks
 # Insertion delay at a register is the mean of its early and late clock
 # arrival. Port registers are the flops that take an input or drive an

@@ -107,7 +107,7 @@ routed() {
 }
 
 for level in acs_port acs_top; do
-  for class in constraints setup hold clocks drc nets supply macros vt; do
+  for class in constraints setup hold electrical clocks drc nets supply macros vt; do
     step "routed $level $class" routed "$level" "$class"
   done
 done

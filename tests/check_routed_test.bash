@@ -56,10 +56,14 @@ fi
 
 # Each fault must be named, not only its class failed, since the design
 # itself may already fail some of these classes.
+# The 400 ps of setup uncertainty take setup at least 300 ps below zero,
+# and the weak driver of the layout's faults adds its own delay to that.
 for fault in "^FAIL  constraints  unmatched_func_SS .*no_such_port" \
              "^FAIL  constraints  unconstrained_func_SS " \
-             "^FAIL  setup        slack_func_SS +WNS -[34][0-9][0-9]\." \
+             "^FAIL  setup        slack_func_SS +WNS -[3-9][0-9][0-9]\." \
              "^FAIL  hold         slack_func_SS +WNS -" \
+             "^FAIL  electrical   slew_func_SS +[1-9][0-9]* pins over" \
+             "^FAIL  electrical   capacitance_func_SS +[1-9][0-9]* pins over" \
              "^FAIL  drc          router_func_SS +1 violations" \
              "^FAIL  nets         unrouted_func_SS +1 nets without wires" \
              "^FAIL  supply       pins_func_SS .*/VDD on nothing" \
@@ -108,4 +112,4 @@ if [[ $status -eq 0 ]] || ! grep -Eq "$fault" "$report"; then
   exit 1
 fi
 grep -E "$fault" "$report"
-echo "check_routed_test: PASS, the check failed on all eleven faults"
+echo "check_routed_test: PASS, the check failed on all thirteen faults"

@@ -24,6 +24,47 @@ foreach inst [$block getInsts] {
 [$unpowered findITerm VDD] disconnect
 puts "fault: [$unpowered getName] without VDD"
 
+# The buffer with the largest fanout outside the reset and scan enable
+# trees, swapped for the weakest delay cell, which drives that load over the
+# slew and load limits. Behind a reset register the unclocked flop below
+# takes the arrival away, and scan enable is a constant in this mode, so the
+# timer would read no slew on either.
+proc buffer_source {inst} {
+  while {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+  }
+  return [$inst getName]
+}
+set weak [$db findMaster HB1xp67_ASAP7_75t_L]
+set widest 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match clk* [$inst getName]]} {
+    continue
+  }
+  set out [$inst findITerm Y]
+  if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set fanout [llength [[$out getNet] getITerms]]
+  set source [buffer_source $inst]
+  if {$fanout > $widest && ![string match -nocase *rst* $source] && ![string match scan_en* $source]} {
+    set widest     $fanout
+    set overdriven $inst
+  }
+}
+if {![$overdriven swapMaster $weak]} {
+  error "check_routed_faults: [$overdriven getName] can't take [$weak getName]"
+}
+puts "fault: [$overdriven getName] behind [buffer_source $overdriven] driving [expr {$widest - 1}] loads as HB1xp67"
+
 # A scan flop whose clock pin is cut off, which leaves its data unclocked
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
