@@ -14,7 +14,9 @@ database of port-11, with ``signoff run signoff/acs_port.toml -j 6``. Its
 bench is the one before the ``notice_lead``, ``readback`` and
 ``epoch_wrap`` programs were added.
 
-The top's whole run was made on the routed database of top-11 with the
+The latest whole run of the top, and the first to reach its verdict, was
+made on top-21 with the views of port-19 (section 2). An earlier whole
+run of the top was made on the routed database of top-11 with the
 views of port-11, with ``signoff run signoff/acs_top.toml -j 11 --record``
 from a copy of the checkout at the revision that listed top-11's pending
 items, and a copy of top-11's files, so that later layout runs could not
@@ -23,15 +25,132 @@ budgets changed (``top-11.rst``). An earlier whole run on top-9 did not end
 within its session and is not kept here.
 
 Partial runs were made on the layouts that followed: slack, electrical
-limits, power and IR drop on top-13 (section 4), slack, electrical limits
-and constraints on the partition's port-12 (section 5), and power and IR
-drop on port-11 with the new workload (section 6).
+limits, power and IR drop on top-13 (section 5), slack, electrical limits
+and constraints on the partition's port-12 (section 6), and power and IR
+drop on port-11 with the new workload (section 7).
 
 Notes that only name files are left out, long lines are wrapped, and the
 pending row's reason that sign-off prints after each listed failure is
 left out. ``OUT`` stands for the run's folder.
 
-2 Partition, run on port-11
+2 Top, whole run on top-21
+==========================
+
+``signoff run signoff/acs_top.toml -j 11 --record`` on the routed database
+of top-21 with the views of port-19, from a checkout at the revision that
+made them (the revision before the record of the closure trials), with
+``build/`` a copy of that revision's ``make gds views pictures``. It
+started at 21:49 and gave its verdict after 2 hours 50 minutes; the
+timing audit of both modes, one session each, took about two and a
+quarter hours of that. The pending list was that of the same revision, which
+listed no slew or load miss at the top. The bench, coverage, mutant and
+gate simulation lines are those of the partition's run on port-11 in
+substance (B-1) and are shortened here.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 39 s
+            note: cells inside acs_port are not counted
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 81 s
+    PASS  crossings    9 of 9 items passed, 229 s
+    PASS  placement    4 of 4 items passed, 250 s
+    PASS  equiv        6 of 6 items passed, 361 s
+            note: compared only with scan_en = 0
+    PASS  rtl          6 of 6 items passed, 363 s
+    OPEN  bench        5 of 6 items passed, 400 s
+            fail run/test=workload+...: BENCH FAIL 1 errors, first: congest: egress 3 delivered
+                0.867 flits a cycle, expected at least 0.95
+    OPEN  coverage     1 of 2 items passed, 404 s
+            error run: run test=workload+... of acs_tb does not pass: BENCH FAIL 1 errors, ...
+    OPEN  mutants      0 of 1 items passed, 983 s
+            error run: with no mutant on, run test=workload+... of acs_tb does not pass on the
+                RTL as Yosys reads it: BENCH FAIL 1 errors, ...
+    PASS  grid         7 of 7 items passed, 1374 s
+    OPEN  gatesim      2 of 4 items passed, 1460 s
+            fail synth/test=workload+...: fails from seed1, seed2, seed3, ones: BENCH FAIL ...
+            fail final/test=workload+...: fails from seed1, seed2, seed3, ones: BENCH FAIL ...
+    PASS  macros       7 of 7 items passed, 1541 s
+    FAIL  electrical   0 of 13 items passed, 1595 s
+            fail slew/func/SS: 54 pins over; worst load_slew59390/A 0.59 ns (at most 0.32),
+                hold68982/A 0.586 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst hold67499/Y 25.33 fF (at most 23.04)
+            fail slew/func/TT: 8 pins over; worst hold68982/A 0.5461 ns (at most 0.32),
+                load_slew59390/A 0.5332 ns (at most 0.32)
+            fail capacitance/func/TT: 1 pins over; worst hold67499/Y 25.37 fF (at most 23.04)
+            fail slew/func/FF: 7 pins over; worst hold68982/A 0.5265 ns (at most 0.32),
+                load_slew59390/A 0.5043 ns (at most 0.32)
+            fail capacitance/func/FF: 1 pins over; worst hold67499/Y 25.44 fF (at most 23.04)
+            (the same six lines for the shift mode)
+            and 1 more in report.json
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 1601 s
+    PASS  corners      11 of 11 items passed, 1604 s
+    OPEN  slack        35 of 36 items passed, 1604 s
+            fail setup/func/SS: -0.025881 ns (at least 0), rp0_tx_ready to u_port0/rp_tx_ready;
+                282 of 45986 endpoints miss, by 2.023 ns in all
+            note: timed by the project's Liberty views as given, not flat: acs_port
+    PASS  power        4 of 4 items passed, 1747 s
+            note: the power of acs_port is only what Liberty and power.macro_mw state, if
+                anything, so power and IR drop are estimates
+    PASS  ir           2 of 2 items passed, 2742 s
+            note: static, with ideal supplies: VDD at the 640 points of power.sources; VSS at
+                the 560 points of power.sources
+    PASS  drc          3 of 3 items passed, 4219 s
+            note: the deck ran on 670 of the die's 3348 windows; --seed draws others
+            note: 671559 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  routing      6 of 6 items passed, 9458 s
+    PASS  lvs          7 of 7 items passed, 9750 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells'
+                pins, and no device was extracted
+            note: traced to their pins, and not checked inside: acs_port
+    PASS  exceptions   3 of 3 items passed, 9916 s
+    PASS  clocks       16 of 16 items passed, 9917 s
+    PASS  constrained  19 of 19 items passed, 9918 s
+            note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+    PASS  sdc          21 of 21 items passed, 9924 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail acs_port: no run of its own has judged this GDS; see 'signoff help levels'
+    OPEN  goals        0 of 2 items passed, 0 s
+            error bench_egress_gbyte_s: this run measured no figure bench_egress_gbyte_s; ...
+            error bench_peer_latency_max_cycles: this run measured no figure
+                bench_peer_latency_max_cycles; ...
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=52675 die_area_um2=3.3055e+05 core_area_um2=1.1587e+05
+          cell_area_um2=16897 wire_length_um=3.2814e+06 power_mw=1402.2 period_ns=0.7407
+          setup_slack_ns=-0.025881 hold_slack_ns=0.00892 timed_endpoints=1.0278e+05
+          exceptions=16 excepted_endpoints=400 max_delays_ns=0.7407
+    SIGNOFF FAIL acs_top (not signed off): 21 passed; failed: electrical; open: bench, coverage,
+          mutants, gatesim, slack, levels, goals; not applicable: frozen, antenna, rebuilt,
+          faults, record
+
+The IR run's own log gives the drop of each rail over the whole die with
+each partition at the power that sign-off states for it:
+
+::
+
+    Net              : VDD
+    Total power      : 1.40e+00 W
+    Worstcase IR drop: 9.52e-03 V
+    Percentage drop  : 1.36 %
+    Net              : VSS
+    Worstcase IR drop: 1.27e-02 V
+    Percentage drop  : 1.82 %
+
+The worst hold slacks in the timing run's reports are +35.9 ps at SS and
++8.9 ps at FF. ``runs/signoff.csv`` holds the 13 figures of this run, as
+``--record`` wrote them. The electrical item ``port_buffers`` (the one
+more in the report) is a listed row. The slew and load misses were not
+listed when the run started and are listed now with these figures, so
+that every failure the run printed is a listed item; no run has been made
+at the present revision.
+
+3 Partition, run on port-11
 ===========================
 
 ::
@@ -98,7 +217,7 @@ left out. ``OUT`` stands for the run's folder.
     SIGNOFF FAIL acs_port (not signed off): 20 passed; failed: coverage, mutants, gatesim, power, ir,
     slack, record; open: bench; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-3 Top, whole run on top-11
+4 Top, whole run on top-11
 ==========================
 
 ::
@@ -205,9 +324,9 @@ the constraints. After two hours it had done 8,796 and 5,134 of them, at
 30 to 190 ports a minute, with the functional mode's audit, power, IR
 drop, routing and the record still to come. It was stopped four hours
 after it started, near the end of the session's working time, and gave
-no verdict. Power and IR drop were run apart on top-13 (section 4).
+no verdict. Power and IR drop were run apart on top-13 (section 5).
 
-4 Top, partial runs on top-13
+5 Top, partial runs on top-13
 =============================
 
 ``signoff run signoff/acs_top.toml --only slack,electrical -j 2`` on
@@ -258,7 +377,7 @@ files:
           macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical,
           sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-5 Partition, partial run on port-12
+6 Partition, partial run on port-12
 ===================================
 
 ``signoff run signoff/acs_port.toml --only slack,electrical,sdc,constrained
@@ -281,7 +400,7 @@ root-port budgets:
 
 The two stale rows have since been removed.
 
-6 Partition, power and IR drop on port-11
+7 Partition, power and IR drop on port-11
 =========================================
 
 ``signoff run signoff/acs_port.toml --only power,ir -j 2``, with the
@@ -311,7 +430,7 @@ and 12 minutes to compile and 86 minutes to run.
 The power row of the pending list has since been removed, since power
 passes at both levels.
 
-7 Reading
+8 Reading
 =========
 
 Partition. Every failure of the whole run on port-11 is a listed miss or
@@ -324,7 +443,23 @@ SRAM. On port-12, with the root-port budgets of ``top-11.rst``, the
 partition's slack misses setup by 0.065 ps on one endpoint and passes
 hold, and its electrical and constraint checks pass.
 
-Top. Every failure that the whole run on top-11 printed is a listed item:
+Top, top-21. The whole run ends in SIGNOFF FAIL on the electrical check
+alone, with bench, coverage, mutants, gate simulation, slack, levels and
+goals open on listed rows. The electrical failures are 54 pins over the
+slew limit at SS and one over the load limit, long wires from weak
+drivers that the repairs placed away from their nets (``top-22.rst``,
+section 5), and they are listed now. Setup at SS misses by 25.9 ps on 282
+endpoints, from ``rp0_tx_ready`` into ``u_port0``, and hold is met at
+every corner. Where top-11 and top-13 failed, top-21 passes: DRC (the
+SRAMs' supply pins drawn as strips), static IR drop (1.36% on VDD and
+1.82% on VSS against the top's 2.0% share, with the partitions' segmented
+supply pins). It also passes
+the timing audits of both modes, the constraint, clock and exception
+checks, routing and LVS (traced), which no earlier run of the top
+reached. Levels stays open until the partition has a passing whole run of
+its own, and goals until the bench measures its figures (B-1).
+
+Top, top-11. Every failure that the whole run on top-11 printed is a listed item:
 the bench, coverage, mutants and gate simulation (B-1), DRC on M4.W.3
 inside the partitions' SRAMs, the 4,656 root-port pins without a port
 buffer, the slew of 64 pins at SS, setup by 5.1 ps at the return input
