@@ -15,7 +15,8 @@ bench is the one before the ``notice_lead``, ``readback`` and
 ``epoch_wrap`` programs were added.
 
 The latest whole run of the top, and the first to reach its verdict, was
-made on top-21 with the views of port-19 (section 2). An earlier whole
+made on top-21 with the views of port-19 (section 2), and the partition's
+latest on port-19 (section 3). An earlier whole
 run of the top was made on the routed database of top-11 with the
 views of port-11, with ``signoff run signoff/acs_top.toml -j 11 --record``
 from a copy of the checkout at the revision that listed top-11's pending
@@ -25,9 +26,9 @@ budgets changed (``top-11.rst``). An earlier whole run on top-9 did not end
 within its session and is not kept here.
 
 Partial runs were made on the layouts that followed: slack, electrical
-limits, power and IR drop on top-13 (section 5), slack, electrical limits
-and constraints on the partition's port-12 (section 6), and power and IR
-drop on port-11 with the new workload (section 7).
+limits, power and IR drop on top-13 (section 6), slack, electrical limits
+and constraints on the partition's port-12 (section 7), and power and IR
+drop on port-11 with the new workload (section 8).
 
 Notes that only name files are left out, long lines are wrapped, and the
 pending row's reason that sign-off prints after each listed failure is
@@ -150,7 +151,78 @@ listed when the run started and are listed now with these figures, so
 that every failure the run printed is a listed item; no run has been made
 at the present revision.
 
-3 Partition, run on port-11
+3 Partition, whole run on port-19
+=================================
+
+``signoff run signoff/acs_port.toml -j 8 --record`` on the routed database
+of port-19 and its views, from the same checkout and copy of ``build/`` as
+the top's run in section 2, started after the top's run had ended. The
+pending list was that of the same revision. Long lines are shortened as
+in section 2. Its record check failed only because the pending row of the
+record, which this run's ``--record`` made true, was still listed; the
+row has been removed, so that every other failure the run printed is a
+listed item. ``runs/signoff.csv`` now holds its 12 figures beside the
+top's.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    6 of 6 items passed, 52 s
+    PASS  equiv        6 of 6 items passed, 376 s
+    PASS  grid         7 of 7 items passed, 383 s
+    PASS  placement    4 of 4 items passed, 387 s
+    PASS  crossings    2 of 2 items passed, 404 s
+    OPEN  bench        4 of 5 items passed, 424 s
+            fail run/test=workload+...: BENCH FAIL 1 errors, ... (B-1)
+    PASS  lvs          7 of 7 items passed, 835 s
+    OPEN  coverage     1 of 2 items passed, 977 s
+            error run: run test=workload+... of acs_tb does not pass: BENCH FAIL 1 errors, ...
+                (B-1)
+    PASS  electrical   13 of 13 items passed, 1006 s
+    PASS  parasitics   3 of 3 items passed, 1008 s
+    PASS  corners      11 of 11 items passed, 1011 s
+    OPEN  slack        35 of 36 items passed, 1012 s
+            fail setup/func/SS: -4e-05 ns (at least 0), xbar_dst_hdr[111] to
+                u_egress.in_hdr[111]$_DFF_P_/D; 1 of 63198 endpoints miss, by 4e-05 ns in all
+    OPEN  mutants      0 of 1 items passed, 2790 s
+            error run: with no mutant on, run test=workload+... of acs_tb does not pass on the
+                RTL as Yosys reads it: BENCH FAIL 1 errors, ... (B-1)
+    PASS  exceptions   3 of 3 items passed, 3086 s
+    PASS  clocks       10 of 10 items passed, 3088 s
+    PASS  constrained  19 of 19 items passed, 3088 s
+    PASS  sdc          20 of 20 items passed, 3098 s
+    PASS  routing      6 of 6 items passed, 3365 s
+    PASS  macros       23 of 23 items passed, 3423 s
+    PASS  rtl          6 of 6 items passed, 3519 s
+    OPEN  gatesim      2 of 4 items passed, 3581 s
+            fail synth/test=workload+...: fails from seed1, seed2, seed3, ones: BENCH FAIL 1
+                errors, ... (B-1)
+            fail final/test=workload+...: fails from seed1, seed2, seed3, ones: BENCH FAIL 1
+                errors, ... (B-1)
+    PASS  drc          3 of 3 items passed, 3586 s
+    PASS  power        3 of 3 items passed, 6167 s
+    OPEN  ir           0 of 2 items passed, 6339 s
+            fail drop/VDD: 0.805 % (at most 0.5), 5.63 mV at sram_clkbuf_3 (137.376, 162.27)
+            fail drop/VSS: 0.73214 % (at most 0.5), 5.12 mV at u_search.u_level7.g_half[0].u_ram
+                (77.569, 135.744)
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row acs_port:record:*: remove the
+                row
+    figures: synth_cells=60772 die_area_um2=33004 core_area_um2=32222 cell_area_um2=17729
+        wire_length_um=7.5918e+05 power_mw=213.49 period_ns=0.7407 setup_slack_ns=-4e-05
+        hold_slack_ns=0.001967 timed_endpoints=1.2887e+05 exceptions=4 excepted_endpoints=32
+    SIGNOFF FAIL acs_port (not signed off): 21 passed; failed: record; open: bench, coverage,
+        mutants, gatesim, ir, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+4 Partition, run on port-11
 ===========================
 
 ::
@@ -217,7 +289,7 @@ at the present revision.
     SIGNOFF FAIL acs_port (not signed off): 20 passed; failed: coverage, mutants, gatesim, power, ir,
     slack, record; open: bench; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-4 Top, whole run on top-11
+5 Top, whole run on top-11
 ==========================
 
 ::
@@ -324,9 +396,9 @@ the constraints. After two hours it had done 8,796 and 5,134 of them, at
 30 to 190 ports a minute, with the functional mode's audit, power, IR
 drop, routing and the record still to come. It was stopped four hours
 after it started, near the end of the session's working time, and gave
-no verdict. Power and IR drop were run apart on top-13 (section 5).
+no verdict. Power and IR drop were run apart on top-13 (section 6).
 
-5 Top, partial runs on top-13
+6 Top, partial runs on top-13
 =============================
 
 ``signoff run signoff/acs_top.toml --only slack,electrical -j 2`` on
@@ -377,7 +449,7 @@ files:
           macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical,
           sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-6 Partition, partial run on port-12
+7 Partition, partial run on port-12
 ===================================
 
 ``signoff run signoff/acs_port.toml --only slack,electrical,sdc,constrained
@@ -400,7 +472,7 @@ root-port budgets:
 
 The two stale rows have since been removed.
 
-7 Partition, power and IR drop on port-11
+8 Partition, power and IR drop on port-11
 =========================================
 
 ``signoff run signoff/acs_port.toml --only power,ir -j 2``, with the
@@ -430,7 +502,7 @@ and 12 minutes to compile and 86 minutes to run.
 The power row of the pending list has since been removed, since power
 passes at both levels.
 
-8 Reading
+9 Reading
 =========
 
 Partition. Every failure of the whole run on port-11 is a listed miss or
@@ -442,6 +514,15 @@ workload, power runs and IR drop misses the partition's 0.5% share at an
 SRAM. On port-12, with the root-port budgets of ``top-11.rst``, the
 partition's slack misses setup by 0.065 ps on one endpoint and passes
 hold, and its electrical and constraint checks pass.
+
+Partition, port-19. The whole run ends in SIGNOFF FAIL on its record
+check alone, whose pending row it made stale, with the bench, coverage,
+mutants, gate simulation (B-1), IR drop and slack open on listed rows.
+Setup misses by 0.04 ps on ``xbar_dst_hdr[111]``; hold is met. Power is
+213.49 mW, and the static drop of 0.805% on VDD, at an SRAM clock buffer,
+and 0.732% on VSS, at an SRAM, misses the partition's 0.5% share; on
+VDD it is 0.15 points worse than port-11's. Every other check passes,
+electrical and DRC among them.
 
 Top, top-21. The whole run ends in SIGNOFF FAIL on the electrical check
 alone, with bench, coverage, mutants, gate simulation, slack, levels and
