@@ -7,18 +7,17 @@ kit = "asap7"
 cells = 102000                       # ceiling: twice the 51,000-cell estimate
 
 [limits]
-ir_drop_pct = 0.5                    # the partition's share of the 2.5% rail budget
+ir_drop_pct = 0.7                    # the partition's share of the 2.5% rail budget; the top has 1.8
 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power.macro_mw]
-fakeregfile_64x64 = 1.8              # two-port
-fakeram_32x46 = 1.2                  # single-port
-fakeram7_64x28 = 1.2
-fakeram7_128x64 = 1.2
-fakeram_256x64 = 1.2
+# No power.macro_mw: sign-off adds it to each SRAM's Liberty power, and the
+# Liberty views already draw more than the specification's 1.8 mW (two-port)
+# and 1.2 mW (single-port) for an SRAM clocked every cycle (2.69 pJ a cycle
+# on each clock pin). The project's own script holds each SRAM's power in
+# the sign-off run at or above those figures.
 
 [[timing.clock]]
 name = ["core_clk"]

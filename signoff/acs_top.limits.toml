@@ -6,7 +6,7 @@ kit = "asap7"
 cells = 46000                        # ceiling: twice the 23,000-cell estimate of the top's own logic
 
 [limits]
-ir_drop_pct = 2.0                    # the top's share of the 2.5% rail budget
+ir_drop_pct = 1.8                    # the top's share of the 2.5% rail budget; the partition has 0.7
 
 [routing]
 top_layer = "M7"
@@ -77,3 +77,7 @@ min = 43.0
 [[goal]]
 figure = "bench_peer_latency_max_cycles"   # FIGURE peer_latency_max_cycles: direct peer posted write, header in to header out
 max = 21
+
+[[goal]]
+figure = "die_area_um2"              # outline at RTL freeze: six partitions at 62% in one row, channels, spine and north row band
+max = 350000
