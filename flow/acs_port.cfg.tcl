@@ -111,11 +111,13 @@ set direct_ports         {}
 
 # ---------------------------------------------------------------- clock tree
 # Clock wires are estimated on M5, not at the platform's mean of all layers,
-# which is nearly three times as resistive.
+# which is nearly three times as resistive. Every path between a partition
+# and the top pays the 5% derate on the partition's own insertion delay, so
+# the tree is built of large SLVT buffers, which cut that delay.
 set clock_wire_layer     M5
-set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer    BUFx24_ASAP7_75t_L
-set sram_clock_buffer    BUFx12f_ASAP7_75t_L
+set clock_buffers        {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer    BUFx24_ASAP7_75t_SL
+set sram_clock_buffer    BUFx12f_ASAP7_75t_SL
 set clock_trunk          0
 set setup_margin         0
 set hold_margin          5

@@ -148,47 +148,49 @@ set layer_adjust    0.25
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # ---------------------------------------------------------------- ports
-# Spine ports get a buffer each. The root-port pins stand over the
-# partitions, where there are no rows, so a buffer there would be legalized
-# into the spine and its wire would run there and back (160 ps at SS on
-# rp3_rx_data into u_port3). Their nets are left untouched, and the port
-# buffers pass them by.
+# Every switching port gets a buffer. The root-port pins stand over the
+# partitions, and their buffers stand in the band of rows along the north
+# edge. Their nets are held until the clock-tree stage buffers them, so
+# that no earlier repair puts a cell for them in the spine (160 ps at SS on
+# rp3_rx_data into u_port3, run top-11).
 set port_buffers         1
 set direct_ports         {rp*_rx_* rp*_tx_*}
 
 # ---------------------------------------------------------------- clock tree
 # Clock wires are estimated on M5, not at the platform's mean of all layers,
-# which is nearly three times as resistive. The tree is balanced at SS
-# only, so the partitions' branches, mostly wire, run ahead of the spine's
-# buffered flops at FF; large buffers alone kept that within about 10 ps.
+# which is nearly three times as resistive. The trunk, the leaves and the
+# delays are SLVT, as the partition's own tree is, so that both sides of a
+# tap slow down alike from FF to SS. With LVT delays the spine's leaves fell
+# 50 to 75 ps behind the partitions at SS while even at FF.
 set clock_wire_layer     M5
-set clock_buffers        {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer    BUFx24_ASAP7_75t_L
+set clock_buffers        {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer    BUFx24_ASAP7_75t_SL
 set sram_clock_buffer    BUFx12f_ASAP7_75t_L
 
 # Trunk: the root at the clock pin, a buffer under each partition at
-# trunk_y, and a branch buffer branch_gap below each partition's clk pin.
-# The partitions' registers lead the top's mean at FF by trunk_lead, within
-# trunk_window either side: the root ports' hold at FF needs the partitions
-# no later than the top, and rp_tx_ hold needs them no more than about one
-# clock-to-output earlier. They lead it at SS by at
-# least trunk_lead_ss, so that setup out of the partitions holds there: the
-# routed check reads the partitions' port registers 33 to 42 ps later
-# against the top's mean at SS than this estimate does (run top-13), and
-# its limit is 30 ps. Times in ps, places in um.
+# trunk_y, repeaters at most trunk_step apart, and a branch buffer
+# branch_gap below each partition's clk pin. At each tap the partition's
+# registers lead the spine's registers under it at FF by tap_lead, within
+# tap_window either side, and at SS by at least tap_lead_ss: the root ports'
+# hold at FF needs the partitions no later than the top, and setup out of
+# the partitions needs the lead at SS. Taps are evened out to tap_window.
+# Times in ps, places in um.
 set clock_trunk          1
 set trunk_clock          core_clk
 set trunk_clock_port     clk
-set trunk_buffer         BUFx24_ASAP7_75t_L
-set branch_buffer        BUFx12f_ASAP7_75t_L
-set delay_buffer         BUFx12f_ASAP7_75t_L
+set trunk_buffer         BUFx24_ASAP7_75t_SL
+set branch_buffer        BUFx12f_ASAP7_75t_SL
+set leaf_buffer          BUFx24_ASAP7_75t_SL
+set delay_buffer         BUFx12f_ASAP7_75t_SL
+set trunk_rule           clk_trunk_2w2s
+set trunk_layers         M6-M7
 set trunk_y              55.0
 set trunk_step           60.0
 set branch_gap           3.0
-set trunk_lead           12.0
-set trunk_window         8.0
-set trunk_lead_ss        12.0
-set trunk_rounds         10
+set tap_lead             12.0
+set tap_window           8.0
+set tap_lead_ss          12.0
+set trunk_rounds         12
 set delay_step           9.0
 set setup_margin         0
 set hold_margin          5
@@ -216,6 +218,10 @@ set route_eco_iterations 20
 # channel's input register (run top-13), so the repair on extracted wires
 # keeps this margin; at 10 ps the routed check read +8.5 ps at FF (top-17).
 set route_hold_margin    16
+# Hold repair on extracted wires padded the return channel's input register
+# and the allocators' queues to zero setup slack; a 10 ps setup margin there
+# halved the routed TNS (run top-22).
+set route_setup_margin   10
 # The spine's rows are mostly empty. Filled with two-site fillers alone they
 # took 3.4 million instances, five sixths of the routed database's 0.93 GB
 # (top-19); the decap cells of 4 to 22 sites fill the gaps first.

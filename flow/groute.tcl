@@ -22,6 +22,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjust
 
+# The top's trunk keeps to its own layers.
+if {[info exists trunk_layers]} {
+  set_net_routing -layers $trunk_layers [get_nets -quiet clk_trunk_*_net]
+}
+
 # Tracks over the adjusted capacity, the edges that carry them, and the
 # edges whose use surely fills the capacity before the adjustment. The
 # report gives an edge's adjusted capacity as the sum over its direction's
