@@ -63,9 +63,60 @@ while {$removed > 0} {
 # ---------------------------------------------------------------- port buffers
 # Placement leaves some ports on logic gates, rp_tx_* among them. Each
 # switching port gets a buffer of its own, which the later repairs keep.
+# Ports wired straight to a partition's pins come off do-not-touch here, so
+# that their buffers are legalized into the band of rows along the north
+# edge, between their pins and the partitions. Both nets of each are then
+# held, so that no later repair routes them through the spine.
+proc band_nets {} {
+  global direct_ports
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [matches_any [$bterm getName] $direct_ports]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  return $nets
+}
+
 if {$port_buffers} {
+  foreach net [band_nets] {
+    $net setDoNotTouch 0
+  }
   buffer_ports -inputs -outputs
   detailed_placement
+
+  if {[info exists partition_master]} {
+    set band_low 0.0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $partition_master} {
+        set band_low [expr {max($band_low, [micron [[$inst getBBox] yMax]])}]
+      }
+    }
+    set outside 0
+    set buffered 0
+    foreach net [band_nets] {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        incr buffered
+        lassign [$inst getLocation] x y
+        if {[micron $y] < $band_low} {
+          incr outside
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+            [$other getNet] setDoNotTouch 1
+          }
+        }
+      }
+    }
+    puts "cts: $buffered root-port buffers, $outside of them below the north band"
+    if {$outside > 0 || $buffered != [llength [band_nets]]} {
+      error "cts: root-port buffers: $buffered for [llength [band_nets]] ports, $outside below the north band"
+    }
+  }
 }
 
 # ---------------------------------------------------------------- SRAM clocks
