@@ -20,6 +20,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjust
+
+# The top's trunk keeps to its own layers.
+if {[info exists trunk_layers]} {
+  set_net_routing -layers $trunk_layers [get_nets -quiet clk_trunk_*_net]
+}
 lassign [split $routing_layers -] bottom_layer top_layer
 
 proc route_in_detail {iterations} {
@@ -51,12 +56,17 @@ write_spef $build_dir/8_route_eco.spef
 read_spef $build_dir/8_route_eco.spef
 write_summary route_first
 
+# The hold repair keeps a setup margin where a level sets one, so that the
+# padding does not spend the setup slack down to zero.
+if {![info exists route_setup_margin]} {
+  set route_setup_margin $setup_margin
+}
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 if {[llength $hold_cells] > 0} {
   unset_dont_use $hold_cells
 }
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 if {[llength $hold_cells] > 0} {
   set_dont_use $hold_cells
 }
