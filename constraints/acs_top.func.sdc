@@ -71,10 +71,12 @@ set_false_path -setup -to   [get_ports scan_out*]
 # rst_n and ring_rst_n are asserted asynchronously and enter two-stage
 # synchronizers on both clocks. One core period bounds each pin's path, so the
 # synchronizers see a change within a cycle. The pins take an input delay of
-# zero at the core clock's mean arrival, so that the timer starts their
-# paths; the maximum delay then bounds them on both clocks.
-set_input_delay {*}$core_edge 0 [get_ports {rst_n ring_rst_n}]
-set_max_delay $core_period -from [get_ports {rst_n ring_rst_n}]
+# zero at the clock's source, so that the timer starts their paths, and the
+# bound leaves clock latency out: taken from the core clock's mean arrival,
+# as for the other ports, it charged the ring clock's synchronizer with the
+# whole latency of the core's tree, which the pin never sees.
+set_input_delay -clock core_clk 0 [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # The reset synchronizers take the pins at any time, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
