@@ -636,7 +636,7 @@ module acs_egress
 
   always_comb begin
     for (int s = 0; s < NUM_SRC; s++) begin
-      source_empty[s] = &stream_empty[s*NUM_VC +: NUM_VC] & ~departing[src_of[s]];
+      source_empty[s] = &stream_empty[s*NUM_VC +: NUM_VC] & ~((src_of[s] == 3'(s)) ? departing[s] : departing[s+1]);
     end
   end
 

@@ -253,10 +253,15 @@ module acs_route
   // Tags are given in decision order, which is also the issue order.
   logic [TAG_W-1:0] tag_q [NUM_PORTS][NUM_VC];
   logic             push_tracked;
+  logic [TAG_W-1:0] dest_tag;
   logic [TAG_W-1:0] push_tag;
 
+  // A tracked request always goes to the window's port, so the tag is read
+  // by that port ahead of the decision. Only a port outside the root ports
+  // can pass the table's end, and its request then goes upstream untracked.
   assign push_tracked = (request_kind == REQ_DIRECT) | (request_kind == REQ_REDIRECT);
-  assign push_tag     = push_tracked ? tag_q[push_dest][arr_vc[head]] : '0;
+  assign dest_tag     = (port < 3'(NUM_PORTS)) ? tag_q[port][arr_vc[head]] : '0;
+  assign push_tag     = push_tracked ? dest_tag : '0;
 
   for (genvar dest = 0; dest < NUM_PORTS; dest++) begin : g_tag_dest
     for (genvar vc = 0; vc < NUM_VC; vc++) begin : g_tag_vc

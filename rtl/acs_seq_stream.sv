@@ -140,6 +140,11 @@ module acs_seq_stream
   logic              p_pop;
   logic              p_note;
   logic              pop_q;
+  logic [IDX_W-1:0]  head_next;
+  logic              wait_head;
+  logic              wait_next;
+  logic              after_valid;
+  logic [1:0]        after_state;
 
   // ---------------------------------------------------------------- read entries
   logic [ND-1:0]     n_valid;
@@ -203,13 +208,20 @@ module acs_seq_stream
   assign fill_idx   = p_encode(fill_q);
 
   // ---------------------------------------------------------------- head still waiting for direct data
+  // The posted pointers run from 0 to PD-1 only. Reads by them, and by the
+  // write index, check that bound so that the codes above PD-1 give a
+  // defined value.
+  assign head_next = p_next(head);
+  assign wait_head = (head < IDX_W'(PD)) ? wait_mask[head] : 1'b0;
+  assign wait_next = (head_next < IDX_W'(PD)) ? wait_mask[head_next] : 1'b0;
+
   always_comb begin
     if (pop_gnt) begin
-      head_waiting_d = wait_mask[p_next(head)] & ~fill_claim;
+      head_waiting_d = wait_next & ~fill_claim;
     end else if (fill_bypass) begin
-      head_waiting_d = wait_mask[p_next(head)];
+      head_waiting_d = wait_next;
     end else begin
-      head_waiting_d = wait_mask[head] & ~fill_claim;
+      head_waiting_d = wait_head & ~fill_claim;
     end
   end
 
@@ -222,9 +234,9 @@ module acs_seq_stream
   end
 
   assign head_waiting = head_waiting_q;
-  assign head_slot    = p_slot[head];
-  assign head_hdr     = p_hdr[head];
-  assign w_slot       = p_slot[w_idx];
+  assign head_slot    = (head < IDX_W'(PD)) ? p_slot[head] : '0;
+  assign head_hdr     = (head < IDX_W'(PD)) ? p_hdr[head] : '0;
+  assign w_slot       = (w_idx < IDX_W'(PD)) ? p_slot[w_idx] : '0;
 
   // ---------------------------------------------------------------- read fill target and tag match
   always_comb begin
@@ -386,9 +398,11 @@ module acs_seq_stream
   // The candidate looks past a pop that the registered grant takes at the
   // coming edge. A read goes first when both may leave, since it is then the
   // older of the two.
-  assign head_after   = pop_gnt ? p_next(head) : head;
+  assign head_after   = pop_gnt ? head_next : head;
   assign n_head_after = n_pop ? n_next(n_head) : n_head;
-  assign p_ready      = p_valid[head_after] & p_state[head_after][1];
+  assign after_valid  = (head_after < IDX_W'(PD)) ? p_valid[head_after] : 1'b0;
+  assign after_state  = (head_after < IDX_W'(PD)) ? p_state[head_after] : ST_WAIT;
+  assign p_ready      = after_valid & after_state[1];
   assign n_ready      = n_valid[n_head_after] & n_state[n_head_after][1] & (n_ahead[n_head_after] == '0);
 
   always_ff @(posedge clk) begin
@@ -399,7 +413,7 @@ module acs_seq_stream
     end else begin
       cand_q        <= p_ready | n_ready;
       cand_np_q     <= n_ready;
-      cand_retire_q <= n_ready ? (n_state[n_head_after] == ST_RETIRED) : (p_state[head_after] == ST_RETIRED);
+      cand_retire_q <= n_ready ? (n_state[n_head_after] == ST_RETIRED) : (after_state == ST_RETIRED);
     end
   end
 

@@ -129,7 +129,7 @@ module acs_tables
   assign peer           = window_rdata[0];
   assign port           = window_rdata[3:1];
   assign peer_ok        = peer & (port != port_id) & (port < 3'(NUM_PORTS));
-  assign egress_allowed = policy_ec_mask[port];
+  assign egress_allowed = (port < 3'(NUM_PORTS)) ? policy_ec_mask[port] : 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
