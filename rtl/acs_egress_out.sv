@@ -51,8 +51,16 @@ module acs_egress_out
   logic [SLICES:0]         show_zero;
   logic [SLICES:0]         show_one;
   logic [1:0]              shown;
-  logic [1:0]              show_mark;
-  logic [BEAT_W-1:0]       show_beat;
+  logic [1:0]              valid_next;
+  logic [SLICES:0]         show_zero_next;
+  logic [SLICES:0]         show_one_next;
+  logic [1:0]              shown_next;
+  logic [SLICES:0]         pick_zero;
+  logic [SLICES:0]         pick_one;
+  logic [SLICES:0]         pick_head;
+  logic                    pin_valid;
+  logic [1:0]              pin_mark;
+  logic [BEAT_W-1:0]       pin_beat;
 
   function automatic logic [1:0] q_next(input logic [1:0] ptr);
     logic [1:0] result;
@@ -117,7 +125,7 @@ module acs_egress_out
   end
 
   // ---------------------------------------------------------------- output register pair
-  // Two output registers take turns at the pins. An empty register is
+  // Two output registers take turns behind the pins. An empty register is
   // loaded from the queue head at every edge, so the wide load enables come
   // from registers alone. When both are empty, both take the head, and only
   // the one that is shown after the edge keeps it as valid.
@@ -131,8 +139,10 @@ module acs_egress_out
     end
   end
 
+  assign valid_next = rp_tx_ready ? valid_taken : valid_held;
+
   // The load enables and the pop take their own copy of the valid bits, to
-  // keep that fanout off the flops that drive rp_tx_valid.
+  // keep that fanout off the select of the pin registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= '0;
@@ -158,34 +168,57 @@ module acs_egress_out
   end
 
   // ---------------------------------------------------------------- show select
-  // The pins take the shown register through an AND-OR select, whose one-hot
-  // select pair is kept once for the valid and marks and once for every
-  // SLICE bits of the beat. Every cycle with rp_tx_ready high swaps the pair.
-  // Each bit is loaded from its partner and never from itself, so synthesis
-  // finds no hold to turn into a clock gate on rp_tx_ready.
+  // One register of the pair is shown, chosen by a one-hot select pair that
+  // is kept once for the valid and marks and once for every SLICE bits of
+  // the beat. Every cycle with rp_tx_ready high swaps the pair. Each bit is
+  // loaded from its partner and never from itself, so synthesis finds no
+  // hold to turn into a clock gate on rp_tx_ready.
+  assign show_zero_next = rst_n ? ~(show_one ^ {(SLICES + 1){rp_tx_ready}}) : '1;
+  assign show_one_next  = rst_n ? ~(show_zero ^ {(SLICES + 1){rp_tx_ready}}) : '0;
+  assign shown_next     = {show_one_next[MARKS], show_zero_next[MARKS]};
+
+  always_ff @(posedge clk) begin
+    show_zero <= show_zero_next;
+    show_one  <= show_one_next;
+  end
+
+  // ---------------------------------------------------------------- pin registers
+  // Every rp_tx_ pin is driven by a flop with no logic after it, because a
+  // select after the pair spread the pins' delay between SS and FF beyond
+  // the top's window. The select is therefore made one edge early, from the
+  // values that the pair and its select take at the edge, and the pins show
+  // in each cycle exactly the beat that the pair shows. A shown register
+  // that is free at the edge takes the queue head, so each pin bit picks
+  // one of the pair or the head.
+  assign pick_zero = show_zero_next & {(SLICES + 1){~out_free[0]}};
+  assign pick_one  = show_one_next & {(SLICES + 1){~out_free[1]}};
+  assign pick_head = (show_zero_next & {(SLICES + 1){out_free[0]}})
+                   | (show_one_next & {(SLICES + 1){out_free[1]}});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      show_zero <= '1;
-      show_one  <= '0;
+      pin_valid <= 1'b0;
+      pin_mark  <= '0;
     end else begin
-      show_zero <= ~(show_one ^ {(SLICES + 1){rp_tx_ready}});
-      show_one  <= ~(show_zero ^ {(SLICES + 1){rp_tx_ready}});
+      pin_valid <= (shown_next[0] & valid_next[0]) | (shown_next[1] & valid_next[1]);
+      for (int m = 0; m < 2; m++) begin
+        pin_mark[m] <= (pick_zero[MARKS] & out_mark[0][m]) | (pick_one[MARKS] & out_mark[1][m])
+                     | (pick_head[MARKS] & head_mark[m]);
+      end
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int b = 0; b < BEAT_W; b++) begin
-      show_beat[b] = (show_zero[b / SLICE] & out_beat[0][b]) | (show_one[b / SLICE] & out_beat[1][b]);
-    end
-    for (int m = 0; m < 2; m++) begin
-      show_mark[m] = (shown[0] & out_mark[0][m]) | (shown[1] & out_mark[1][m]);
+      pin_beat[b] <= (pick_zero[b / SLICE] & out_beat[0][b]) | (pick_one[b / SLICE] & out_beat[1][b])
+                   | (pick_head[b / SLICE] & head_beat[b]);
     end
   end
 
-  assign rp_tx_valid = (shown[0] & out_valid[0]) | (shown[1] & out_valid[1]);
-  assign rp_tx_sop   = show_mark[1];
-  assign rp_tx_eop   = show_mark[0];
-  assign rp_tx_hdr   = show_beat[FLIT_W +: HDR_W];
-  assign rp_tx_data  = show_beat[FLIT_W-1:0];
+  assign rp_tx_valid = pin_valid;
+  assign rp_tx_sop   = pin_mark[1];
+  assign rp_tx_eop   = pin_mark[0];
+  assign rp_tx_hdr   = pin_beat[FLIT_W +: HDR_W];
+  assign rp_tx_data  = pin_beat[FLIT_W-1:0];
 
 endmodule
