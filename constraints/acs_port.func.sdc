@@ -43,14 +43,16 @@ set_output_delay {*}$core_edge -max $outside_delay [all_outputs]
 set_output_delay {*}$core_edge -min 0              [all_outputs]
 
 # ---------------------------------------------------------------- root ports
-# The top wires its root-port pins straight to these, so the outside delay
-# is the top's 300 ps pin budget and 30 ps for its wire and pin.
+# The top buffers each root-port pin in its north row band and joins the
+# buffer to this pin by a short wire. The outside delay is the top's 300 ps
+# pin budget, 30 ps for the wires and pin, and 47 ps for a BUFx4 at SS.
 # The top times these pins against a register of its own tree whose clock
 # path shares only the root with this partition's, and the 5% derates on
-# the two paths cost up to 46 ps of hold there (layout run top-11). The
-# minimum delays of -60 ps keep that much hold margin at the pins.
-set root_port_delay 330
-set root_port_hold  -60
+# the two paths cost up to 46 ps of hold there (layout run top-11). A hold
+# margin of 60 ps is kept, of which the buffer gives at least 13 ps at FF,
+# so the minimum delays are -47 ps.
+set root_port_delay 377
+set root_port_hold  -47
 set root_inputs  [get_ports -filter "direction == input"  {rp_rx_* rp_tx_*}]
 set root_outputs [get_ports -filter "direction == output" {rp_rx_* rp_tx_*}]
 

@@ -528,12 +528,37 @@ port registers.
 
 A partition uses at most a quarter of the period (185 ps) between each of its
 pins and the register behind it, and the top owns the rest of the path. The
-root ports are the exception. The top wires them straight to the partition's
-pins, so the partition takes the top's 300 ps and 30 ps for that wire as its
-outside delay, and keeps 60 ps of hold margin at each of those pins. The top
-times them against a register of its own tree, whose clock path shares only
-the root with the partition's, and the 5% derates on the two paths take up to
-46 ps of hold there.
+root ports are the exception. The top has a band of rows along its north
+edge, between the edge and the partitions, with a buffer at each of its
+root-port pins, and a short wire joins that buffer to the partition's pin.
+The partition takes the top's pin budget, the wires and the buffer as its
+outside delay. Every root-port output of the partition is driven by a flop,
+straight or through one inverter, so that its delay differs little between
+SS and FF.
+
+The top times the root-port pins against a register of its own tree, whose
+clock path shares only the root with the partition's, and the 5% derates on
+the two paths take up to 46 ps of hold there. A hold margin of 60 ps is kept
+at these pins, and the buffer's least delay at FF counts towards it. The
+buffer's delays are those of BUFx4_ASAP7_75t_L in the kit's LVT Liberty. At
+SS the slower edge takes 44.7 ps at an input slew of 40 ps and a load of
+5.5 fF (the 5 fF of the pin and about 3 um of wire). At FF the faster edge
+takes 14.1 ps at 5 ps and 1 fF (the partition's input pin and the wire),
+extrapolated below the table's least load. The table below derives the
+partition's figures, with the delays rounded towards the safe side. The
+top's own figures at its root-port pins stay at 300 ps and 0 ps.
+
+.. table:: Root-port budget of the partition
+
+   ===============================================  ============  ==========
+   Item                                             Setup at SS   Hold at FF
+   ===============================================  ============  ==========
+   top's pin budget                                 300 ps        0 ps
+   wires and pin in the north band                  30 ps         0 ps
+   pin buffer, with the 5% derate                   47 ps         13 ps
+   hold margin for the top's clock derates                        -60 ps
+   partition's outside delay (maximum, minimum)     377 ps        -47 ps
+   ===============================================  ============  ==========
 
 The core clock enters at the middle of the south edge. The top's tree runs as
 a trunk along the spine, with a branch to each partition's ``clk`` pin at the
