@@ -89,6 +89,8 @@ def is_flop_output(cell, pin):
         and bare(info["function"]).lstrip("!") in cell["states"]
 
 
+# The flops have QN alone, the scan flop included, and registers keep their
+# true polarity, so a pin may take a flop's output through one inverter.
 def inverter_input(cell):
     inputs = [name for name, info in cell["pins"].items() if info["direction"] == "input"]
     outputs = [info for info in cell["pins"].values() if info["direction"] == "output"]
