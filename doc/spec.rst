@@ -83,12 +83,13 @@ units are listed below.
    ============  ========================================================================
    Unit          Function
    ============  ========================================================================
-   crossbar      7 inputs (six partitions and the return channel) to 6 egresses, 400 bits
-                 a channel, three register stages along the spine
+   crossbar      6 peer inputs to 6 egresses, 400 bits a channel, three register
+                 stages along the spine; the return channel is its seventh input, on a
+                 return bus of its own into every egress
    allocators    one per egress, all six at the middle of the spine, with the request
                  queues of ``REQ_QUEUE_DEPTH`` for each source beside them
-   return        input register with the epoch check, return FIFO of
-                 ``RET_FIFO_DEPTH`` beats, untracked credits per egress
+   return        input register with the epoch check, return bus west and east with
+                 one register stage on each side, untracked credits per egress
    upstream      one register stage for each partition's upstream channel, at its pins
    pass-through  576-bit bus west to east through exactly two register stages, no reset
    ring head     ``ring_clk`` side, asynchronous FIFOs both ways, ring segment on
@@ -112,13 +113,19 @@ reserves the source's data channel, and the partition launches the TLP through
 the crossbar. A redirected request is granted against the same egress credits
 and the source's upstream credits, and leaves on the upstream channel. The host
 bridge returns it, or a retire notice in its place, on the shared return
-channel, which is the crossbar's seventh input. Untracked requests (upstream
+channel. The top checks the epoch of each returned beat and sends it west and
+east on the return bus, which reaches every partition on its own port group
+(``xbar_ret_``). The return bus is the crossbar's seventh input, but it has an
+output of its own at every egress, so a return never waits for a peer packet
+and the allocators do not arbitrate between them. Untracked requests (upstream
 routes, fences) take only upstream credits.
 
 At the egress, the sequencer keeps one list of entries a stream in request
 order. A direct write that is the oldest of its stream and finds the output
 idle passes straight through. Every other write parks in its hold slot until it
-may leave. Each egress delivers one flit a cycle (43.2 GB/s) to its root port.
+may leave. A peer beat and a return beat can arrive in the same cycle, and the
+hold buffer takes both. Each egress delivers one flit a cycle (43.2 GB/s) to
+its root port, and that output is the only link of the egress that runs full.
 
 A request whose window names the source's own port is sent upstream, so no
 crossbar path joins a partition to itself.
@@ -199,14 +206,15 @@ The loops are listed below with their sizes.
    Loop                Counted at           Size                  Loop length
    ==================  ===================  ====================  ==================
    request queue       partition            4 requests            4 cycles
-   entry credits       allocator            16 posted, 2 read     86 cycles
+   entry credits       allocator            11 posted, 2 read     79 cycles
                                             a stream
-   hold slots          allocator            14 pool a egress      86 cycles
+   hold slots          allocator            14 pool a egress      87 cycles
    upstream credits    top                  16 beats a channel    5 + host bridge
-   return FIFO         host bridge          16 beats              4 + host bridge
-   untracked reserve   host bridge          2 items a egress      about 21 + host
+   untracked reserve   host bridge          2 items a egress      about 23 + host
                                                                   bridge
    ==================  ===================  ====================  ==================
+
+The return channel has no credit of its own (section 4.5).
 
 4.1 Request queue
 -----------------
@@ -220,37 +228,48 @@ request go every cycle, which one-flit writes need.
 4.2 Entry credits and the floor of POSTED_DEPTH
 -----------------------------------------------
 
-A redirected write holds its posted entry from its grant until its return has
-left the egress and the free pulse is counted again. The steps are listed
-below, from the edge G that registers the grant.
+A redirected write holds its posted entry from its grant until the egress's
+scheduler takes the returned item into the output feed, and the free pulse is
+counted again at the allocator. A returned item is taken as soon as its first
+beat is written (section 5.2), so the entry is not held for the beats that
+follow. The steps are listed below, from the edge G that registers the grant.
 
 .. table:: Entry loop of a redirected 256-byte write
 
-   ===================================================  ======
-   Step                                                 Cycles
-   ===================================================  ======
-   grant to first beat at ``up_`` (``LAUNCH_DELAY``)    2
-   upstream register stage in the top                   1
-   translation round trip, ``hb_up`` to ``hb_ret``      64
-   return input register and FIFO                       2
-   crossbar, three stages                               3
-   E1, E2, E3 to the header on ``rp_tx_``               3
-   eight beats accepted                                 8
-   free pulse registered at the partition pin           1
-   credit registered at the allocator, next grant       2
-   total (T)                                            86
-   ===================================================  ======
+   ===================================================  ======  ======
+   Step                                                 Cycles  Edge
+   ===================================================  ======  ======
+   grant to first beat at ``up_`` (``LAUNCH_DELAY``)    2       G+2
+   upstream register stage in the top                   1       G+3
+   translation round trip, ``hb_up`` to ``hb_ret``      64      G+67
+   return input register and epoch check                1       G+68
+   return bus stage, beat at ``xbar_ret_``              1       G+69
+   return input register of the egress (R1)             1       G+70
+   write stage (R2), entry marked ready                 2       G+72
+   scheduler candidate and grant, entry released        2       G+74
+   free pulse queued and registered at the pin          2       G+76
+   registered in the top and counted at the allocator   2       G+78
+   next grant on the credit                             1       G+79
+   total (T)                                            79
+   ===================================================  ======  ======
+
+The first return beat no longer waits for a FIFO, for the whole item or for
+the egress's crossbar output. That removes the FIFO cycle and two of the three
+crossbar stages that the first derivation counted (86 cycles), and the return
+bus adds one stage.
 
 A stream of 256-byte writes at one flit a cycle starts a write every
 ``MAX_FLITS`` = 8 cycles, so it keeps
 
-   depth_min = ceil(T / MAX_FLITS) = ceil(86 / 8) = 11
+   depth_min = ceil(T / MAX_FLITS) = ceil(79 / 8) = 10
 
-entries in flight. This is the floor of ``POSTED_DEPTH``. The value is the one
-at or above 11 that brings ``acs_port`` nearest 51,000 cells in trial
-synthesis, within the accepted range of 4 to 18. Trial synthesis of the
-first complete RTL gave the counts below, so ``POSTED_DEPTH`` is 11. The scan
-limit in section 10 caps it from above at 12.
+entries in flight. This is the floor of ``POSTED_DEPTH``. Trial synthesis of
+the first complete RTL gave the counts below, and set ``POSTED_DEPTH`` to 11
+against the first floor of 11. The floor has moved down by one, and the value
+stays at 11: the layouts and scan chains of the partition are built at that
+depth, and the spare entry lets the host bridge's round trip run up to 9
+cycles over 64 before a stream of redirected writes loses rate. The scan limit
+in section 10 caps the depth from above at 12.
 
 .. table:: Trial synthesis of acs_port against POSTED_DEPTH
 
@@ -265,29 +284,26 @@ limit in section 10 caps it from above at 12.
    16            72,098   36,002
    ============  =======  ======
 
-Depth 9 is nearest 51,000 cells but lies below the floor, so the floor sets
-the value. The RTL of this revision gives 60,944 cells and 29,851 flops at
-depth 11 (layout run port-6), and the top's own logic 51,652 cells.
+The RTL before the return lane gave 60,944 cells and 29,851 flops at depth 11
+(layout run port-6), and the top's own logic 51,652 cells.
 
-The floor counts only the entry loop. With one source for each egress and a
-64-cycle round trip, a return waits for the egress output that the same
-source's direct writes hold. A ``+test=workload`` run with ``POSTED_DEPTH``
-set to 16 gave 38.95 GB/s, as depth 11 does (Loftus-ACS design review,
-section 4, B-1), so a larger depth would not reach the throughput target
-either.
+With one source for each egress, the returns of a stream no longer share the
+egress's crossbar output with that source's direct writes, so the entry loop
+alone sets the rate of a stream of redirected writes.
 
 Reads need no rate, so ``NP_DEPTH`` is 2 (one read waiting, one arriving).
 
 4.3 Hold slots
 --------------
 
-Every tracked item with data owns one hold slot from its grant until it has
-left (interface specification, section 6.2). A retired item frees its slot
-with its entry. A slot follows the same 86-cycle loop as the entry, and the
-egress delivers one flit a cycle for all its streams together, so the egress
-needs 11 slots for full rate. It has
-``HOLD_SLOTS`` - ``HOLD_RESERVE`` = 14 pool slots, which leaves three slots of
-margin.
+Every tracked item with data owns one hold slot from its grant until its last
+beat has been read from the hold buffer (interface specification, section
+6.2). A retired item frees its slot with its entry. The slot is held 8 cycles
+longer than the entry, because the feed reads the returned item's eight beats
+before it frees the slot, so its loop is 87 cycles. The egress delivers one
+flit a cycle for all its streams together, so the egress needs
+ceil(87 / 8) = 11 slots for full rate. It has ``HOLD_SLOTS`` -
+``HOLD_RESERVE`` = 14 pool slots, which leaves three slots of margin.
 
 4.4 Upstream credits
 --------------------
@@ -297,27 +313,34 @@ G+3, and a credit that the host bridge returns L cycles later is registered at
 G+4+L and spent at G+5+L. The 16 credits keep one beat a cycle while the host
 bridge returns each credit within 11 cycles.
 
-4.5 Return FIFO
----------------
+4.5 Return channel
+------------------
 
-A beat at ``hb_ret`` is registered at t+1, written into the FIFO and read at
-t+2 at the earliest, and its credit pulse is registered at t+3. With a host
-bridge turnaround of L cycles the loop is 4 + L. A return may also wait at the
-FIFO head for its egress's packet boundary, at most ``MAX_FLITS`` - 1 = 7
-cycles and the booking cycle. The 16 beats hold one such 8-beat packet and
-cover a loop of 8 cycles (host bridge turnaround of 4) at one beat a cycle.
+The return FIFO of the first design held the beats of a return whose egress
+output was busy, and its credit (``hb_ret_fifo_credit``) kept the host bridge
+from overrunning it. With the return bus nothing makes a returned beat wait in
+the top. Each egress takes one return beat a cycle beside its peer beat, and
+the beat always has a place: a tracked item owns the hold slot debited at its
+grant, and an untracked item one of the reserve slots whose credits the host
+bridge holds (section 4.6). A beat that meets a write to its bank waits one
+cycle in a single register and leaves at the next edge (section 5.2), so the
+return lane never refuses a beat. The FIFO and its credit are therefore
+removed, and the host bridge may send a return beat in every cycle while
+``hb_ready`` is 1. It must send the beats of one item on consecutive cycles.
 
 4.6 Untracked reserve
 ---------------------
 
 Untracked items take one of the egress's ``HOLD_RESERVE`` = 2 reserve slots,
 so one can drain to the root port while the next arrives. An item's credit
-returns about 13 + L cycles after its last beat leaves (free pulse, top
-register, ``hb_ret_credit``, host bridge, return path and egress pipeline), so
-an egress takes about 16 untracked beats every 21 + L cycles. Untracked
-traffic (own-port and retargeted writes, and all traffic while
-``tables_valid`` is 0) therefore runs at about two thirds of an egress's rate.
-This is accepted, because the tracked paths carry the stream rate.
+returns about 4 + L cycles after its last beat is read (free pulse, top
+register, ``hb_ret_credit`` and the host bridge's turnaround L), and the next
+item's header reaches ``rp_tx_`` about 11 cycles after its first beat leaves
+the host bridge, so an egress takes about 16 untracked beats every 23 + L
+cycles. Untracked traffic (own-port and retargeted writes, and all traffic
+while ``tables_valid`` is 0) therefore runs at about two thirds of an
+egress's rate. This is accepted, because the tracked paths carry the stream
+rate.
 
 5 Ordering
 ==========
@@ -339,17 +362,20 @@ The order at an egress follows the rules of the interface specification
 - A read's entry records how many posted entries of its stream were ahead of
   it and leaves when that count reaches zero. Later posted writes may pass it.
 - An egress's allocator books its crossbar output for ``max(len, 1)`` beats a
-  packet. A waiting return takes the output first at a packet boundary. The
-  FIFO head is read out on the same schedule as a direct grant of the same
-  cycle, so its beats reach ``xbar_dst_`` in the cycles that were booked.
+  direct packet. Returns come on the return lane and book nothing, so a
+  return never waits for a peer packet and a peer packet never waits for a
+  return.
 
 5.2 Sequencer pipeline
 ----------------------
 
-The egress pipeline has three registers: E1 (input), E2 (merge select) and E3
-(output, the ``rp_tx_`` pins). The crossbar never stalls, so every beat that
-reaches E1 with data is written into its owner's hold slot at the next edge.
-E3 holds while ``rp_tx_ready`` is low, and E2 holds behind it.
+The egress pipeline has two input lanes and one output. The peer lane has
+three registers: E1 (input from ``xbar_dst_``), E2 (merge select) and E3
+(output, the ``rp_tx_`` pins). The return lane has R1 (input from
+``xbar_ret_``) and R2 (write stage). The crossbar and the return bus never
+stall, so every beat that reaches E1 or R1 with data is written into its
+owner's hold slot. E3 holds while ``rp_tx_ready`` is low, and E2 holds behind
+it.
 
 E3 is built as two output registers that take turns at the pins, so that
 ``rp_tx_ready`` reaches only the D pins of a few select flops and no clock
@@ -370,15 +396,47 @@ comes from one of two places:
   earlier edge.
 
 The hold buffer returns the old word when a word is read at the edge that
-writes it, so a beat in E1 is never read from its slot at that edge. When a
-stall breaks a bypass, the packet goes on from the hold buffer, where each
-missing beat has already been written.
+writes it, so a beat is never read from its slot at that edge. When a stall
+breaks a bypass, the packet goes on from the hold buffer, where each missing
+beat has already been written.
 
-An item frees its entry and slot when its last beat is accepted on ``rp_tx_``,
-or when its retire notice reaches E1. A leave and a retire can fall in the
-same cycle, while ``xbar_dst_entry_free`` and ``xbar_dst_slot_free`` carry one
-pulse a cycle. The egress therefore keeps a count of pending frees for each
-stream and for the slots, and sends one of each a cycle.
+The hold buffer takes two writes a cycle, one in each bank. The beats of an
+item alternate between the banks, and the bank of its first beat (its phase)
+is kept as one bit for each hold slot. The phase is chosen when the first
+beat reaches the write stage, from registered state only:
+
+- the bank that a waiting return beat does not need;
+- otherwise the bank that the other lane's item in progress does not write in
+  that cycle;
+- otherwise bank 0.
+
+The peer beat is always written. A return beat whose bank the peer beat also
+writes waits one cycle in a single register, which writes its beat at the next
+edge and takes the next return beat in its place. Both lanes alternate inside
+an item, so the waiting beat's bank is free in that cycle, and the register
+empties every cycle. A first beat of either lane avoids the waiting beat's
+bank, so no third write ever meets the two banks. Two one-beat direct writes
+in cycles n and n+1 against two one-beat returns in the same cycles then run
+as follows: in cycle n both first beats take bank 0 and the return waits; in
+cycle n+1 both first beats avoid bank 0, the waiting return is written to bank
+0, the direct write to bank 1, and the second return waits; in cycle n+2 it
+is written to bank 1.
+
+A returned item is passed on as it arrives. Its entry is marked ready when its
+first beat is in R2, and the scheduler may take it two edges later. The first
+read of the item is issued at the fifth edge after its first beat enters R2 at
+the earliest, while that beat is written at the second edge after R2, or the
+third if it waits. The feed then reads one beat a cycle, and each later beat
+is written at most one cycle late, so every read comes at least two edges
+after the write of its beat. This holds only because the host bridge sends an
+item's beats on consecutive cycles.
+
+An item frees its entry when the scheduler takes it, and its slot when its
+last beat has been read from the hold buffer, or both when its retire notice
+reaches R1. A leave and a retire can fall in the same cycle, while
+``xbar_dst_entry_free`` and ``xbar_dst_slot_free`` carry one pulse a cycle.
+The egress therefore keeps a count of pending frees for each stream and for
+the slots, and sends one of each a cycle.
 
 5.3 Returns, retire notices and epochs
 --------------------------------------
@@ -391,9 +449,12 @@ stream's order. A retire notice removes its entry and frees its credits
 without delivering anything. A retargeted write also reaches its new egress as
 an untracked item, whose order is free.
 
-The top drops an item whose epoch differs from ``hb_epoch`` at its input and
-frees its FIFO credit. A core reset advances the epoch, so returns sent before
-the reset never reach the new, empty trackers.
+The top drops an item whose epoch differs from ``hb_epoch`` at its input,
+and returns the egress credit of a dropped untracked item. A core reset
+advances the epoch, so returns sent before the reset never reach the new,
+empty trackers. The top takes the epoch and the item's fields from its first
+beat, and sends every beat of a kept item on the return bus in the cycle after
+it arrives, so the beats of an item stay on consecutive cycles up to R1.
 
 5.4 tables_valid, update_hold and the fence
 -------------------------------------------
@@ -405,7 +466,7 @@ Software sets ``update_hold``. The partition stops ``rp_rx_`` at the next TLP
 boundary, and once every accepted TLP has been decided and launched it sets
 ``drained`` and sends one fence upstream. The host bridge returns the fence
 after every earlier item of that source. The top signals
-``xbar_src_fence_done`` once the fence has left the return FIFO, no egress
+``xbar_src_fence_done`` once the fence has been taken at the return input, no egress
 holds an entry of that source, and every egress has been seen with no
 untracked item since. Only then may ``tables_valid`` change, so a direct write
 issued afterwards cannot overtake an untracked write of the same source that
