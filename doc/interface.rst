@@ -31,7 +31,6 @@ localparams of ``acs_pkg``.
    ``HOLD_SLOTS``          16       hold buffer slots of 8 flits
    ``HOLD_RESERVE``        2        hold slots an egress keeps for untracked items
    ``REQ_QUEUE_DEPTH``     4        requests the top queues for each source
-   ``RET_FIFO_DEPTH``      16       beats of the top's return FIFO
    ``UP_CREDITS``          16       beats the host bridge grants each upstream
                                     channel after it sees ``hb_ready`` rise
    ``LAUNCH_DELAY``        2        cycles from grant at the partition pin to the
@@ -128,7 +127,6 @@ Widths are in bits.
    ``hb_ret_src``                    in    3      source partition of the original request
    ``hb_ret_tag``                    in    8      unit tag, echoed
    ``hb_ret_epoch``                  in    2      epoch, echoed
-   ``hb_ret_fifo_credit``            out   1      pulse: one beat of return FIFO freed
    ``hb_ret_credit``                 out   6      pulse per egress: one untracked item freed
    ``pt_in_valid``                   in    1      pass-through, west
    ``pt_in_data``                    in    576
@@ -190,10 +188,7 @@ partition, next to its pin. ``port_id`` is tied in the top.
    ``xbar_dst_hdr``                  in    128
    ``xbar_dst_data``                 in    256
    ``xbar_dst_src``                  in    3      source partition of the item
-   ``xbar_dst_return``               in    1      the item comes from the return channel
-   ``xbar_dst_tracked``              in    1
-   ``xbar_dst_retire``               in    1
-   ``xbar_dst_tag``                  in    8
+   ``xbar_ret_*``                    in    --     return lane (section 4.1)
    ``xbar_dst_entry_free``           out   1      pulse: a tracker entry retired
    ``xbar_dst_entry_src``            out   3
    ``xbar_dst_entry_vc``             out   1
@@ -216,6 +211,38 @@ partition, next to its pin. ``port_id`` is tied in the top.
    ``ring_out_valid``                out   1      ring segment, east, on ``core_clk``
    ``ring_out_data``                 out   8
    ================================  ====  =====  =========================================
+
+4.1 Return lane
+---------------
+
+The top sends every kept return beat on the return bus, and each partition
+takes the beats of its own egress on the ``xbar_ret_`` ports below, beside its
+peer beats on ``xbar_dst_``. All fields but the valid are shared by the six
+partitions, and a partition reads them only in a cycle where its own valid is
+high. The ports stand on the partition's south edge next to ``xbar_dst_``.
+
+.. table:: Return lane ports of acs_port
+
+   ================================  ====  =====  =========================================
+   Port                              Dir   Width  Meaning
+   ================================  ====  =====  =========================================
+   ``xbar_ret_valid``                in    1      a return beat for this egress
+   ``xbar_ret_sop``                  in    1      first beat of the item; header valid
+   ``xbar_ret_eop``                  in    1      last beat of the item
+   ``xbar_ret_hdr``                  in    128    header sideband
+   ``xbar_ret_data``                 in    256    flit
+   ``xbar_ret_src``                  in    3      source partition of the original request
+   ``xbar_ret_tracked``              in    1      the item retires a tracker entry
+   ``xbar_ret_retire``               in    1      header-only retire notice
+   ``xbar_ret_tag``                  in    8      unit tag of a tracked item
+   ================================  ====  =====  =========================================
+
+A beat at ``hb_ret_`` reaches ``xbar_ret_`` two cycles later: the top
+registers it at its pins, checks the epoch and registers it once more on the
+bus. Every beat of an item reaches ``xbar_ret_`` on consecutive cycles, as it
+left the host bridge, and the egress takes one beat in every cycle. The
+``src``, ``tracked``, ``retire`` and ``tag`` fields of every beat are those of
+the item's first beat.
 
 5 Request path
 ==============
@@ -265,9 +292,8 @@ competes. It is granted when every resource in the table below is free in the
 same cycle. A grant debits the resources at once, reserves the source's data
 channel for ``max(len, 1)`` beats and, for direct and redirect, sends one entry
 notice to the egress. "Egress output free" means that the crossbar output to
-that egress is not booked. A direct grant books it for ``max(len, 1)`` beats,
-and so does a return, on the same schedule: a return booked in cycle t reaches
-``xbar_dst_*`` in the same cycle as a direct write granted in cycle t.
+that egress is not booked. A direct grant books it for ``max(len, 1)`` beats.
+Returns reach the egress on the return lane (section 4.1) and book nothing.
 
 .. table:: Resources needed for a grant
 
@@ -287,8 +313,7 @@ puts the first beat of the oldest request on ``xbar_src_*`` (direct) or
 ``up_*`` (the other kinds) at its output pin in cycle t + ``LAUNCH_DELAY``, and
 the rest in the cycles after it, without a gap. A redirect and an upstream
 request are sent upstream, the redirect with ``up_tracked`` 1, ``up_dest``
-and ``up_tag``. The allocator of an egress grants at most one request a cycle.
-At a packet boundary of its output, a waiting return comes first, and then the
+and ``up_tag``. The allocator of an egress grants at most one request a cycle, to the
 sources in round-robin order.
 
 Each egress holds, for every source and VC, ``POSTED_DEPTH`` posted and
@@ -308,8 +333,8 @@ bridge returns the fence on ``hb_ret_`` with ``hb_ret_fence`` 1 and
 ``hb_ret_src`` set, after every earlier item of that source.
 
 The top counts, for each egress, the untracked items that it has sent toward
-it through the crossbar. When the fence leaves the return FIFO, the top takes a
-snapshot of these counts. It signals ``xbar_src_fence_done`` once every egress
+it on the return bus. When the top takes the fence at its return input, it
+takes a snapshot of these counts. It signals ``xbar_src_fence_done`` once every egress
 has returned as many ``xbar_dst_untracked_free`` pulses as its snapshot and
 shows ``xbar_dst_stream_empty`` for that source. That bit is low while the
 egress holds an entry of the source, and also while a packet of the source
@@ -380,12 +405,18 @@ bridge sends nothing, and the top drops whatever arrives. When ``hb_ready``
 falls, the host bridge discards every item that it holds for the unit, so the
 epoch check guards only against items already on their way. After
 ``hb_ready`` has risen, an item whose epoch is not ``hb_epoch`` is dropped at
-the top's input and returns the credits that it used: its return FIFO beats
-and, for an untracked item, one credit of its egress on ``hb_ret_credit``. A
-retargeted write arrives as a retire notice at the first egress and as an
-untracked item at the new one. The host bridge sends a beat only while it holds
-a return FIFO credit, and an untracked item only while it holds a credit of
-that egress.
+the top's input, and a dropped untracked item returns its egress's credit on
+``hb_ret_credit``. A retargeted write arrives as a retire notice at the first
+egress and as an untracked item at the new one. The host bridge sends an
+untracked item only while it holds a credit of that egress.
+
+The return channel takes a beat in every cycle and has no credit of its own.
+The host bridge must send the beats of one item on consecutive cycles, from
+the beat with ``hb_ret_sop`` to the beat with ``hb_ret_eop``, with
+``hb_ret_valid`` high throughout. The egress passes a returned item on to
+``rp_tx_`` as it arrives, before its last beat is in, so a gap inside an item
+can deliver a beat that was never written. The next item may start in the
+cycle after the last beat.
 
 7 Latency
 =========
@@ -489,7 +520,7 @@ every partition's ring node, so a partial frame is dropped and
 for at least 4 periods of ``ring_clk`` (40 ns). While the core is in reset,
 ``rp<i>_rx_ready`` is 0, ``hb_ready`` is 0 and no credit pulse leaves the unit.
 After ``hb_ready`` rises, the host bridge must take the unit's return credits
-as ``RET_FIFO_DEPTH`` beats and ``HOLD_RESERVE`` items for each egress, and
+as ``HOLD_RESERVE`` items for each egress, and
 send ``UP_CREDITS`` credit pulses on each ``hb_up<i>_credit``. A core reset
 alone advances ``hb_epoch`` by one, clears ``tables_valid`` and
 ``update_hold``, and leaves the tables and the pass-through as they were. A
