@@ -15,7 +15,6 @@ package acs_ref_pkg;
   localparam int NUM_FUNCTIONS  = 256;
   localparam int MAX_FLITS      = 8;
   localparam int HOLD_RESERVE   = 2;
-  localparam int RET_FIFO_DEPTH = 16;
   localparam int UP_CREDITS     = 16;
   localparam int LATENCY_LIMIT  = 21;
   localparam int FRAME_BYTES    = 11;
@@ -596,6 +595,48 @@ package acs_ref_pkg;
         if (!value.exists(k) || value[k] != stored)
           alternative[k] = stored;
       end
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Return channel framing
+  // ==========================================================================
+
+  // The host bridge sends the beats of one return item on consecutive
+  // cycles, because the egress passes an item on before its last beat is in.
+  class acs_ret_framing;
+    bit     in_item;
+    longint gaps;
+    longint items;
+
+    function new();
+      in_item = 0;
+      gaps    = 0;
+      items   = 0;
+    endfunction
+
+    // One sample a cycle; returns an empty string or the broken rule.
+    function string sample(bit valid, bit sop, bit eop);
+      string broken = "";
+      if (in_item && !valid) begin
+        broken  = "a gap inside a return item";
+        gaps++;
+        in_item = 0;
+      end else if (in_item && valid && sop) begin
+        broken  = "a new return item before the last beat of the previous one";
+        in_item = !eop;
+      end else if (!in_item && valid && !sop) begin
+        broken  = "a return beat outside an item";
+      end else if (valid) begin
+        if (sop)
+          items++;
+        in_item = !eop;
+      end
+      return broken;
+    endfunction
+
+    function void reset();
+      in_item = 0;
     endfunction
   endclass
 
