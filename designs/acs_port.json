@@ -8,6 +8,7 @@
     "rtl/acs_egress_depart.sv",
     "rtl/acs_egress_feed.sv",
     "rtl/acs_egress_out.sv",
+    "rtl/acs_hold_buffer.sv",
     "rtl/acs_ingress.sv",
     "rtl/acs_port.sv",
     "rtl/acs_ring_node.sv",
@@ -58,9 +59,9 @@
       "rtl/acs_reset_ctl.sv",
       "rtl/acs_reset_sync.sv",
       "rtl/acs_ret.sv",
+      "rtl/acs_ret_bus.sv",
       "rtl/acs_ret_credit.sv",
       "rtl/acs_ret_fence.sv",
-      "rtl/acs_ret_fifo.sv",
       "rtl/acs_ring_head.sv",
       "rtl/acs_sync.sv",
       "rtl/acs_top.sv",
@@ -78,7 +79,7 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload+notice_lead+readback+hold_fill+congest+returns+reprogram+core_reset+epoch_wrap+malformed +ring_ns=0.9",
+      "+test=workload+notice_lead+readback+hold_fill+congest+returns+reprogram+core_reset+epoch_wrap+malformed+bank_clash+redirect_64+redirect_200+redirect_all+returns_ooo +ring_ns=0.9",
       "+test=ring_reset+resets +ring_ns=10 +seed=7 +verilator+rand+reset+2"
     ]
   },

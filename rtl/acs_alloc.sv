@@ -23,14 +23,6 @@ module acs_alloc
   input  logic [NUM_PORTS-1:0]            src_free,
   input  logic [NUM_PORTS-1:0]            up_ok,
 
-  // ---------------------------------------------------------------- return FIFO head
-  input  logic                            ret_want,
-  input  logic [3:0]                      ret_beats_less_one,
-  input  logic [2:0]                      ret_src,
-  input  logic                            ret_tracked,
-  input  logic                            ret_retire,
-  input  logic [TAG_W-1:0]                ret_tag,
-
   // ---------------------------------------------------------------- credit returns
   input  logic                            entry_free,
   input  logic [2:0]                      entry_src,
@@ -40,7 +32,6 @@ module acs_alloc
 
   // ---------------------------------------------------------------- grants
   output logic [NUM_PORTS-1:0]            gnt_src,
-  output logic                            gnt_ret,
 
   // ---------------------------------------------------------------- entry notice
   output logic                            note_valid,
@@ -52,12 +43,8 @@ module acs_alloc
   output logic [TAG_W-1:0]                note_tag,
 
   // ---------------------------------------------------------------- output owner
-  output logic [NUM_PORTS:0]              route_sel,
-  output logic [2:0]                      route_src,
-  output logic                            route_return,
-  output logic                            route_tracked,
-  output logic                            route_retire,
-  output logic [TAG_W-1:0]                route_tag
+  output logic [NUM_PORTS-1:0]            route_sel,
+  output logic [2:0]                      route_src
 );
 
   localparam int POSTED_W = $clog2(POSTED_DEPTH + 1);
@@ -102,12 +89,11 @@ module acs_alloc
     end
   end
 
-  // ---------------------------------------------------------------- return first, then round robin
-  assign gnt_ret   = ret_want && out_free;
+  // ---------------------------------------------------------------- round robin
   assign above     = cand & rr_mask;
   assign pick_from = above != '0 ? above : cand;
   assign winner    = pick_from & (~pick_from + 1'b1);
-  assign gnt_src   = gnt_ret ? '0 : winner;
+  assign gnt_src   = winner;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,12 +176,12 @@ module acs_alloc
   );
 
   acs_alloc_busy #(
-    .WIDTH (4)
+    .WIDTH (3)
   ) u_out_busy (
     .clk            (clk),
     .rst_n          (rst_n),
-    .load           (gnt_ret || win_direct),
-    .beats_less_one (gnt_ret ? ret_beats_less_one : {1'b0, win_beats_less_one}),
+    .load           (win_direct),
+    .beats_less_one (win_beats_less_one),
     .free           (out_free)
   );
 
@@ -225,33 +211,14 @@ module acs_alloc
   // so that an idle output never selects a source that sends elsewhere.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      route_sel     <= '0;
-      route_src     <= '0;
-      route_return  <= 1'b0;
-      route_tracked <= 1'b0;
-      route_retire  <= 1'b0;
-      route_tag     <= '0;
-    end else if (gnt_ret) begin
-      route_sel     <= (NUM_PORTS+1)'(1) << NUM_PORTS;
-      route_src     <= ret_src;
-      route_return  <= 1'b1;
-      route_tracked <= ret_tracked;
-      route_retire  <= ret_retire;
-      route_tag     <= ret_tag;
+      route_sel <= '0;
+      route_src <= '0;
     end else if (win_direct) begin
-      route_sel     <= {1'b0, gnt_src};
-      route_src     <= win_src;
-      route_return  <= 1'b0;
-      route_tracked <= 1'b0;
-      route_retire  <= 1'b0;
-      route_tag     <= win_tag;
+      route_sel <= gnt_src;
+      route_src <= win_src;
     end else if (out_free) begin
-      route_sel     <= '0;
-      route_src     <= '0;
-      route_return  <= 1'b0;
-      route_tracked <= 1'b0;
-      route_retire  <= 1'b0;
-      route_tag     <= '0;
+      route_sel <= '0;
+      route_src <= '0;
     end
   end
 

@@ -29,15 +29,6 @@ module acs_alloc_array
   input  logic [NUM_PORTS-1:0]              entry_np,
   input  logic [NUM_PORTS-1:0]              slot_free,
 
-  // ---------------------------------------------------------------- return FIFO head
-  input  logic [NUM_PORTS-1:0]              ret_want,
-  input  logic [3:0]                        ret_beats_less_one,
-  input  logic [2:0]                        ret_src,
-  input  logic                              ret_tracked,
-  input  logic                              ret_retire,
-  input  logic [TAG_W-1:0]                  ret_tag,
-  output logic                              ret_gnt,
-
   // ---------------------------------------------------------------- entry notices
   output logic [NUM_PORTS-1:0]              note_valid,
   output logic [NUM_PORTS-1:0][2:0]         note_src,
@@ -48,12 +39,8 @@ module acs_alloc_array
   output logic [NUM_PORTS-1:0][TAG_W-1:0]   note_tag,
 
   // ---------------------------------------------------------------- egress owners
-  output logic [NUM_PORTS-1:0][NUM_PORTS:0] route_sel,
-  output logic [NUM_PORTS-1:0][2:0]         route_src,
-  output logic [NUM_PORTS-1:0]              route_return,
-  output logic [NUM_PORTS-1:0]              route_tracked,
-  output logic [NUM_PORTS-1:0]              route_retire,
-  output logic [NUM_PORTS-1:0][TAG_W-1:0]   route_tag
+  output logic [NUM_PORTS-1:0][NUM_PORTS-1:0] route_sel,
+  output logic [NUM_PORTS-1:0][2:0]           route_src
 );
 
   // ---------------------------------------------------------------- decoded request word
@@ -80,7 +67,6 @@ module acs_alloc_array
   logic [NUM_PORTS-1:0]                gnt_any;
 
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] alloc_gnt_src;
-  logic [NUM_PORTS-1:0]                alloc_gnt_ret;
 
   // ---------------------------------------------------------------- queues
   for (genvar s = 0; s < NUM_PORTS; s++) begin : g_queue
@@ -204,19 +190,12 @@ module acs_alloc_array
       .tag                (head_tag),
       .src_free           (src_free),
       .up_ok              (up_ok),
-      .ret_want           (ret_want[e]),
-      .ret_beats_less_one (ret_beats_less_one),
-      .ret_src            (ret_src),
-      .ret_tracked        (ret_tracked),
-      .ret_retire         (ret_retire),
-      .ret_tag            (ret_tag),
       .entry_free         (entry_free[e]),
       .entry_src          (entry_src[e]),
       .entry_vc           (entry_vc[e]),
       .entry_np           (entry_np[e]),
       .slot_free          (slot_free[e]),
       .gnt_src            (alloc_gnt_src[e]),
-      .gnt_ret            (alloc_gnt_ret[e]),
       .note_valid         (note_valid[e]),
       .note_src           (note_src[e]),
       .note_vc            (note_vc[e]),
@@ -225,14 +204,8 @@ module acs_alloc_array
       .note_len           (note_len[e]),
       .note_tag           (note_tag[e]),
       .route_sel          (route_sel[e]),
-      .route_src          (route_src[e]),
-      .route_return       (route_return[e]),
-      .route_tracked      (route_tracked[e]),
-      .route_retire       (route_retire[e]),
-      .route_tag          (route_tag[e])
+      .route_src          (route_src[e])
     );
   end
-
-  assign ret_gnt = alloc_gnt_ret != '0;
 
 endmodule

@@ -31,10 +31,16 @@ module acs_egress
   input  logic [HDR_W-1:0]     xbar_dst_hdr,
   input  logic [FLIT_W-1:0]    xbar_dst_data,
   input  logic [2:0]           xbar_dst_src,
-  input  logic                 xbar_dst_return,
-  input  logic                 xbar_dst_tracked,
-  input  logic                 xbar_dst_retire,
-  input  logic [TAG_W-1:0]     xbar_dst_tag,
+
+  // ---------------------------------------------------------------- return lane
+  input  logic                 xbar_ret_valid,
+  input  logic                 xbar_ret_sop,
+  input  logic [HDR_W-1:0]     xbar_ret_hdr,
+  input  logic [FLIT_W-1:0]    xbar_ret_data,
+  input  logic [2:0]           xbar_ret_src,
+  input  logic                 xbar_ret_tracked,
+  input  logic                 xbar_ret_retire,
+  input  logic [TAG_W-1:0]     xbar_ret_tag,
 
   // ---------------------------------------------------------------- credits and status
   output logic                 xbar_dst_entry_free,
@@ -55,8 +61,9 @@ module acs_egress
   output logic [FLIT_W-1:0]    rp_tx_data
 );
 
-  localparam int NS   = NUM_STREAMS;
-  localparam int POOL = HOLD_SLOTS - HOLD_RESERVE;
+  localparam int NS     = NUM_STREAMS;
+  localparam int POOL   = HOLD_SLOTS - HOLD_RESERVE;
+  localparam int WORD_W = ADDR_W - 1;
 
   localparam logic [1:0] TGT_POSTED    = 2'd0;
   localparam logic [1:0] TGT_READ      = 2'd1;
@@ -79,18 +86,25 @@ module acs_egress
   logic [HDR_W-1:0]  in_hdr;
   logic [FLIT_W-1:0] in_data;
   logic [2:0]        in_src;
-  logic              in_return;
-  logic              in_tracked;
-  logic              in_retire;
-  logic [TAG_W-1:0]  in_tag;
+
+  logic              ret_in_valid;
+  logic              ret_in_sop;
+  logic [HDR_W-1:0]  ret_in_hdr;
+  logic [FLIT_W-1:0] ret_in_data;
+  logic [2:0]        ret_in_src;
+  logic              ret_in_tracked;
+  logic              ret_in_retire;
+  logic [TAG_W-1:0]  ret_in_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       note_valid_q <= 1'b0;
       in_valid     <= 1'b0;
+      ret_in_valid <= 1'b0;
     end else begin
       note_valid_q <= xbar_dst_note_valid;
       in_valid     <= xbar_dst_valid;
+      ret_in_valid <= xbar_ret_valid;
     end
   end
 
@@ -107,10 +121,13 @@ module acs_egress
     in_hdr          <= xbar_dst_hdr;
     in_data         <= xbar_dst_data;
     in_src          <= xbar_dst_src;
-    in_return       <= xbar_dst_return;
-    in_tracked      <= xbar_dst_tracked;
-    in_retire       <= xbar_dst_retire;
-    in_tag          <= xbar_dst_tag;
+    ret_in_sop      <= xbar_ret_sop;
+    ret_in_hdr      <= xbar_ret_hdr;
+    ret_in_data     <= xbar_ret_data;
+    ret_in_src      <= xbar_ret_src;
+    ret_in_tracked  <= xbar_ret_tracked;
+    ret_in_retire   <= xbar_ret_retire;
+    ret_in_tag      <= xbar_ret_tag;
   end
 
   // ---------------------------------------------------------------- stream map
@@ -118,6 +135,7 @@ module acs_egress
   logic [2:0]   src_of      [NUM_SRC];
   logic [NS-1:0] note_stream;
   logic [NS-1:0] in_stream;
+  logic [NS-1:0] ret_stream;
 
   // The map is registered from the tied port number, which keeps the
   // compare off the decode of every notice and first beat.
@@ -132,6 +150,7 @@ module acs_egress
       for (int v = 0; v < NUM_VC; v++) begin
         note_stream[s*NUM_VC+v] = note_valid_q & (note_src_q == src_of[s]) & (note_vc_q == 1'(v));
         in_stream[s*NUM_VC+v]   = (in_src == src_of[s]) & (in_hdr[HDR_VC] == 1'(v));
+        ret_stream[s*NUM_VC+v]  = (ret_in_src == src_of[s]) & (ret_in_hdr[HDR_VC] == 1'(v));
       end
     end
   end
@@ -155,6 +174,8 @@ module acs_egress
   logic [NS-1:0]     w_hdr_en;
   logic [NS-1:0]     w_done_en;
   logic [SLOT_W-1:0] w_slot       [NS];
+  logic [NS-1:0]     ret_first_en;
+  logic [SLOT_W-1:0] ret_slot     [NS];
   logic [NS:0]       grant;
   logic              grant_retire;
   logic              grant_np;
@@ -177,6 +198,16 @@ module acs_egress
   logic [HDR_W-1:0]  w_hdr;
   logic [FLIT_W-1:0] w_data;
 
+  logic              ret_w_valid;
+  logic [1:0]        ret_w_kind;
+  logic [NS-1:0]     ret_w_stream;
+  logic [IDX_W-1:0]  ret_w_idx;
+  logic [BEAT_W-1:0] ret_w_beat;
+  logic              ret_w_sop;
+  logic              ret_w_write;
+  logic [HDR_W-1:0]  ret_w_hdr;
+  logic [FLIT_W-1:0] ret_w_data;
+
   for (genvar st = 0; st < NS; st++) begin : g_stream
     acs_seq_stream u_stream (
       .clk           (clk),
@@ -190,8 +221,8 @@ module acs_egress
       .fill_bypass   (fill_bypass[st]),
       .read_claim    (read_claim[st]),
       .match_en      (match_en[st]),
-      .match_retire  (in_retire),
-      .match_tag     (in_tag),
+      .match_retire  (ret_in_retire),
+      .match_tag     (ret_in_tag),
       .fill_valid    (fill_valid[st]),
       .fill_idx      (fill_idx[st]),
       .read_valid    (read_valid[st]),
@@ -207,6 +238,11 @@ module acs_egress
       .w_idx         (w_idx),
       .w_hdr         (w_hdr),
       .w_slot        (w_slot[st]),
+      .ret_first_en  (ret_first_en[st]),
+      .ret_np        (ret_w_kind == TGT_READ),
+      .ret_idx       (ret_w_idx),
+      .ret_hdr       (ret_w_hdr),
+      .ret_slot      (ret_slot[st]),
       .gnt           (grant[st]),
       .gnt_np        (grant_np),
       .cand          (cand[st]),
@@ -230,53 +266,44 @@ module acs_egress
     .rst_n     (rst_n),
     .alloc     (untracked_sop),
     .alloc_idx (u_alloc_idx),
-    .w_hdr_en  (w_valid & w_sop & (w_kind == TGT_UNTRACKED)),
-    .w_done_en (w_valid & w_eop & (w_kind == TGT_UNTRACKED)),
-    .w_idx     (w_idx[UIDX_W-1:0]),
-    .w_hdr     (w_hdr),
+    .w_hdr_en  (ret_w_valid & ret_w_sop & (ret_w_kind == TGT_UNTRACKED)),
+    .w_done_en (ret_w_valid & ret_w_sop & (ret_w_kind == TGT_UNTRACKED)),
+    .w_idx     (ret_w_idx[UIDX_W-1:0]),
+    .w_hdr     (ret_w_hdr),
     .gnt       (grant[NS]),
     .cand      (u_cand),
     .head_idx  (u_head_idx),
     .head_hdr  (u_head_hdr)
   );
 
-  // ---------------------------------------------------------------- first beat decode
+  // ---------------------------------------------------------------- first beat decode, peer lane
   logic              in_first;
   logic              in_read;
-  logic [3:0]        in_len;
   logic              direct_write;
   logic              direct_read;
-  logic              tracked_return;
 
   logic              sel_fill_valid;
   logic [IDX_W-1:0]  sel_fill_idx;
   logic              sel_read_valid;
   logic [IDX_W-1:0]  sel_read_idx;
-  logic              sel_hit;
-  logic              sel_hit_np;
-  logic [IDX_W-1:0]  sel_hit_idx;
   logic              sel_head_waiting;
   logic [SLOT_W-1:0] sel_head_slot;
 
   logic              bypass_ready;
   logic              bypass_start;
+  logic [3:0]        in_len;
 
-  assign in_first       = in_valid & in_sop;
-  assign in_read        = in_hdr[HDR_KIND_LO +: 2] == KIND_MRD;
-  assign in_len         = in_hdr[HDR_LEN_LO +: 4];
-  assign direct_write   = in_first & ~in_return & ~in_read;
-  assign direct_read    = in_first & ~in_return & in_read;
-  assign tracked_return = in_first & in_return & in_tracked;
-  assign untracked_sop  = in_first & in_return & ~in_tracked;
+  assign in_first     = in_valid & in_sop;
+  assign in_read      = in_hdr[HDR_KIND_LO +: 2] == KIND_MRD;
+  assign in_len       = in_hdr[HDR_LEN_LO +: 4];
+  assign direct_write = in_first & ~in_read;
+  assign direct_read  = in_first & in_read;
 
   always_comb begin
     sel_fill_valid   = 1'b0;
     sel_fill_idx     = '0;
     sel_read_valid   = 1'b0;
     sel_read_idx     = '0;
-    sel_hit          = 1'b0;
-    sel_hit_np       = 1'b0;
-    sel_hit_idx      = '0;
     sel_head_waiting = 1'b0;
     sel_head_slot    = '0;
     for (int st = 0; st < NS; st++) begin
@@ -284,9 +311,6 @@ module acs_egress
       sel_fill_idx     |= {IDX_W{in_stream[st]}} & fill_idx[st];
       sel_read_valid   |= in_stream[st] & read_valid[st];
       sel_read_idx     |= {IDX_W{in_stream[st]}} & read_idx[st];
-      sel_hit          |= in_stream[st] & hit[st];
-      sel_hit_np       |= in_stream[st] & hit_np[st];
-      sel_hit_idx      |= {IDX_W{in_stream[st]}} & hit_idx[st];
       sel_head_waiting |= in_stream[st] & head_waiting[st];
       sel_head_slot    |= {SLOT_W{in_stream[st]}} & head_slot[st];
     end
@@ -296,22 +320,44 @@ module acs_egress
   // ahead of it in the feed, goes straight to the output queue.
   assign bypass_start = direct_write & sel_head_waiting & sel_fill_valid & bypass_ready;
 
+  // ---------------------------------------------------------------- first beat decode, return lane
+  logic              ret_first;
+  logic [3:0]        ret_len;
+  logic              tracked_return;
+  logic              sel_hit;
+  logic              sel_hit_np;
+  logic [IDX_W-1:0]  sel_hit_idx;
+
+  assign ret_first      = ret_in_valid & ret_in_sop;
+  assign ret_len        = ret_in_hdr[HDR_LEN_LO +: 4];
+  assign tracked_return = ret_first & ret_in_tracked;
+  assign untracked_sop  = ret_first & ~ret_in_tracked;
+
+  always_comb begin
+    sel_hit     = 1'b0;
+    sel_hit_np  = 1'b0;
+    sel_hit_idx = '0;
+    for (int st = 0; st < NS; st++) begin
+      sel_hit     |= ret_stream[st] & hit[st];
+      sel_hit_np  |= ret_stream[st] & hit_np[st];
+      sel_hit_idx |= {IDX_W{ret_stream[st]}} & hit_idx[st];
+    end
+  end
+
   always_comb begin
     for (int st = 0; st < NS; st++) begin
       fill_claim[st]  = direct_write & in_stream[st] & fill_valid[st];
       fill_bypass[st] = bypass_start & in_stream[st];
       read_claim[st]  = direct_read & in_stream[st] & read_valid[st];
-      match_en[st]    = tracked_return & in_stream[st];
+      match_en[st]    = tracked_return & ret_stream[st];
     end
   end
 
-  // ---------------------------------------------------------------- target of the packet
-  // A beat with no target (a direct beat without an entry, a tracked return
-  // whose tag matches nothing, or a retire notice) is not written.
+  // ---------------------------------------------------------------- target of the packet, peer lane
+  // A beat with no target (a direct beat without an entry) is not written.
   logic              first_keep;
   logic [1:0]        first_kind;
   logic [IDX_W-1:0]  first_idx;
-  logic              first_write;
 
   logic              ctx_keep;
   logic [1:0]        ctx_kind;
@@ -322,28 +368,16 @@ module acs_egress
   logic [BEAT_W-1:0] ctx_beat;
 
   always_comb begin
-    first_keep  = 1'b0;
-    first_kind  = TGT_POSTED;
-    first_idx   = '0;
-    first_write = 1'b0;
+    first_keep = 1'b0;
+    first_kind = TGT_POSTED;
+    first_idx  = '0;
     if (direct_write) begin
-      first_keep  = sel_fill_valid;
-      first_idx   = sel_fill_idx;
-      first_write = 1'b1;
+      first_keep = sel_fill_valid;
+      first_idx  = sel_fill_idx;
     end else if (direct_read) begin
       first_keep = sel_read_valid;
       first_kind = TGT_READ;
       first_idx  = sel_read_idx;
-    end else if (tracked_return) begin
-      first_keep  = sel_hit & ~in_retire;
-      first_kind  = sel_hit_np ? TGT_READ : TGT_POSTED;
-      first_idx   = sel_hit_idx;
-      first_write = ~sel_hit_np & (in_len != '0);
-    end else if (untracked_sop) begin
-      first_keep  = 1'b1;
-      first_kind  = TGT_UNTRACKED;
-      first_idx   = IDX_W'(u_alloc_idx);
-      first_write = in_len != '0;
     end
   end
 
@@ -361,7 +395,7 @@ module acs_egress
       ctx_kind   <= first_kind;
       ctx_stream <= in_stream;
       ctx_idx    <= first_idx;
-      ctx_write  <= first_write;
+      ctx_write  <= direct_write;
       ctx_bypass <= bypass_start;
       ctx_beat   <= BEAT_W'(1);
     end else if (in_valid) begin
@@ -369,7 +403,56 @@ module acs_egress
     end
   end
 
-  // ---------------------------------------------------------------- write stage
+  // ---------------------------------------------------------------- target of the packet, return lane
+  // A tracked return whose tag matches nothing, and a retire notice, are
+  // not written.
+  logic              ret_first_keep;
+  logic [1:0]        ret_first_kind;
+  logic [IDX_W-1:0]  ret_first_idx;
+  logic              ret_first_write;
+
+  logic              ret_ctx_keep;
+  logic [1:0]        ret_ctx_kind;
+  logic [NS-1:0]     ret_ctx_stream;
+  logic [IDX_W-1:0]  ret_ctx_idx;
+  logic              ret_ctx_write;
+  logic [BEAT_W-1:0] ret_ctx_beat;
+
+  always_comb begin
+    if (ret_in_tracked) begin
+      ret_first_keep  = sel_hit & ~ret_in_retire;
+      ret_first_kind  = sel_hit_np ? TGT_READ : TGT_POSTED;
+      ret_first_idx   = sel_hit_idx;
+      ret_first_write = ~sel_hit_np & (ret_len != '0);
+    end else begin
+      ret_first_keep  = 1'b1;
+      ret_first_kind  = TGT_UNTRACKED;
+      ret_first_idx   = IDX_W'(u_alloc_idx);
+      ret_first_write = ret_len != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_ctx_keep   <= 1'b0;
+      ret_ctx_kind   <= TGT_POSTED;
+      ret_ctx_stream <= '0;
+      ret_ctx_idx    <= '0;
+      ret_ctx_write  <= 1'b0;
+      ret_ctx_beat   <= '0;
+    end else if (ret_first) begin
+      ret_ctx_keep   <= ret_first_keep;
+      ret_ctx_kind   <= ret_first_kind;
+      ret_ctx_stream <= ret_stream;
+      ret_ctx_idx    <= ret_first_idx;
+      ret_ctx_write  <= ret_first_write;
+      ret_ctx_beat   <= BEAT_W'(1);
+    end else if (ret_in_valid) begin
+      ret_ctx_beat <= ret_ctx_beat + 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------- write stage, peer lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_valid  <= 1'b0;
@@ -389,7 +472,7 @@ module acs_egress
       w_beat   <= in_sop ? '0 : ctx_beat;
       w_sop    <= in_sop;
       w_eop    <= in_eop;
-      w_write  <= in_sop ? first_write : ctx_write;
+      w_write  <= in_sop ? direct_write : ctx_write;
       w_bypass <= in_sop ? bypass_start : ctx_bypass;
     end
   end
@@ -399,23 +482,56 @@ module acs_egress
     w_data <= in_data;
   end
 
+  // ---------------------------------------------------------------- write stage, return lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_w_valid  <= 1'b0;
+      ret_w_kind   <= TGT_POSTED;
+      ret_w_stream <= '0;
+      ret_w_idx    <= '0;
+      ret_w_beat   <= '0;
+      ret_w_sop    <= 1'b0;
+      ret_w_write  <= 1'b0;
+    end else begin
+      ret_w_valid  <= ret_in_valid & (ret_in_sop ? ret_first_keep : ret_ctx_keep);
+      ret_w_kind   <= ret_in_sop ? ret_first_kind : ret_ctx_kind;
+      ret_w_stream <= ret_in_sop ? ret_stream : ret_ctx_stream;
+      ret_w_idx    <= ret_in_sop ? ret_first_idx : ret_ctx_idx;
+      ret_w_beat   <= ret_in_sop ? '0 : ret_ctx_beat;
+      ret_w_sop    <= ret_in_sop;
+      ret_w_write  <= ret_in_sop ? ret_first_write : ret_ctx_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ret_w_hdr  <= ret_in_hdr;
+    ret_w_data <= ret_in_data;
+  end
+
+  // ---------------------------------------------------------------- slots of both lanes
   // The slot is looked up with the first beat and kept for the rest, since a
   // bypassed entry leaves the tracker before its last beat is written.
   logic [SLOT_W-1:0] w_slot_first;
   logic [SLOT_W-1:0] w_slot_now;
   logic [SLOT_W-1:0] w_slot_ctx;
+  logic [SLOT_W-1:0] ret_slot_first;
+  logic [SLOT_W-1:0] ret_slot_now;
+  logic [SLOT_W-1:0] ret_slot_ctx;
 
   always_comb begin
-    w_slot_first = '0;
+    w_slot_first   = '0;
+    ret_slot_first = '0;
     for (int st = 0; st < NS; st++) begin
-      w_slot_first |= {SLOT_W{w_stream[st]}} & w_slot[st];
+      w_slot_first   |= {SLOT_W{w_stream[st]}} & w_slot[st];
+      ret_slot_first |= {SLOT_W{ret_w_stream[st]}} & ret_slot[st];
     end
-    if (w_kind == TGT_UNTRACKED) begin
-      w_slot_now = SLOT_W'(POOL) + SLOT_W'(w_idx);
-    end else if (w_sop) begin
-      w_slot_now = w_slot_first;
+    w_slot_now = w_sop ? w_slot_first : w_slot_ctx;
+    if (ret_w_kind == TGT_UNTRACKED) begin
+      ret_slot_now = SLOT_W'(POOL) + SLOT_W'(ret_w_idx);
+    end else if (ret_w_sop) begin
+      ret_slot_now = ret_slot_first;
     end else begin
-      w_slot_now = w_slot_ctx;
+      ret_slot_now = ret_slot_ctx;
     end
   end
 
@@ -423,33 +539,151 @@ module acs_egress
     if (w_valid) begin
       w_slot_ctx <= w_slot_now;
     end
+    if (ret_w_valid) begin
+      ret_slot_ctx <= ret_slot_now;
+    end
   end
 
-  // The beat is written one edge later from its own registers, so the slot
-  // lookup stays off the macro's address pins. Entry state and headers are
-  // still written from the first stage: a beat is read no earlier than three
-  // edges after its entry is marked done, well after its write.
-  logic              hold_wr_en;
-  logic [ADDR_W-1:0] hold_wr_addr;
-  logic [FLIT_W-1:0] hold_wr_data;
+  // A returned item is ready to leave once its first beat is here, because
+  // the host bridge sends the rest on the following cycles and the first
+  // read comes at least four edges later.
+  always_comb begin
+    for (int st = 0; st < NS; st++) begin
+      w_hdr_en[st]     = w_valid & w_sop & ~w_bypass & w_stream[st];
+      w_done_en[st]    = w_valid & w_eop & ~w_bypass & w_stream[st];
+      ret_first_en[st] = ret_w_valid & ret_w_sop & ret_w_stream[st] & (ret_w_kind != TGT_UNTRACKED);
+    end
+  end
+
+  // ---------------------------------------------------------------- bank of each beat
+  // The beats of an item alternate between the banks from the bank of its
+  // first beat, its phase, which is kept for every slot. A first beat picks
+  // its phase from registered state alone: away from a waiting return beat,
+  // else away from the other lane's item in progress, else bank 0.
+  logic [HOLD_SLOTS-1:0] phase;
+  logic                  w_phase;
+  logic                  ret_phase;
+
+  logic                  wait_valid;
+  logic                  wait_bank;
+  logic [WORD_W-1:0]     wait_word;
+  logic [FLIT_W-1:0]     wait_data;
+
+  logic                  dir_writes;
+  logic                  dir_going;
+  logic                  dir_going_bank;
+  logic                  dir_bank;
+  logic                  ret_writes;
+  logic                  ret_going;
+  logic                  ret_going_bank;
+  logic                  ret_bank;
+  logic                  ret_clash;
+  logic                  ret_now;
+  logic [WORD_W-1:0]     dir_word;
+  logic [WORD_W-1:0]     ret_word;
+
+  assign dir_writes     = w_valid & w_write;
+  assign ret_writes     = ret_w_valid & ret_w_write;
+  assign dir_going      = dir_writes & ~w_sop;
+  assign ret_going      = ret_writes & ~ret_w_sop;
+  assign dir_going_bank = w_phase ^ w_beat[0];
+  assign ret_going_bank = ret_phase ^ ret_w_beat[0];
+
+  always_comb begin
+    if (!w_sop) begin
+      dir_bank = dir_going_bank;
+    end else if (wait_valid) begin
+      dir_bank = ~wait_bank;
+    end else begin
+      dir_bank = ret_going & ~ret_going_bank;
+    end
+    if (!ret_w_sop) begin
+      ret_bank = ret_going_bank;
+    end else if (wait_valid) begin
+      ret_bank = ~wait_bank;
+    end else begin
+      ret_bank = dir_going & ~dir_going_bank;
+    end
+  end
+
+  // The peer beat is always written. A return beat that meets it in its bank
+  // waits one cycle; the waiting beat's own bank is then free, since both
+  // lanes alternate, so the register empties every cycle.
+  assign ret_clash = ret_writes & dir_writes & (ret_bank == dir_bank);
+  assign ret_now   = ret_writes & ~ret_clash;
+  assign dir_word  = {w_slot_now, w_beat[BEAT_W-1:1]};
+  assign ret_word  = {ret_slot_now, ret_w_beat[BEAT_W-1:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_wr_en <= 1'b0;
+      phase      <= '0;
+      w_phase    <= 1'b0;
+      ret_phase  <= 1'b0;
+      wait_valid <= 1'b0;
+      wait_bank  <= 1'b0;
     end else begin
-      hold_wr_en <= w_valid & w_write;
+      if (dir_writes && w_sop) begin
+        phase[w_slot_now] <= dir_bank;
+        w_phase           <= dir_bank;
+      end
+      if (ret_writes && ret_w_sop) begin
+        phase[ret_slot_now] <= ret_bank;
+        ret_phase           <= ret_bank;
+      end
+      wait_valid <= ret_clash;
+      if (ret_clash) begin
+        wait_bank <= ret_bank;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    hold_wr_addr <= {w_slot_now, w_beat};
-    hold_wr_data <= w_data;
+    if (ret_clash) begin
+      wait_word <= ret_word;
+      wait_data <= ret_w_data;
+    end
   end
 
+  // ---------------------------------------------------------------- bank write ports
+  // Each bank is written one edge later from its own registers, so the slot
+  // lookup and the bank choice stay off the macro's pins. Entry state and
+  // headers are still written from the write stage: a beat is read no
+  // earlier than two edges after its write.
+  logic [1:0]                    hold_wr_en;
+  logic [1:0][WORD_W-1:0]        hold_wr_word;
+  logic [1:0][FLIT_W-1:0]        hold_wr_data;
+  logic [1:0]                    take_dir;
+  logic [1:0]                    take_wait;
+  logic [1:0]                    take_ret;
+
   always_comb begin
-    for (int st = 0; st < NS; st++) begin
-      w_hdr_en[st]  = w_valid & w_sop & ~w_bypass & w_stream[st] & (w_kind != TGT_UNTRACKED);
-      w_done_en[st] = w_valid & w_eop & ~w_bypass & w_stream[st] & (w_kind != TGT_UNTRACKED);
+    for (int b = 0; b < 2; b++) begin
+      take_dir[b]  = dir_writes & (dir_bank == 1'(b));
+      take_wait[b] = wait_valid & (wait_bank == 1'(b));
+      take_ret[b]  = ret_now & (ret_bank == 1'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_wr_en <= '0;
+    end else begin
+      hold_wr_en <= take_dir | take_wait | take_ret;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (take_dir[b]) begin
+        hold_wr_word[b] <= dir_word;
+        hold_wr_data[b] <= w_data;
+      end else if (take_wait[b]) begin
+        hold_wr_word[b] <= wait_word;
+        hold_wr_data[b] <= wait_data;
+      end else begin
+        hold_wr_word[b] <= ret_word;
+        hold_wr_data[b] <= ret_w_data;
+      end
     end
   end
 
@@ -587,13 +821,15 @@ module acs_egress
     .done_desc_slot      (done_desc_slot)
   );
 
-  acs_buf_128x256 u_hold (
+  // A read finds its beat's bank from the slot's phase and the beat number.
+  acs_hold_buffer u_hold (
     .clk     (clk),
     .wr_en   (hold_wr_en),
-    .wr_addr (hold_wr_addr),
+    .wr_word (hold_wr_word),
     .wr_data (hold_wr_data),
     .rd_en   (rd_en),
-    .rd_addr (rd_addr),
+    .rd_bank (phase[rd_addr[ADDR_W-1:BEAT_W]] ^ rd_addr[0]),
+    .rd_word (rd_addr[ADDR_W-1:1]),
     .rd_data (rd_data)
   );
 

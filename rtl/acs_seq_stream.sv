@@ -45,6 +45,13 @@ module acs_seq_stream
   input  logic [HDR_W-1:0]  w_hdr,
   output logic [SLOT_W-1:0] w_slot,
 
+  // ---------------------------------------------------------------- return lane write stage
+  input  logic              ret_first_en,
+  input  logic              ret_np,
+  input  logic [IDX_W-1:0]  ret_idx,
+  input  logic [HDR_W-1:0]  ret_hdr,
+  output logic [SLOT_W-1:0] ret_slot,
+
   // ---------------------------------------------------------------- scheduling
   input  logic              gnt,
   input  logic              gnt_np,
@@ -226,6 +233,17 @@ module acs_seq_stream
   assign head_hdr     = p_hdr[head];
   assign w_slot       = p_slot[w_idx];
 
+  // The return lane's index is matched against each entry, so no value of
+  // it reads past the last one.
+  always_comb begin
+    ret_slot = '0;
+    for (int e = 0; e < PD; e++) begin
+      if (ret_idx == IDX_W'(e)) begin
+        ret_slot = p_slot[e];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- read fill target and tag match
   always_comb begin
     int idx;
@@ -285,6 +303,9 @@ module acs_seq_stream
         if (w_done_en && !w_np && w_idx == IDX_W'(e)) begin
           p_state[e] <= ST_DONE;
         end
+        if (ret_first_en && !ret_np && ret_idx == IDX_W'(e)) begin
+          p_state[e] <= ST_DONE;
+        end
         if (p_note && tail == IDX_W'(e)) begin
           p_valid[e] <= 1'b1;
           p_state[e] <= ST_WAIT;
@@ -320,6 +341,9 @@ module acs_seq_stream
       if (w_hdr_en && !w_np && w_idx == IDX_W'(e)) begin
         p_hdr[e] <= w_hdr;
       end
+      if (ret_first_en && !ret_np && ret_idx == IDX_W'(e)) begin
+        p_hdr[e] <= ret_hdr;
+      end
     end
   end
 
@@ -349,6 +373,9 @@ module acs_seq_stream
         if (w_done_en && w_np && w_idx == IDX_W'(i)) begin
           n_state[i] <= ST_DONE;
         end
+        if (ret_first_en && ret_np && ret_idx == IDX_W'(i)) begin
+          n_state[i] <= ST_DONE;
+        end
         if (n_note && n_tail == NIDX_W'(i)) begin
           n_valid[i] <= 1'b1;
           n_state[i] <= ST_WAIT;
@@ -376,6 +403,9 @@ module acs_seq_stream
       end
       if (w_hdr_en && w_np && w_idx == IDX_W'(i)) begin
         n_hdr[i] <= w_hdr;
+      end
+      if (ret_first_en && ret_np && ret_idx == IDX_W'(i)) begin
+        n_hdr[i] <= ret_hdr;
       end
     end
   end

@@ -193,7 +193,6 @@ module acs_top
   input  logic [2:0]          hb_ret_src,
   input  logic [TAG_W-1:0]    hb_ret_tag,
   input  logic [EPOCH_W-1:0]  hb_ret_epoch,
-  output logic                hb_ret_fifo_credit,
   output logic [NUM_PORTS-1:0] hb_ret_credit,
 
   // ---------------------------------------------------------------- pass-through
@@ -249,12 +248,8 @@ module acs_top
   logic [NUM_PORTS-1:0][TAG_W-1:0]    note_tag;
 
   // ---------------------------------------------------------------- egress owners
-  logic [NUM_PORTS-1:0][NUM_PORTS:0]  route_sel;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] route_sel;
   logic [NUM_PORTS-1:0][2:0]          route_src;
-  logic [NUM_PORTS-1:0]               route_return;
-  logic [NUM_PORTS-1:0]               route_tracked;
-  logic [NUM_PORTS-1:0]               route_retire;
-  logic [NUM_PORTS-1:0][TAG_W-1:0]    route_tag;
 
   // ---------------------------------------------------------------- crossbar egresses
   logic [NUM_PORTS-1:0]               dst_valid;
@@ -263,10 +258,16 @@ module acs_top
   logic [NUM_PORTS-1:0][HDR_W-1:0]    dst_hdr;
   logic [NUM_PORTS-1:0][FLIT_W-1:0]   dst_data;
   logic [NUM_PORTS-1:0][2:0]          dst_src;
-  logic [NUM_PORTS-1:0]               dst_return;
-  logic [NUM_PORTS-1:0]               dst_tracked;
-  logic [NUM_PORTS-1:0]               dst_retire;
-  logic [NUM_PORTS-1:0][TAG_W-1:0]    dst_tag;
+
+  // ---------------------------------------------------------------- return bus
+  logic [NUM_PORTS-1:0]               ret_valid;
+  logic [NUM_PORTS-1:0]               ret_sop;
+  logic [NUM_PORTS-1:0][HDR_W-1:0]    ret_hdr;
+  logic [NUM_PORTS-1:0][FLIT_W-1:0]   ret_data;
+  logic [NUM_PORTS-1:0][2:0]          ret_src;
+  logic [NUM_PORTS-1:0]               ret_tracked;
+  logic [NUM_PORTS-1:0]               ret_retire;
+  logic [NUM_PORTS-1:0][TAG_W-1:0]    ret_tag;
 
   // ---------------------------------------------------------------- egress status, at the pins
   // The untracked empty level is not used, because fences count untracked
@@ -301,19 +302,15 @@ module acs_top
   logic [NUM_PORTS-1:0][TAG_W-1:0]    up_tag;
   logic [NUM_PORTS-1:0]               up_credit;
 
-  // ---------------------------------------------------------------- return path
-  logic [NUM_PORTS-1:0]               ret_want;
-  logic [3:0]                         ret_beats_less_one;
-  logic [2:0]                         ret_src;
-  logic                               ret_tracked;
-  logic                               ret_retire;
-  logic [TAG_W-1:0]                   ret_tag;
-  logic                               ret_gnt;
-  logic                               ret_valid;
-  logic                               ret_sop;
-  logic                               ret_eop;
-  logic [HDR_W-1:0]                   ret_hdr;
-  logic [FLIT_W-1:0]                  ret_data;
+  // ---------------------------------------------------------------- return input
+  logic [NUM_PORTS-1:0]               checked_valid;
+  logic                               checked_sop;
+  logic [HDR_W-1:0]                   checked_hdr;
+  logic [FLIT_W-1:0]                  checked_data;
+  logic [2:0]                         checked_src;
+  logic                               checked_tracked;
+  logic                               checked_retire;
+  logic [TAG_W-1:0]                   checked_tag;
   logic [NUM_PORTS-1:0]               untracked_sent;
   logic                               fence_left;
   logic [2:0]                         fence_src;
@@ -390,10 +387,14 @@ module acs_top
     .xbar_dst_hdr             (dst_hdr[0]),
     .xbar_dst_data            (dst_data[0]),
     .xbar_dst_src             (dst_src[0]),
-    .xbar_dst_return          (dst_return[0]),
-    .xbar_dst_tracked         (dst_tracked[0]),
-    .xbar_dst_retire          (dst_retire[0]),
-    .xbar_dst_tag             (dst_tag[0]),
+    .xbar_ret_valid           (ret_valid[0]),
+    .xbar_ret_sop             (ret_sop[0]),
+    .xbar_ret_hdr             (ret_hdr[0]),
+    .xbar_ret_data            (ret_data[0]),
+    .xbar_ret_src             (ret_src[0]),
+    .xbar_ret_tracked         (ret_tracked[0]),
+    .xbar_ret_retire          (ret_retire[0]),
+    .xbar_ret_tag             (ret_tag[0]),
     .xbar_dst_entry_free      (pin_entry_free[0]),
     .xbar_dst_entry_src       (pin_entry_src[0]),
     .xbar_dst_entry_vc        (pin_entry_vc[0]),
@@ -465,10 +466,14 @@ module acs_top
     .xbar_dst_hdr             (dst_hdr[1]),
     .xbar_dst_data            (dst_data[1]),
     .xbar_dst_src             (dst_src[1]),
-    .xbar_dst_return          (dst_return[1]),
-    .xbar_dst_tracked         (dst_tracked[1]),
-    .xbar_dst_retire          (dst_retire[1]),
-    .xbar_dst_tag             (dst_tag[1]),
+    .xbar_ret_valid           (ret_valid[1]),
+    .xbar_ret_sop             (ret_sop[1]),
+    .xbar_ret_hdr             (ret_hdr[1]),
+    .xbar_ret_data            (ret_data[1]),
+    .xbar_ret_src             (ret_src[1]),
+    .xbar_ret_tracked         (ret_tracked[1]),
+    .xbar_ret_retire          (ret_retire[1]),
+    .xbar_ret_tag             (ret_tag[1]),
     .xbar_dst_entry_free      (pin_entry_free[1]),
     .xbar_dst_entry_src       (pin_entry_src[1]),
     .xbar_dst_entry_vc        (pin_entry_vc[1]),
@@ -540,10 +545,14 @@ module acs_top
     .xbar_dst_hdr             (dst_hdr[2]),
     .xbar_dst_data            (dst_data[2]),
     .xbar_dst_src             (dst_src[2]),
-    .xbar_dst_return          (dst_return[2]),
-    .xbar_dst_tracked         (dst_tracked[2]),
-    .xbar_dst_retire          (dst_retire[2]),
-    .xbar_dst_tag             (dst_tag[2]),
+    .xbar_ret_valid           (ret_valid[2]),
+    .xbar_ret_sop             (ret_sop[2]),
+    .xbar_ret_hdr             (ret_hdr[2]),
+    .xbar_ret_data            (ret_data[2]),
+    .xbar_ret_src             (ret_src[2]),
+    .xbar_ret_tracked         (ret_tracked[2]),
+    .xbar_ret_retire          (ret_retire[2]),
+    .xbar_ret_tag             (ret_tag[2]),
     .xbar_dst_entry_free      (pin_entry_free[2]),
     .xbar_dst_entry_src       (pin_entry_src[2]),
     .xbar_dst_entry_vc        (pin_entry_vc[2]),
@@ -615,10 +624,14 @@ module acs_top
     .xbar_dst_hdr             (dst_hdr[3]),
     .xbar_dst_data            (dst_data[3]),
     .xbar_dst_src             (dst_src[3]),
-    .xbar_dst_return          (dst_return[3]),
-    .xbar_dst_tracked         (dst_tracked[3]),
-    .xbar_dst_retire          (dst_retire[3]),
-    .xbar_dst_tag             (dst_tag[3]),
+    .xbar_ret_valid           (ret_valid[3]),
+    .xbar_ret_sop             (ret_sop[3]),
+    .xbar_ret_hdr             (ret_hdr[3]),
+    .xbar_ret_data            (ret_data[3]),
+    .xbar_ret_src             (ret_src[3]),
+    .xbar_ret_tracked         (ret_tracked[3]),
+    .xbar_ret_retire          (ret_retire[3]),
+    .xbar_ret_tag             (ret_tag[3]),
     .xbar_dst_entry_free      (pin_entry_free[3]),
     .xbar_dst_entry_src       (pin_entry_src[3]),
     .xbar_dst_entry_vc        (pin_entry_vc[3]),
@@ -690,10 +703,14 @@ module acs_top
     .xbar_dst_hdr             (dst_hdr[4]),
     .xbar_dst_data            (dst_data[4]),
     .xbar_dst_src             (dst_src[4]),
-    .xbar_dst_return          (dst_return[4]),
-    .xbar_dst_tracked         (dst_tracked[4]),
-    .xbar_dst_retire          (dst_retire[4]),
-    .xbar_dst_tag             (dst_tag[4]),
+    .xbar_ret_valid           (ret_valid[4]),
+    .xbar_ret_sop             (ret_sop[4]),
+    .xbar_ret_hdr             (ret_hdr[4]),
+    .xbar_ret_data            (ret_data[4]),
+    .xbar_ret_src             (ret_src[4]),
+    .xbar_ret_tracked         (ret_tracked[4]),
+    .xbar_ret_retire          (ret_retire[4]),
+    .xbar_ret_tag             (ret_tag[4]),
     .xbar_dst_entry_free      (pin_entry_free[4]),
     .xbar_dst_entry_src       (pin_entry_src[4]),
     .xbar_dst_entry_vc        (pin_entry_vc[4]),
@@ -765,10 +782,14 @@ module acs_top
     .xbar_dst_hdr             (dst_hdr[5]),
     .xbar_dst_data            (dst_data[5]),
     .xbar_dst_src             (dst_src[5]),
-    .xbar_dst_return          (dst_return[5]),
-    .xbar_dst_tracked         (dst_tracked[5]),
-    .xbar_dst_retire          (dst_retire[5]),
-    .xbar_dst_tag             (dst_tag[5]),
+    .xbar_ret_valid           (ret_valid[5]),
+    .xbar_ret_sop             (ret_sop[5]),
+    .xbar_ret_hdr             (ret_hdr[5]),
+    .xbar_ret_data            (ret_data[5]),
+    .xbar_ret_src             (ret_src[5]),
+    .xbar_ret_tracked         (ret_tracked[5]),
+    .xbar_ret_retire          (ret_retire[5]),
+    .xbar_ret_tag             (ret_tag[5]),
     .xbar_dst_entry_free      (pin_entry_free[5]),
     .xbar_dst_entry_src       (pin_entry_src[5]),
     .xbar_dst_entry_vc        (pin_entry_vc[5]),
@@ -811,13 +832,6 @@ module acs_top
     .entry_vc      (entry_vc),
     .entry_np      (entry_np),
     .slot_free     (slot_free),
-    .ret_want           (ret_want),
-    .ret_beats_less_one (ret_beats_less_one),
-    .ret_src            (ret_src),
-    .ret_tracked        (ret_tracked),
-    .ret_retire         (ret_retire),
-    .ret_tag            (ret_tag),
-    .ret_gnt            (ret_gnt),
     .note_valid    (note_valid),
     .note_src      (note_src),
     .note_vc       (note_vc),
@@ -826,11 +840,7 @@ module acs_top
     .note_len      (note_len),
     .note_tag      (note_tag),
     .route_sel     (route_sel),
-    .route_src     (route_src),
-    .route_return  (route_return),
-    .route_tracked (route_tracked),
-    .route_retire  (route_retire),
-    .route_tag     (route_tag)
+    .route_src     (route_src)
   );
 
   // ---------------------------------------------------------------- crossbar
@@ -842,30 +852,17 @@ module acs_top
     .src_eop       (src_eop),
     .src_hdr       (src_hdr),
     .src_data      (src_data),
-    .ret_valid     (ret_valid),
-    .ret_sop       (ret_sop),
-    .ret_eop       (ret_eop),
-    .ret_hdr       (ret_hdr),
-    .ret_data      (ret_data),
     .route_sel     (route_sel),
     .route_src     (route_src),
-    .route_return  (route_return),
-    .route_tracked (route_tracked),
-    .route_retire  (route_retire),
-    .route_tag     (route_tag),
     .dst_valid     (dst_valid),
     .dst_sop       (dst_sop),
     .dst_eop       (dst_eop),
     .dst_hdr       (dst_hdr),
     .dst_data      (dst_data),
-    .dst_src       (dst_src),
-    .dst_return    (dst_return),
-    .dst_tracked   (dst_tracked),
-    .dst_retire    (dst_retire),
-    .dst_tag       (dst_tag)
+    .dst_src       (dst_src)
   );
 
-  // ---------------------------------------------------------------- return path
+  // ---------------------------------------------------------------- return input and return bus
   acs_ret u_ret (
     .clk            (clk),
     .rst_n          (top_rst_n[NUM_PORTS]),
@@ -882,24 +879,40 @@ module acs_top
     .hb_src         (hb_ret_src),
     .hb_tag         (hb_ret_tag),
     .hb_epoch       (hb_ret_epoch),
-    .hb_fifo_credit (hb_ret_fifo_credit),
     .hb_credit      (hb_ret_credit),
     .untracked_free (untracked_free),
-    .want                (ret_want),
-    .want_beats_less_one (ret_beats_less_one),
-    .want_src            (ret_src),
-    .want_tracked        (ret_tracked),
-    .want_retire         (ret_retire),
-    .want_tag            (ret_tag),
-    .gnt                 (ret_gnt),
-    .out_valid      (ret_valid),
-    .out_sop        (ret_sop),
-    .out_eop        (ret_eop),
-    .out_hdr        (ret_hdr),
-    .out_data       (ret_data),
+    .out_valid      (checked_valid),
+    .out_sop        (checked_sop),
+    .out_hdr        (checked_hdr),
+    .out_data       (checked_data),
+    .out_src        (checked_src),
+    .out_tracked    (checked_tracked),
+    .out_retire     (checked_retire),
+    .out_tag        (checked_tag),
     .untracked_sent (untracked_sent),
     .fence_left     (fence_left),
     .fence_src      (fence_src)
+  );
+
+  acs_ret_bus u_ret_bus (
+    .clk         (clk),
+    .rst_n       (top_rst_n[NUM_PORTS]),
+    .in_valid    (checked_valid),
+    .in_sop      (checked_sop),
+    .in_hdr      (checked_hdr),
+    .in_data     (checked_data),
+    .in_src      (checked_src),
+    .in_tracked  (checked_tracked),
+    .in_retire   (checked_retire),
+    .in_tag      (checked_tag),
+    .ret_valid   (ret_valid),
+    .ret_sop     (ret_sop),
+    .ret_hdr     (ret_hdr),
+    .ret_data    (ret_data),
+    .ret_src     (ret_src),
+    .ret_tracked (ret_tracked),
+    .ret_retire  (ret_retire),
+    .ret_tag     (ret_tag)
   );
 
   acs_ret_fence u_ret_fence (

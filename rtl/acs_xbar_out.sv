@@ -11,19 +11,15 @@ module acs_xbar_out
   input  logic                             rst_n,
 
   // ---------------------------------------------------------------- first stage of every input
-  input  logic [NUM_PORTS:0]               in_valid,
-  input  logic [NUM_PORTS:0]               in_sop,
-  input  logic [NUM_PORTS:0]               in_eop,
-  input  logic [NUM_PORTS:0][HDR_W-1:0]    in_hdr,
-  input  logic [NUM_PORTS:0][FLIT_W-1:0]   in_data,
+  input  logic [NUM_PORTS-1:0]             in_valid,
+  input  logic [NUM_PORTS-1:0]             in_sop,
+  input  logic [NUM_PORTS-1:0]             in_eop,
+  input  logic [NUM_PORTS-1:0][HDR_W-1:0]  in_hdr,
+  input  logic [NUM_PORTS-1:0][FLIT_W-1:0] in_data,
 
   // ---------------------------------------------------------------- owner from the allocator
-  input  logic [NUM_PORTS:0]               route_sel,
+  input  logic [NUM_PORTS-1:0]             route_sel,
   input  logic [2:0]                       route_src,
-  input  logic                             route_return,
-  input  logic                             route_tracked,
-  input  logic                             route_retire,
-  input  logic [TAG_W-1:0]                 route_tag,
 
   // ---------------------------------------------------------------- egress pins
   output logic                             dst_valid,
@@ -31,31 +27,26 @@ module acs_xbar_out
   output logic                             dst_eop,
   output logic [HDR_W-1:0]                 dst_hdr,
   output logic [FLIT_W-1:0]                dst_data,
-  output logic [2:0]                       dst_src,
-  output logic                             dst_return,
-  output logic                             dst_tracked,
-  output logic                             dst_retire,
-  output logic [TAG_W-1:0]                 dst_tag
+  output logic [2:0]                       dst_src
 );
 
-  localparam int SIDE_W = 3 + 1 + 1 + 1;
+  localparam int SIDE_W = 3;
   localparam int DELAY  = 3;
   localparam int BEAT_W = HDR_W + FLIT_W;
   localparam int SLICE  = 64;
   localparam int SLICES = BEAT_W / SLICE;
 
-  logic [DELAY-1:0][NUM_PORTS:0]  sel_pipe;
-  logic [DELAY-1:0][SIDE_W-1:0]   side_pipe;
-  logic [DELAY-1:0][TAG_W-1:0]    tag_pipe;
-  logic [NUM_PORTS:0]             sel;
-  logic [SLICES-1:0][NUM_PORTS:0] sel_slice;
-  logic [SIDE_W-1:0]              side;
+  logic [DELAY-1:0][NUM_PORTS-1:0]  sel_pipe;
+  logic [DELAY-1:0][SIDE_W-1:0]     side_pipe;
+  logic [NUM_PORTS-1:0]             sel;
+  logic [SLICES-1:0][NUM_PORTS-1:0] sel_slice;
+  logic [SIDE_W-1:0]                side;
 
-  logic                           mux_valid;
-  logic                           mux_sop;
-  logic                           mux_eop;
-  logic [NUM_PORTS:0][BEAT_W-1:0] in_beat;
-  logic [BEAT_W-1:0]              mux_beat;
+  logic                             mux_valid;
+  logic                             mux_sop;
+  logic                             mux_eop;
+  logic [NUM_PORTS-1:0][BEAT_W-1:0] in_beat;
+  logic [BEAT_W-1:0]                mux_beat;
 
   logic                           mid_valid;
   logic                           mid_sop;
@@ -63,7 +54,6 @@ module acs_xbar_out
   logic [HDR_W-1:0]               mid_hdr;
   logic [FLIT_W-1:0]              mid_data;
   logic [SIDE_W-1:0]              mid_side;
-  logic [TAG_W-1:0]               mid_tag;
   logic [HDR_W-1:0]               dst_hdr_n;
   logic [FLIT_W-1:0]              dst_data_n;
 
@@ -79,7 +69,7 @@ module acs_xbar_out
       side_pipe <= '0;
     end else begin
       sel_pipe[0]  <= route_sel;
-      side_pipe[0] <= {route_src, route_return, route_tracked, route_retire};
+      side_pipe[0] <= route_src;
       for (int d = 1; d < DELAY; d++) begin
         sel_pipe[d]  <= sel_pipe[d-1];
         side_pipe[d] <= side_pipe[d-1];
@@ -88,22 +78,12 @@ module acs_xbar_out
     end
   end
 
-  // The tag only qualifies a valid beat, so its stages take no reset.
-  always_ff @(posedge clk) begin
-    tag_pipe[0] <= route_tag;
-    for (int d = 1; d < DELAY; d++) begin
-      tag_pipe[d] <= tag_pipe[d-1];
-    end
-    mid_tag <= tag_pipe[DELAY-1];
-    dst_tag <= mid_tag;
-  end
-
   assign sel  = sel_pipe[DELAY-1];
   assign side = side_pipe[DELAY-1];
 
   // ---------------------------------------------------------------- mux, without the own partition
   always_comb begin
-    for (int k = 0; k <= NUM_PORTS; k++) begin
+    for (int k = 0; k < NUM_PORTS; k++) begin
       in_beat[k] = {in_hdr[k], in_data[k]};
     end
   end
@@ -113,7 +93,7 @@ module acs_xbar_out
     mux_sop   = 1'b0;
     mux_eop   = 1'b0;
     mux_beat  = '0;
-    for (int k = 0; k <= NUM_PORTS; k++) begin
+    for (int k = 0; k < NUM_PORTS; k++) begin
       if (k != EGRESS) begin
         mux_valid |= sel[k] && in_valid[k];
         mux_sop   |= sel[k] && in_sop[k];
@@ -136,9 +116,6 @@ module acs_xbar_out
       dst_sop     <= 1'b0;
       dst_eop     <= 1'b0;
       dst_src     <= '0;
-      dst_return  <= 1'b0;
-      dst_tracked <= 1'b0;
-      dst_retire  <= 1'b0;
     end else begin
       mid_valid   <= mux_valid;
       mid_sop     <= mux_sop;
@@ -147,7 +124,7 @@ module acs_xbar_out
       dst_valid   <= mid_valid;
       dst_sop     <= mid_sop;
       dst_eop     <= mid_eop;
-      {dst_src, dst_return, dst_tracked, dst_retire} <= mid_side;
+      dst_src     <= mid_side;
     end
   end
 
