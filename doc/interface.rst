@@ -228,7 +228,6 @@ high. The ports stand on the partition's south edge next to ``xbar_dst_``.
    ================================  ====  =====  =========================================
    ``xbar_ret_valid``                in    1      a return beat for this egress
    ``xbar_ret_sop``                  in    1      first beat of the item; header valid
-   ``xbar_ret_eop``                  in    1      last beat of the item
    ``xbar_ret_hdr``                  in    128    header sideband
    ``xbar_ret_data``                 in    256    flit
    ``xbar_ret_src``                  in    3      source partition of the original request

@@ -24,7 +24,7 @@ The logical memories of one partition are listed below with their wrappers.
    Memory            Words     Wrapper              Use
    ================  ========  ===================  ====================================
    ingress buffer    128x256   ``acs_buf_128x256``  16 slots of 8 flits, TLP payload
-   hold buffer       128x256   ``acs_buf_128x256``  16 slots of 8 flits, parked writes
+   hold buffer       128x256   ``acs_hold_buffer``  16 slots of 8 flits, parked writes
    search level 6    32x46     ``acs_sram_32x46``   the 32 boundaries of level 6
    search level 7    64x46     ``acs_sram_64x56``   the 64 boundaries of level 7
    window table      128x64    ``acs_sram_128x64``  attributes of the 128 windows
@@ -48,8 +48,10 @@ totals per memory are equal before and after the change.
    ingress buffer    4 x fakeregfile_128x64, one    8 x fakeregfile_64x64, two    32,768     32,768
                      64-bit lane each               banks by address bit 6, four
                                                     64-bit lanes a bank
-   hold buffer       4 x fakeregfile_128x64, one    8 x fakeregfile_64x64, as     32,768     32,768
-                     64-bit lane each               the ingress buffer
+   hold buffer       4 x fakeregfile_128x64, one    8 x fakeregfile_64x64, two    32,768     32,768
+                     64-bit lane each               banks by beat and the slot's
+                                                    phase, four 64-bit lanes a
+                                                    bank, a write port a bank
    search level 6    1 x fakeram_32x46              unchanged                     1,472      1,472
    search level 7    2 x fakeram7_64x28 side by     unchanged                     3,584      3,584
                      side, 46 of 56 bits used
@@ -91,14 +93,23 @@ views and are estimates.
 The design holds six partitions, so it has 6 x 21 = 126 macros (78 before the
 change): 96 two-port and 30 single-port.
 
-4 Buffer address map
-====================
+4 Buffer address maps
+=====================
 
-A 128x256 buffer address splits into a bank and a word, and a flit into four
-lanes, as shown below. The macro instance of bank b and lane l is
-``g_bank[b].g_lane[l].u_rf`` inside the wrapper.
+Both buffers hold 16 slots of 8 flits, and a flit splits into four 64-bit
+lanes. The macro instance of bank b and lane l is ``g_bank[b].g_lane[l].u_rf``
+inside either wrapper. A read takes one cycle: the 218 ps access, the two-way
+bank select and the wire to the capturing flop. A read of the word written at
+the same edge returns the old word, so the sequencer never reads a beat from
+the hold buffer at the edge that writes it (Loftus-ACS specification, section
+5.2).
 
-.. table:: Buffer address and data bits
+4.1 Ingress buffer
+------------------
+
+The ingress buffer's address splits into a bank and a word as shown below.
+
+.. table:: Ingress buffer address and data bits
 
    ==============  =========================================
    Bits            Meaning
@@ -119,7 +130,32 @@ the four macros of one bank and registers the bank bit for the output select.
 Write and read ports are independent, so a write and a read in the same cycle
 may use either bank.
 
-A read takes one cycle: the 218 ps access, the two-way bank select and the
-wire to the capturing flop. A read of the word written at the same edge
-returns the old word, so the sequencer never reads a beat from the hold
-buffer at the edge that writes it (Loftus-ACS specification, section 5.2).
+4.2 Hold buffer
+---------------
+
+The hold buffer takes two writes a cycle, a peer beat and a return beat, so
+every slot spans both banks and each bank has its own write port. The beats of
+an item alternate between the banks, starting from the bank that the item's
+first beat took. That bank is the slot's phase, one bit for each of the 16
+slots, set when the item's first beat is written. Flit f of slot s is stored
+as shown below.
+
+.. table:: Hold buffer location of flit f in slot s
+
+   ==============  =========================================
+   Field           Value
+   ==============  =========================================
+   bank            phase of slot s XOR f[0]
+   word [5:2]      s
+   word [1:0]      f[2:1]
+   data [63:0]     lane 0
+   data [127:64]   lane 1
+   data [191:128]  lane 2
+   data [255:192]  lane 3
+   ==============  =========================================
+
+Each bank holds words 0 to 63, four flits of every slot. The totals of
+section 2 do not change, because the banks, lanes and words are the same and
+only the mapping of flits to them differs. A read finds its bank from the
+slot's phase and the flit's lowest bit, enables the four macros of that bank,
+and registers the bank bit for the output select.
