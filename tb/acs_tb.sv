@@ -154,7 +154,6 @@ module acs_tb;
   logic [2:0]   ret_src;
   logic [7:0]   ret_tag;
   logic [1:0]   ret_epoch;
-  logic         ret_fifo_credit;
   logic [5:0]   ret_credit;
 
   logic         pt_in_valid;
@@ -329,7 +328,6 @@ module acs_tb;
     .hb_ret_src         (ret_src),
     .hb_ret_tag         (ret_tag),
     .hb_ret_epoch       (ret_epoch),
-    .hb_ret_fifo_credit (ret_fifo_credit),
     .hb_ret_credit      (ret_credit),
     .pt_in_valid        (pt_in_valid),
     .pt_in_data         (pt_in_data),
@@ -706,7 +704,6 @@ module acs_tb;
   hb_packet     hb_current;
   int           hb_beat;
   bit           hb_live;
-  int           hb_fifo_credit;
   int           hb_egress_credit [NUM_PORTS];
   int           hb_up_outstanding [NUM_PORTS];
   acs_list #(longint) hb_credit_due [NUM_PORTS];
@@ -991,18 +988,29 @@ module acs_tb;
     hb_pending = keep;
   endfunction
 
+  // The beats of one return item must come on consecutive cycles, because
+  // the egress passes an item on before its last beat is in.
+  acs_ret_framing ret_framing;
+  bit             fault_ret_gap;
+
+  always @(posedge clk) begin
+    string broken;
+    if (!rst_n || !hb_ready) begin
+      ret_framing.reset();
+    end else if (monitors_on) begin
+      broken = ret_framing.sample(ret_valid, ret_sop, ret_eop);
+      if (broken != "")
+        fail($sformatf("hb_ret_: %s", broken));
+    end
+  end
+
   always @(posedge clk) begin
     if (monitors_on) begin
-      if ($isunknown(hb_ready) || $isunknown(ret_fifo_credit) || $isunknown(ret_credit))
+      if ($isunknown(hb_ready) || $isunknown(ret_credit))
         fail("hb_ready or a return credit unknown");
       // The host bridge takes its credits afresh when hb_ready rises, so a
       // pulse while hb_ready is low counts for nothing. Pulses inside a core
       // reset are checked with the other reset outputs.
-      if (ret_fifo_credit && hb_ready) begin
-        hb_fifo_credit++;
-        if (hb_fifo_credit > RET_FIFO_DEPTH)
-          fail($sformatf("hb_ret_fifo_credit: %0d credits, more than the FIFO holds", hb_fifo_credit));
-      end
       for (int e = 0; e < NUM_PORTS; e++)
         if (ret_credit[e] && hb_ready) begin
           hb_egress_credit[e]++;
@@ -1017,7 +1025,6 @@ module acs_tb;
 
     if (monitors_on && !hb_ready && hb_live) begin
       hb_live        = 0;
-      hb_fifo_credit = 0;
       for (int e = 0; e < NUM_PORTS; e++) begin
         acs_list #(longint) credits;
         credits = hb_credit_due[e];
@@ -1034,7 +1041,6 @@ module acs_tb;
       hb_live        = 1;
       hb_rises++;
       epoch_reported = 0;
-      hb_fifo_credit = RET_FIFO_DEPTH;
       hb_reset_seen();
       for (int e = 0; e < NUM_PORTS; e++) begin
         acs_list #(longint) credits;
@@ -1061,14 +1067,16 @@ module acs_tb;
     if (!hb_live) begin
       ret_valid <= 0;
     end else begin
+      // The host bridge may idle between items, never inside one.
       if (hb_current == null && !(hb_idle_percent > 0 && hb_rng.chance(hb_idle_percent))) begin
         hb_current = hb_pick();
         hb_beat    = 0;
         if (hb_current != null)
           hb_start(hb_current);
       end
-      if (hb_current != null && hb_fifo_credit > 0 &&
-          !(hb_beat > 0 && hb_idle_percent > 0 && hb_rng.chance(hb_idle_percent))) begin
+      if (hb_current != null && hb_beat > 0 && fault_ret_gap && hb_rng.chance(20)) begin
+        ret_valid <= 0;
+      end else if (hb_current != null) begin
         ret_valid   <= 1;
         ret_sop     <= hb_beat == 0;
         ret_eop     <= hb_beat == hb_current.beats.size() - 1;
@@ -1081,7 +1089,6 @@ module acs_tb;
         ret_src     <= 3'(hb_current.src);
         ret_tag     <= 8'(hb_current.tag);
         ret_epoch   <= 2'(hb_current.epoch);
-        hb_fifo_credit--;
         hb_beat++;
         if (hb_beat == hb_current.beats.size()) begin
           if (hb_current.stale) begin
@@ -1150,7 +1157,7 @@ module acs_tb;
     if (core_low_edges >= 8) begin
       if (hb_ready !== 1'b0)
         fail("hb_ready high in core reset");
-      if (ret_fifo_credit !== 1'b0 || ret_credit !== '0)
+      if (ret_credit !== '0)
         fail("return credit pulse in core reset");
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (rx_ready[p] !== 1'b0)
@@ -1580,7 +1587,11 @@ module acs_tb;
     end
   endtask
 
+  // A root port that takes fewer beats than asked stands in for a slow
+  // design in the bench's fault case of the rate checks.
   function automatic void set_ready(int percent);
+    if ($test$plusargs("fault=tx_slow") && percent > 90)
+      percent = 90;
     for (int p = 0; p < NUM_PORTS; p++) begin
       tx_ready_percent[p] = percent;
       tx_toggle[p]        = 0;
@@ -1608,8 +1619,6 @@ module acs_tb;
       end
     end
     cycles(60);
-    if (hb_fifo_credit != RET_FIFO_DEPTH)
-      fail($sformatf("return FIFO credits %0d after drain, expected %0d", hb_fifo_credit, RET_FIFO_DEPTH));
     for (int e = 0; e < NUM_PORTS; e++)
       if (hb_egress_credit[e] != HOLD_RESERVE)
         fail($sformatf("egress %0d return credits %0d after drain, expected %0d", e, hb_egress_credit[e],
@@ -1799,8 +1808,9 @@ module acs_tb;
 
     hb_current        = null;
     hb_beat           = 0;
+    ret_framing       = new;
+    fault_ret_gap     = $test$plusargs("fault=ret_gap");
     hb_live           = 0;
-    hb_fifo_credit    = 0;
     hb_seq            = 0;
     hb_seq_sent_max   = 0;
     hb_stale_sent     = 0;
@@ -1847,12 +1857,19 @@ module acs_tb;
   // Watchdog share of each program, about twice its simulated time
   function automatic real budget_us(string name);
     case (name)
-      "workload":   return 110.0;
-      "ring_reset": return 25.0;
-      "resets":     return 30.0;
-      "reprogram":  return 30.0;
-      "readback":   return 20.0;
-      default:      return 12.0;
+      "workload":     return 110.0;
+      "ring_reset":   return 25.0;
+      "resets":       return 30.0;
+      "reprogram":    return 30.0;
+      "readback":     return 20.0;
+      // Run alone, these also write the boundaries of the partitions
+      // that they bring up.
+      "bank_clash":   return 70.0;
+      "redirect_64":  return 70.0;
+      "redirect_200": return 70.0;
+      "redirect_all": return 30.0;
+      "returns_ooo":  return 40.0;
+      default:        return 12.0;
     endcase
   endfunction
 
@@ -1916,19 +1933,24 @@ module acs_tb;
       $display("acs_tb: program %s at cycle %0d", program_names[i], cycle);
       default_settings();
       case (program_names[i])
-        "workload":    test_workload();
-        "notice_lead": test_notice_lead();
-        "readback":    test_readback();
-        "hold_fill":   test_hold_fill();
-        "congest":     test_congest();
-        "reprogram":   test_reprogram();
-        "returns":     test_returns();
-        "core_reset":  test_core_reset();
-        "ring_reset":  test_ring_reset();
-        "resets":      test_resets();
-        "malformed":   test_malformed();
-        "epoch_wrap":  test_epoch_wrap();
-        default:       fail($sformatf("unknown test %s", program_names[i]));
+        "workload":     test_workload();
+        "notice_lead":  test_notice_lead();
+        "readback":     test_readback();
+        "hold_fill":    test_hold_fill();
+        "congest":      test_congest();
+        "reprogram":    test_reprogram();
+        "returns":      test_returns();
+        "core_reset":   test_core_reset();
+        "ring_reset":   test_ring_reset();
+        "resets":       test_resets();
+        "malformed":    test_malformed();
+        "epoch_wrap":   test_epoch_wrap();
+        "bank_clash":   test_bank_clash();
+        "redirect_64":  test_redirect_64();
+        "redirect_200": test_redirect_200();
+        "redirect_all": test_redirect_all();
+        "returns_ooo":  test_returns_ooo();
+        default:        fail($sformatf("unknown test %s", program_names[i]));
       endcase
     end
 
@@ -1953,8 +1975,8 @@ module acs_tb;
     $display("acs_tb: ring frames %0d returned, %0d lost, %0d cut", ring_frames_done, ring_frames_lost,
              ring_frames_aborted);
     if (error_count != 0) begin
-      $display("acs_tb: at the end host bridge holds %0d items, sending %s, FIFO credits %0d, egress credits %0d %0d %0d %0d %0d %0d",
-               hb_pending.size(), (hb_current == null) ? "nothing" : "an item", hb_fifo_credit,
+      $display("acs_tb: at the end host bridge holds %0d items, sending %s, egress credits %0d %0d %0d %0d %0d %0d",
+               hb_pending.size(), (hb_current == null) ? "nothing" : "an item",
                hb_egress_credit[0], hb_egress_credit[1], hb_egress_credit[2], hb_egress_credit[3],
                hb_egress_credit[4], hb_egress_credit[5]);
       $display("acs_tb: at the end upstream beats outstanding %0d %0d %0d %0d %0d %0d",

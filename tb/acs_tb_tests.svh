@@ -842,3 +842,184 @@
       fail("epoch_wrap: no item was held across four core resets");
     hb_keep_held = 0;
   endtask
+
+  // ==========================================================================
+  // Return lane: both lanes into one egress, redirect rates, reordering
+  // ==========================================================================
+
+  // Waits until the host bridge holds the redirected write's return.
+  task automatic wait_held(acs_tlp tlp, int timeout = 400);
+    longint start = cycle;
+    forever begin
+      foreach (hb_pending[i])
+        if (hb_pending[i].tlp == tlp && hb_pending[i].tracked)
+          return;
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s never reached the host bridge", tlp.describe()));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Moves the return of a held write to a given cycle.
+  function automatic void hb_schedule(acs_tlp tlp, longint due);
+    foreach (hb_pending[i])
+      if (hb_pending[i].tlp == tlp && hb_pending[i].tracked)
+        hb_pending[i].due = due;
+  endfunction
+
+  // Two direct writes of port 1 and two returns of port 2 reach egress 4
+  // together. A return beat reaches the egress's input three cycles after
+  // it leaves the host bridge, and a direct write about eighteen after its
+  // header is taken, so the returns are started around fifteen cycles after
+  // the first direct write and swept over the cycles either side.
+  task automatic clash_round(int len, int offset);
+    acs_tlp held [2];
+    acs_tlp direct [2];
+    longint taken;
+
+    for (int i = 0; i < 2; i++) begin
+      held[i] = make_held(2, 4, len, 0, FATE_RETURN, 100000);
+      send(held[i]);
+    end
+    wait_held(held[0]);
+    wait_held(held[1]);
+    for (int i = 0; i < 2; i++) begin
+      direct[i] = make_write(1, 4, len, 0, F_DIRECT);
+      send(direct[i]);
+    end
+    while (!direct[0].accepted)
+      @(posedge clk);
+    taken = direct[0].sop_cycle;
+    hb_schedule(held[0], taken + offset);
+    hb_schedule(held[1], taken + offset + len);
+    for (int i = 0; i < 2; i++) begin
+      wait_left(held[i], 600);
+      wait_left(direct[i], 600);
+    end
+  endtask
+
+  task automatic test_bank_clash();
+    bring_up(ALL_PORTS);
+    hb_idle_percent = 0;
+    set_ready(100);
+    for (int offset = 12; offset <= 18; offset++) begin
+      clash_round(1, offset);
+      clash_round(MAX_FLITS, offset);
+    end
+    drain();
+  endtask
+
+  // Port s writes to port 5-s, one flit a cycle, every eighth write
+  // redirected, and each egress's rate is measured over a window.
+  task automatic redirect_rates(int delay, output real lowest);
+    int     warmup_cycles = 300;
+    int     window_cycles = 500;
+    int     packets;
+    real    start_ns;
+    longint start_flits [NUM_PORTS];
+
+    hb_delay_min        = delay - 1;
+    hb_delay_max        = delay - 1;
+    hb_retire_percent   = 0;
+    hb_retarget_percent = 0;
+    hb_idle_percent     = 0;
+    hb_credit_delay_max = 1;
+    set_ready(100);
+    bring_up(ALL_PORTS);
+
+    packets = (warmup_cycles + window_cycles + 100) / MAX_FLITS;
+    for (int s = 0; s < NUM_PORTS; s++)
+      for (int n = 0; n < packets; n++)
+        send(make_write(s, NUM_PORTS - 1 - s, MAX_FLITS, s % 2,
+                        (n % 8 == s % 8) ? F_REDIRECT : F_DIRECT));
+    cycles(warmup_cycles);
+    start_ns = $realtime;
+    foreach (start_flits[p])
+      start_flits[p] = tx_flits[p];
+    cycles(window_cycles);
+    lowest = 1.0e9;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      real rate = real'(tx_flits[p] - start_flits[p]) / real'(window_cycles);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("acs_tb: with a %0d-cycle round trip the slowest egress delivered %0.3f flits a cycle",
+             delay, lowest);
+    drain();
+  endtask
+
+  task automatic test_redirect_64();
+    real lowest;
+    redirect_rates(64, lowest);
+    if (lowest < 0.99)
+      fail($sformatf("redirect_64: an egress delivered %0.3f flits a cycle, expected one", lowest));
+  endtask
+
+  // A stream holds POSTED_DEPTH entries, and with a 200-cycle round trip a
+  // redirected write's entry comes back about 215 cycles after its grant, so
+  // a stream sends at least 11 x 8 / 215 = 0.41 flits a cycle.
+  task automatic test_redirect_200();
+    real lowest;
+    redirect_rates(200, lowest);
+    if (lowest < 0.41)
+      fail($sformatf("redirect_200: an egress delivered %0.3f flits a cycle, expected at least 0.41", lowest));
+  endtask
+
+  // Every write of port 0 to port 5 is redirected on one VC, so the
+  // egress's whole rate comes from the return lane.
+  task automatic test_redirect_all();
+    int     warmup_cycles = 300;
+    int     window_cycles = 600;
+    int     packets;
+    real    start_ns;
+    real    rate;
+    longint start_flits;
+
+    hb_delay_min        = 63;
+    hb_delay_max        = 63;
+    hb_retire_percent   = 0;
+    hb_retarget_percent = 0;
+    hb_idle_percent     = 0;
+    hb_credit_delay_max = 1;
+    set_ready(100);
+    bring_up('b100001);
+
+    packets = (warmup_cycles + window_cycles + 100) / MAX_FLITS;
+    for (int n = 0; n < packets; n++)
+      send(make_write(0, NUM_PORTS - 1, MAX_FLITS, 0, F_REDIRECT));
+    cycles(warmup_cycles);
+    start_ns    = $realtime;
+    start_flits = tx_flits[NUM_PORTS - 1];
+    cycles(window_cycles);
+    rate = 32.0 * real'(tx_flits[NUM_PORTS - 1] - start_flits) / ($realtime - start_ns);
+    $display("acs_tb: egress %0d delivered %0.2f GB/s of redirected writes alone", NUM_PORTS - 1, rate);
+    if (rate < 43.0)
+      fail($sformatf("redirect_all: egress %0d delivered %0.2f GB/s, expected at least 43.0", NUM_PORTS - 1, rate));
+    drain();
+  endtask
+
+  // Returns of two streams of one egress come back in the reverse of their
+  // request order, beside direct writes, a retire and untracked items.
+  task automatic test_returns_ooo();
+    int reordered = hb_reordered;
+
+    bring_up('b011010);
+    hb_idle_percent = 0;
+    set_ready(100);
+    for (int n = 0; n < 6; n++) begin
+      send(make_held(3, 1, 1 + n, 0, (n == 3) ? FATE_RETIRE : FATE_RETURN, 320 - 40 * n));
+      send(make_write(3, 1, 2, 0, F_DIRECT));
+    end
+    for (int n = 0; n < 4; n++)
+      send(make_held(4, 1, MAX_FLITS, 1, FATE_RETURN, 260 - 50 * n));
+    for (int n = 0; n < 3; n++) begin
+      acs_tlp tlp = make_write(1, 1, 3, 0, F_DIRECT);
+      tlp.hb_delay = 90 + 60 * n;
+      send(tlp);
+    end
+    drain();
+    if (hb_reordered == reordered)
+      fail("returns_ooo: no return came back out of order");
+  endtask

@@ -27,10 +27,14 @@ module egress_tb;
   logic [HDR_W-1:0]     xbar_dst_hdr;
   logic [FLIT_W-1:0]    xbar_dst_data;
   logic [2:0]           xbar_dst_src;
-  logic                 xbar_dst_return;
-  logic                 xbar_dst_tracked;
-  logic                 xbar_dst_retire;
-  logic [TAG_W-1:0]     xbar_dst_tag;
+  logic                 xbar_ret_valid;
+  logic                 xbar_ret_sop;
+  logic [HDR_W-1:0]     xbar_ret_hdr;
+  logic [FLIT_W-1:0]    xbar_ret_data;
+  logic [2:0]           xbar_ret_src;
+  logic                 xbar_ret_tracked;
+  logic                 xbar_ret_retire;
+  logic [TAG_W-1:0]     xbar_ret_tag;
   logic                 xbar_dst_entry_free;
   logic [2:0]           xbar_dst_entry_src;
   logic                 xbar_dst_entry_vc;
@@ -123,8 +127,11 @@ module egress_tb;
   int          ch_item;
   int          ch_beat;
   int          ch_beats;
-  bit          ch_retire;
   int          ch_pause;
+  int          rch_item;
+  int          rch_beat;
+  int          rch_beats;
+  bit          rch_retire;
 
   // ---------------------------------------------------------------- output checker state
   int          out_item;
@@ -365,10 +372,11 @@ module egress_tb;
     prev_hdr   = rp_tx_hdr;
     prev_data  = rp_tx_data;
 
-    if (trace && (rp_tx_valid || xbar_dst_note_valid || xbar_dst_valid)) begin
-      $display("%0d: out v%0b r%0b s%0b e%0b id %0d | note %0b | in v%0b s%0b e%0b id %0d", cyc,
-               rp_tx_valid, ready_now, rp_tx_sop, rp_tx_eop, rp_tx_hdr[127:96], xbar_dst_note_valid,
-               xbar_dst_valid, xbar_dst_sop, xbar_dst_eop, xbar_dst_hdr[127:96]);
+    if (trace && (rp_tx_valid || xbar_dst_note_valid || xbar_dst_valid || xbar_ret_valid)) begin
+      $display("%0d: out v%0b r%0b s%0b e%0b id %0d | note %0b | in v%0b s%0b e%0b id %0d | ret v%0b s%0b id %0d",
+               cyc, rp_tx_valid, ready_now, rp_tx_sop, rp_tx_eop, rp_tx_hdr[127:96], xbar_dst_note_valid,
+               xbar_dst_valid, xbar_dst_sop, xbar_dst_eop, xbar_dst_hdr[127:96], xbar_ret_valid, xbar_ret_sop,
+               xbar_ret_hdr[127:96]);
     end
 
     // the beat taken at the coming edge
@@ -407,74 +415,71 @@ module egress_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- channel
-  function automatic int pick_packet();
+  // ---------------------------------------------------------------- channels
+  // Direct packets come on the crossbar lane, which may pause inside a
+  // packet. Returns come on the return lane, whose items never pause.
+  function automatic int pick_direct();
     int choices[$];
     int pick;
+    int id;
     for (int s = 0; s < NUM_PORTS; s++) begin
       if (direct_rd[s] < direct_wr[s] && it_due[direct_list[s][direct_rd[s]]] <= cyc) begin
         choices.push_back(s);
       end
     end
-    for (int r = 0; r < return_pool.size(); r++) begin
-      if (it_due[return_pool[r]] <= cyc) begin
-        choices.push_back(100 + r);
-        break;
-      end
-    end
-    if (gen_enable && cred_untracked > 0 && $urandom_range(0, 99) < p_untracked) begin
-      choices.push_back(1000);
-    end
     if (choices.size() == 0) begin
       return -1;
     end
     pick = choices[$urandom_range(0, choices.size() - 1)];
-    if (pick < 100) begin
-      int id;
-      id = direct_list[pick][direct_rd[pick]];
-      direct_rd[pick]++;
-      return id;
-    end
-    if (pick < 1000) begin
-      int id;
-      id = return_pool[pick - 100];
-      return_pool.delete(pick - 100);
-      return id;
-    end
-    begin
-      int id;
-      int kind;
-      int len;
-      kind = $urandom_range(0, 2);
-      if (kind == 2) begin
-        kind = 3;
-      end
-      len = (kind == 1) ? 0 : ((kind == 3) ? $urandom_range(0, 8) : random_len());
-      id = new_item($urandom_range(0, NUM_PORTS - 1), $urandom_range(0, 1), 1'b0, 1'b0, 1'b1, len, kind);
-      cred_untracked--;
-      untracked_order.push_back(id);
-      return id;
-    end
+    id = direct_list[pick][direct_rd[pick]];
+    direct_rd[pick]++;
+    return id;
   endfunction
 
-  task automatic drive_channel();
+  function automatic int pick_return();
     int id;
-    xbar_dst_valid  = 1'b0;
-    xbar_dst_sop    = 1'b0;
-    xbar_dst_eop    = 1'b0;
-    xbar_dst_hdr    = {4{32'($urandom)}};
-    xbar_dst_data   = {8{32'($urandom)}};
+    int kind;
+    int len;
+    bit untracked;
+    untracked = gen_enable && cred_untracked > 0 && $urandom_range(0, 99) < p_untracked;
+    if (!untracked) begin
+      for (int r = 0; r < return_pool.size(); r++) begin
+        if (it_due[return_pool[r]] <= cyc) begin
+          id = return_pool[r];
+          return_pool.delete(r);
+          return id;
+        end
+      end
+      return -1;
+    end
+    kind = $urandom_range(0, 2);
+    if (kind == 2) begin
+      kind = 3;
+    end
+    len = (kind == 1) ? 0 : ((kind == 3) ? $urandom_range(0, 8) : random_len());
+    id = new_item($urandom_range(0, NUM_PORTS - 1), $urandom_range(0, 1), 1'b0, 1'b0, 1'b1, len, kind);
+    cred_untracked--;
+    untracked_order.push_back(id);
+    return id;
+  endfunction
+
+  task automatic drive_direct();
+    int id;
+    xbar_dst_valid = 1'b0;
+    xbar_dst_sop   = 1'b0;
+    xbar_dst_eop   = 1'b0;
+    xbar_dst_hdr   = {4{32'($urandom)}};
+    xbar_dst_data  = {8{32'($urandom)}};
     if (ch_item < 0) begin
       if ($urandom_range(0, 99) < p_gap) begin
         return;
       end
-      ch_item = pick_packet();
+      ch_item = pick_direct();
       if (ch_item < 0) begin
         return;
       end
-      ch_beat   = 0;
-      ch_retire = it_retire[ch_item];
-      ch_beats  = ch_retire ? 1 : beats_of(ch_item);
+      ch_beat  = 0;
+      ch_beats = beats_of(ch_item);
     end else if (ch_pause > 0) begin
       ch_pause--;
       return;
@@ -483,30 +488,70 @@ module egress_tb;
       return;
     end
     id = ch_item;
-    xbar_dst_valid   = 1'b1;
-    xbar_dst_sop     = ch_beat == 0;
-    xbar_dst_eop     = ch_beat == ch_beats - 1;
-    xbar_dst_src     = 3'(it_src[id]);
-    xbar_dst_return  = it_redirect[id] | it_untracked[id];
-    xbar_dst_tracked = it_redirect[id];
-    xbar_dst_retire  = ch_retire;
-    xbar_dst_tag     = 8'(it_tag[id]);
+    xbar_dst_valid = 1'b1;
+    xbar_dst_sop   = ch_beat == 0;
+    xbar_dst_eop   = ch_beat == ch_beats - 1;
+    xbar_dst_src   = 3'(it_src[id]);
     if (ch_beat == 0) begin
       xbar_dst_hdr    = it_hdr[id];
       it_sent_cyc[id] = cyc;
-      // a retire notice settles its entry, and no later write waits for it
-      it_sent[id] = 1'b1;
-      if (ch_retire) begin
-        retired++;
-      end
+      it_sent[id]     = 1'b1;
     end
-    if (!ch_retire && it_len[id] != 0) begin
+    if (it_len[id] != 0) begin
       xbar_dst_data = pattern(id, ch_beat);
     end
     ch_beat++;
     if (ch_beat == ch_beats) begin
       ch_item = -1;
     end
+  endtask
+
+  task automatic drive_return();
+    int id;
+    xbar_ret_valid = 1'b0;
+    xbar_ret_sop   = 1'b0;
+    xbar_ret_hdr   = {4{32'($urandom)}};
+    xbar_ret_data  = {8{32'($urandom)}};
+    if (rch_item < 0) begin
+      if ($urandom_range(0, 99) < p_gap) begin
+        return;
+      end
+      rch_item = pick_return();
+      if (rch_item < 0) begin
+        return;
+      end
+      rch_beat   = 0;
+      rch_retire = it_retire[rch_item];
+      rch_beats  = rch_retire ? 1 : beats_of(rch_item);
+    end
+    id = rch_item;
+    xbar_ret_valid   = 1'b1;
+    xbar_ret_sop     = rch_beat == 0;
+    xbar_ret_src     = 3'(it_src[id]);
+    xbar_ret_tracked = it_redirect[id];
+    xbar_ret_retire  = rch_retire;
+    xbar_ret_tag     = 8'(it_tag[id]);
+    if (rch_beat == 0) begin
+      xbar_ret_hdr    = it_hdr[id];
+      it_sent_cyc[id] = cyc;
+      // a retire notice settles its entry, and no later write waits for it
+      it_sent[id] = 1'b1;
+      if (rch_retire) begin
+        retired++;
+      end
+    end
+    if (!rch_retire && it_len[id] != 0) begin
+      xbar_ret_data = pattern(id, rch_beat);
+    end
+    rch_beat++;
+    if (rch_beat == rch_beats) begin
+      rch_item = -1;
+    end
+  endtask
+
+  task automatic drive_channel();
+    drive_direct();
+    drive_return();
   endtask
 
   // ---------------------------------------------------------------- one cycle
@@ -578,7 +623,7 @@ module egress_tb;
   endtask
 
   function automatic bit all_settled();
-    if (ch_item >= 0 || out_item >= 0 || return_pool.size() != 0) begin
+    if (ch_item >= 0 || rch_item >= 0 || out_item >= 0 || return_pool.size() != 0) begin
       return 1'b0;
     end
     for (int s = 0; s < NUM_PORTS; s++) begin
@@ -920,6 +965,7 @@ module egress_tb;
     retired        = 0;
     ch_item        = -1;
     ch_pause       = 0;
+    rch_item       = -1;
     out_item       = -1;
     prev_valid     = 1'b0;
     prev_ready     = 1'b1;
@@ -960,10 +1006,14 @@ module egress_tb;
     xbar_dst_hdr     = '0;
     xbar_dst_data    = '0;
     xbar_dst_src     = '0;
-    xbar_dst_return  = '0;
-    xbar_dst_tracked = '0;
-    xbar_dst_retire  = '0;
-    xbar_dst_tag     = '0;
+    xbar_ret_valid   = 1'b0;
+    xbar_ret_sop     = '0;
+    xbar_ret_hdr     = '0;
+    xbar_ret_data    = '0;
+    xbar_ret_src     = '0;
+    xbar_ret_tracked = '0;
+    xbar_ret_retire  = '0;
+    xbar_ret_tag     = '0;
     cyc            = 0;
     cov_bypass     = 0;
     cov_fallback   = 0;

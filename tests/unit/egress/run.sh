@@ -9,7 +9,7 @@ build="$root/build/unit_egress"
 mkdir -p "$build"
 cd "$root"
 
-rtl="rtl/acs_pkg.sv rtl/acs_buf_128x256.sv models/fakeregfile_64x64.v"
+rtl="rtl/acs_pkg.sv rtl/acs_hold_buffer.sv models/fakeregfile_64x64.v"
 rtl="$rtl $(echo rtl/acs_egress*.sv rtl/acs_seq*.sv)"
 
 # lint

@@ -57,10 +57,6 @@ module acs_port
   input  logic [HDR_W-1:0]     xbar_dst_hdr,
   input  logic [FLIT_W-1:0]    xbar_dst_data,
   input  logic [2:0]           xbar_dst_src,
-  input  logic                 xbar_dst_return,
-  input  logic                 xbar_dst_tracked,
-  input  logic                 xbar_dst_retire,
-  input  logic [TAG_W-1:0]     xbar_dst_tag,
   output logic                 xbar_dst_entry_free,
   output logic [2:0]           xbar_dst_entry_src,
   output logic                 xbar_dst_entry_vc,
@@ -69,6 +65,14 @@ module acs_port
   output logic                 xbar_dst_untracked_free,
   output logic                 xbar_dst_untracked_empty,
   output logic [NUM_PORTS-1:0] xbar_dst_stream_empty,
+  input  logic                 xbar_ret_valid,
+  input  logic                 xbar_ret_sop,
+  input  logic [HDR_W-1:0]     xbar_ret_hdr,
+  input  logic [FLIT_W-1:0]    xbar_ret_data,
+  input  logic [2:0]           xbar_ret_src,
+  input  logic                 xbar_ret_tracked,
+  input  logic                 xbar_ret_retire,
+  input  logic [TAG_W-1:0]     xbar_ret_tag,
   output logic                 up_valid,
   output logic                 up_sop,
   output logic                 up_eop,
@@ -102,6 +106,7 @@ module acs_port
   int        next_tag;
   int        beat_no;
   int        untracked_held;
+  int        ret_left;
   int        errors;
   bit        auto_free         = 1'b1;
   bit        auto_slots        = 1'b1;
@@ -184,6 +189,7 @@ module acs_port
       credits                  = REQ_QUEUE_DEPTH;
       beat_no                  = 0;
       untracked_held           = 0;
+      ret_left                 = 0;
       xbar_src_req_valid       <= 1'b0;
       xbar_src_req_kind        <= '0;
       xbar_src_req_np          <= 1'b0;
@@ -245,10 +251,11 @@ module acs_port
       if (xbar_dst_valid) begin
         rx_t x;
         x.src     = xbar_dst_src;
-        x.ret     = xbar_dst_return;
-        x.tracked = xbar_dst_tracked;
-        x.retire  = xbar_dst_retire;
-        x.tag     = xbar_dst_tag;
+        x.ret     = 1'b0;
+        x.tracked = 1'b0;
+        x.retire  = 1'b0;
+        // The model's beats carry their tag in bits [247:240].
+        x.tag     = xbar_dst_data[FLIT_W-9 -: TAG_W];
         x.sop     = xbar_dst_sop;
         x.eop     = xbar_dst_eop;
         x.hdr     = xbar_dst_hdr;
@@ -262,6 +269,32 @@ module acs_port
           schedule_frees(x);
         end else if (x.eop && auto_slots && !x.ret) begin
           queue_free(1, x.src, 1'b0, 1'b0, 4);
+        end
+      end
+      // The return lane carries no last-beat mark: an item is one beat when
+      // it is a retire notice or has no data, else its length in beats.
+      if (xbar_ret_valid) begin
+        rx_t x;
+        if (xbar_ret_sop) begin
+          ret_left = (xbar_ret_retire || xbar_ret_hdr[3:0] == '0) ? 1 : int'(xbar_ret_hdr[3:0]);
+        end
+        x.src     = xbar_ret_src;
+        x.ret     = 1'b1;
+        x.tracked = xbar_ret_tracked;
+        x.retire  = xbar_ret_retire;
+        x.tag     = xbar_ret_tag;
+        x.sop     = xbar_ret_sop;
+        x.eop     = ret_left == 1;
+        x.hdr     = xbar_ret_hdr;
+        x.data    = xbar_ret_data;
+        x.edge_no = now - 1;
+        ret_left--;
+        rx_log.push_back(x);
+        if (x.sop && !x.tracked) begin
+          untracked_held++;
+        end
+        if (x.eop && auto_free) begin
+          schedule_frees(x);
         end
       end
 

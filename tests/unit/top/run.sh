@@ -23,8 +23,8 @@ rtl=(
   acs_xbar_out.sv
   acs_xbar.sv
   acs_ret_credit.sv
-  acs_ret_fifo.sv
   acs_ret.sv
+  acs_ret_bus.sv
   acs_ret_fence.sv
   acs_up.sv
   acs_top_status.sv

@@ -73,7 +73,6 @@ module tb_acs_top;
   logic [2:0]                            hb_ret_src = '0;
   logic [TAG_W-1:0]                      hb_ret_tag = '0;
   logic [EPOCH_W-1:0]                    hb_ret_epoch = '0;
-  logic                                  hb_ret_fifo_credit;
   logic [NUM_PORTS-1:0]                  hb_ret_credit;
   logic                                  pt_in_valid = 1'b0;
   logic [PT_W-1:0]                       pt_in_data = '0;
@@ -130,10 +129,8 @@ module tb_acs_top;
   // ---------------------------------------------------------------- host bridge
   int     up_owed  [NUM_PORTS];
   bit     up_auto  [NUM_PORTS] = '{default: 1'b1};
-  int     fifo_credits;
   int     untracked_credits [NUM_PORTS];
   int     credits_in_reset = 0;
-  int     fifo_credit_pulses = 0;
   bit     hb_ready_q = 1'b0;
   up_t    up_log[$];
   ret_t   ret_q[$];
@@ -145,27 +142,21 @@ module tb_acs_top;
   always @(posedge clk) begin
     longint now;
     now = edges + 1;
-    if (!hb_ready && (hb_ret_fifo_credit || hb_ret_credit != '0)) begin
+    if (!hb_ready && hb_ret_credit != '0) begin
       credits_in_reset++;
     end
     if (hb_ready && !hb_ready_q) begin
-      fifo_credits = RET_FIFO_DEPTH;
       for (int e = 0; e < NUM_PORTS; e++) begin
         untracked_credits[e] = HOLD_RESERVE;
         up_owed[e]           = UP_CREDITS;
       end
     end
     if (!hb_ready) begin
-      fifo_credits = 0;
       ret_busy     = 1'b0;
       for (int e = 0; e < NUM_PORTS; e++) begin
         untracked_credits[e] = 0;
         up_owed[e]           = 0;
       end
-    end
-    if (hb_ret_fifo_credit) begin
-      fifo_credits++;
-      fifo_credit_pulses++;
     end
     for (int e = 0; e < NUM_PORTS; e++) begin
       if (hb_ret_credit[e]) begin
@@ -214,7 +205,8 @@ module tb_acs_top;
         end
       end
     end
-    if (hb_ready && ret_busy && fifo_credits > 0) begin
+    // The beats of an item go on consecutive cycles.
+    if (hb_ready && ret_busy) begin
       hb_ret_valid   <= 1'b1;
       hb_ret_sop     <= ret_beat == 0;
       hb_ret_eop     <= ret_beat == ret_cur.beats - 1;
@@ -227,7 +219,6 @@ module tb_acs_top;
       hb_ret_src     <= ret_cur.src;
       hb_ret_tag     <= ret_cur.tag;
       hb_ret_epoch   <= ret_cur.epoch;
-      fifo_credits--;
       ret_beat++;
       if (ret_beat == ret_cur.beats) begin
         ret_busy = 1'b0;
@@ -460,7 +451,6 @@ module tb_acs_top;
     .hb_ret_src         (hb_ret_src),
     .hb_ret_tag         (hb_ret_tag),
     .hb_ret_epoch       (hb_ret_epoch),
-    .hb_ret_fifo_credit (hb_ret_fifo_credit),
     .hb_ret_credit      (hb_ret_credit),
     .pt_in_valid        (pt_in_valid),
     .pt_in_data         (pt_in_data),
@@ -788,6 +778,7 @@ module tb_acs_top;
     r.beats   = beats;
     r.epoch   = epoch;
     r.hdr     = {$urandom(), $urandom(), $urandom(), $urandom()};
+    r.hdr[3:0] = 4'(beats);
     for (int b = 0; b < 8; b++) begin
       r.data[b] = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
     end
@@ -865,26 +856,31 @@ module tb_acs_top;
     check(early_note == 0, $sformatf("%s: %0d packets without a notice two cycles ahead", what, early_note));
   endtask
 
-  // A packet leaves whole: after a first beat, the next beats at the egress
-  // are its own, in consecutive cycles.
+  // A packet leaves whole: after a first beat, the next beats on the same
+  // lane of the egress are its own, in consecutive cycles.
   task automatic check_whole(input string what);
     int bad;
     bad = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      bit  open;
-      rx_t last;
-      open = 1'b0;
-      for (int k = 0; k < n_rx(p); k++) begin
-        rx_t x;
-        x = rx_at(p, k);
-        if (open && (x.sop || x.src != last.src || x.ret != last.ret || x.tag != last.tag || x.edge_no != last.edge_no + 1)) begin
-          bad++;
+      for (int lane = 0; lane < 2; lane++) begin
+        bit  open;
+        rx_t last;
+        open = 1'b0;
+        for (int k = 0; k < n_rx(p); k++) begin
+          rx_t x;
+          x = rx_at(p, k);
+          if (x.ret != 1'(lane)) begin
+            continue;
+          end
+          if (open && (x.sop || x.src != last.src || x.tag != last.tag || x.edge_no != last.edge_no + 1)) begin
+            bad++;
+          end
+          if (!open && !x.sop) begin
+            bad++;
+          end
+          open = !x.eop;
+          last = x;
         end
-        if (!open && !x.sop) begin
-          bad++;
-        end
-        open = !x.eop;
-        last = x;
       end
     end
     check(bad == 0, $sformatf("%s: %0d beats break a packet at an egress", what, bad));
@@ -1157,8 +1153,7 @@ module tb_acs_top;
     ret_t             item_a;
     ret_t             item_b;
     ret_t             item_c;
-    int               pulses_before;
-    int               start_credits;
+    int               lane_beats;
     int               beats;
     clear_all();
 
@@ -1171,7 +1166,6 @@ module tb_acs_top;
     check(n_note(2) == 1 && note_at(2, 0).redirect && note_at(2, 0).vc, "returns: redirect notice at egress 2");
     check(n_rx(1) == 0 && n_rx(2) == 0, "returns: no crossbar data for a redirect");
 
-    start_credits = fifo_credits;
     item_a = make_ret(3'd1, 3'd4, tag_a, 1'b1, 1'b0, 1'b0, 2, hb_epoch);
     foreach (up_log[j]) begin
       if (up_log[j].port == 4 && up_log[j].sop) begin
@@ -1188,14 +1182,14 @@ module tb_acs_top;
     check(returns_at(2, 3'd5, tag_b, 1'b1, 1'b1, item_b.hdr, item_b.data[0]) == 1, "returns: retire notice at egress 2");
     check(returns_at(0, 3'd0, 8'h5a, 1'b0, 1'b0, item_c.hdr, item_c.data[0]) == 1, "returns: untracked item at egress 0");
     check(return_beats_total() == 4, $sformatf("returns: %0d return beats delivered, want 4", return_beats_total()));
-    check(fifo_credits == start_credits, "returns: every FIFO credit came back");
     check(untracked_credits[0] == HOLD_RESERVE, "returns: untracked credit of egress 0 came back on hb_ret_credit");
     check_whole("returns");
 
-    // a burst that fills the FIFO, to every egress
+    // a burst of back-to-back items to every egress, each beat two cycles
+    // after the return pins
     clear_all();
-    pulses_before = fifo_credit_pulses;
-    beats  = 0;
+    lane_beats = 0;
+    beats      = 0;
     for (int k = 0; k < 24; k++) begin
       ret_t x;
       x = make_ret(3'(k % NUM_PORTS), 3'((k + 1) % NUM_PORTS), 8'(k), 1'b0, 1'b0, 1'b0, (k % 3) + 1, hb_epoch);
@@ -1204,20 +1198,29 @@ module tb_acs_top;
     end
     wait_quiet(2000);
     check(return_beats_total() == beats, $sformatf("returns: burst delivered %0d of %0d beats", return_beats_total(), beats));
-    check(fifo_credit_pulses - pulses_before == beats, "returns: one FIFO credit per burst beat");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < n_rx(p); k++) begin
+        if (rx_at(p, k).ret) begin
+          lane_beats++;
+        end
+      end
+    end
+    check(lane_beats == beats, "returns: every burst beat on the return lane of its egress");
     check_whole("returns burst");
   endtask
 
-  // At a packet boundary a waiting return goes ahead of a waiting source.
-  task automatic test_return_first();
+  // A return and a direct packet reach one egress in the same cycles: the
+  // return lane books nothing, so the return keeps its two cycles from the
+  // return pins and the direct packet its three through the crossbar.
+  task automatic test_return_beside();
     logic [TAG_W-1:0] tag_long;
-    logic [TAG_W-1:0] tag_short;
     ret_t             item;
-    int               order;
     int               n;
+    longint           first_direct;
+    longint           first_return;
     clear_all();
     ret_pause = 1'b1;
-    item = make_ret(3'd3, 3'd2, 8'h44, 1'b0, 1'b0, 1'b0, 1, hb_epoch);
+    item = make_ret(3'd3, 3'd2, 8'h44, 1'b0, 1'b0, 1'b0, 4, hb_epoch);
     ret_q.push_back(item);
     req(0, REQ_DIRECT, 1'b0, 3'd3, 1'b0, 4'd8, tag_long);
     n = 0;
@@ -1225,19 +1228,27 @@ module tb_acs_top;
       @(posedge clk);
       n++;
     end
-    req(1, REQ_DIRECT, 1'b0, 3'd3, 1'b0, 4'd1, tag_short);
+    wait_cycles(2);
     ret_pause = 1'b0;
     wait_quiet(300);
-    order = 0;
+    first_direct = -1;
+    first_return = -1;
     for (int k = 0; k < n_rx(3); k++) begin
       rx_t x;
       x = rx_at(3, k);
-      if (x.sop) begin
-        order = order * 10 + (x.ret ? 9 : int'(x.src) + 1);
+      if (x.sop && !x.ret) begin
+        first_direct = x.edge_no;
+      end
+      if (x.sop && x.ret) begin
+        first_return = x.edge_no;
       end
     end
-    check(order == 192, $sformatf("return first: egress 3 took packets in order %0d, want source 0, return, source 1", order));
-    check_whole("return first");
+    check(first_direct >= 0 && first_return >= 0, "return beside: both packets reached egress 3");
+    check(first_return <= first_direct + 4 && first_return + 4 >= first_direct,
+          $sformatf("return beside: return at edge %0d, direct at %0d, expected them together", first_return, first_direct));
+    check(returns_at(3, 3'd2, 8'h44, 1'b0, 1'b0, item.hdr, item.data[0]) == 1, "return beside: return delivered whole");
+    check_direct("return beside");
+    check_whole("return beside");
   endtask
 
   task automatic test_fence();
@@ -1249,11 +1260,10 @@ module tb_acs_top;
     wait_quiet(100);
     check_upstream("fence");
     check(up_log.size() == 1 && up_log[0].fence, "fence: fence beat on hb_up5");
-    credits_before = fifo_credits;
+    credits_before = return_beats_total();
     ret_q.push_back(make_ret(3'd0, 3'd5, tag, 1'b0, 1'b0, 1'b1, 1, hb_epoch));
     wait_cycles(60);
     check(n_fence(5) == 0, "fence: not done while egress 2 holds an entry of source 5");
-    check(fifo_credits == credits_before, "fence: its FIFO credit came back");
     check(return_beats_total() == 0, "fence: no egress sees the fence");
     set_mode(2, 1'b1, 1'b1, 1'b1, '1, 1'b1);
     wait_cycles(30);
@@ -1330,7 +1340,6 @@ module tb_acs_top;
     wait_quiet(400);
     check(returns_at(3, 3'd1, 8'h77, 1'b0, 1'b0, stale.hdr, stale.data[0]) == 0, "core reset: stale return dropped");
     check(returns_at(3, 3'd1, 8'h78, 1'b0, 1'b0, fresh.hdr, fresh.data[0]) == 1, "core reset: fresh return delivered");
-    check(fifo_credits == RET_FIFO_DEPTH, $sformatf("core reset: %0d FIFO credits after the drop", fifo_credits));
     check(untracked_credits[3] == HOLD_RESERVE, "core reset: egress credit of the dropped item came back");
     check_direct("after core reset");
     check(int'(pt_bad) == pt_bad_before, "core reset: pass-through kept its two cycles");
@@ -1407,7 +1416,7 @@ module tb_acs_top;
     test_upstream_credits();
     test_source_channel();
     test_returns();
-    test_return_first();
+    test_return_beside();
     test_fence();
     test_ring_round_trip();
     test_core_reset();
