@@ -1,18 +1,22 @@
 -- ============================================================================
--- pipeline.m : egress sequencer pipeline, one cycle a rule
+-- pipeline.m : egress sequencer pipeline with its return lane
 -- ============================================================================
 
 const
   NREQ           : 3;        -- writes of one stream over the whole run
   MAXF           : 2;        -- beats of the longest write
-  POSTED         : 2;        -- posted entry credits of the stream
-  POOL           : 2;        -- pool hold slots
-  FIFO_DEPTH     : 2;        -- return FIFO, in items
+  POSTED         : 3;        -- posted entry credits of the stream
+  POOL           : 3;        -- pool hold slots
   NOTE_LEAD      : 2;        -- notice at the pin ahead of the first beat
+  RET_LEAD       : 1;        -- return bus stages ahead of the egress
   CREDIT_DELAY   : 2;        -- free pulse at the pin to allocator counter
 
   -- Hazards under test. False is the pipeline as specified.
   READ_SAME_EDGE : false;    -- read a beat at the edge that writes it
+  BANK_BY_BEAT   : false;    -- bank from the beat index alone, no phase kept
+  PEER_BLIND     : false;    -- a peer first beat ignores the return lane
+  HOST_PAUSE     : false;    -- a return may pause between its beats
+  ALLOW_GAP      : false;    -- a packet may pause on rp_tx
 
 type
   item_t  : 0..NREQ-1;
@@ -21,6 +25,7 @@ type
   len_t   : 1..MAXF;
   fill_t  : 0..MAXF;
   slot_t  : 0..POOL-1;
+  bank_t  : 0..1;
 
   kind_t  : enum { DW, RW };
   class_t : enum { C_DIRECT, C_RETURN, C_RETIRE };
@@ -43,13 +48,9 @@ type
     item  : item_t;
   end;
 
-  ret_t : record
-    item   : item_t;
-    retire : boolean;
-  end;
-
 var
-  -- the stream's requests, fixed at the start
+  -- the stream's requests, chosen before the first edge
+  chosen      : count_t;
   kind        : array [item_t] of kind_t;
   len         : array [item_t] of len_t;
 
@@ -58,27 +59,33 @@ var
   entry_cred  : 0..POSTED;
   slot_cred   : 0..POOL;
   src_busy    : fill_t;
-  push_class  : class_t;
   push_item   : item_t;
   push_beat   : beat_t;
   push_left   : fill_t;
-  fifo        : array [0..FIFO_DEPTH-1] of ret_t;
-  fifo_count  : 0..FIFO_DEPTH;
-  upstream    : array [item_t] of boolean;
 
-  -- notices and crossbar stages toward the egress
+  -- host bridge
+  upstream    : array [item_t] of boolean;
+  host_item   : item_t;
+  host_beat   : beat_t;
+  host_left   : fill_t;
+
+  -- notices, crossbar stages and return bus toward the egress
   note_pin    : note_t;
   note_in     : note_t;
   stage       : array [0..NOTE_LEAD] of flit_t;
+  ret_stage   : array [0..RET_LEAD-1] of flit_t;
 
   -- egress
   e1          : flit_t;
+  r1          : flit_t;
+  waiting     : flit_t;
   ent_valid   : array [item_t] of boolean;
   ent_slot    : array [item_t] of slot_t;
   ent_written : array [item_t] of fill_t;
   ent_started : array [item_t] of boolean;
   owner       : array [slot_t] of item_t;
   owned       : array [slot_t] of boolean;
+  phase       : array [slot_t] of bank_t;
   sram        : array [slot_t] of array [beat_t] of data_t;
   cur_valid   : boolean;
   cur_item    : item_t;
@@ -115,6 +122,21 @@ begin
   undefine n.item;
 end;
 
+function carries_data(f : flit_t) : boolean;
+begin
+  return f.valid & f.class != C_RETIRE;
+end;
+
+function first_beat(f : flit_t) : boolean;
+begin
+  return carries_data(f) & f.beat = 0;
+end;
+
+function carries(f : flit_t; i : item_t; b : beat_t) : boolean;
+begin
+  return carries_data(f) & f.item = i & f.beat = b;
+end;
+
 -- oldest open entry that has not started at the output
 function head_item() : count_t;
 var
@@ -129,6 +151,14 @@ begin
   return h;
 end;
 
+function bank_of(s : slot_t; b : beat_t) : bank_t;
+begin
+  if BANK_BY_BEAT then
+    return b % 2;
+  end;
+  return (phase[s] + b) % 2;
+end;
+
 procedure free_entry(i : item_t);
 var
   s : slot_t;
@@ -136,6 +166,7 @@ begin
   s := ent_slot[i];
   owned[s] := false;
   undefine owner[s];
+  undefine phase[s];
   undefine sram[s];
   ent_valid[i] := false;
   undefine ent_slot[i];
@@ -161,85 +192,111 @@ begin
   f.beat := sram[s][b].beat;
 end;
 
-function readable(i : item_t; b : beat_t) : boolean;
+procedure write_beat(f : flit_t);
+var
+  s : slot_t;
 begin
-  if ent_written[i] > b then
-    return true;
-  end;
-  return READ_SAME_EDGE & e1.valid & e1.class != C_RETIRE & e1.item = i & e1.beat = b;
+  assert ent_valid[f.item] "beat with no tracker entry";
+  s := ent_slot[f.item];
+  assert owned[s] & owner[s] = f.item "beat written to a slot it does not own";
+  assert isundefined(sram[s][f.beat].item) "hold buffer word overwritten";
+  sram[s][f.beat].item := f.item;
+  sram[s][f.beat].beat := f.beat;
+  ent_written[f.item] := ent_written[f.item] + 1;
 end;
 
 -- ---------------------------------------------------------------- start
 
-ruleset k0 : kind_t; k1 : kind_t; k2 : kind_t; l0 : len_t; l1 : len_t; l2 : len_t do
-  startstate "stream of three writes"
+startstate "empty unit"
+begin
+  chosen := 0;
+  undefine kind;
+  undefine len;
+
+  next_req := 0;
+  entry_cred := POSTED;
+  slot_cred := POOL;
+  src_busy := 0;
+  undefine push_item;
+  undefine push_beat;
+  push_left := 0;
+
+  for i : item_t do
+    upstream[i] := false;
+    ent_valid[i] := false;
+    ent_written[i] := 0;
+    ent_started[i] := false;
+    done[i] := D_OPEN;
+  end;
+  undefine host_item;
+  undefine host_beat;
+  host_left := 0;
+  undefine ent_slot;
+
+  clear_note(note_pin);
+  clear_note(note_in);
+  for j : 0..NOTE_LEAD do
+    clear_flit(stage[j]);
+  end;
+  for j : 0..RET_LEAD-1 do
+    clear_flit(ret_stage[j]);
+  end;
+  clear_flit(e1);
+  clear_flit(r1);
+  clear_flit(waiting);
+  clear_flit(e2);
+  clear_flit(e3);
+
+  for s : slot_t do
+    owned[s] := false;
+  end;
+  undefine owner;
+  undefine phase;
+  undefine sram;
+  cur_valid := false;
+  undefine cur_item;
+  undefine cur_beat;
+  bypass := false;
+
+  pend_entry := 0;
+  pend_slot := 0;
+  for j : 0..CREDIT_DELAY-1 do
+    entry_line[j] := false;
+    slot_line[j] := false;
+  end;
+
+  out_valid := false;
+  undefine out_item;
+  undefine out_beat;
+end;
+
+-- The kind and length of every write are fixed before the first edge.
+ruleset k : kind_t; l : len_t do
+  rule "choose next write"
+    chosen < NREQ
+  ==>
   begin
-    kind[0] := k0;
-    kind[1] := k1;
-    kind[2] := k2;
-    len[0] := l0;
-    len[1] := l1;
-    len[2] := l2;
-
-    next_req := 0;
-    entry_cred := POSTED;
-    slot_cred := POOL;
-    src_busy := 0;
-    undefine push_class;
-    undefine push_item;
-    undefine push_beat;
-    push_left := 0;
-    undefine fifo;
-    fifo_count := 0;
-    for i : item_t do
-      upstream[i] := false;
-      ent_valid[i] := false;
-      ent_written[i] := 0;
-      ent_started[i] := false;
-      done[i] := D_OPEN;
-    end;
-    undefine ent_slot;
-
-    clear_note(note_pin);
-    clear_note(note_in);
-    for j : 0..NOTE_LEAD do
-      clear_flit(stage[j]);
-    end;
-    clear_flit(e1);
-    clear_flit(e2);
-    clear_flit(e3);
-
-    for s : slot_t do
-      owned[s] := false;
-    end;
-    undefine owner;
-    undefine sram;
-    cur_valid := false;
-    undefine cur_item;
-    undefine cur_beat;
-    bypass := false;
-
-    pend_entry := 0;
-    pend_slot := 0;
-    for j : 0..CREDIT_DELAY-1 do
-      entry_line[j] := false;
-      slot_line[j] := false;
-    end;
-
-    out_valid := false;
-    undefine out_item;
-    undefine out_beat;
+    kind[chosen] := k;
+    len[chosen] := l;
+    chosen := chosen + 1;
   end;
 end;
 
 -- ---------------------------------------------------------------- one cycle
 
 -- ready: rp_tx_ready. offer: the source offers its oldest request (other
--- traffic may hold it back). host: the redirected write that the host bridge
--- returns in this cycle (NREQ for none), retire: as a retire notice.
-ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean do
+-- traffic may hold it back). host: the redirected write whose return the host
+-- bridge starts in this cycle (NREQ for none), retire: as a retire notice.
+-- pause: the host bridge holds back the next beat of a return. pick: the bank
+-- of a first beat where the phase rule leaves it free.
+ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
+        pause : boolean; pick : bank_t do
   rule "clock edge"
-    host = NREQ -> !retire
+    chosen = NREQ &
+    (host = NREQ -> !retire) &
+    (pause -> (HOST_PAUSE & host_left > 0)) &
+    (host != NREQ -> (host_left = 0 & upstream[host])) &
+    (pick = 1 -> (first_beat(e1) | first_beat(r1)))
   ==>
   var
     accepted  : boolean;
@@ -249,10 +306,14 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean do
     h         : count_t;
     s         : slot_t;
     found     : boolean;
-    booked    : boolean;
-    pushing   : boolean;
-    granted   : boolean;
     i         : item_t;
+    peer      : boolean;
+    ret       : boolean;
+    peer_bank : bank_t;
+    ret_bank  : bank_t;
+    wait_bank : bank_t;
+    busy      : array [bank_t] of boolean;
+    ret_waits : boolean;
   begin
     -- credit loop to the allocator
     if entry_line[CREDIT_DELAY-1] then
@@ -311,24 +372,82 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean do
       e3 := e2;
     end;
 
+    -- bank of each write at this edge
+    peer := carries_data(e1);
+    ret := carries_data(r1);
+    undefine peer_bank;
+    undefine ret_bank;
+    undefine wait_bank;
+    if waiting.valid then
+      wait_bank := bank_of(ent_slot[waiting.item], waiting.beat);
+    end;
+
+    if peer then
+      assert ent_valid[e1.item] "beat with no tracker entry";
+      s := ent_slot[e1.item];
+      if e1.beat = 0 & !BANK_BY_BEAT then
+        if waiting.valid then
+          phase[s] := 1 - wait_bank;
+        elsif ret & r1.beat != 0 & !PEER_BLIND then
+          phase[s] := 1 - bank_of(ent_slot[r1.item], r1.beat);
+        else
+          phase[s] := pick;
+        end;
+      end;
+      peer_bank := bank_of(s, e1.beat);
+    end;
+
+    if ret then
+      assert ent_valid[r1.item] "beat with no tracker entry";
+      s := ent_slot[r1.item];
+      if r1.beat = 0 & !BANK_BY_BEAT then
+        if waiting.valid then
+          phase[s] := 1 - wait_bank;
+        elsif peer then
+          phase[s] := 1 - peer_bank;
+        else
+          phase[s] := pick;
+        end;
+      end;
+      ret_bank := bank_of(s, r1.beat);
+    end;
+
+    -- one write a bank: the peer lane first, since the crossbar never stalls,
+    -- then the waiting return beat, then the return lane
+    for b : bank_t do
+      busy[b] := false;
+    end;
+    if peer then
+      busy[peer_bank] := true;
+    end;
+    if waiting.valid then
+      assert !busy[wait_bank] "waiting return beat blocked again, beat lost";
+      busy[wait_bank] := true;
+    end;
+    ret_waits := ret & busy[ret_bank];
+
     -- merge select into E2
     clear_flit(next_e2);
     if e2_free then
       if cur_valid then
         if bypass & e1.valid & e1.class = C_DIRECT & e1.item = cur_item & e1.beat = cur_beat then
           next_e2 := e1;
-        elsif readable(cur_item, cur_beat) then
+        elsif !isundefined(sram[ent_slot[cur_item]][cur_beat].item) then
           take_sram(cur_item, cur_beat, next_e2);
+        elsif READ_SAME_EDGE &
+              (carries(e1, cur_item, cur_beat) | carries(waiting, cur_item, cur_beat) |
+               (!ret_waits & carries(r1, cur_item, cur_beat))) then
+          take_sram(cur_item, cur_beat, next_e2);
+        elsif !ALLOW_GAP then
+          error "gap inside a packet at the output";
         end;
-        if next_e2.valid then
-          if cur_beat = len[cur_item] - 1 then
-            cur_valid := false;
-            undefine cur_item;
-            undefine cur_beat;
-            bypass := false;
-          else
-            cur_beat := cur_beat + 1;
-          end;
+        if next_e2.valid & cur_beat = len[cur_item] - 1 then
+          cur_valid := false;
+          undefine cur_item;
+          undefine cur_beat;
+          bypass := false;
+        elsif next_e2.valid then
+          cur_beat := cur_beat + 1;
         end;
       else
         h := head_item();
@@ -337,7 +456,10 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean do
           if kind[h] = DW & e1.valid & e1.class = C_DIRECT & e1.item = h & e1.beat = 0 then
             next_e2 := e1;
             bypass := true;
-          elsif readable(h, 0) then
+          elsif !isundefined(sram[ent_slot[h]][0].item) |
+                (READ_SAME_EDGE &
+                 (carries(e1, h, 0) | carries(waiting, h, 0) |
+                  (!ret_waits & carries(r1, h, 0)))) then
             take_sram(h, 0, next_e2);
             bypass := false;
           end;
@@ -356,24 +478,30 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean do
       e2 := next_e2;
     end;
 
-    -- input register E1 writes the hold buffer or retires its entry
-    if e1.valid then
-      i := e1.item;
-      assert ent_valid[i] "beat with no tracker entry";
-      if e1.class = C_RETIRE then
-        assert kind[i] = RW & ent_written[i] = 0 "retire notice for a written entry";
-        done[i] := D_RETIRED;
-        free_entry(i);
+    -- hold buffer writes, and a retire notice frees its entry
+    if peer then
+      write_beat(e1);
+    end;
+    if waiting.valid then
+      write_beat(waiting);
+    end;
+    clear_flit(waiting);
+    if ret then
+      if ret_waits then
+        waiting := r1;
       else
-        s := ent_slot[i];
-        assert owned[s] & owner[s] = i "beat written to a slot it does not own";
-        sram[s][e1.beat].item := i;
-        sram[s][e1.beat].beat := e1.beat;
-        ent_written[i] := ent_written[i] + 1;
+        write_beat(r1);
       end;
     end;
+    if r1.valid & r1.class = C_RETIRE then
+      i := r1.item;
+      assert ent_valid[i] "retire notice with no tracker entry";
+      assert kind[i] = RW & ent_written[i] = 0 "retire notice for a written entry";
+      done[i] := D_RETIRED;
+      free_entry(i);
+    end;
 
-    -- crossbar stages
+    -- crossbar stages and return bus
     e1 := stage[NOTE_LEAD];
     for j := NOTE_LEAD to 0 by -1 do
       if j > 0 then
@@ -381,6 +509,13 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean do
       end;
     end;
     clear_flit(stage[0]);
+    r1 := ret_stage[RET_LEAD-1];
+    for j := RET_LEAD-1 to 0 by -1 do
+      if j > 0 then
+        ret_stage[j] := ret_stage[j-1];
+      end;
+    end;
+    clear_flit(ret_stage[0]);
 
     -- tracker entry from the registered notice
     if note_in.valid then
@@ -402,58 +537,25 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean do
     note_in := note_pin;
     clear_note(note_pin);
 
-    -- allocator: beats of the booked packet, then a new booking
-    booked := false;
-    granted := false;
-    pushing := push_left > 0;
-    if pushing then
+    -- allocator: beats of the granted direct packet, then a new grant
+    if push_left > 0 then
       stage[0].valid := true;
-      stage[0].class := push_class;
+      stage[0].class := C_DIRECT;
       stage[0].item := push_item;
       stage[0].beat := push_beat;
       push_left := push_left - 1;
       if push_left > 0 then
         push_beat := push_beat + 1;
       else
-        undefine push_class;
         undefine push_item;
         undefine push_beat;
-      end;
-    else
-      -- a waiting return comes first at a packet boundary
-      if fifo_count > 0 then
-        booked := true;
-        i := fifo[0].item;
-        stage[0].valid := true;
-        stage[0].item := i;
-        stage[0].beat := 0;
-        if fifo[0].retire then
-          stage[0].class := C_RETIRE;
-        else
-          stage[0].class := C_RETURN;
-          if len[i] > 1 then
-            push_class := C_RETURN;
-            push_item := i;
-            push_beat := 1;
-            push_left := len[i] - 1;
-          end;
-        end;
-        for j := 0 to FIFO_DEPTH-1 do
-          if j + 1 < FIFO_DEPTH then
-            fifo[j] := fifo[j+1];
-          end;
-        end;
-        undefine fifo[FIFO_DEPTH-1];
-        fifo_count := fifo_count - 1;
       end;
     end;
 
     if src_busy > 0 then
       src_busy := src_busy - 1;
     end;
-    if offer & next_req < NREQ & src_busy = 0 & entry_cred > 0 & slot_cred > 0 &
-       (kind[next_req] = DW -> (!pushing & !booked)) then
-      granted := true;
+    if offer & next_req < NREQ & src_busy = 0 & entry_cred > 0 & slot_cred > 0 then
       i := next_req;
       entry_cred := entry_cred - 1;
       slot_cred := slot_cred - 1;
@@ -466,7 +568,6 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean do
         stage[0].item := i;
         stage[0].beat := 0;
         if len[i] > 1 then
-          push_class := C_DIRECT;
           push_item := i;
           push_beat := 1;
           push_left := len[i] - 1;
@@ -477,13 +578,35 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean do
       next_req := next_req + 1;
     end;
 
-    -- host bridge returns a redirected write
-    if host != NREQ then
-      if upstream[host] & fifo_count < FIFO_DEPTH then
-        upstream[host] := false;
-        fifo[fifo_count].item := host;
-        fifo[fifo_count].retire := retire;
-        fifo_count := fifo_count + 1;
+    -- host bridge: the beats of one return on consecutive cycles
+    if host_left > 0 & pause then
+      -- beat held back
+    elsif host_left > 0 then
+      ret_stage[0].valid := true;
+      ret_stage[0].class := C_RETURN;
+      ret_stage[0].item := host_item;
+      ret_stage[0].beat := host_beat;
+      host_left := host_left - 1;
+      if host_left > 0 then
+        host_beat := host_beat + 1;
+      else
+        undefine host_item;
+        undefine host_beat;
+      end;
+    elsif host != NREQ then
+      upstream[host] := false;
+      ret_stage[0].valid := true;
+      ret_stage[0].item := host;
+      ret_stage[0].beat := 0;
+      if retire then
+        ret_stage[0].class := C_RETIRE;
+      else
+        ret_stage[0].class := C_RETURN;
+        if len[host] > 1 then
+          host_item := host;
+          host_beat := 1;
+          host_left := len[host] - 1;
+        end;
       end;
     end;
   end;
@@ -535,7 +658,23 @@ invariant "slot owned by its entry"
     owned[t] -> (ent_valid[owner[t]] & ent_slot[owner[t]] = t)
   end;
 
+invariant "every written beat in its own word"
+  forall t : slot_t do
+    forall b : beat_t do
+      !isundefined(sram[t][b].item) ->
+        (owned[t] & sram[t][b].item = owner[t] & sram[t][b].beat = b)
+    end
+  end;
+
 liveness "stream completes"
   forall i : item_t do done[i] != D_OPEN end &
-  !e1.valid & !e2.valid & !e3.valid &
+  !e1.valid & !r1.valid & !waiting.valid & !e2.valid & !e3.valid &
   entry_cred = POSTED & slot_cred = POOL;
+
+cover "both lanes write at the next edge"
+  carries_data(e1) & carries_data(r1);
+
+-- The phase rule leaves no bank clash between the lanes, so the waiting
+-- register stays empty. The weakened rules load it.
+invariant "no return beat waits"
+  !waiting.valid | PEER_BLIND | BANK_BY_BEAT;
