@@ -11,6 +11,7 @@ const
   RESERVE_SLOTS    : 1;
   FIFO_ITEMS       : 2;
   XBAR_DEPTH       : 2;
+  LANE_DEPTH       : 2;
   BAG_DEPTH        : 4;
   TAG_MOD          : 8;
   EPOCH_MOD        : 4;
@@ -21,7 +22,7 @@ const
   -- Protocol changes under test. False is the interface as it stands.
   EPOCH_CHECK      : true;
   FIX_DROP_CREDIT  : true;    -- a dropped untracked item frees its egress credit
-  FIX_FENCE_COUNT  : true;    -- fence waits for untracked items in the crossbar
+  FIX_FENCE_COUNT  : true;    -- fence waits for untracked items on the way
   FIX_FENCE_PAIR   : true;    -- fence_done only for the fence of the current hold
   FIX_WINDOW_FENCE : true;    -- window writes wait for fence_done
 
@@ -52,7 +53,7 @@ type
     before : count_t;
   end;
 
-  -- return FIFO and crossbar beats toward the egress
+  -- return FIFO, crossbar and return lane items toward the egress
   item_t : record
     class  : class_t;
     tag    : tag_t;
@@ -93,6 +94,8 @@ var
   fence_seen   : boolean;
   xbar         : array [0..XBAR_DEPTH-1] of item_t;
   xbar_count   : 0..XBAR_DEPTH;
+  lane         : array [0..LANE_DEPTH-1] of item_t;
+  lane_count   : 0..LANE_DEPTH;
   epoch        : epoch_t;
   resets       : 0..MAX_CORE_RESETS;
 
@@ -172,6 +175,26 @@ begin
   xbar_count := xbar_count - 1;
 end;
 
+procedure lane_push(c : class_t; t : tag_t; n : id_t);
+begin
+  assert lane_count < LANE_DEPTH "return lane overrun";
+  lane[lane_count].class := c;
+  lane[lane_count].tag := t;
+  lane[lane_count].id := n;
+  lane_count := lane_count + 1;
+end;
+
+procedure lane_pop();
+begin
+  for i := 0 to LANE_DEPTH-1 do
+    if i + 1 < LANE_DEPTH then
+      lane[i] := lane[i+1];
+    end;
+  end;
+  undefine lane[LANE_DEPTH-1];
+  lane_count := lane_count - 1;
+end;
+
 procedure bag_push(k : kind_t; t : tag_t; n : id_t; b : count_t);
 begin
   assert bag_count < BAG_DEPTH "host bridge store overrun";
@@ -247,6 +270,8 @@ begin
   fifo_count := 0;
   undefine xbar;
   xbar_count := 0;
+  undefine lane;
+  lane_count := 0;
   undefine tracker;
   track_count := 0;
   undefine untracked;
@@ -301,6 +326,8 @@ begin
   fence_seen := false;
   undefine xbar;
   xbar_count := 0;
+  undefine lane;
+  lane_count := 0;
   epoch := 0;
   resets := 0;
   undefine bag;
@@ -517,11 +544,13 @@ end;
 
 -- ---------------------------------------------------------------- top: return FIFO
 
-rule "return FIFO head to crossbar"
-  fifo_count > 0 & fifo[0].class != C_FENCE & xbar_count < XBAR_DEPTH
+-- Returns take their own lane into the egress and never wait for the
+-- crossbar output that peer data holds.
+rule "return FIFO head to return lane"
+  fifo_count > 0 & fifo[0].class != C_FENCE & lane_count < LANE_DEPTH
 ==>
 begin
-  xbar_push(fifo[0].class, fifo[0].tag, fifo[0].id);
+  lane_push(fifo[0].class, fifo[0].tag, fifo[0].id);
   fifo_pop();
   hb_fifo_cred := hb_fifo_cred + 1;
 end;
@@ -537,8 +566,8 @@ end;
 
 rule "fence completes"
   fence_seen & track_count = 0 & unt_count = 0 &
-  (FIX_FENCE_COUNT -> !exists j : 0..XBAR_DEPTH-1 do
-                        j < xbar_count & xbar[j].class = C_UNTRACKED end)
+  (FIX_FENCE_COUNT -> !exists j : 0..LANE_DEPTH-1 do
+                        j < lane_count & lane[j].class = C_UNTRACKED end)
 ==>
 begin
   fence_seen := false;
@@ -560,22 +589,34 @@ begin
   x := xbar[0];
   xbar_pop();
   found := false;
+  assert x.class = C_DATA "return on the crossbar";
+
+  for j := 0 to POSTED_CREDITS+NP_CREDITS-1 do
+    if !found & j < track_count & tracker[j].tag = x.tag &
+       (tracker[j].kind = DW | tracker[j].kind = DR) & !tracker[j].ready then
+      found := true;
+      tracker[j].ready := true;
+      tracker[j].payload := x.id;
+      assert tracker[j].id = x.id "direct data matched the wrong entry";
+    end;
+  end;
+  if !found then
+    error "direct data with no entry";
+  end;
+end;
+
+rule "egress takes return lane item"
+  lane_count > 0
+==>
+var
+  x     : item_t;
+  found : boolean;
+begin
+  x := lane[0];
+  lane_pop();
+  found := false;
 
   switch x.class
-  case C_DATA:
-    for j := 0 to POSTED_CREDITS+NP_CREDITS-1 do
-      if !found & j < track_count & tracker[j].tag = x.tag &
-         (tracker[j].kind = DW | tracker[j].kind = DR) & !tracker[j].ready then
-        found := true;
-        tracker[j].ready := true;
-        tracker[j].payload := x.id;
-        assert tracker[j].id = x.id "direct data matched the wrong entry";
-      end;
-    end;
-    if !found then
-      error "direct data with no entry";
-    end;
-
   case C_RETURN, C_RETIRE:
     for j := 0 to POSTED_CREDITS+NP_CREDITS-1 do
       if !found & j < track_count & tracker[j].tag = x.tag &
@@ -603,7 +644,7 @@ begin
     unt_count := unt_count + 1;
 
   else
-    error "unexpected item on the crossbar";
+    error "unexpected item on the return lane";
   end;
 end;
 
@@ -690,9 +731,9 @@ begin
   return c;
 end;
 
-function untracked_in_top() : 0..FIFO_ITEMS+XBAR_DEPTH;
+function untracked_in_top() : 0..FIFO_ITEMS+LANE_DEPTH;
 var
-  c : 0..FIFO_ITEMS+XBAR_DEPTH;
+  c : 0..FIFO_ITEMS+LANE_DEPTH;
 begin
   c := 0;
   for j := 0 to FIFO_ITEMS-1 do
@@ -700,8 +741,8 @@ begin
       c := c + 1;
     end;
   end;
-  for j := 0 to XBAR_DEPTH-1 do
-    if j < xbar_count & xbar[j].class = C_UNTRACKED then
+  for j := 0 to LANE_DEPTH-1 do
+    if j < lane_count & lane[j].class = C_UNTRACKED then
       c := c + 1;
     end;
   end;
@@ -724,6 +765,6 @@ invariant "reserve credits conserved"
   hb_unt_cred + unt_count + untracked_in_top() = RESERVE_SLOTS;
 
 liveness "unit can drain"
-  queue_count = 0 & bag_count = 0 & fifo_count = 0 & xbar_count = 0 &
+  queue_count = 0 & bag_count = 0 & fifo_count = 0 & xbar_count = 0 & lane_count = 0 &
   track_count = 0 & unt_count = 0 & !fence_out & !hold &
   hb_unt_cred = RESERVE_SLOTS & hb_fifo_cred = FIFO_ITEMS;
