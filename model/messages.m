@@ -768,3 +768,6 @@ liveness "unit can drain"
   queue_count = 0 & bag_count = 0 & fifo_count = 0 & xbar_count = 0 & lane_count = 0 &
   track_count = 0 & unt_count = 0 & !fence_out & !hold &
   hb_unt_cred = RESERVE_SLOTS & hb_fifo_cred = FIFO_ITEMS;
+
+cover "return and direct data on their way together"
+  lane_count > 0 & xbar_count > 0;

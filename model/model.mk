@@ -34,10 +34,11 @@ $(MODEL_NAMES:%=model-%): model-%:
 	@echo "model $*: $(if $(MODEL_SET),$(MODEL_SET),as written)"
 	@status=0; \
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
-	grep -E "error\(s\) found|No error found|states, .* rules fired" $(MODEL_BUILD)/$*.log; \
+	grep -E "error\(s\) found|No error found|states, .* rules fired" $(MODEL_BUILD)/$*.log || true; \
 	if [ $$status -eq 124 ]; then echo "model $*: over $(MODEL_TIMEOUT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
 	  sed -n "/error trace for/{n;n;p;q}" $(MODEL_BUILD)/$*.log; \
+	  grep -E "cover .* not hit" $(MODEL_BUILD)/$*.log || true; \
 	  echo "model $*: FAIL, trace in $(MODEL_BUILD)/$*.log"; exit 1; \
 	fi; \
 	echo "model $*: PASS"
