@@ -686,11 +686,13 @@ SRAM compares of search levels 6 and 7, and the tracker's head selection.
 -----------
 
 Posted ordering across the two paths is a main job of the unit, so the
-protocol was model-checked in Murphi before the sequencer's RTL. ``make
-model`` generates each verifier with rumur, compiles it with ``-O2 -mcx16``
-and runs it on two threads with a limit of five minutes. Constants of a model
-can be set for one run with ``MODEL_SET`` (``make model
-MODEL_SET='TAG_MOD=2'``). The two models are listed below.
+protocol was model-checked in Murphi before the sequencer's RTL, and again
+for the return lane. ``make model`` generates each verifier with rumur,
+compiles it with ``-O2 -mcx16`` and runs it on two threads with a limit of
+five minutes. ``make model-messages`` and ``make model-pipeline`` run one
+model. Constants of a model can be set for one run with ``MODEL_SET`` (``make
+model MODEL_SET='TAG_MOD=2'``), and ``MODEL_THREADS`` and ``MODEL_TIMEOUT``
+change the threads and the limit. The two models are listed below.
 
 .. table:: Models
 
@@ -701,13 +703,17 @@ MODEL_SET='TAG_MOD=2'``). The two models are listed below.
               write, redirected write, direct read or upstream write), each
               chosen when issued; fences and two table updates; returns that
               are returned, retired (blocked or retargeted), out of order, or
-              from before a core reset; one core reset; 2 posted and 1 read
-              credit, 2 pool slots, 1 reserve slot, return FIFO of 2 items
+              from before a core reset, on a return lane beside the crossbar
+              output; one core reset; 2 posted and 1 read credit, 2 pool
+              slots, 1 reserve slot, return FIFO of 2 items, crossbar and
+              lane of 2 items each
    pipeline   one stream of three writes, direct or redirected, of 1 or 2
-              beats; allocator with credits and output booking, notice path,
-              crossbar stages, E1, E2 and E3, tracker, 2 hold slots with
-              their words, retire notices, ``rp_tx_ready`` stalls, credit
-              loop of 2 cycles; one cycle a rule
+              beats; allocator with credits, notice path, crossbar stages,
+              host bridge sending the beats of a return on consecutive
+              cycles, one return bus stage, E1, the return input register
+              and the waiting register, E2 and E3, tracker, 3 hold slots with
+              their words in two banks and a bank phase each, retire notices,
+              ``rp_tx_ready`` stalls, credit loop of 2 cycles; one cycle a rule
    =========  ================================================================
 
 Both check ownership (every credit and slot is conserved, and a slot is
@@ -717,6 +723,22 @@ item passing a posted write requested under an earlier route), and deadlock
 (from every state the unit can drain, as a rumur liveness property). A message
 that a state does not expect, such as a beat or return with no entry, is an
 error.
+
+The pipeline model also checks the hold buffer's banks at every edge:
+
+- each bank takes at most one write, and the peer lane's beat is always
+  written;
+- no beat is lost or written over another, and each word holds the beat of
+  its slot's owner;
+- a beat is read only after the edge that writes it;
+- a waiting return beat is written at the next edge;
+- a packet that has started on ``rp_tx_`` gets its next beat at every edge
+  that E2 moves, so it leaves without a gap.
+
+Each model has a cover property, which fails the run if no state reaches it,
+so that the checks cannot pass for want of traffic. In the pipeline model both
+lanes must write in one cycle, and in the messages model a return and direct
+data must be on their way to the egress together.
 
 12.2 Decisions
 --------------
@@ -730,8 +752,13 @@ These choices were made in writing the models, and the design follows them:
   item arrives. The messages model makes this atomic, since the notice path
   is shorter than every path that it races (interface specification, section
   7). The pipeline model keeps the real lead.
-- The crossbar output to an egress is one ordered channel, and the top books
-  it for direct data and returns alike.
+- Direct data and returns reach an egress on two channels, the crossbar
+  output and the return lane. Each channel keeps its order, and the two are
+  not ordered against each other. The allocator books only the crossbar
+  output.
+- The messages model keeps the return FIFO of two items and its credit ahead
+  of the lane, since the credits do not change. Where the specification
+  removes the FIFO, it stands for the return bus's register stages.
 - The host bridge keeps its items unordered and returns a fence only after
   every earlier item of its source.
 - The property that the fence protects is written as a check: an item may not
@@ -739,57 +766,107 @@ These choices were made in writing the models, and the design follows them:
   previous route. Rule 8 of section 6.1 of the interface specification states
   it.
 - The top counts the untracked items that it sends toward each egress, so an
-  item still in the crossbar stages is counted (FIX_FENCE_COUNT).
+  item still on its way is counted (FIX_FENCE_COUNT).
 - Upstream credits are left out of the messages model, because they gate only
   the grant.
+
+The bank rules of the pipeline model are these:
+
+- The beats of an item alternate between the banks. The item's bank phase is
+  chosen when its first beat reaches the egress and is kept with its slot.
+- A first beat takes the bank that a waiting return beat does not need, or
+  else the bank that the other lane does not write in that cycle. When both
+  lanes bring a first beat and no beat waits, the peer beat may take either
+  bank (the model tries both) and the return beat takes the other.
+- The peer beat is written first, because the crossbar never stalls. The
+  waiting beat is written next, and a return beat whose bank is taken waits
+  in the single register.
+- The egress starts a returned write on ``rp_tx_`` once its first beat is
+  written, and reads each later beat at the edge after its write. Returns
+  take no bypass.
+- The host bridge may start a return in the cycle after the grant, far sooner
+  than the real round trip, so every longer delay is covered.
 
 12.3 Runs
 ---------
 
-The runs below were made with ``make model`` on this machine. Settings name
-the constants changed. FIX_DROP_CREDIT, FIX_FENCE_COUNT, FIX_FENCE_PAIR and
-FIX_WINDOW_FENCE switch on the changes of section 12.4, which the interface
-specification now contains. The model sets all four by default, so "as
-written" below means the first version of the protocol, with all four off,
-and "all fixes" is the model as committed.
+The runs below were made with ``make model-messages`` and ``make
+model-pipeline`` on this machine, with ``MODEL_SET`` holding the settings
+shown (``make model-pipeline MODEL_SET='NREQ=4'``). The pipeline runs with
+four writes were given ``MODEL_TIMEOUT=900``, and the one with four credits and
+slots also ``MODEL_THREADS=4`` and ``MODEL_TIMEOUT=1500``. Time is the
+verifier's own, without generation and compilation.
+
+FIX_DROP_CREDIT, FIX_FENCE_COUNT, FIX_FENCE_PAIR and FIX_WINDOW_FENCE switch on
+the changes of section 12.4, which the interface specification now contains.
+The messages model sets all four by default, so "as written" below means the
+first version of the protocol, with all four off, and "all fixes" is the model
+as committed. For the pipeline model, "as committed" is the model with its
+constants as written.
 
 .. table:: Model runs
 
-   ========  ===================================  =========  =====  =====================================
-   Model     Settings                             States     Time   Result
-   ========  ===================================  =========  =====  =====================================
-   messages  as written                           56         0 s    fails, reserve credit lost (F1)
-   messages  all fixes but FIX_FENCE_COUNT        16,980     0 s    fails, order across a route change
-                                                                    (F2)
-   messages  all fixes but FIX_FENCE_PAIR         46,539     0 s    fails, order across a route change
-                                                                    (F3)
-   messages  all fixes but FIX_WINDOW_FENCE       46,000     0 s    fails, order across a route change
-                                                                    (F4)
-   messages  all fixes                            203,805    2 s    no error
-   messages  all fixes, ``NREQ=4``                1,438,497  18 s   no error
-   messages  all fixes, ``MAX_CORE_RESETS=3``     794,990    8 s    no error
-   messages  all fixes, ``TAG_MOD=2``             11,071     0 s    fails, return matched the wrong
-                                                                    entry (F5)
-   messages  all fixes, ``MAX_CORE_RESETS=4``     3,025      0 s    fails, item delivered after a reset
-                                                                    (F6)
-   messages  all fixes, ``RESET_BOTH=true``       1,741      0 s    fails, item delivered after a reset
-                                                                    (F6)
-   messages  all fixes, ``EPOCH_CHECK=false``     1,162      0 s    fails, item delivered after a reset
-   pipeline  as written                           56,410     9 s    no error
-   pipeline  ``MAXF=3``                           212,222    40 s   no error
-   pipeline  ``NOTE_LEAD=1``                      46,638     8 s    no error
-   pipeline  ``CREDIT_DELAY=3``                   64,138     13 s   no error
-   pipeline  ``POOL=1``                           6,296      1 s    no error
-   pipeline  ``READ_SAME_EDGE=true``              4,597      0 s    fails, hold buffer read before its
-                                                                    write
-   pipeline  ``NOTE_LEAD=0``                      490        0 s    fails, beat with no tracker entry
-   ========  ===================================  =========  =====  =====================================
+   ========  ================================  =========  ==========  =====  ==================================
+   Model     Settings                          States     Rules       Time   Result
+   ========  ================================  =========  ==========  =====  ==================================
+   messages  as written                        56         71          0 s    fails, reserve credit lost (F1)
+   messages  all fixes but FIX_FENCE_COUNT     20,728     56,208      0 s    fails, order across a route
+                                                                             change (F2)
+   messages  all fixes but FIX_FENCE_PAIR      56,217     148,069     0 s    fails, order across a route
+                                                                             change (F3)
+   messages  all fixes but FIX_WINDOW_FENCE    98,091     289,275     0 s    fails, order across a route
+                                                                             change (F4)
+   messages  all fixes                         207,083    572,450     3 s    no error
+   messages  all fixes, ``NREQ=4``             1,489,265  4,422,061   24 s   no error
+   messages  all fixes, ``MAX_CORE_RESETS=3``  802,029    2,496,509   10 s   no error
+   messages  all fixes, ``LANE_DEPTH=1``       201,123    551,206     2 s    no error
+   messages  all fixes, ``XBAR_DEPTH=1``       203,894    561,541     3 s    no error
+   messages  all fixes, ``TAG_MOD=2``          22,776     58,289      0 s    fails, return matched the wrong
+                                                                             entry (F5)
+   messages  all fixes, ``MAX_CORE_RESETS=4``  11,212     26,890      0 s    fails, item delivered after a
+                                                                             reset (F6)
+   messages  all fixes, ``RESET_BOTH=true``    1,290      2,300       0 s    fails, item delivered after a
+                                                                             reset (F6)
+   messages  all fixes, ``EPOCH_CHECK=false``  985        1,988       0 s    fails, item delivered after a
+                                                                             reset
+   pipeline  as committed                      124,881    820,372     14 s   no error
+   pipeline  ``NREQ=4``                        2,064,221  13,980,916  282 s  no error
+   pipeline  ``NREQ=4 POSTED=4 POOL=4``        3,812,101  28,431,204  394 s  no error
+   pipeline  ``NREQ=4 MAXF=1 POSTED=4          218,919    1,752,462   32 s   no error
+             POOL=4``
+   pipeline  ``MAXF=3``                        494,005    3,128,058   57 s   no error
+   pipeline  ``NOTE_LEAD=1``                   118,361    774,084     12 s   no error
+   pipeline  ``RET_LEAD=2``                    152,677    975,044     18 s   no error
+   pipeline  ``CREDIT_DELAY=3``                161,521    1,034,964   19 s   no error
+   pipeline  ``POOL=2``                        46,129     266,820     5 s    no error
+   pipeline  ``POOL=1``                        5,709      27,700      1 s    no check fails; the cover is not
+                                                                             hit, since one slot holds one
+                                                                             write at a time
+   pipeline  ``PEER_BLIND=true                 125,983    825,916     13 s   no error; return beats wait and
+             ALLOW_GAP=true``                                                the register empties (F9)
+   pipeline  ``BANK_BY_BEAT=true``             23,770     123,788     1 s    fails, waiting return beat
+                                                                             blocked again (F7)
+   pipeline  ``BANK_BY_BEAT=true NREQ=4        24,415     135,606     1 s    fails, waiting return beat
+             MAXF=1 POSTED=4 POOL=4``                                        blocked again (F7)
+   pipeline  ``PEER_BLIND=true``               27,446     129,932     1 s    fails, gap inside a packet (F9)
+   pipeline  ``HOST_PAUSE=true``               799        1,956       0 s    fails, gap inside a packet (F10)
+   pipeline  ``HOST_PAUSE=true                 36,183     165,853     1 s    fails, a return beat waits (F10)
+             ALLOW_GAP=true``
+   pipeline  ``READ_SAME_EDGE=true``           137        224         0 s    fails, hold buffer read before
+                                                                             its write
+   pipeline  ``NOTE_LEAD=0``                   45         64          0 s    fails, beat with no tracker entry
+   ========  ================================  =========  ==========  =====  ==================================
 
 State counts of failing runs vary between runs, because two threads explore
-in a different order each time. Every run finished well inside the five-minute
-limit, so neither model was cut down for time. The last three messages runs
-and the last two pipeline runs are checks on deliberately wrong settings, and
-each fails as it should.
+in a different order each time. The run with four writes, credits and slots
+takes longer than the five-minute limit, and four writes with three credits
+come within 20 s of it, so ``make model`` keeps three writes. Checking the
+liveness property takes half or more of each passing run.
+
+The failing runs are checks on deliberately wrong settings, and each fails as
+it should. ``tests/model_test.sh``, which CI runs, repeats both models as
+committed and the wrong settings listed in ``tests/cases/model_faults.txt``,
+and passes only when each of those fails with its own message.
 
 12.4 Findings
 -------------
@@ -801,7 +878,9 @@ the credits of a dropped item (section 6.3), F2 and F3 by the fence's counts
 and its pairing with the current hold (section 5.3), F4 by requiring a
 completed fence for every table write (section 8.2), F5 by a tag counted per
 egress and VC (section 5.2), and F6 by the host bridge discarding the unit's
-items when ``hb_ready`` falls (section 6.3).
+items when ``hb_ready`` falls (section 6.3). With the return lane, the
+messages model gives the same six faults on the same settings and passes
+with all fixes.
 
 F1. An untracked item dropped for its epoch keeps its reserve credit. After a
 core reset the host bridge takes ``HOLD_RESERVE`` credits again and may spend
@@ -810,15 +889,16 @@ only its FIFO credit, so the egress loses a reserve credit for good, and after
 two such drops no untracked item can reach it. The model frees the egress
 credit with the FIFO credit (FIX_DROP_CREDIT).
 
-F2. The fence completes while an earlier untracked item is still in the
-crossbar stages. The egress reports no untracked item because the item has
+F2. The fence completes while an earlier untracked item is still on its way
+to the egress. The egress reports no untracked item because the item has
 not reached it, ``tables_valid`` is set, and a direct write issued next leaves
 first, since the egress orders untracked items freely against streams. The
-model counts untracked items in the crossbar as well (FIX_FENCE_COUNT). A
+model counts untracked items on their way as well (FIX_FENCE_COUNT). A
 count of untracked items sent to each egress, snapshotted when the fence
 leaves the FIFO and compared with the egress's free pulses, would also end the
 wait for an egress that never empties under other sources' traffic, which the
-present condition allows.
+present condition allows. With the return lane, the item waits on the lane
+while the direct write goes ahead on the crossbar output.
 
 F3. ``fence_done`` can answer an older fence. Software sets ``update_hold``,
 clears it before ``fence_done`` and sets it again, with an upstream write sent
@@ -850,10 +930,44 @@ because the tags restart. The model passes with at most three core resets and
 no reset of both. The host bridge needs a rule, such as discarding the unit's
 items when ``hb_ready`` falls.
 
-The pipeline model passes as specified. It also shows that the notice needs
-only one cycle of lead with this pipeline (the interface specification gives
-two), and that a read of a beat at the edge that writes it returns the old
-word.
+The pipeline model passes with the return lane and the bank rules of section
+12.2. It also shows that the notice needs only one cycle of lead with this
+pipeline (the interface specification gives two), and that a read of a beat at
+the edge that writes it returns the old word. The findings on the return lane
+follow.
+
+F7. Beats banked by their index alone lose a beat (``BANK_BY_BEAT``). Every
+one-beat item then writes bank 0. A one-beat return and a one-beat direct
+write reach the egress in cycle n, and the return waits. In cycle n+1 the next
+one-beat direct write takes bank 0 again, and the waiting beat is lost. This
+is the start of the four-item sequence of DR-13 (Loftus-ACS design review,
+section 2). The second return of that sequence is not needed for the loss and
+only adds a third write to bank 0. With four one-beat writes, four credits
+and four slots the trace is the same. The bank phase kept with each slot
+removes the loss in every run.
+
+F8. Under the rules of section 12.2 no return beat ever waits. Both lanes bring
+an item's beats on consecutive cycles, so two items in progress keep opposite
+banks once their first beats have chosen, and each first beat chooses the
+bank that the other lane leaves. The pipeline model states this as the
+invariant "no return beat waits", and it holds in every run. The waiting
+register is therefore a guard against a weaker choice of phase. A bench
+assertion that the register is never loaded would show that the RTL follows
+the full rule.
+
+F9. A peer first beat whose phase ignores the return lane (``PEER_BLIND``)
+can take the bank of a return item's next beat. That beat waits and is
+written one edge late. The register still empties at the next edge, which
+the run with ``ALLOW_GAP=true`` shows, but the egress has already started the
+item on ``rp_tx_`` and finds its next beat missing, so the packet has a gap.
+The phase of a peer first beat must therefore see the return beat of the same
+cycle.
+
+F10. A host bridge that pauses between the beats of one return
+(``HOST_PAUSE``) leaves a gap in a packet that the egress passes on as it
+arrives. With gaps allowed, the pause also breaks the opposite banks of F8,
+and return beats wait. The egress relies on the host bridge's rule of
+consecutive beats, which the bench checks at ``hb_ret_``.
 
 12.5 What the models leave out
 ------------------------------
@@ -863,12 +977,21 @@ targets, no retargeted item arriving at a second egress, and no competition
 between streams. Redirected reads, upstream reads and untracked header-only
 items are not modeled, and neither are upstream credits or the ring. It
 checks that the unit can always drain, but not that a fence completes under
-endless traffic from other sources, which would need fairness.
+endless traffic from other sources, which would need fairness. It keeps the
+return FIFO of the first version, whatever depth the specification now
+derives.
 
 The pipeline model has one stream and one source, and other traffic appears
-only as a request held back or a stall. It has no reads, no untracked items
-and no reserve slots, and no reset. Writes have at most two beats (three in
-the ``MAXF=3`` run).
+only as a request held back or a stall. Other sources' peer beats and other
+streams' returns also write the hold buffer, on the same lanes and under the
+same bank rules, but are not modeled. It has no reads, no untracked items and
+no reserve slots, no epoch check and no reset. Writes have at most two beats
+(three in the ``MAXF=3`` run) and the stream has three writes (four in the
+``NREQ=4`` runs), so two 8-beat items starting together are not modeled. The
+bank phase is checked as a rule on items and banks, not on the slot and word
+addresses of the hold buffer, and the ingress buffer's banking is not
+modeled. The model's returns take no bypass, so a bypass for returns in the
+RTL is not checked.
 
 12.6 Bench cases
 ----------------
@@ -909,6 +1032,11 @@ program that holds it. The programs run chained in two bench runs
    ``notice_lead``                        direct write granted from an empty queue, on every
                                           pair and both VCs; a notice that trails its first beat
                                           shows as a lost or misplaced packet
+   ``bank_clash``                         one-beat direct writes in cycles n and n+1 with
+                                          one-beat returns in the same cycles at one egress, and
+                                          8-beat direct and returned writes starting together
+                                          (F7, F8)
+   assertion at ``hb_ret_``               the beats of one return on consecutive cycles (F10)
    =====================================  ======================================================
 
 The host bridge must discard every held item when ``hb_ready`` falls. In
@@ -920,3 +1048,5 @@ inside the unit, and ``notice_lead`` judges it only through the delivered
 packets and their latency. The untracked write of ``fence_untracked_in_flight``
 is not timed to return just ahead of the fence. The fence is checked
 against untracked items upstream and held at the egress instead.
+``bank_clash`` and the assertion at ``hb_ret_`` belong to the return lane and
+have not yet run.
