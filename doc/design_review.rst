@@ -13,7 +13,10 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Only faults shown with a failing case were kept.
 Rows DR-1 to DR-12 come from the review of the plan. Rows R2-1 to R2-6 come
 from a second review of the request, egress and return protocol, and their
-fixes are in the Loftus-ACS interface specification. Severity is serious where
+fixes are in the Loftus-ACS interface specification. Rows DR-13 to DR-17 come
+from the review of the changes made after RTL freeze: the return lane into
+every egress, the top's clock structure, the root-port pins and the new split
+of the IR drop. Severity is serious where
 the case loses data, breaks order, deadlocks or misses a target, and minor
 where it only removes margin.
 
@@ -222,6 +225,88 @@ The findings are listed below.
      - Messages model, whose findings F2, F3 and F4 on this fix are closed
        in the interface specification (Loftus-ACS specification, section
        12.4); ``+test=reprogram``.
+   * - DR-13
+     - serious
+     - At one egress, one-beat direct writes reach the hold buffer in cycles
+       n and n+1 while one-beat returns arrive on the return lane in the
+       same cycles. With beats banked by their index, all four need bank 0.
+       The first return waits in cycle n, and in cycle n+1 the second direct
+       write, the waiting return and the second return all need bank 0,
+       which takes one write. A beat is lost, so a posted write leaves with a
+       stale word or its stream stops.
+     - Each item's bank phase is chosen at its first beat and kept as one
+       bit with its hold slot. A first beat takes the bank that a waiting
+       return beat does not need, or else the bank that the other lane does
+       not write in that cycle. A beat is readable from the edge after its
+       write (Loftus-ACS specification, section 12.2).
+     - Pipeline model, which passes with the bank phase (124,881 states) and
+       loses the waiting beat in cycle n+1 with beats banked by index, as it
+       should (Loftus-ACS specification, section 12.4, F7 and F8);
+       ``+test=bank_clash`` (the sequence above, and 8-beat direct and
+       returned writes starting together) and ``+test=returns_ooo``, not yet
+       run.
+   * - DR-14
+     - serious
+     - If the beats of a return may pause inside the item, the egress must
+       hold the whole item before starting it on ``rp_tx_``, or the packet
+       leaves with a gap. That costs 7 cycles for 256 bytes. The entry loop
+       grows from 86 to about 89 cycles plus the return bus's stages, beyond
+       the 88 beats that 11 entries hold, and a stream of redirected 256-byte
+       writes runs at about 0.99 flit a cycle (42.7 GB/s), below the
+       43.0 GB/s target.
+     - The host bridge sends the beats of one return on consecutive cycles,
+       and the egress passes a return on to ``rp_tx_`` as it arrives. The
+       entry loop and the floor of ``POSTED_DEPTH`` are derived again
+       (Loftus-ACS specification, section 4.2), and the depth is raised, with
+       scan chains to match, if the floor passes 11.
+     - ``+test=redirect_all`` (every write redirected on one VC,
+       ``egress_gbyte_s`` at least 43.0), ``+test=redirect_64``,
+       ``+test=redirect_200`` and a bench assertion of consecutive return
+       beats at ``hb_ret_``, not yet run; pipeline model, which passes with
+       consecutive return beats and leaves a gap on ``rp_tx_`` when the host
+       bridge pauses inside a return (Loftus-ACS specification, section
+       12.4, F10).
+   * - DR-15
+     - minor
+     - The plan ran the clock trunk along the spine on M7. M7 is vertical in
+       ASAP7 (a shape at most 640 nm wide across, with no bends), and the
+       top's M7 power straps cross the spine, so an east-west trunk of about
+       1,070 um cannot be routed on it.
+     - The trunk runs on M6 under a rule of double width and double spacing,
+       with M7 only for vertical drops. Its tracks count in the spine's cut,
+       and the spine is sized at about 123 um for that cut with the return
+       bus.
+     - The top's routed clock nets by layer and the spine's global-route
+       congestion. Open, to be covered by the top's clock-structure run
+       record.
+   * - DR-16
+     - minor
+     - The partition's own tree takes about 260 ps or more at SS. A short
+       spine leaf under a tap puts the partition's registers about 120 ps
+       behind the spine's at FF, so about 5,000 bits between the spine and
+       the partitions need hold padding, which brings back the delay cells
+       that the change removes. A leaf balanced to the partition breaks a
+       fixed 250 ps bound on the unshared latency of paths across the spine.
+     - Each tap's spine leaf is balanced against the partition's insertion
+       delay at SS and FF, and the partition's tree is built for low
+       insertion delay. The specification states the unshared clock latency
+       and its derate in place of a fixed bound.
+     - Insertion delay, skew, unshared latency of the worst paths, and hold
+       cells per level before and after the change. Open, to be covered by
+       the top's clock-structure run record.
+   * - DR-17
+     - minor
+     - The new shares of the 2.5% drop (0.7% in the partition and 1.8% in
+       the top) lie below the first measured drops (0.73 to 0.81% and 1.36
+       to 1.82%), and the two worst figures add to 2.63%.
+     - The first figures counted ``power.macro_mw`` (35 mW a partition) on
+       top of the SRAMs' Liberty power, and it is now left out. Both levels
+       are measured again without it, and a level that still misses its
+       share gets a stronger grid, the partition's first near the SRAMs. The
+       project's script adds the drops of both levels on each rail and fails
+       above 2.5%.
+     - Whole sign-off IR drop check at both levels and the project's IR-sum
+       script. Open.
 
 3 Runs that cover the findings
 ==============================
@@ -250,6 +335,11 @@ routed power grid, and no IR drop has been computed yet. DR-1 is also judged
 by the placed timing of the request and grant paths, which meets at both
 levels after placement-stage repair, and not yet on routed wires. The top's
 global route does not finish yet, so DR-12 is open.
+
+Rows DR-13 to DR-17 are newer than the two bench runs above. Of their checks,
+only the pipeline model has run. The bench programs and the assertion named
+in DR-13 and DR-14 have not yet run, and DR-15 to DR-17 wait for the top's
+clock-structure run record and the IR drop of both levels.
 
 Sign-off measures coverage and mutants over the same two runs, and both
 need every run to pass, so neither gives a figure while finding B-1 fails
@@ -297,7 +387,9 @@ The bench found the faults below in the design. The first is open.
        Ways out are a second input into each egress for returns, or letting
        a source's younger redirect go upstream while its older direct write
        waits for an output that a return holds, with the entry notices still
-       in source order. Both change the architecture and the interface.
+       in source order. Both change the architecture and the interface. The
+       first, a return lane into every egress, is the way taken (DR-13 and
+       DR-14), and the bench has not yet run on it.
      - ``+test=workload`` figure ``egress_gbyte_s``; ``+test=congest``.
    * - B-2
      - serious
