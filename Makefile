@@ -83,8 +83,9 @@ unit-tests:
 
 # ---------------------------------------------------------------- sign-off
 # Every level to GDS, the sign-off runs of the partition and then the top,
-# and the project's own checks. Only SIGNOFF PASS at both levels passes,
-# since an OPEN verdict still leaves misses. Outside CI.
+# the sum of both levels' static drop on each rail, each SRAM's power
+# against its floor, and the project's own checks. Only SIGNOFF PASS at both
+# levels passes, since an OPEN verdict still leaves misses. Outside CI.
 SIGNOFF_DIR    := $(BUILD_DIR)/signoff
 SIGNOFF_CHECKS := check-floorplan scan-shift xcheck equiv check-routed flat-timing
 
@@ -96,6 +97,10 @@ signoff: platform gds views
 	  signoff run signoff/$${level#*:}.toml -j $(THREADS) --out $$out 2>&1 | tee $$out.log || status=1; \
 	  tail -n 1 $$out.log | grep -q "SIGNOFF PASS" || status=1; \
 	done; \
+	echo "== rail budget"; \
+	scripts/ir_budget.py $(SIGNOFF_DIR)/port $(SIGNOFF_DIR)/top || status=1; \
+	echo "== SRAM power"; \
+	scripts/sram_power.py $(SIGNOFF_DIR)/port $(SIGNOFF_DIR)/top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
