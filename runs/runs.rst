@@ -24,7 +24,6 @@ The SRAM views are typical only, so every figure here is an estimate.
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
    Run               Level      Netlist                    WNS (ps)  TNS (ps)     Hold (ps)  Overflow (tracks, edges)        DRC      Area (um2)
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
-   dev-standin       both       stand-in, not the design   -232.6    -33,085      -10.1      31, 31 (port); free             not run  16,150
    port-1            acs_port   first, 71,038 cells        none      none         none       stopped at the scan stitch:     not run
                                                                                              35,880 flops over 16 chains
                                                                                              of 2,000
@@ -151,8 +150,8 @@ trials that were not adopted (``top-22.rst``).
 =========
 
 The runs that decided something have a record of their own:
-``dev-standin.rst``, ``port-1.rst``, ``port-2.rst``, ``port-4.rst``,
-``top-1.rst``, ``top-regions.rst``, ``top-2.rst``, ``closure.rst`` (port-5
+``port-1.rst``, ``port-2.rst``, ``port-4.rst``, ``top-1.rst``,
+``top-regions.rst``, ``top-2.rst``, ``closure.rst`` (port-5
 and top-3, the closure runs, port-6 and top-4), ``route-first.rst``
 (port-7 and top-5), ``port-8.rst`` (port-8 to port-11, the new output
 stage and the root-port hold), ``top-6.rst`` (top-6 and top-7, the clock
@@ -162,8 +161,8 @@ partitions) and ``top-11.rst`` (top-11 to top-16 and port-12 to port-15,
 the return channel's input register, the port buffers and the root-port
 budgets) and ``top-17.rst`` (top-17 to top-21 and port-16 to port-19, the
 partition's supply pins, the clock balance at SS, the hold margin, the
-decap fillers and the SRAM pin strips) and ``top-22.rst`` (the closure
-trials top-22 to top-26 and port-20).
+decap fillers, the SRAMs' grid and pin strips) and ``top-22.rst`` (the
+closure trials top-22 to top-26 and port-20).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
 port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
 their hold at the worse corner. Pictures of the last placement of each

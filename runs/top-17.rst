@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top-17.rst : partition supply pins, clock balance at SS, SRAM pin strips
+.. top-17.rst : partition supply pins, clock balance at SS, SRAM grid
 .. ============================================================================
 
 ======
@@ -148,8 +148,34 @@ at 16 ps (top-20, 7,639 more cells than top-17) it reads +8.4 ps on the
 root-port outputs, whose nets the top leaves untouched, and 14.1 ps or more
 everywhere else.
 
-5 SRAM supply pins
-==================
+5 SRAM grid and supply pins
+===========================
+
+The grid over the SRAMs was settled when the flow was first brought up,
+before the RTL was complete, on netlists built outside the repository with
+the real ports and the 21 macros under their planned instance names. The
+first grid gave each SRAM a macro grid of its own M5 straps at 2.16 um.
+Those straps ended at the macro's edge, so the 6 um tall fakeram7_64x28 at
+``u_ingress.u_level7.g_half[1].u_ram`` (now
+``u_search.u_level7.g_half[1].u_ram``) met no core M6 strap of VSS and was
+cut off::
+
+    [WARNING PSM-0039] Unconnected instance u_ingress.u_level7.g_half\[1\].u_ram/VSS
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The macro grids now hold only the M4 to M5 connection, and the core's M5
+straps run over the macros, which block M1 to M4 only. A VDD and VSS pair of
+those straps, then at a 5.4 um pitch and now at 2.7 um, crosses even the
+narrowest macro (6.08 um). The two grids compare as follows.
+
+.. table:: SRAM grid
+
+   ============================  ===========================  ==================
+   Grid                          fakeram7_64x28 VSS           check_power_grid
+   ============================  ===========================  ==================
+   own M5 straps over the macro  cut off                      fails (PSM-0069)
+   core M5 straps, M4-M5 vias    connected                    passes both nets
+   ============================  ===========================  ==================
 
 The whole sign-off run on top-11 failed DRC on 2,968 M4.W.3 markers inside
 the SRAMs: the partition's M5 straps reach the SRAMs' M4 supply pins
