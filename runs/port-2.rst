@@ -34,12 +34,12 @@ port-3, same netlist).
 
 .. table:: Before and after
 
-   ======  ========  ===========  =====================  ============
-   Run     WNS (ps)  TNS (ps)     up_ and xbar_src_ pins  scan_out
-   ======  ========  ===========  =====================  ============
-   port-2  -124.3    -37,932      -29.9                  -21.8
-   port-3  -124.3    -37,857      met                    -14.6
-   ======  ========  ===========  =====================  ============
+   ======  ========  ===========  ==============================  ============
+   Run     WNS (ps)  TNS (ps)     ``up_`` and ``xbar_src_`` pins  ``scan_out``
+   ======  ========  ===========  ==============================  ============
+   port-2  -124.3    -37,932      -29.9                           -21.8
+   port-3  -124.3    -37,857      met                             -14.6
+   ======  ========  ===========  ==============================  ============
 
 4 Not fixed
 ===========

@@ -18,7 +18,7 @@ its 37,958 pins. The picture of this run is not kept.
 
 The SRAMs and pins stand as planned: the ingress buffer at the middle of the
 west edge, the tables in one column west of the centre line and north of
-the middle, the hold buffer in the north-east corner under the rp_tx_ pins,
+the middle, the hold buffer in the north-east corner under the ``rp_tx_`` pins,
 and no macro in the south-east quarter. The tracker's flops centre at
 (100, 95) um and spread into the west half, since at 26,000 flops they need
 about 15,000 um2 at this utilization, more than the east half offers.

@@ -45,7 +45,7 @@ pin budgets::
 In that mode scan_en is 0 and the pins carry nothing, so the constraints
 can time them in the shift mode alone, with that reason written.
 
-The ring returns from u_port5's ring_out_ on the east edge to the head on
+The ring returns from u_port5's ``ring_out_`` on the east edge to the head on
 the west edge, about 1,100 um, in one cycle (122.7 ps from the partition's
 clock to its pin, slack -95.5 ps). The RTL needs a register stage on that
 return, or the head must move east.
