@@ -89,8 +89,8 @@ def main():
         total = round(partition + top, 6)
         result = "PASS" if total <= RAIL_LIMIT_PCT else "FAIL"
         if result == "FAIL":
-            over.append(f"{rail} {total:.3f}%")
-        print(f"{rail:<5} {partition:>11.3f} {top:>7.3f} {total:>7.3f} {RAIL_LIMIT_PCT:>8.1f}  {result}")
+            over.append(f"{rail} {total:.4f}%")
+        print(f"{rail:<5} {partition:>11.4f} {top:>7.4f} {total:>7.4f} {RAIL_LIMIT_PCT:>8.1f}  {result}")
     print()
 
     if over:

@@ -42,13 +42,13 @@ expect_row() {
 }
 
 # Hand-made sign-off folders in tests/cases: the top's VSS drop of 1.81%
-# brings the sum to exactly 2.5%, and 1.8211% in signoff_top_over to 2.511%.
+# brings the sum to exactly 2.5%, and 1.8211% in signoff_top_over to 2.5111%.
 expect 0 "sums within the budget"   "$check" $cases/signoff_port $cases/signoff_top
-expect_row "VSS at the limit passes" '^VSS +0\.690 +1\.810 +2\.500 +2\.5 +PASS$'
+expect_row "VSS at the limit passes" '^VSS +0\.6900 +1\.8100 +2\.5000 +2\.5 +PASS$'
 
 expect 1 "VSS sum over the budget"  "$check" $cases/signoff_port $cases/signoff_top_over
-expect_row "VDD still passes"       '^VDD +0\.650 +1\.360 +2\.010 +2\.5 +PASS$'
-expect_row "VSS fails"              '^VSS +0\.690 +1\.821 +2\.511 +2\.5 +FAIL$'
+expect_row "VDD still passes"       '^VDD +0\.6500 +1\.3600 +2\.0100 +2\.5 +PASS$'
+expect_row "VSS fails"              '^VSS +0\.6900 +1\.8211 +2\.5111 +2\.5 +FAIL$'
 
 # Missing inputs
 expect 2 "missing folder"           "$check" $cases/signoff_port "$scratch/absent"
