@@ -44,7 +44,8 @@ set pin_spans {
   south {scan_in* rst_n ring_rst_n}                      0.472 0.498
   south {clk}                                            0.499 0.501
   south {port_id* scan_en scan_out*}                     0.502 0.528
-  south {xbar_dst_*}                                     0.550 0.960
+  south {xbar_dst_*}                                     0.540 0.755
+  south {xbar_ret_*}                                     0.765 0.980
   west  {ring_in_*}                                      0.400 0.600
   east  {ring_out_*}                                     0.400 0.600
 }

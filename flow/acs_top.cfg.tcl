@@ -133,7 +133,7 @@ set place_regions {
 # stood against the allocators' (run top-10c).
 set partition_regions {
   xbar_dst  {{^u_xbar\.g_out\[(\d+)\]\.u_out\.dst_} 1}
-            {0 1 4 5}  0.55 0.96  0.50
+            {0 1 4 5}  0.54 0.755  0.50
 }
 
 # No limit on wire length is set. The repair warns that a limit under

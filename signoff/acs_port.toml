@@ -25,9 +25,10 @@ sdc  = ["constraints/acs_port.shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
 # Every port is registered inside the partition. The root ports take the
-# top's 300 ps pin budget and 30 ps for the top's wire, since the top wires
-# its pins straight to them. Every other port keeps a quarter of the period
-# between pin and flop, and the top owns the other three quarters.
+# top's 300 ps pin budget, its wire and its pin buffer in the north band as
+# their outside delay (377 ps in the SDC, at least the 330 ps held here).
+# Every other port keeps a quarter of the period between pin and flop, and
+# the top owns the other three quarters.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
