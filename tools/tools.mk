@@ -57,9 +57,8 @@ EQUIV_BUDGET_S := 1200
 
 # $(call equiv_job,DESIGN,REFERENCE,NETLIST,CLOCKS,CONSTANTS,HINTS,REPORT,LOG,LIBRARIES)
 # Paths are taken from the working folder, which must be a real one with the
-# inputs one folder below. The RTL reads some arrays past their end (SV-276),
-# which the reference holds as x: golden_x dont_care lets the netlist take any
-# value there. With more than one clock the control rule is turned off, so
+# inputs one folder below. golden_x dont_care lets the netlist take any value
+# where the reference holds x. With more than one clock the control rule is turned off, so
 # glitches and clock crossings go unchecked. Clock gates stand for enables, as
 # the hints of synthesis ask.
 define equiv_job
