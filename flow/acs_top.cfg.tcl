@@ -167,15 +167,16 @@ set clock_buffers        {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7
 set clock_root_buffer    BUFx24_ASAP7_75t_SL
 set sram_clock_buffer    BUFx12f_ASAP7_75t_L
 
-# Trunk: the root at the clock pin, a buffer under each partition at
-# trunk_y, repeaters at most trunk_step apart, and a branch buffer
-# branch_gap below each partition's clk pin. At each tap the partition's
-# registers lead the spine's registers under it at FF by tap_lead, within
-# tap_window either side, and at SS by at least tap_lead_ss: the root ports'
-# hold at FF needs the partitions no later than the top, and setup out of
-# the partitions needs the lead at SS. Taps are evened out to tap_window.
-# Times in ps, places in um.
+# Trunk: the root at the clock pin, a delay chain and the spine's tree at
+# trunk_y in the spine's middle, and a trunk to each partition with
+# repeaters at most trunk_step apart and a branch buffer branch_gap below
+# its clk pin. The partitions' registers lead the spine's at FF by tap_lead,
+# within tap_window either side, and at SS by at least tap_lead_ss: the
+# root ports' hold at FF needs the partitions no later than the top, and
+# setup out of the partitions needs the lead at SS. Times in ps, places in
+# um.
 set clock_trunk          1
+set keep_clock_tree      1
 set trunk_clock          core_clk
 set trunk_clock_port     clk
 set trunk_buffer         BUFx24_ASAP7_75t_SL
@@ -220,8 +221,8 @@ set route_eco_iterations 20
 set route_hold_margin    16
 # Hold repair on extracted wires padded the return channel's input register
 # and the allocators' queues to zero setup slack; a 10 ps setup margin there
-# halved the routed TNS (run top-22).
-set route_setup_margin   10
+# halved the routed TNS (run top-22). Every hold repair keeps it.
+set hold_setup_margin    10
 # The spine's rows are mostly empty. Filled with two-site fillers alone they
 # took 3.4 million instances, five sixths of the routed database's 0.93 GB
 # (top-19); the decap cells of 4 to 22 sites fill the gaps first.

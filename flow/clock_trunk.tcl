@@ -3,12 +3,13 @@
 # ============================================================================
 
 # Sourced by cts.tcl at the top, in place of the stock tree. A root buffer
-# at the clock pin drives a trunk west and east along the spine. Below each
-# partition a tap drives both the partition's clk pin and the leaf tree of
-# the spine's registers beneath it, so a path between a partition and the
-# spine under it shares the clock up to that tap. A tap at the trunk's
-# centre drives the registers of the spine's middle block. The leaves and
-# branches are then balanced against the partitions' insertion delay.
+# at the clock pin drives a chain of delay buffers in the spine's middle,
+# whose end drives one tree of all the spine's registers, so that every path
+# inside the spine shares the clock down to that tree. Each partition's clk
+# pin is fed by a trunk of its own along the spine, which leaves the chain
+# at the point that balances the partition's registers against the spine's.
+# A partition near the middle leaves it late and shares most of the chain
+# with the spine. A partition's registers lead the spine's slightly.
 
 set block [ord::get_db_block]
 
@@ -75,121 +76,16 @@ set root [place_buffer clk_trunk_root $trunk_buffer $root_x $root_y]
 drive $root $port_net
 set root_net [output_net $root]
 
-# ---------------------------------------------------------------- taps
-# One tap a partition at its clk pin's x, and one at the centre. Each
-# spine register goes to the tap nearest to it along the spine.
-set taps [dict create centre [list $root_x ""]]
-foreach iterm $partition_pins {
-  lassign [pin_centre $iterm] x y
-  dict set taps [[$iterm getInst] getName] [list $x $iterm]
+# ---------------------------------------------------------------- spine tree
+# The chain starts at the leaf buffer in the spine's middle and grows in
+# front of it. Chain taps are the nets between its buffers, the first being
+# the root's.
+set leaf_head [place_buffer clk_leaf_spine $leaf_buffer $root_x $trunk_y]
+drive $leaf_head $root_net
+foreach sink $spine_sinks {
+  $sink connect [output_net $leaf_head]
 }
 
-set members [dict create]
-foreach iterm $spine_sinks {
-  lassign [inst_centre [$iterm getInst]] x y
-  set best ""
-  set best_distance 1e18
-  dict for {name tap} $taps {
-    set distance [expr {abs($x - [lindex $tap 0])}]
-    if {$distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  dict lappend members $best $iterm
-}
-
-# ---------------------------------------------------------------- trunk
-# Partitions are taken from the root outwards on each side, so that every
-# trunk buffer drives the next one and the tap of its own partition.
-# Repeaters stand at most trunk_step apart, so that buffers and not wire
-# make most of the trunk's delay, which then scales between corners as the
-# partitions' own trees and the leaves do.
-set trunk_nets [list [$root_net getName]]
-set tap_feeds  [dict create centre $root_net]
-set west {}
-set east {}
-dict for {name tap} $taps {
-  lassign $tap x iterm
-  if {$name eq "centre"} {
-    continue
-  }
-  if {$x < $root_x} {
-    lappend west [list [expr {$root_x - $x}] $name $x]
-  } else {
-    lappend east [list [expr {$x - $root_x}] $name $x]
-  }
-}
-foreach side {west east} {
-  set feed   $root_net
-  set feed_x $root_x
-  set feed_y $root_y
-  set index  0
-  foreach entry [lsort -real -index 0 [set $side]] {
-    lassign $entry distance name x
-    set length [expr {abs($x - $feed_x) + abs($trunk_y - $feed_y)}]
-    set steps  [expr {int(ceil($length / $trunk_step))}]
-    for {set step 1} {$step < $steps} {incr step} {
-      set along [expr {double($step) / $steps * $length}]
-      set rise  [expr {abs($trunk_y - $feed_y)}]
-      if {$along <= $rise} {
-        set step_x $feed_x
-        set step_y [expr {$feed_y + ($trunk_y > $feed_y ? $along : -$along)}]
-      } else {
-        set step_x [expr {$feed_x + ($x > $feed_x ? 1 : -1) * ($along - $rise)}]
-        set step_y $trunk_y
-      }
-      set repeater [place_buffer clk_trunk_${side}_[incr index] $trunk_buffer $step_x $step_y]
-      drive $repeater $feed
-      set feed [output_net $repeater]
-      lappend trunk_nets [$feed getName]
-    }
-    set trunk [place_buffer clk_trunk_$name $trunk_buffer $x $trunk_y]
-    drive $trunk $feed
-    set feed   [output_net $trunk]
-    set feed_x $x
-    set feed_y $trunk_y
-    lappend trunk_nets [$feed getName]
-    dict set tap_feeds $name $feed
-  }
-}
-
-# ---------------------------------------------------------------- tap heads
-# A tap buffer takes its feed off the trunk; the delay that evens the taps
-# out goes in front of it, where partition and leaf still share it. Behind
-# it, the branch buffer drives the partition's clk pin and the leaf buffer
-# the spine's registers, each with a delay of its own in front.
-set tap_heads    [dict create]
-set branch_heads [dict create]
-set leaf_heads   [dict create]
-set leaf_nets    {}
-dict for {name tap} $taps {
-  lassign $tap x iterm
-  set tap_head [place_buffer clk_tap_$name $trunk_buffer $x [expr {$trunk_y + 2 * $row_height}]]
-  drive $tap_head [dict get $tap_feeds $name]
-  dict set tap_heads $name $tap_head
-
-  if {$iterm ne ""} {
-    lassign [pin_centre $iterm] pin_x pin_y
-    set branch [place_buffer clk_branch_$name $branch_buffer $pin_x [expr {$pin_y - $branch_gap}]]
-    drive $branch [output_net $tap_head]
-    $iterm connect [output_net $branch]
-    dict set branch_heads $name $branch
-  }
-
-  if {![dict exists $members $name]} {
-    continue
-  }
-  set leaf [place_buffer clk_leaf_$name $leaf_buffer $x [expr {$trunk_y - 2 * $row_height}]]
-  drive $leaf [output_net $tap_head]
-  foreach sink [dict get $members $name] {
-    $sink connect [output_net $leaf]
-  }
-  dict set leaf_heads $name $leaf
-  lappend leaf_nets [[output_net $leaf] getName]
-}
-
-# ---------------------------------------------------------------- leaf trees
 # Every gated net gets a tree of its own, as the builder leaves nets behind
 # gates alone unless they are named.
 set gated_nets {}
@@ -202,10 +98,62 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -clk_nets [concat $leaf_nets $gated_nets]
+  -clk_nets [concat [[output_net $leaf_head] getName] $gated_nets]
 report_cts -out_file $build_dir/reports/cts.txt
 
-# Registers of each tap, behind its leaf through buffers and gates
+# Nets of the chain from the root to the leaf buffer
+proc chain_taps {} {
+  global leaf_head
+  set taps {}
+  set inst $leaf_head
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set taps [linsert $taps 0 $net]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_chain_* [[$driver getInst] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  return $taps
+}
+
+# ---------------------------------------------------------------- partition trunks
+# Each trunk leaves the chain in the spine's middle and runs along the spine
+# with repeaters at most trunk_step apart, so that buffers and not wire make
+# most of its delay, which then scales between corners as the partition's
+# own tree does. A branch buffer below the clk pin ends it.
+set trunk_nets   [list [$root_net getName]]
+set trunk_heads  [dict create]
+set trunk_taps   [dict create]
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  lassign [pin_centre $iterm] x y
+  set side [expr {$x < $root_x ? "west" : "east"}]
+  set length [expr {abs($x - $root_x)}]
+  set steps  [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set head   ""
+  set feed   ""
+  for {set step 0} {$step < $steps} {incr step} {
+    set step_x [expr {$root_x + ($x - $root_x) * double($step) / $steps}]
+    set repeater [place_buffer clk_trunk_${name}_$step $trunk_buffer $step_x [expr {$trunk_y + 2 * $row_height}]]
+    if {$head eq ""} {
+      set head $repeater
+      drive $repeater $root_net
+    } else {
+      drive $repeater $feed
+    }
+    set feed [output_net $repeater]
+    lappend trunk_nets [$feed getName]
+  }
+  set branch [place_buffer clk_branch_$name $branch_buffer $x [expr {$y - $branch_gap}]]
+  drive $branch $feed
+  $iterm connect [output_net $branch]
+  dict set trunk_heads $name $head
+  dict set trunk_taps  $name 0
+}
+
+# Registers behind a leaf buffer, through buffers and gates
 proc leaf_registers {head} {
   global clock_gates
   set registers {}
@@ -235,13 +183,13 @@ proc leaf_registers {head} {
 
 # ---------------------------------------------------------------- balance
 # A partition's registers are taken as its clk pin's arrival plus the mean
-# of the view's shortest and longest clock path, a leaf's as the mean of its
-# registers' arrivals. Arrivals are read without the OCV derates, as the
-# views give theirs. Each round first evens out each tap: the partition
-# should lead its leaf at FF by tap_lead, within tap_window either side, and
-# at SS by at least tap_lead_ss, and the early side of the two gets delay
-# buffers at the foot of its branch or leaf. Once every tap is even, the taps
-# that come early against the latest are delayed in front of the tap buffer.
+# of the view's shortest and longest clock path, the spine's as the mean of
+# its registers' arrivals. Arrivals are read without the OCV derates, as
+# the views give theirs. The partitions should lead the spine at FF by
+# tap_lead, within tap_window either side, and at SS by at least
+# tap_lead_ss. Each round the chain grows until the latest partition leads
+# by that much, and each partition's trunk then moves along the chain by as
+# many taps as its lead is off.
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
@@ -278,6 +226,23 @@ proc insert_before {inst name count} {
   }
 }
 
+set view_insertion_ff [view_insertion [string map {CORNER fast} [lindex $block_libs 0]]]
+set view_insertion_ss [view_insertion [string map {CORNER slow} [lindex $block_libs 0]]]
+puts [format "clock_trunk: partition insertion %.1f ps at FF, %.1f ps at SS" $view_insertion_ff $view_insertion_ss]
+
+proc insert_before {inst name count} {
+  global delay_buffer
+  for {set index 1} {$index <= $count} {incr index} {
+    set a_term [$inst findITerm A]
+    set feed   [$a_term getNet]
+    lassign [$inst getLocation] x y
+    set added [place_buffer ${name}_$index $delay_buffer [micron $x] [micron $y]]
+    $a_term disconnect
+    drive $added $feed
+    $a_term connect [output_net $added]
+  }
+}
+
 # With both scenes loaded, the earliest arrival is FF's and the latest SS's.
 proc mean_arrivals {pins} {
   set early 0.0
@@ -289,91 +254,62 @@ proc mean_arrivals {pins} {
   return [list [expr {$early / [llength $pins]}] [expr {$late / [llength $pins]}]]
 }
 
-set leaf_pins [dict create]
-dict for {name leaf} $leaf_heads {
-  set pins {}
-  foreach pin [leaf_registers $leaf] {
-    lappend pins [get_pins $pin]
-  }
-  dict set leaf_pins $name $pins
-  puts [format "clock_trunk: tap %-8s %5d registers" $name [llength $pins]]
+set spine_pins {}
+foreach pin [leaf_registers $leaf_head] {
+  lappend spine_pins [get_pins $pin]
 }
+puts [format "clock_trunk: %d spine registers" [llength $spine_pins]]
 
 set balance_report [open $build_dir/reports/cts_balance.txt w]
-puts $balance_report [format "%-6s %-9s %8s %8s %8s %8s %8s %8s" \
-  round tap part_FF leaf_FF lead_FF part_SS leaf_SS lead_SS]
+puts $balance_report [format "%-6s %-9s %5s %8s %8s %8s %8s %8s %8s" \
+  round partition tap part_FF spine_FF lead_FF part_SS spine_SS lead_SS]
 for {set round 1} {$round <= $trunk_rounds} {incr round} {
   estimate_parasitics -placement
-  set arrivals [dict create]
-  set tap_moves    [dict create]
-  set branch_moves [dict create]
-  set leaf_moves   [dict create]
-  dict for {name tap_head} $tap_heads {
-    set part_ff ""
-    set part_ss ""
-    set leaf_ff ""
-    set leaf_ss ""
-    if {[dict exists $branch_heads $name]} {
-      set pin [get_pins $name/$trunk_clock_port]
-      set part_ff [expr {[get_property $pin arrival_min_rise] + $view_insertion_ff}]
-      set part_ss [expr {[get_property $pin arrival_max_rise] + $view_insertion_ss}]
-    }
-    if {[dict exists $leaf_pins $name]} {
-      lassign [mean_arrivals [dict get $leaf_pins $name]] leaf_ff leaf_ss
-    }
-    if {$part_ff ne "" && $leaf_ff ne ""} {
-      set lead_ff [expr {$leaf_ff - $part_ff}]
-      set lead_ss [expr {$leaf_ss - $part_ss}]
-      puts $balance_report [format "%-6d %-9s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
-        $round $name $part_ff $leaf_ff $lead_ff $part_ss $leaf_ss $lead_ss]
-      set leaf_ss_step [expr {$delay_step * $leaf_ss / $leaf_ff}]
-      if {$lead_ff > $tap_lead + $tap_window} {
-        set count [expr {min(int(round(($lead_ff - $tap_lead) / $delay_step)), \
-                             int(floor(($lead_ss - $tap_lead_ss) / $leaf_ss_step)))}]
-        if {$count > 0} {
-          dict set branch_moves $name $count
-        }
-      } elseif {$lead_ff < $tap_lead - $tap_window || $lead_ss < $tap_lead_ss - $tap_window} {
-        set count [expr {max(int(round(($tap_lead - $lead_ff) / $delay_step)), 1)}]
-        dict set leaf_moves $name $count
-      }
-      dict set arrivals $name [list $leaf_ff $leaf_ss]
-    } elseif {$leaf_ff ne ""} {
-      puts $balance_report [format "%-6d %-9s %8s %8.1f %8s %8s %8.1f %8s" \
-        $round $name - $leaf_ff - - $leaf_ss -]
-      dict set arrivals $name [list $leaf_ff $leaf_ss]
-    } else {
-      puts $balance_report [format "%-6d %-9s %8.1f %8s %8s %8.1f %8s %8s" \
-        $round $name $part_ff - - $part_ss - -]
-      dict set arrivals $name [list [expr {$part_ff + $tap_lead}] [expr {$part_ss + $tap_lead_ss}]]
-    }
+  lassign [mean_arrivals $spine_pins] spine_ff spine_ss
+  set spine_ss_step [expr {$delay_step * $spine_ss / $spine_ff}]
+  set partitions [dict create]
+  set least_lead 1e9
+  dict for {name head} $trunk_heads {
+    set pin [get_pins $name/$trunk_clock_port]
+    set part_ff [expr {[get_property $pin arrival_min_rise] + $view_insertion_ff}]
+    set part_ss [expr {[get_property $pin arrival_max_rise] + $view_insertion_ss}]
+    set lead_ff [expr {$spine_ff - $part_ff}]
+    set lead_ss [expr {$spine_ss - $part_ss}]
+    dict set partitions $name [list $lead_ff $lead_ss]
+    puts $balance_report [format "%-6d %-9s %5d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
+      $round $name [dict get $trunk_taps $name] $part_ff $spine_ff $lead_ff $part_ss $spine_ss $lead_ss]
+    set least_lead [expr {min($least_lead, $lead_ff - $tap_lead, ($lead_ss - $tap_lead_ss) * $delay_step / $spine_ss_step)}]
   }
 
-  if {[dict size $branch_moves] > 0 || [dict size $leaf_moves] > 0} {
-    dict for {name count} $branch_moves {
-      insert_before [dict get $branch_heads $name] clk_branch_delay_${name}_$round $count
-    }
-    dict for {name count} $leaf_moves {
-      insert_before [dict get $leaf_heads $name] clk_leaf_delay_${name}_$round $count
-    }
+  # The spine comes too early for some partition: the chain grows.
+  if {$least_lead < -$tap_window} {
+    insert_before $leaf_head clk_chain_$round [expr {int(ceil(-$least_lead / $delay_step))}]
     continue
   }
 
-  set latest 0.0
-  dict for {name arrival} $arrivals {
-    set latest [expr {max($latest, [lindex $arrival 0])}]
-  }
-  dict for {name arrival} $arrivals {
-    set count [expr {int(round(($latest - [lindex $arrival 0]) / $delay_step))}]
-    if {$latest - [lindex $arrival 0] > $tap_window && $count > 0} {
-      dict set tap_moves $name $count
+  set moves 0
+  set taps [chain_taps]
+  dict for {name leads} $partitions {
+    lassign $leads lead_ff lead_ss
+    set tap [dict get $trunk_taps $name]
+    set shift 0
+    if {$lead_ff > $tap_lead + $tap_window} {
+      set shift [expr {min(int(round(($lead_ff - $tap_lead) / $delay_step)), \
+                           int(floor(($lead_ss - $tap_lead_ss) / $spine_ss_step)))}]
+    } elseif {$lead_ff < $tap_lead - $tap_window} {
+      set shift [expr {-int(round(($tap_lead - $lead_ff) / $delay_step))}]
+    }
+    set target [expr {max(0, min([llength $taps] - 1, $tap + $shift))}]
+    if {$target != $tap} {
+      set a_term [[dict get $trunk_heads $name] findITerm A]
+      $a_term disconnect
+      $a_term connect [lindex $taps $target]
+      dict set trunk_taps $name $target
+      incr moves
     }
   }
-  if {[dict size $tap_moves] == 0} {
+  if {$moves == 0} {
     break
-  }
-  dict for {name count} $tap_moves {
-    insert_before [dict get $tap_heads $name] clk_tap_delay_${name}_$round $count
   }
 }
 close $balance_report
@@ -383,13 +319,13 @@ if {$round > $trunk_rounds} {
 
 # ---------------------------------------------------------------- keep
 # The trunk runs on M6 under a rule of double width and spacing, with M7
-# for its drops alone; global routing takes the layers from trunk_routing.
+# for its drops alone; the routing stages hold it to trunk_layers.
 create_ndr -name $trunk_rule -width *2 -spacing *2
 foreach name $trunk_nets {
   assign_ndr -ndr $trunk_rule -net $name
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|tap|branch|leaf)_} [$inst getName]] \
+  if {[regexp {^clk_(trunk|chain|branch|leaf)_} [$inst getName]] \
       && ![string match clkbuf_* [$inst getName]]} {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1

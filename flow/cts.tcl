@@ -269,13 +269,32 @@ repair_timing -setup -setup_margin $setup_margin
 if {[llength $hold_cells] > 0} {
   unset_dont_use $hold_cells
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {![info exists hold_setup_margin]} {
+  set hold_setup_margin 0
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 if {[llength $hold_cells] > 0} {
   set_dont_use $hold_cells
 }
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------- tree kept
+# Setup repair on extracted wires moved about 400 registers of the allocator
+# block onto one leaf buffer of the top's tree (93 ps at FF, hold -27.2 ps,
+# run top-28), so a level may hold its tree as built from here on.
+if {[info exists keep_clock_tree] && $keep_clock_tree} {
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "cts: $kept clock nets held"
+}
 
 save_stage 6_cts
 write_summary cts

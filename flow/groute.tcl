@@ -108,7 +108,11 @@ repair_timing -setup -setup_margin $setup_margin
 if {[llength $hold_cells] > 0} {
   unset_dont_use $hold_cells
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {![info exists hold_setup_margin]} {
+  set hold_setup_margin 0
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 if {[llength $hold_cells] > 0} {
   set_dont_use $hold_cells
 }

@@ -58,15 +58,15 @@ write_summary route_first
 
 # The hold repair keeps a setup margin where a level sets one, so that the
 # padding does not spend the setup slack down to zero.
-if {![info exists route_setup_margin]} {
-  set route_setup_margin $setup_margin
+if {![info exists hold_setup_margin]} {
+  set hold_setup_margin 0
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin [expr {max($setup_margin, $hold_setup_margin)}]
 if {[llength $hold_cells] > 0} {
   unset_dont_use $hold_cells
 }
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin
 if {[llength $hold_cells] > 0} {
   set_dont_use $hold_cells
 }
