@@ -9,7 +9,7 @@ include tools/pnr.mk
         top-floorplan top-pdn top-scan top-place \
         route gds views port-cts port-groute port-route port-final port-gds \
         top-cts top-groute top-route top-final top-gds power-sources check-power-sources \
-        check-routed test-check-routed flat-timing test-flat-timing pictures
+        check-routed test-check-routed clock-report flat-timing test-flat-timing pictures
 
 layout: layout-port layout-top
 layout-port: port-abstract
@@ -258,6 +258,18 @@ $(PORT_DIR)/reports/check_routed.txt: $(PORT_DIR)/final.odb $(ROUTED_INPUTS) $(P
 $(TOP_DIR)/reports/check_routed.txt: $(TOP_DIR)/final.odb $(PORT_DIR)/reports/check_routed.txt $(ROUTED_INPUTS) $(TOP_CFG) \
                                      constraints/acs_top.func.sdc constraints/acs_top.shift.sdc
 	$(call routed_check,$(TOP_DIR),$(TOP_ROUTE_ENV) PARTITION_BUILD=$(abspath $(PORT_DIR)),acs_top)
+
+# The top's clock latencies at each corner, with the unshared parts of the
+# paths between a partition and the spine, for the run records.
+$(TOP_DIR)/reports/clock_latency_SS.txt: $(TOP_DIR)/final.odb flow/clock_report.tcl $(TOP_CFG) constraints/acs_top.func.sdc
+	@for corner in SS FF; do \
+	  env $(TOP_ROUTE_ENV) SDC=$(abspath constraints/acs_top.func.sdc) CORNER=$$corner \
+	    $(PNR_RUN) flow/clock_report.tcl > $(TOP_DIR)/clock_report_$$corner.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/clock_report_$$corner.log; exit 1; }; \
+	done
+
+clock-report: $(TOP_DIR)/reports/clock_latency_SS.txt
+	@cat $(TOP_DIR)/reports/clock_latency_SS.txt $(TOP_DIR)/reports/clock_latency_FF.txt
 
 check-routed: $(ROUTED_REPORTS)
 	@status=0; \
