@@ -597,9 +597,10 @@ outside delay. Every root-port output of the partition is driven by a flop,
 straight or through one inverter, so that its delay differs little between
 SS and FF.
 
-The top times the root-port pins against a register of its own tree, whose
-clock path shares only the root with the partition's, and the 5% derates on
-the two paths take up to 46 ps of hold there. A hold margin of 60 ps is kept
+The top times the root-port pins against the mean clock arrival of its own
+registers, whose clock paths part from the partition's at the top's delay
+chain, and the 5% derates on the two unshared paths take 21 to 35 ps at FF
+(table of clock latencies below). A hold margin of 60 ps is kept
 at these pins, and the buffer's least delay at FF counts towards it. The
 buffer's delays are those of BUFx4_ASAP7_75t_L in the kit's LVT Liberty. At
 SS the slower edge takes 44.7 ps at an input slew of 40 ps and a load of
@@ -621,11 +622,45 @@ top's own figures at its root-port pins stay at 300 ps and 0 ps.
    partition's outside delay (maximum, minimum)     377 ps        -47 ps
    ===============================================  ============  ==========
 
-The core clock enters at the middle of the south edge. The top's tree runs as
-a trunk along the spine, with a branch to each partition's ``clk`` pin at the
-middle of its south edge, balanced against the partition's own insertion
-delay at both the fast and the slow corner. Clock gates (ICGx*_ASAP7_75t) sit behind one wrapper with their test
-enable on ``scan_en``.
+The core clock enters at the middle of the south edge. A root buffer there
+drives a chain of delay buffers in the middle of the spine, and the end of
+the chain drives one tree of all the top's registers, clock gates included,
+so that every path inside the spine shares its clock down to that tree. Each
+partition's ``clk`` pin, at the middle of its south edge, is fed by a trunk
+of its own. The trunk leaves the chain at the point where the partition's
+registers come about 12 ps ahead of the spine's at FF, runs along the spine
+with a repeater at least every 60 um, and ends in a branch buffer just below
+the pin. A partition near the middle leaves the chain late and shares most
+of it with the spine. The trunks run on M6 under a rule of double width and
+double spacing, with M7 for their vertical drops only, since M7 is vertical
+and carries the top's power straps. Chain, trunks and tree are built of SLVT
+buffers, as the partition's own tree is, so that both sides slow down alike
+from FF to SS. The partition's tree is built for a short insertion delay
+(203 ps at SS and 140 ps at FF in its timing views), because every path
+between a partition and the top pays the derate on it.
+
+The table below gives the latencies that result, without derates, on the
+extracted wires of layout run top-29. The unshared latency of a path between
+a partition and the spine is the partition's registers and the spine's mean
+arrival, each less the arrival at the chain net that the partition's trunk
+leaves from. The derate is 5% of the two together. Between two registers of
+the spine the unshared latency is at most the tree's own depth, 339 ps at SS
+and 244 ps at FF, which costs at most 34 ps at SS.
+
+.. table:: Clock latencies of the top at SS (FF), run top-29
+
+   ==============  ============  ============  ===============  ============
+   Partition       Chain net     Registers     Unshared, both   Derate
+   ==============  ============  ============  ===============  ============
+   0 and 5         54 (37) ps    540 (384) ps  1,002 (705) ps   50 (35) ps
+   1               152 (102) ps  542 (378) ps  808 (569) ps     40 (28) ps
+   4               168 (112) ps  558 (390) ps  793 (560) ps     40 (28) ps
+   2 and 3         267 (178) ps  568 (391) ps  604 (428) ps     30 (21) ps
+   spine           none          570 (394) ps  none             none
+   ==============  ============  ============  ===============  ============
+
+Clock gates (ICGx*_ASAP7_75t) sit behind one wrapper with their test enable
+on ``scan_en``.
 
 8 Floorplan
 ===========
@@ -660,13 +695,19 @@ The spine of about 110 um (below) makes it about 285 um high, a ratio of 3.5.
 
 The spine is sized by its wires. Its worst cut, at the middle, carries three
 crossbar channels each way (6 x 400 bits), the return channel (400), the
-pass-through bus (577) and the request, grant, notice and free signals of
-three partitions (about 170), about 3,500 signals. They run east-west on the
-horizontal layers M4 (48 nm pitch, 20.8 tracks/um) and M6 (64 nm, 15.6
-tracks/um), which give 36.4 tracks/um, while M2 is left to the cells' own
-wiring. At 110 um the cut takes 88% of those tracks, and at 100 um it would
-take 96% with no margin. The global-route congestion map confirms the height,
-and the partition's aspect ratio is the free variable that gives it.
+return bus to each side (400), the pass-through bus (577) and the request,
+grant, notice and free signals of three partitions (about 170), about 3,950
+signals. They run east-west on the horizontal layers M4 (48 nm pitch, 20.8
+tracks/um) and M6 (64 nm, 15.6 tracks/um), which give 36.4 tracks/um, while
+M2 is left to the cells' own wiring. At 123 um the cut takes 88% of those
+tracks. The partition's aspect ratio is the free variable that gives the
+spine its height, and the outline is held at 3.4:1 so that the die stays
+within 350,000 um2.
+
+A band of rows along the north edge, between the edge and the partitions,
+holds a buffer for each root-port pin (4,656 in all). The partitions stand
+4.32 um below the edge, which leaves eight rows of 0.27 um between the
+top's core margin and the rows that the partitions' halo takes.
 
 The tracker holds 10 streams of ``POSTED_DEPTH`` posted entries and
 ``NP_DEPTH`` read entries. A posted entry holds the 128-bit header, the 8-bit
@@ -733,13 +774,18 @@ takes the larger share, as listed below.
    =========  =====  ========
    Level      Share  Drop
    =========  =====  ========
-   partition  0.5%   3.2 mV
-   top        2.0%   12.6 mV
+   partition  0.7%   4.4 mV
+   top        1.8%   11.3 mV
    total      2.5%   15.8 mV
    =========  =====  ========
 
-Macro power is 1.8 mW for each two-port and 1.2 mW for each single-port
-macro, 16 x 1.8 + 5 x 1.2 = 34.8 mW a partition.
+Each SRAM draws at least 1.8 mW (two-port) or 1.2 mW (single-port) when it
+is clocked every cycle. Their Liberty views draw more than that (2.69 pJ a
+cycle on each clock pin, about 3.6 mW for each clock pin at 1.35 GHz), so
+the drop analysis takes the SRAMs' power from the views alone and adds
+nothing for them. A script of the project lists each SRAM's power in the
+sign-off run against those figures and fails where one is below. Another
+adds the drops of both levels on each rail and fails above 2.5%.
 
 10 Scan
 =======

@@ -156,6 +156,10 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set port_buffers         1
 set direct_ports         {rp*_rx_* rp*_tx_*}
 
+# The partition's root-port budgets count this cell's delays, its least one
+# at FF towards the hold margin (specification, section 7).
+set band_buffer          BUFx4_ASAP7_75t_L
+
 # ---------------------------------------------------------------- clock tree
 # Clock wires are estimated on M5, not at the platform's mean of all layers,
 # which is nearly three times as resistive. The trunk, the leaves and the

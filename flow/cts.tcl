@@ -78,11 +78,30 @@ proc band_nets {} {
   return $nets
 }
 
+# Buffers of the band's ports, one for each port net
+proc band_buffers {} {
+  set buffers {}
+  foreach net [band_nets] {
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+  }
+  return $buffers
+}
+
 if {$port_buffers} {
   foreach net [band_nets] {
     $net setDoNotTouch 0
   }
   buffer_ports -inputs -outputs
+  if {[info exists band_buffer]} {
+    set master [[ord::get_db] findMaster $band_buffer]
+    foreach inst [band_buffers] {
+      $inst swapMaster $master
+    }
+  }
   detailed_placement
 
   if {[info exists partition_master]} {
@@ -93,28 +112,22 @@ if {$port_buffers} {
       }
     }
     set outside 0
-    set buffered 0
-    foreach net [band_nets] {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-          continue
-        }
-        incr buffered
-        lassign [$inst getLocation] x y
-        if {[micron $y] < $band_low} {
-          incr outside
-        }
-        foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
-            [$other getNet] setDoNotTouch 1
-          }
+    set buffers [band_buffers]
+    foreach inst $buffers {
+      lassign [$inst getLocation] x y
+      if {[micron $y] < $band_low} {
+        incr outside
+      }
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          [$iterm getNet] setDoNotTouch 1
         }
       }
     }
-    puts "cts: $buffered root-port buffers, $outside of them below the north band"
-    if {$outside > 0 || $buffered != [llength [band_nets]]} {
-      error "cts: root-port buffers: $buffered for [llength [band_nets]] ports, $outside below the north band"
+    puts "cts: [llength $buffers] root-port buffers, $outside of them below the north band"
+    if {$outside > 0 || [llength $buffers] != [llength [band_nets]]} {
+      error "cts: root-port buffers: [llength $buffers] for [llength [band_nets]] ports, $outside below the north band"
     }
   }
 }
