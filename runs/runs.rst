@@ -131,6 +131,14 @@ The SRAM views are typical only, so every figure here is an estimate.
                                 after routing, routed
    top-26            acs_top    top-24 and top-25, lead    none      none         none       stopped at the clock tree       not run  not kept
                                 4 ps at FF
+   port-21           acs_port   port-19 RTL, SLVT clock    +1.5      0            +2.9       not kept                        0        not kept
+                                tree, new outline, routed
+   top-27            acs_top    a tap under each           -80.8     -30,980      +9.9       6,770; free                     0        not kept
+                                partition, port-21, north
+                                band, routed
+   top-28            acs_top    one spine tree, chain      -70.5     -2,859       -27.2      not kept                        0        not kept
+                                taps, routed
+   top-29            acs_top    top-28, tree held, routed  -47.9     -1,205       +12.5      9,818; free                     0        not kept
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -144,7 +152,8 @@ functional fixes of the same revision. Top-10a to top-10c are read at
 global route after its repair, with hold at SS. Port-11 to port-19 and top-11 to top-21 are read on extracted wires
 after routing, with hold at the worse corner; top-13 is read with the
 views of port-12. Port-19 and top-21 are the runs that the README quotes. Port-20 and top-22 to top-26 are
-trials that were not adopted (``top-22.rst``).
+trials that were not adopted (``top-22.rst``). Port-21 and top-27 to top-29
+keep the RTL of port-19 and try the top's clock structure (``top-27.rst``).
 
 2 Records
 =========
@@ -162,7 +171,9 @@ the return channel's input register, the port buffers and the root-port
 budgets) and ``top-17.rst`` (top-17 to top-21 and port-16 to port-19, the
 partition's supply pins, the clock balance at SS, the hold margin, the
 decap fillers, the SRAMs' grid and pin strips) and ``top-22.rst`` (the
-closure trials top-22 to top-26 and port-20).
+closure trials top-22 to top-26 and port-20) and ``top-27.rst`` (top-27 to
+top-29 and port-21, the top's clock structure, the north band and the
+taller spine).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
 port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
 their hold at the worse corner. Pictures of the last placement of each
