@@ -276,9 +276,11 @@ The findings are listed below.
        with M7 only for vertical drops. Its tracks count in the spine's cut,
        and the spine is sized at about 123 um for that cut with the return
        bus.
-     - The top's routed clock nets by layer and the spine's global-route
-       congestion. Open, to be covered by the top's clock-structure run
-       record.
+     - Run top-29: the trunks to the partitions carry the rule and are
+       held to M6 and M7 in the routing stages; global routing ended 9,818
+       tracks over the adjusted capacity with no edge full (18,955 in
+       top-21). The routed clock nets were not read out by layer, so the
+       check is open.
    * - DR-16
      - minor
      - The partition's own tree takes about 260 ps or more at SS. A short
@@ -291,9 +293,14 @@ The findings are listed below.
        delay at SS and FF, and the partition's tree is built for low
        insertion delay. The specification states the unshared clock latency
        and its derate in place of a fixed bound.
-     - Insertion delay, skew, unshared latency of the worst paths, and hold
-       cells per level before and after the change. Open, to be covered by
-       the top's clock-structure run record.
+     - Runs top-27 to top-29. The taps under the partitions (top-27) split
+       the middle block over two trees and reached -80.8 ps routed, so the
+       spine's registers now share one tree behind a delay chain, and each
+       partition's trunk leaves the chain where it balances (top-29,
+       -47.9 ps, hold met). The partition's tree came from 229 to 203 ps at
+       SS. The specification gives the unshared latency (604 to 1,002 ps at
+       SS) and its derate (30 to 50 ps). Hold cells fell from 32,833 to
+       29,304 only, short of the expected fall, so the check is open.
    * - DR-17
      - minor
      - The new shares of the 2.5% drop (0.7% in the partition and 1.8% in
@@ -337,9 +344,9 @@ levels after placement-stage repair, and not yet on routed wires. The top's
 global route does not finish yet, so DR-12 is open.
 
 Rows DR-13 to DR-17 are newer than the two bench runs above. Of their checks,
-only the pipeline model has run. The bench programs and the assertion named
-in DR-13 and DR-14 have not yet run, and DR-15 to DR-17 wait for the top's
-clock-structure run record and the IR drop of both levels.
+the pipeline model and the layout runs top-27 to top-29 have run. The
+bench programs and the assertion of DR-13 and DR-14 are reported with the
+bench, and DR-17 waits for the IR drop of both levels.
 
 Sign-off measures coverage and mutants over the same two runs, and both
 need every run to pass, so neither gives a figure while finding B-1 fails
