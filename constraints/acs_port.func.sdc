@@ -46,13 +46,15 @@ set_output_delay {*}$core_edge -min 0              [all_outputs]
 # The top buffers each root-port pin in its north row band and joins the
 # buffer to this pin by a short wire. The outside delay is the top's 300 ps
 # pin budget, 30 ps for the wires and pin, and 47 ps for a BUFx4 at SS.
-# The top times these pins against a register of its own tree whose clock
-# path shares only the root with this partition's, and the 5% derates on
-# the two paths cost up to 46 ps of hold there (layout run top-11). A hold
-# margin of 60 ps is kept, of which the buffer gives at least 13 ps at FF,
-# so the minimum delays are -47 ps.
+# The top times these pins against the mean arrival of its own registers,
+# whose clock paths part from this partition's at the top's delay chain,
+# and the 5% derates on the two unshared paths cost up to 35 ps of hold at
+# FF, less the 3 to 16 ps by which the partitions lead (layout run top-29).
+# A hold margin of 40 ps is kept, of which the buffer gives at least 13 ps
+# at FF, so the minimum delays are -27 ps. With 60 ps, hold padding on the
+# rp_tx_ready tree took setup at SS to -27.7 ps.
 set root_port_delay 377
-set root_port_hold  -47
+set root_port_hold  -27
 set root_inputs  [get_ports -filter "direction == input"  {rp_rx_* rp_tx_*}]
 set root_outputs [get_ports -filter "direction == output" {rp_rx_* rp_tx_*}]
 

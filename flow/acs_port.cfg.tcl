@@ -124,6 +124,10 @@ set setup_margin         0
 set hold_margin          5
 set hold_buffer_percent  35
 
+# Hold repair keeps this much setup slack in hand, so that padding placed on
+# estimated wires does not leave setup misses once they are routed.
+set hold_setup_margin    10
+
 # The HB delay cells slow down about 2.2 times from FF to SS, against 1.6
 # for a buffer, so hold padding on a port path with a tight budget costs
 # too much setup at SS. The partition pads with buffers alone.
