@@ -49,19 +49,22 @@ set_output_delay {*}$core_edge -min 0              [all_outputs]
 # The top times these pins against the mean arrival of its own registers,
 # whose clock paths part from this partition's at the top's delay chain,
 # and the 5% derates on the two unshared paths cost up to 35 ps of hold at
-# FF, less the 3 to 16 ps by which the partitions lead (layout run top-29).
-# A hold margin of 40 ps is kept, of which the buffer gives at least 13 ps
-# at FF, so the minimum delays are -27 ps. With 60 ps, hold padding on the
+# FF (layout run top-29). The partition's registers lead the top's by 3 to
+# 16 ps at FF, which eases hold at its inputs and adds to it at its
+# outputs. The inputs keep a margin of 40 ps and the outputs one of 60 ps,
+# of which the buffer gives at least 13 ps at FF, so the minimum delays are
+# -27 ps and -47 ps. With 60 ps at the inputs, hold padding on the
 # rp_tx_ready tree took setup at SS to -27.7 ps.
 set root_port_delay 377
-set root_port_hold  -27
+set root_input_hold  -27
+set root_output_hold -47
 set root_inputs  [get_ports -filter "direction == input"  {rp_rx_* rp_tx_*}]
 set root_outputs [get_ports -filter "direction == output" {rp_rx_* rp_tx_*}]
 
 set_input_delay  {*}$core_edge -max $root_port_delay $root_inputs
-set_input_delay  {*}$core_edge -min $root_port_hold  $root_inputs
+set_input_delay  {*}$core_edge -min $root_input_hold  $root_inputs
 set_output_delay {*}$core_edge -max $root_port_delay $root_outputs
-set_output_delay {*}$core_edge -min $root_port_hold  $root_outputs
+set_output_delay {*}$core_edge -min $root_output_hold $root_outputs
 
 # ---------------------------------------------------------------- scan ports
 # scan_in and scan_out carry data only in shift, where scan_en is 1 and the

@@ -600,9 +600,10 @@ SS and FF.
 The top times the root-port pins against the mean clock arrival of its own
 registers, whose clock paths part from the partition's at the top's delay
 chain, and the 5% derates on the two unshared paths take 21 to 35 ps at FF
-(table of clock latencies below), less the 3 to 16 ps by which the
-partitions lead the spine at FF. A hold margin of 40 ps is kept at these
-pins, and the buffer's least delay at FF counts towards it. The
+(table of clock latencies below). The partitions lead the spine by 3 to
+16 ps at FF, which eases hold at the partition's inputs and adds to it at
+its outputs, so the inputs keep a hold margin of 40 ps and the outputs one
+of 60 ps. The buffer's least delay at FF counts towards each. The
 buffer's delays are those of BUFx4_ASAP7_75t_L in the kit's LVT Liberty. At
 SS the slower edge takes 44.7 ps at an input slew of 40 ps and a load of
 5.5 fF (the 5 fF of the pin and about 3 um of wire). At FF the faster edge
@@ -619,8 +620,8 @@ top's own figures at its root-port pins stay at 300 ps and 0 ps.
    top's pin budget                                 300 ps        0 ps
    wires and pin in the north band                  30 ps         0 ps
    pin buffer, with the 5% derate                   47 ps         13 ps
-   hold margin for the top's clock derates                        -40 ps
-   partition's outside delay (maximum, minimum)     377 ps        -27 ps
+   hold margin, inputs (outputs)                                  -40 (-60) ps
+   partition's outside delay (maximum, minimum)     377 ps        -27 (-47) ps
    ===============================================  ============  ==========
 
 The core clock enters at the middle of the south edge. A root buffer there

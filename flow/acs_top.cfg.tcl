@@ -110,10 +110,30 @@ set place_options   {-routability_driven}
 # segments. The allocators and request queues stand in a tight block at the
 # middle, next to the partitions, so that no request crosses more than half
 # the spine and the allocation loop stays short.
+#
+# The return bus has one stage a side, bits of side 0 (west) first in each
+# register. Each stands under the middle of its half of the die, so that the
+# wire from the return input at the middle and the wire on to the farthest
+# partition of that half each get a cycle; left to the placer, the stages
+# sat where the partitions' pins missed by up to -337 ps at global route.
 set place_regions {
   pass_in     {u_pass.stage1_*}         0.343 0.363  0.03 0.40
   pass_out    {u_pass.stage2_*}         0.808 0.828  0.03 0.40
   allocators  {u_alloc_array.*}         0.475 0.525  0.62 0.98
+  return_west {u_ret_bus.stage_data\\[?\\]* u_ret_bus.stage_data\\[??\\]* u_ret_bus.stage_data\\[1??\\]*
+               u_ret_bus.stage_data\\[2[0-4]?\\]* u_ret_bus.stage_data\\[25[0-5]\\]*
+               u_ret_bus.stage_hdr\\[?\\]* u_ret_bus.stage_hdr\\[??\\]* u_ret_bus.stage_hdr\\[1[01]?\\]*
+               u_ret_bus.stage_hdr\\[12[0-7]\\]*
+               u_ret_bus.stage_side\\[?\\]* u_ret_bus.stage_side\\[1[0-3]\\]*
+               u_ret_bus.stage_valid\\[[0-2]\\]*}
+                                        0.235 0.265  0.50 0.95
+  return_east {u_ret_bus.stage_data\\[25[6-9]\\]* u_ret_bus.stage_data\\[2[6-9]?\\]*
+               u_ret_bus.stage_data\\[3??\\]* u_ret_bus.stage_data\\[4??\\]* u_ret_bus.stage_data\\[50?\\]*
+               u_ret_bus.stage_data\\[51[01]\\]*
+               u_ret_bus.stage_hdr\\[12[89]\\]* u_ret_bus.stage_hdr\\[1[3-9]?\\]* u_ret_bus.stage_hdr\\[2??\\]*
+               u_ret_bus.stage_side\\[1[4-9]\\]* u_ret_bus.stage_side\\[2?\\]*
+               u_ret_bus.stage_valid\\[[3-5]\\]*}
+                                        0.735 0.765  0.50 0.95
 }
 # Partition-side regions: the crossbar's last stage for each outer egress
 # stands at that partition's xbar_dst_ pins. The muxes and their middle
@@ -141,6 +161,12 @@ set partition_regions {
 # buffers on 17,576 nets at global route and ended at -381.7 ps there, no
 # better than without the limit (top-10c, -344.9 ps).
 set max_wire_length 0
+
+# Timing repair gave up with room to spare: the long wires along the spine
+# kept chains of two- and three-drive buffers (-172 ps at global route,
+# 1,026% of the cells' area free). A price of area for period lets it go on
+# sizing them, and the ends within reach are closed too.
+set opt_config      {-area_per_period 20 -close_reachable 1}
 
 set routing_layers  M2-M7
 set clock_layers    M4-M7

@@ -11,6 +11,9 @@ source $flow_dir/summary.tcl
 set block [ord::get_db_block]
 
 set_dont_use $dont_use_cells
+if {[info exists opt_config]} {
+  set_opt_config {*}$opt_config
+}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjust
 set_wire_rc -clock -layer $clock_wire_layer

@@ -9,6 +9,9 @@ load_constraints $::env(SDC)
 set block [ord::get_db_block]
 
 set_dont_use $dont_use_cells
+if {[info exists opt_config]} {
+  set_opt_config {*}$opt_config
+}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjust
 

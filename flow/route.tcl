@@ -18,6 +18,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use_cells
+if {[info exists opt_config]} {
+  set_opt_config {*}$opt_config
+}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjust
 
