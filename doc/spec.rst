@@ -253,10 +253,11 @@ follow. The steps are listed below, from the edge G that registers the grant.
    total (T)                                            79
    ===================================================  ======  ======
 
-The first return beat no longer waits for a FIFO, for the whole item or for
-the egress's crossbar output. That removes the FIFO cycle and two of the three
-crossbar stages that the first derivation counted (86 cycles), and the return
-bus adds one stage.
+Against the first derivation (86 cycles), the FIFO cycle and the three
+crossbar stages are gone and the return bus adds one stage. The first return
+beat waits neither for the whole item nor for the egress's crossbar output,
+and the loop now ends at the scheduler's grant, which frees the entry, where
+the first derivation counted the item's eight beats leaving ``rp_tx_``.
 
 A stream of 256-byte writes at one flit a cycle starts a write every
 ``MAX_FLITS`` = 8 cycles, so it keeps
