@@ -780,7 +780,8 @@ module acs_egress
   logic              bypass_eop;
   logic [1:0]        queue_fill;
   logic              rd_en;
-  logic [ADDR_W-1:0] rd_addr;
+  logic              rd_bank;
+  logic [WORD_W-1:0] rd_word;
   logic [FLIT_W-1:0] rd_data;
   logic              read_valid_q;
   logic              read_sop;
@@ -808,8 +809,10 @@ module acs_egress
     .bypass_sop          (bypass_sop),
     .bypass_eop          (bypass_eop),
     .queue_fill          (queue_fill),
+    .slot_phase          (phase),
     .rd_en               (rd_en),
-    .rd_addr             (rd_addr),
+    .rd_bank             (rd_bank),
+    .rd_word             (rd_word),
     .read_valid          (read_valid_q),
     .read_sop            (read_sop),
     .read_eop            (read_eop),
@@ -821,15 +824,14 @@ module acs_egress
     .done_desc_slot      (done_desc_slot)
   );
 
-  // A read finds its beat's bank from the slot's phase and the beat number.
   acs_hold_buffer u_hold (
     .clk     (clk),
     .wr_en   (hold_wr_en),
     .wr_word (hold_wr_word),
     .wr_data (hold_wr_data),
     .rd_en   (rd_en),
-    .rd_bank (phase[rd_addr[ADDR_W-1:BEAT_W]] ^ rd_addr[0]),
-    .rd_word (rd_addr[ADDR_W-1:1]),
+    .rd_bank (rd_bank),
+    .rd_word (rd_word),
     .rd_data (rd_data)
   );
 

@@ -37,8 +37,10 @@ module acs_egress_feed
   input  logic [1:0]        queue_fill,
 
   // ---------------------------------------------------------------- hold buffer read
+  input  logic [HOLD_SLOTS-1:0] slot_phase,
   output logic              rd_en,
-  output logic [ADDR_W-1:0] rd_addr,
+  output logic              rd_bank,
+  output logic [ADDR_W-2:0] rd_word,
   output logic              read_valid,
   output logic              read_sop,
   output logic              read_eop,
@@ -60,6 +62,7 @@ module acs_egress_feed
   logic [3:0]        d_len  [DEPTH];
   logic [DEPTH-1:0]  d_data;
   logic [DEPTH-1:0]  d_untracked;
+  logic [DEPTH-1:0]  d_bank;
   logic [1:0]        d_wr;
   logic [1:0]        d_rd;
   logic [1:0]        d_count;
@@ -68,6 +71,7 @@ module acs_egress_feed
   logic [3:0]        h_len;
   logic              h_data;
   logic              h_untracked;
+  logic              h_bank;
 
   // ---------------------------------------------------------------- bypass packet
   logic              byp_active;
@@ -77,6 +81,7 @@ module acs_egress_feed
   logic [SLOT_W-1:0] byp_slot;
   logic [BEAT_W:0]   byp_written;
   logic [BEAT_W:0]   byp_settled;
+  logic              byp_phase;
 
   // ---------------------------------------------------------------- reader
   logic [BEAT_W-1:0] rd_beat;
@@ -181,6 +186,7 @@ module acs_egress_feed
     h_len       = d_len[0];
     h_data      = d_data[0];
     h_untracked = d_untracked[0];
+    h_bank      = d_bank[0];
     for (int i = 1; i < DEPTH; i++) begin
       if (d_rd == 2'(i)) begin
         h_hdr       = d_hdr[i];
@@ -188,6 +194,7 @@ module acs_egress_feed
         h_len       = d_len[i];
         h_data      = d_data[i];
         h_untracked = d_untracked[i];
+        h_bank      = d_bank[i];
       end
     end
   end
@@ -232,9 +239,26 @@ module acs_egress_feed
     end
   end
 
+  // ---------------------------------------------------------------- bank of the next read
+  // A packet's beats alternate between the banks from its slot's phase. The
+  // head's bank is kept ready in its entry and flips at every read, and the
+  // phase of a bypassed packet's slot is sampled once its first beat is
+  // written, so no phase lookup stands before the macros' read enables.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (desc_push && d_wr == 2'(i)) begin
+        d_bank[i] <= slot_phase[desc_slot];
+      end else if (desc_go && d_rd == 2'(i)) begin
+        d_bank[i] <= ~d_bank[i];
+      end
+    end
+    byp_phase <= slot_phase[byp_slot];
+  end
+
   // ---------------------------------------------------------------- buffer read
   assign rd_en   = fb_issue | (desc_go & h_data);
-  assign rd_addr = (byp_active & byp_fallback) ? {byp_slot, byp_next} : {h_slot, rd_beat};
+  assign rd_bank = (byp_active & byp_fallback) ? byp_phase ^ byp_next[0] : h_bank;
+  assign rd_word = (byp_active & byp_fallback) ? {byp_slot, byp_next[BEAT_W-1:1]} : {h_slot, rd_beat[BEAT_W-1:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
