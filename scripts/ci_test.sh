@@ -63,6 +63,8 @@ for bench in tests/unit/*/run.sh; do
   step "unit $(basename "$(dirname "$bench")")" "$bench"
 done
 
+step "bench checks on faulty inputs" make test-bench-faults
+
 # ---------------------------------------------------------------- function
 step "signoff acs_top function" \
   signoff_step signoff/acs_top.toml build/signoff/ci_top_function --only lock,design,bench

@@ -19,7 +19,6 @@ if ! verilator --binary --timing -Wno-fatal -j 3 --top-module acs_tb -Itb \
   echo "build failed, see $build/build.log"
   exit 1
 fi
-[ "${1:-}" = "--build-only" ] && exit 0
 
 # One line a run; the same plusargs are listed for sign-off.
 runs='+test=workload+notice_lead+readback+hold_fill+congest+returns+reprogram+core_reset+epoch_wrap+malformed+bank_clash+redirect_64+redirect_200+redirect_all+returns_ooo +ring_ns=0.9

@@ -2,7 +2,7 @@
 # checks.mk : scan shift and reset checks of both levels
 # ============================================================================
 
-.PHONY: scan-shift test-scan-shift xcheck test-xcheck
+.PHONY: scan-shift test-scan-shift xcheck test-xcheck test-bench-faults
 
 CHECK_DIR    := $(BUILD_DIR)/checks
 CELL_MODELS  := $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
@@ -68,3 +68,9 @@ test-xcheck: $(XCHECK_INPUTS)
 	$(CHECK_ENV) $(XCHECK_PORT) --dir $(CHECK_DIR)/xcheck_port_unreset --unreset rp_rx_ready || status=1; \
 	$(CHECK_ENV) $(XCHECK_TOP) --dir $(CHECK_DIR)/xcheck_top_unreset --unreset hb_ready || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- bench checks on faulty inputs
+# The return-lane checks of the bench, run in the simulator on a host bridge
+# that pauses inside an item and on a root port that takes nine beats in ten.
+test-bench-faults:
+	$(CHECK_ENV) tests/bench_faults_test.bash

@@ -1,19 +1,20 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bench_faults_test.sh : the bench's return-lane checks on bad inputs
+# bench_faults_test.bash : the bench's return-lane checks on bad inputs
 # ============================================================================
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-bench=build/tb/obj/acs_tb
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
-if ! tb/run.sh --build-only > "$scratch/build.log" 2>&1; then
-  cat "$scratch/build.log"
+# SIM_GATES from tools.mk ends in the option that takes the top module.
+if [[ -z ${SIM_GATES:-} ]]; then
+  echo "SIM_GATES is not set, run the test through make test-bench-faults"
   echo "0 passed, 1 failed"
   exit 1
 fi
+rtl="rtl/acs_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/acs_pkg.sv$') $(ls models/*.v)"
 
 passed=0
 failed=0
@@ -22,10 +23,12 @@ failed=0
 expect() {
   local verdict=$1 message=$2 label=$3
   shift 3
-  "$bench" "$@" +ring_ns=0.9 +period_ns=0.7407 > "$scratch/log" 2>&1
+  # shellcheck disable=SC2086
+  $SIM_GATES acs_tb -Itb $rtl tb/acs_ref_model.sv tb/acs_tb.sv "$@" +ring_ns=0.9 +period_ns=0.7407 \
+    > "$scratch/log" 2>&1
   local last
-  last=$(grep -v '^- ' "$scratch/log" | tail -n 1)
-  if [[ $last == "$verdict"* ]] && grep -qF -- "$message" "$scratch/log"; then
+  last=$(grep -av '^- ' "$scratch/log" | tail -n 1)
+  if [[ $last == "$verdict"* ]] && grep -aqF -- "$message" "$scratch/log"; then
     echo "ok    $label"
     passed=$((passed + 1))
   else
