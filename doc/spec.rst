@@ -270,7 +270,7 @@ against the first floor of 11. The floor has moved down by one, and the value
 stays at 11: the layouts and scan chains of the partition are built at that
 depth, and the spare entry lets the host bridge's round trip run up to 9
 cycles over 64 before a stream of redirected writes loses rate. The scan limit
-in section 10 caps the depth from above at 12.
+in section 10 now caps the depth from above at 11 (below).
 
 .. table:: Trial synthesis of acs_port against POSTED_DEPTH
 
@@ -286,7 +286,24 @@ in section 10 caps the depth from above at 12.
    ============  =======  ======
 
 The RTL before the return lane gave 60,944 cells and 29,851 flops at depth 11
-(layout run port-6), and the top's own logic 51,652 cells.
+(layout run port-6), and the top's own logic 51,652 cells. The counts with the
+return lane are given below, each against the RTL before it under the same
+synthesis script.
+
+.. table:: Synthesis of acs_port with the return lane, depth 11
+
+   ==================  =======  ======
+   RTL                 Cells    Flops
+   ==================  =======  ======
+   before              60,772   29,902
+   with return lane    82,368   31,269
+   ==================  =======  ======
+
+About 17,900 of the added cells are the tracker's second header write port:
+a returned item writes its header in the same cycle as a direct write's, so
+every header bit of every entry takes one AND-OR gate. The 31,269 flops leave
+731 below the 32,000 that the 16 chains of section 10 hold, so depth 12
+(about 1,450 more flops) would no longer fit them.
 
 With one source for each egress, the returns of a stream no longer share the
 egress's crossbar output with that source's direct writes, so the entry loop
