@@ -253,23 +253,28 @@ follow. The steps are listed below, from the edge G that registers the grant.
    total (T)                                            79
    ===================================================  ======  ======
 
-The first return beat no longer waits for a FIFO, for the whole item or for
-the egress's crossbar output. That removes the FIFO cycle and two of the three
-crossbar stages that the first derivation counted (86 cycles), and the return
-bus adds one stage.
+Against the first derivation (86 cycles), the FIFO cycle and the three
+crossbar stages are gone and the return bus adds one stage. The first return
+beat waits neither for the whole item nor for the egress's crossbar output,
+and the loop now ends at the scheduler's grant, which frees the entry, where
+the first derivation counted the item's eight beats leaving ``rp_tx_``.
 
 A stream of 256-byte writes at one flit a cycle starts a write every
 ``MAX_FLITS`` = 8 cycles, so it keeps
 
    depth_min = ceil(T / MAX_FLITS) = ceil(79 / 8) = 10
 
-entries in flight. This is the floor of ``POSTED_DEPTH``. Trial synthesis of
+entries in flight. This is the floor of ``POSTED_DEPTH``. A bench trial
+bears the loop out: with the depth set to 10 the workload and a stream of
+redirected writes alone (``+test=redirect_all``) both keep 43.24 GB/s, and
+with 9 the second delivers 39.21 GB/s, which is 72 / 79 of the egress's
+rate. Trial synthesis of
 the first complete RTL gave the counts below, and set ``POSTED_DEPTH`` to 11
 against the first floor of 11. The floor has moved down by one, and the value
 stays at 11: the layouts and scan chains of the partition are built at that
 depth, and the spare entry lets the host bridge's round trip run up to 9
 cycles over 64 before a stream of redirected writes loses rate. The scan limit
-in section 10 caps the depth from above at 12.
+in section 10 now caps the depth from above at 11 (below).
 
 .. table:: Trial synthesis of acs_port against POSTED_DEPTH
 
@@ -285,7 +290,24 @@ in section 10 caps the depth from above at 12.
    ============  =======  ======
 
 The RTL before the return lane gave 60,944 cells and 29,851 flops at depth 11
-(layout run port-6), and the top's own logic 51,652 cells.
+(layout run port-6), and the top's own logic 51,652 cells. The counts with the
+return lane are given below, each against the RTL before it under the same
+synthesis script.
+
+.. table:: Synthesis of acs_port with the return lane, depth 11
+
+   ==================  =======  ======
+   RTL                 Cells    Flops
+   ==================  =======  ======
+   before              60,772   29,902
+   with return lane    82,368   31,269
+   ==================  =======  ======
+
+About 17,900 of the added cells are the tracker's second header write port:
+a returned item writes its header in the same cycle as a direct write's, so
+every header bit of every entry takes one AND-OR gate. The 31,269 flops leave
+731 below the 32,000 that the 16 chains of section 10 hold, so depth 12
+(about 1,450 more flops) would no longer fit them.
 
 With one source for each egress, the returns of a stream no longer share the
 egress's crossbar output with that source's direct writes, so the entry loop
