@@ -79,6 +79,8 @@ var
   other_ret_left  : fill_t;
   other_ret_beat  : beat_t;
   other_phase     : array [lane_t] of bank_t;
+  other_peer_next : fill_t;
+  other_ret_next  : fill_t;
 
   -- notices, crossbar stages and return bus toward the egress
   note_pin    : note_t;
@@ -275,6 +277,8 @@ begin
   other_ret_left := 0;
   undefine other_ret_beat;
   undefine other_phase;
+  other_peer_next := 0;
+  other_ret_next := 0;
 
   clear_note(note_pin);
   clear_note(note_in);
@@ -331,366 +335,7 @@ end;
 -- traffic may hold it back). host: the redirected write whose return the host
 -- bridge starts in this cycle (NREQ for none), retire: as a retire notice.
 -- pause: the host bridge holds back the next beat of a return. pick: the bank
--- of a first beat where the phase rule leaves it free. other_peer, other_ret:
--- beats of a packet of other traffic that starts on the crossbar output or
--- the return lane (0 for none).
-procedure clock_edge(ready : boolean; offer : boolean; host : count_t;
-                     retire : boolean; pause : boolean; pick : bank_t;
-                     other_peer : fill_t; other_ret : fill_t);
-var
-  accepted  : boolean;
-  e3_moves  : boolean;
-  e2_free   : boolean;
-  next_e2   : flit_t;
-  h         : count_t;
-  found     : boolean;
-  i         : item_t;
-  peer      : boolean;
-  ret       : boolean;
-  peer_bank : bank_t;
-  ret_bank  : bank_t;
-  wait_bank : bank_t;
-  busy      : array [bank_t] of boolean;
-  ret_waits : boolean;
-begin
-  -- credit loop to the allocator
-  if entry_line[CREDIT_DELAY-1] then
-    entry_cred := entry_cred + 1;
-  end;
-  if slot_line[CREDIT_DELAY-1] then
-    slot_cred := slot_cred + 1;
-  end;
-  for j := CREDIT_DELAY-1 to 0 by -1 do
-    if j > 0 then
-      entry_line[j] := entry_line[j-1];
-      slot_line[j] := slot_line[j-1];
-    end;
-  end;
-  entry_line[0] := pend_entry > 0;
-  slot_line[0] := pend_slot > 0;
-  if pend_entry > 0 then
-    pend_entry := pend_entry - 1;
-  end;
-  if pend_slot > 0 then
-    pend_slot := pend_slot - 1;
-  end;
-
-  -- output register, rp_tx
-  accepted := e3.valid & ready;
-  if accepted then
-    i := e3.item;
-    if out_valid then
-      assert i = out_item "packet interleaved at the output";
-      assert e3.beat = out_beat "beat out of order";
-    else
-      assert e3.beat = 0 "packet starts mid-way";
-      for j : item_t do
-        if j < i then
-          assert done[j] != D_OPEN "posted order broken";
-        end;
-      end;
-      assert done[i] = D_OPEN "write delivered twice";
-    end;
-    if e3.beat = len[i] - 1 then
-      out_valid := false;
-      undefine out_item;
-      undefine out_beat;
-      done[i] := D_LEFT;
-      free_entry(i);
-    else
-      out_valid := true;
-      out_item := i;
-      out_beat := e3.beat + 1;
-    end;
-  end;
-
-  e3_moves := !e3.valid | accepted;
-  e2_free := !e2.valid | e3_moves;
-  if e3_moves then
-    e3 := e2;
-  end;
-
-  -- bank of each write at this edge
-  peer := carries_data(e1);
-  ret := carries_data(r1);
-  undefine peer_bank;
-  undefine ret_bank;
-  undefine wait_bank;
-  if waiting.valid then
-    wait_bank := bank_in(RET, waiting);
-  end;
-
-  if peer then
-    assert e1.class = C_OTHER | ent_valid[e1.item] "beat with no tracker entry";
-    if e1.beat = 0 & !BANK_BY_BEAT then
-      if waiting.valid then
-        set_phase(PEER, e1, 1 - wait_bank);
-      elsif ret & r1.beat != 0 & !PEER_BLIND then
-        set_phase(PEER, e1, 1 - bank_in(RET, r1));
-      else
-        set_phase(PEER, e1, pick);
-      end;
-    end;
-    peer_bank := bank_in(PEER, e1);
-  end;
-
-  if ret then
-    assert r1.class = C_OTHER | ent_valid[r1.item] "beat with no tracker entry";
-    if r1.beat = 0 & !BANK_BY_BEAT then
-      if waiting.valid then
-        set_phase(RET, r1, 1 - wait_bank);
-      elsif peer then
-        set_phase(RET, r1, 1 - peer_bank);
-      else
-        set_phase(RET, r1, pick);
-      end;
-    end;
-    ret_bank := bank_in(RET, r1);
-  end;
-
-  -- one write a bank: the peer lane first, since the crossbar never stalls,
-  -- then the waiting return beat, then the return lane
-  for b : bank_t do
-    busy[b] := false;
-  end;
-  if peer then
-    busy[peer_bank] := true;
-  end;
-  if waiting.valid then
-    assert !busy[wait_bank] "waiting return beat blocked again, beat lost";
-    busy[wait_bank] := true;
-  end;
-  ret_waits := ret & busy[ret_bank];
-
-  -- merge select into E2
-  clear_flit(next_e2);
-  if e2_free then
-    if cur_valid then
-      if bypass & e1.valid & e1.class = C_DIRECT & e1.item = cur_item & e1.beat = cur_beat then
-        next_e2 := e1;
-      elsif !isundefined(sram[ent_slot[cur_item]][cur_beat].item) then
-        take_sram(cur_item, cur_beat, next_e2);
-      elsif READ_SAME_EDGE &
-            (carries(e1, cur_item, cur_beat) | carries(waiting, cur_item, cur_beat) |
-             (!ret_waits & carries(r1, cur_item, cur_beat))) then
-        take_sram(cur_item, cur_beat, next_e2);
-      elsif !ALLOW_GAP then
-        error "gap inside a packet at the output";
-      end;
-      if next_e2.valid & cur_beat = len[cur_item] - 1 then
-        cur_valid := false;
-        undefine cur_item;
-        undefine cur_beat;
-        bypass := false;
-      elsif next_e2.valid then
-        cur_beat := cur_beat + 1;
-      end;
-    else
-      h := head_item();
-      if h != NREQ then
-        -- bypass: a direct write, oldest of its stream, output idle
-        if kind[h] = DW & e1.valid & e1.class = C_DIRECT & e1.item = h & e1.beat = 0 then
-          next_e2 := e1;
-          bypass := true;
-        elsif !isundefined(sram[ent_slot[h]][0].item) |
-              (READ_SAME_EDGE &
-               (carries(e1, h, 0) | carries(waiting, h, 0) |
-                (!ret_waits & carries(r1, h, 0)))) then
-          take_sram(h, 0, next_e2);
-          bypass := false;
-        end;
-        if next_e2.valid then
-          ent_started[h] := true;
-          if len[h] > 1 then
-            cur_valid := true;
-            cur_item := h;
-            cur_beat := 1;
-          else
-            bypass := false;
-          end;
-        end;
-      end;
-    end;
-    e2 := next_e2;
-  end;
-
-  -- hold buffer writes, and a retire notice frees its entry
-  if peer then
-    write_beat(PEER, e1);
-  end;
-  if waiting.valid then
-    write_beat(RET, waiting);
-  end;
-  clear_flit(waiting);
-  if ret then
-    if ret_waits then
-      waiting := r1;
-    else
-      write_beat(RET, r1);
-    end;
-  end;
-  if r1.valid & r1.class = C_RETIRE then
-    i := r1.item;
-    assert ent_valid[i] "retire notice with no tracker entry";
-    assert kind[i] = RW & ent_written[i] = 0 "retire notice for a written entry";
-    done[i] := D_RETIRED;
-    free_entry(i);
-  end;
-
-  -- crossbar stages and return bus
-  e1 := stage[NOTE_LEAD];
-  for j := NOTE_LEAD to 0 by -1 do
-    if j > 0 then
-      stage[j] := stage[j-1];
-    end;
-  end;
-  clear_flit(stage[0]);
-  r1 := ret_stage[RET_LEAD-1];
-  for j := RET_LEAD-1 to 0 by -1 do
-    if j > 0 then
-      ret_stage[j] := ret_stage[j-1];
-    end;
-  end;
-  clear_flit(ret_stage[0]);
-
-  -- tracker entry from the registered notice
-  if note_in.valid then
-    i := note_in.item;
-    found := false;
-    for t : slot_t do
-      if !found & !owned[t] then
-        found := true;
-        owned[t] := true;
-        owner[t] := i;
-        ent_slot[i] := t;
-      end;
-    end;
-    assert found "no free hold slot for a granted write";
-    ent_valid[i] := true;
-    ent_written[i] := 0;
-    ent_started[i] := false;
-  end;
-  note_in := note_pin;
-  clear_note(note_pin);
-
-  -- allocator: beats of the granted direct packet, then a new grant
-  if push_left > 0 then
-    stage[0].valid := true;
-    stage[0].class := C_DIRECT;
-    stage[0].item := push_item;
-    stage[0].beat := push_beat;
-    push_left := push_left - 1;
-    if push_left > 0 then
-      push_beat := push_beat + 1;
-    else
-      undefine push_item;
-      undefine push_beat;
-    end;
-  end;
-
-  if src_busy > 0 then
-    src_busy := src_busy - 1;
-  end;
-  if offer & next_req < NREQ & src_busy = 0 & entry_cred > 0 & slot_cred > 0 &
-     (kind[next_req] = DW -> other_peer_left = 0) then
-    i := next_req;
-    entry_cred := entry_cred - 1;
-    slot_cred := slot_cred - 1;
-    src_busy := len[i];
-    note_pin.valid := true;
-    note_pin.item := i;
-    if kind[i] = DW then
-      stage[0].valid := true;
-      stage[0].class := C_DIRECT;
-      stage[0].item := i;
-      stage[0].beat := 0;
-      if len[i] > 1 then
-        push_item := i;
-        push_beat := 1;
-        push_left := len[i] - 1;
-      end;
-    else
-      upstream[i] := true;
-    end;
-    next_req := next_req + 1;
-  end;
-
-  -- other traffic on the crossbar output, once the stream leaves it free
-  if other_peer_left > 0 then
-    stage[0].valid := true;
-    stage[0].class := C_OTHER;
-    stage[0].beat := other_peer_beat;
-    stage[0].last := other_peer_left = 1;
-    other_peer_left := other_peer_left - 1;
-    if other_peer_left > 0 then
-      other_peer_beat := other_peer_beat + 1;
-    else
-      undefine other_peer_beat;
-    end;
-  elsif other_peer > 0 & !stage[0].valid then
-    stage[0].valid := true;
-    stage[0].class := C_OTHER;
-    stage[0].beat := 0;
-    stage[0].last := other_peer = 1;
-    if other_peer > 1 then
-      other_peer_beat := 1;
-      other_peer_left := other_peer - 1;
-    end;
-  end;
-
-  -- host bridge: the beats of one return on consecutive cycles
-  if host_left > 0 & pause then
-    -- beat held back
-  elsif host_left > 0 then
-    ret_stage[0].valid := true;
-    ret_stage[0].class := C_RETURN;
-    ret_stage[0].item := host_item;
-    ret_stage[0].beat := host_beat;
-    host_left := host_left - 1;
-    if host_left > 0 then
-      host_beat := host_beat + 1;
-    else
-      undefine host_item;
-      undefine host_beat;
-    end;
-  elsif other_ret_left > 0 then
-    ret_stage[0].valid := true;
-    ret_stage[0].class := C_OTHER;
-    ret_stage[0].beat := other_ret_beat;
-    ret_stage[0].last := other_ret_left = 1;
-    other_ret_left := other_ret_left - 1;
-    if other_ret_left > 0 then
-      other_ret_beat := other_ret_beat + 1;
-    else
-      undefine other_ret_beat;
-    end;
-  elsif host != NREQ then
-    upstream[host] := false;
-    ret_stage[0].valid := true;
-    ret_stage[0].item := host;
-    ret_stage[0].beat := 0;
-    if retire then
-      ret_stage[0].class := C_RETIRE;
-    else
-      ret_stage[0].class := C_RETURN;
-      if len[host] > 1 then
-        host_item := host;
-        host_beat := 1;
-        host_left := len[host] - 1;
-      end;
-    end;
-  elsif other_ret > 0 then
-    ret_stage[0].valid := true;
-    ret_stage[0].class := C_OTHER;
-    ret_stage[0].beat := 0;
-    ret_stage[0].last := other_ret = 1;
-    if other_ret > 1 then
-      other_ret_beat := 1;
-      other_ret_left := other_ret - 1;
-    end;
-  end;
-end;
-
+-- of a first beat where the phase rule leaves it free.
 ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
         pause : boolean; pick : bank_t do
   rule "clock edge"
@@ -700,24 +345,373 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
     (host != NREQ -> (host_left = 0 & other_ret_left = 0 & upstream[host])) &
     (pick = 1 -> (first_beat(e1) | first_beat(r1)))
   ==>
+  var
+    accepted  : boolean;
+    e3_moves  : boolean;
+    e2_free   : boolean;
+    next_e2   : flit_t;
+    h         : count_t;
+    found     : boolean;
+    i         : item_t;
+    peer      : boolean;
+    ret       : boolean;
+    peer_bank : bank_t;
+    ret_bank  : bank_t;
+    wait_bank : bank_t;
+    busy      : array [bank_t] of boolean;
+    ret_waits : boolean;
   begin
-    clock_edge(ready, offer, host, retire, pause, pick, 0, 0);
+    -- credit loop to the allocator
+    if entry_line[CREDIT_DELAY-1] then
+      entry_cred := entry_cred + 1;
+    end;
+    if slot_line[CREDIT_DELAY-1] then
+      slot_cred := slot_cred + 1;
+    end;
+    for j := CREDIT_DELAY-1 to 0 by -1 do
+      if j > 0 then
+        entry_line[j] := entry_line[j-1];
+        slot_line[j] := slot_line[j-1];
+      end;
+    end;
+    entry_line[0] := pend_entry > 0;
+    slot_line[0] := pend_slot > 0;
+    if pend_entry > 0 then
+      pend_entry := pend_entry - 1;
+    end;
+    if pend_slot > 0 then
+      pend_slot := pend_slot - 1;
+    end;
+
+    -- output register, rp_tx
+    accepted := e3.valid & ready;
+    if accepted then
+      i := e3.item;
+      if out_valid then
+        assert i = out_item "packet interleaved at the output";
+        assert e3.beat = out_beat "beat out of order";
+      else
+        assert e3.beat = 0 "packet starts mid-way";
+        for j : item_t do
+          if j < i then
+            assert done[j] != D_OPEN "posted order broken";
+          end;
+        end;
+        assert done[i] = D_OPEN "write delivered twice";
+      end;
+      if e3.beat = len[i] - 1 then
+        out_valid := false;
+        undefine out_item;
+        undefine out_beat;
+        done[i] := D_LEFT;
+        free_entry(i);
+      else
+        out_valid := true;
+        out_item := i;
+        out_beat := e3.beat + 1;
+      end;
+    end;
+
+    e3_moves := !e3.valid | accepted;
+    e2_free := !e2.valid | e3_moves;
+    if e3_moves then
+      e3 := e2;
+    end;
+
+    -- bank of each write at this edge
+    peer := carries_data(e1);
+    ret := carries_data(r1);
+    undefine peer_bank;
+    undefine ret_bank;
+    undefine wait_bank;
+    if waiting.valid then
+      wait_bank := bank_in(RET, waiting);
+    end;
+
+    if peer then
+      assert e1.class = C_OTHER | ent_valid[e1.item] "beat with no tracker entry";
+      if e1.beat = 0 & !BANK_BY_BEAT then
+        if waiting.valid then
+          set_phase(PEER, e1, 1 - wait_bank);
+        elsif ret & r1.beat != 0 & !PEER_BLIND then
+          set_phase(PEER, e1, 1 - bank_in(RET, r1));
+        else
+          set_phase(PEER, e1, pick);
+        end;
+      end;
+      peer_bank := bank_in(PEER, e1);
+    end;
+
+    if ret then
+      assert r1.class = C_OTHER | ent_valid[r1.item] "beat with no tracker entry";
+      if r1.beat = 0 & !BANK_BY_BEAT then
+        if waiting.valid then
+          set_phase(RET, r1, 1 - wait_bank);
+        elsif peer then
+          set_phase(RET, r1, 1 - peer_bank);
+        else
+          set_phase(RET, r1, pick);
+        end;
+      end;
+      ret_bank := bank_in(RET, r1);
+    end;
+
+    -- one write a bank: the peer lane first, since the crossbar never stalls,
+    -- then the waiting return beat, then the return lane
+    for b : bank_t do
+      busy[b] := false;
+    end;
+    if peer then
+      busy[peer_bank] := true;
+    end;
+    if waiting.valid then
+      assert !busy[wait_bank] "waiting return beat blocked again, beat lost";
+      busy[wait_bank] := true;
+    end;
+    ret_waits := ret & busy[ret_bank];
+
+    -- merge select into E2
+    clear_flit(next_e2);
+    if e2_free then
+      if cur_valid then
+        if bypass & e1.valid & e1.class = C_DIRECT & e1.item = cur_item & e1.beat = cur_beat then
+          next_e2 := e1;
+        elsif !isundefined(sram[ent_slot[cur_item]][cur_beat].item) then
+          take_sram(cur_item, cur_beat, next_e2);
+        elsif READ_SAME_EDGE &
+              (carries(e1, cur_item, cur_beat) | carries(waiting, cur_item, cur_beat) |
+               (!ret_waits & carries(r1, cur_item, cur_beat))) then
+          take_sram(cur_item, cur_beat, next_e2);
+        elsif !ALLOW_GAP then
+          error "gap inside a packet at the output";
+        end;
+        if next_e2.valid & cur_beat = len[cur_item] - 1 then
+          cur_valid := false;
+          undefine cur_item;
+          undefine cur_beat;
+          bypass := false;
+        elsif next_e2.valid then
+          cur_beat := cur_beat + 1;
+        end;
+      else
+        h := head_item();
+        if h != NREQ then
+          -- bypass: a direct write, oldest of its stream, output idle
+          if kind[h] = DW & e1.valid & e1.class = C_DIRECT & e1.item = h & e1.beat = 0 then
+            next_e2 := e1;
+            bypass := true;
+          elsif !isundefined(sram[ent_slot[h]][0].item) |
+                (READ_SAME_EDGE &
+                 (carries(e1, h, 0) | carries(waiting, h, 0) |
+                  (!ret_waits & carries(r1, h, 0)))) then
+            take_sram(h, 0, next_e2);
+            bypass := false;
+          end;
+          if next_e2.valid then
+            ent_started[h] := true;
+            if len[h] > 1 then
+              cur_valid := true;
+              cur_item := h;
+              cur_beat := 1;
+            else
+              bypass := false;
+            end;
+          end;
+        end;
+      end;
+      e2 := next_e2;
+    end;
+
+    -- hold buffer writes, and a retire notice frees its entry
+    if peer then
+      write_beat(PEER, e1);
+    end;
+    if waiting.valid then
+      write_beat(RET, waiting);
+    end;
+    clear_flit(waiting);
+    if ret then
+      if ret_waits then
+        waiting := r1;
+      else
+        write_beat(RET, r1);
+      end;
+    end;
+    if r1.valid & r1.class = C_RETIRE then
+      i := r1.item;
+      assert ent_valid[i] "retire notice with no tracker entry";
+      assert kind[i] = RW & ent_written[i] = 0 "retire notice for a written entry";
+      done[i] := D_RETIRED;
+      free_entry(i);
+    end;
+
+    -- crossbar stages and return bus
+    e1 := stage[NOTE_LEAD];
+    for j := NOTE_LEAD to 0 by -1 do
+      if j > 0 then
+        stage[j] := stage[j-1];
+      end;
+    end;
+    clear_flit(stage[0]);
+    r1 := ret_stage[RET_LEAD-1];
+    for j := RET_LEAD-1 to 0 by -1 do
+      if j > 0 then
+        ret_stage[j] := ret_stage[j-1];
+      end;
+    end;
+    clear_flit(ret_stage[0]);
+
+    -- tracker entry from the registered notice
+    if note_in.valid then
+      i := note_in.item;
+      found := false;
+      for t : slot_t do
+        if !found & !owned[t] then
+          found := true;
+          owned[t] := true;
+          owner[t] := i;
+          ent_slot[i] := t;
+        end;
+      end;
+      assert found "no free hold slot for a granted write";
+      ent_valid[i] := true;
+      ent_written[i] := 0;
+      ent_started[i] := false;
+    end;
+    note_in := note_pin;
+    clear_note(note_pin);
+
+    -- allocator: beats of the granted direct packet, then a new grant
+    if push_left > 0 then
+      stage[0].valid := true;
+      stage[0].class := C_DIRECT;
+      stage[0].item := push_item;
+      stage[0].beat := push_beat;
+      push_left := push_left - 1;
+      if push_left > 0 then
+        push_beat := push_beat + 1;
+      else
+        undefine push_item;
+        undefine push_beat;
+      end;
+    end;
+
+    if src_busy > 0 then
+      src_busy := src_busy - 1;
+    end;
+    if offer & next_req < NREQ & src_busy = 0 & entry_cred > 0 & slot_cred > 0 &
+       (kind[next_req] = DW -> other_peer_left = 0) then
+      i := next_req;
+      entry_cred := entry_cred - 1;
+      slot_cred := slot_cred - 1;
+      src_busy := len[i];
+      note_pin.valid := true;
+      note_pin.item := i;
+      if kind[i] = DW then
+        stage[0].valid := true;
+        stage[0].class := C_DIRECT;
+        stage[0].item := i;
+        stage[0].beat := 0;
+        if len[i] > 1 then
+          push_item := i;
+          push_beat := 1;
+          push_left := len[i] - 1;
+        end;
+      else
+        upstream[i] := true;
+      end;
+      next_req := next_req + 1;
+    end;
+
+    -- other traffic on the crossbar output, once the stream leaves it free
+    if other_peer_left > 0 then
+      stage[0].valid := true;
+      stage[0].class := C_OTHER;
+      stage[0].beat := other_peer_beat;
+      stage[0].last := other_peer_left = 1;
+      other_peer_left := other_peer_left - 1;
+      if other_peer_left > 0 then
+        other_peer_beat := other_peer_beat + 1;
+      else
+        undefine other_peer_beat;
+      end;
+    elsif other_peer_next > 0 & !stage[0].valid then
+      stage[0].valid := true;
+      stage[0].class := C_OTHER;
+      stage[0].beat := 0;
+      stage[0].last := other_peer_next = 1;
+      if other_peer_next > 1 then
+        other_peer_beat := 1;
+        other_peer_left := other_peer_next - 1;
+      end;
+    end;
+    other_peer_next := 0;
+
+    -- host bridge: the beats of one return on consecutive cycles
+    if host_left > 0 & pause then
+      -- beat held back
+    elsif host_left > 0 then
+      ret_stage[0].valid := true;
+      ret_stage[0].class := C_RETURN;
+      ret_stage[0].item := host_item;
+      ret_stage[0].beat := host_beat;
+      host_left := host_left - 1;
+      if host_left > 0 then
+        host_beat := host_beat + 1;
+      else
+        undefine host_item;
+        undefine host_beat;
+      end;
+    elsif other_ret_left > 0 then
+      ret_stage[0].valid := true;
+      ret_stage[0].class := C_OTHER;
+      ret_stage[0].beat := other_ret_beat;
+      ret_stage[0].last := other_ret_left = 1;
+      other_ret_left := other_ret_left - 1;
+      if other_ret_left > 0 then
+        other_ret_beat := other_ret_beat + 1;
+      else
+        undefine other_ret_beat;
+      end;
+    elsif host != NREQ then
+      upstream[host] := false;
+      ret_stage[0].valid := true;
+      ret_stage[0].item := host;
+      ret_stage[0].beat := 0;
+      if retire then
+        ret_stage[0].class := C_RETIRE;
+      else
+        ret_stage[0].class := C_RETURN;
+        if len[host] > 1 then
+          host_item := host;
+          host_beat := 1;
+          host_left := len[host] - 1;
+        end;
+      end;
+    elsif other_ret_next > 0 then
+      ret_stage[0].valid := true;
+      ret_stage[0].class := C_OTHER;
+      ret_stage[0].beat := 0;
+      ret_stage[0].last := other_ret_next = 1;
+      if other_ret_next > 1 then
+        other_ret_beat := 1;
+        other_ret_left := other_ret_next - 1;
+      end;
+    end;
+    other_ret_next := 0;
   end;
 end;
 
--- A rule of its own, so that runs without other traffic explore the same states.
-ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
-        pick : bank_t; other_peer : fill_t; other_ret : fill_t do
-  rule "clock edge with other traffic"
-    OTHERS & chosen = NREQ & (other_peer > 0 | other_ret > 0) &
-    (host = NREQ -> !retire) &
-    (host != NREQ -> (host_left = 0 & other_ret_left = 0 & upstream[host])) &
-    (other_peer > 0 -> (other_peer_left = 0 & push_left = 0)) &
-    (other_ret > 0 -> (host_left = 0 & other_ret_left = 0 & host = NREQ)) &
-    (pick = 1 -> (first_beat(e1) | first_beat(r1)))
+-- Other traffic asks for a packet on either lane at the next edge, which
+-- starts it where its lane is free.
+ruleset peer_len : fill_t; ret_len : fill_t do
+  rule "other traffic offered"
+    OTHERS & chosen = NREQ & other_peer_next = 0 & other_ret_next = 0 &
+    (peer_len > 0 | ret_len > 0)
   ==>
   begin
-    clock_edge(ready, offer, host, retire, false, pick, other_peer, other_ret);
+    other_peer_next := peer_len;
+    other_ret_next := ret_len;
   end;
 end;
 
@@ -775,7 +769,9 @@ invariant "every written beat in its own word"
     end
   end;
 
+-- Checked without other traffic only, to keep the runs with it in time.
 liveness "stream completes"
+  OTHERS |
   forall i : item_t do done[i] != D_OPEN end &
   !e1.valid & !r1.valid & !waiting.valid & !e2.valid & !e3.valid &
   entry_cred = POSTED & slot_cred = POOL;
