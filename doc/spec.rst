@@ -713,7 +713,9 @@ change the threads and the limit. The two models are listed below.
               cycles, one return bus stage, E1, the return input register
               and the waiting register, E2 and E3, tracker, 3 hold slots with
               their words in two banks and a bank phase each, retire notices,
-              ``rp_tx_ready`` stalls, credit loop of 2 cycles; one cycle a rule
+              ``rp_tx_ready`` stalls, credit loop of 2 cycles; one cycle a
+              rule; with ``OTHERS``, packets of other sources on the crossbar
+              output and of other streams on the return lane
    =========  ================================================================
 
 Both check ownership (every credit and slot is conserved, and a slot is
@@ -775,9 +777,10 @@ The bank rules of the pipeline model are these:
 - The beats of an item alternate between the banks. The item's bank phase is
   chosen when its first beat reaches the egress and is kept with its slot.
 - A first beat takes the bank that a waiting return beat does not need, or
-  else the bank that the other lane does not write in that cycle. When both
-  lanes bring a first beat and no beat waits, the peer beat may take either
-  bank (the model tries both) and the return beat takes the other.
+  else the bank that the other lane does not write in that cycle. Where
+  neither decides it, the model tries both banks. When both lanes bring a
+  first beat and no beat waits, the peer beat is placed first and the return
+  beat takes the other bank.
 - The peer beat is written first, because the crossbar never stalls. The
   waiting beat is written next, and a return beat whose bank is taken waits
   in the single register.
@@ -786,16 +789,21 @@ The bank rules of the pipeline model are these:
   take no bypass.
 - The host bridge may start a return in the cycle after the grant, far sooner
   than the real round trip, so every longer delay is covered.
+- Packets of other traffic follow the same bank rules and take a bank write
+  like the stream's beats. They keep no slot and never reach the output,
+  whose share they take as stalls.
 
 12.3 Runs
 ---------
 
 The runs below were made with ``make model-messages`` and ``make
 model-pipeline`` on this machine, with ``MODEL_SET`` holding the settings
-shown (``make model-pipeline MODEL_SET='NREQ=4'``). The pipeline runs with
-four writes were given ``MODEL_TIMEOUT=900``, and the one with four credits and
-slots also ``MODEL_THREADS=4`` and ``MODEL_TIMEOUT=1500``. Time is the
-verifier's own, without generation and compilation.
+shown (``make model-pipeline MODEL_SET='NREQ=4'``). The pipeline runs were
+given ``MODEL_TIMEOUT=1500``, and the one with two writes and other traffic
+``MODEL_THREADS=4`` and ``MODEL_TIMEOUT=2400``. Every other run used two
+threads. Time is the verifier's own, without generation and compilation, and
+grows with the load of the machine: the pipeline model as committed took 14 s
+to 27 s.
 
 FIX_DROP_CREDIT, FIX_FENCE_COUNT, FIX_FENCE_PAIR and FIX_WINDOW_FENCE switch on
 the changes of section 12.4, which the interface specification now contains.
@@ -806,62 +814,75 @@ constants as written.
 
 .. table:: Model runs
 
-   ========  ================================  =========  ==========  =====  ==================================
-   Model     Settings                          States     Rules       Time   Result
-   ========  ================================  =========  ==========  =====  ==================================
-   messages  as written                        56         71          0 s    fails, reserve credit lost (F1)
-   messages  all fixes but FIX_FENCE_COUNT     20,728     56,208      0 s    fails, order across a route
-                                                                             change (F2)
-   messages  all fixes but FIX_FENCE_PAIR      56,217     148,069     0 s    fails, order across a route
-                                                                             change (F3)
-   messages  all fixes but FIX_WINDOW_FENCE    98,091     289,275     0 s    fails, order across a route
-                                                                             change (F4)
-   messages  all fixes                         207,083    572,450     3 s    no error
-   messages  all fixes, ``NREQ=4``             1,489,265  4,422,061   24 s   no error
-   messages  all fixes, ``MAX_CORE_RESETS=3``  802,029    2,496,509   10 s   no error
-   messages  all fixes, ``LANE_DEPTH=1``       201,123    551,206     2 s    no error
-   messages  all fixes, ``XBAR_DEPTH=1``       203,894    561,541     3 s    no error
-   messages  all fixes, ``TAG_MOD=2``          22,776     58,289      0 s    fails, return matched the wrong
-                                                                             entry (F5)
-   messages  all fixes, ``MAX_CORE_RESETS=4``  11,212     26,890      0 s    fails, item delivered after a
-                                                                             reset (F6)
-   messages  all fixes, ``RESET_BOTH=true``    1,290      2,300       0 s    fails, item delivered after a
-                                                                             reset (F6)
-   messages  all fixes, ``EPOCH_CHECK=false``  985        1,988       0 s    fails, item delivered after a
-                                                                             reset
-   pipeline  as committed                      124,881    820,372     14 s   no error
-   pipeline  ``NREQ=4``                        2,064,221  13,980,916  282 s  no error
-   pipeline  ``NREQ=4 POSTED=4 POOL=4``        3,812,101  28,431,204  394 s  no error
-   pipeline  ``NREQ=4 MAXF=1 POSTED=4          218,919    1,752,462   32 s   no error
-             POOL=4``
-   pipeline  ``MAXF=3``                        494,005    3,128,058   57 s   no error
-   pipeline  ``NOTE_LEAD=1``                   118,361    774,084     12 s   no error
-   pipeline  ``RET_LEAD=2``                    152,677    975,044     18 s   no error
-   pipeline  ``CREDIT_DELAY=3``                161,521    1,034,964   19 s   no error
-   pipeline  ``POOL=2``                        46,129     266,820     5 s    no error
-   pipeline  ``POOL=1``                        5,709      27,700      1 s    no check fails; the cover is not
-                                                                             hit, since one slot holds one
-                                                                             write at a time
-   pipeline  ``PEER_BLIND=true                 125,983    825,916     13 s   no error; return beats wait and
-             ALLOW_GAP=true``                                                the register empties (F9)
-   pipeline  ``BANK_BY_BEAT=true``             23,770     123,788     1 s    fails, waiting return beat
-                                                                             blocked again (F7)
-   pipeline  ``BANK_BY_BEAT=true NREQ=4        24,415     135,606     1 s    fails, waiting return beat
-             MAXF=1 POSTED=4 POOL=4``                                        blocked again (F7)
-   pipeline  ``PEER_BLIND=true``               27,446     129,932     1 s    fails, gap inside a packet (F9)
-   pipeline  ``HOST_PAUSE=true``               799        1,956       0 s    fails, gap inside a packet (F10)
-   pipeline  ``HOST_PAUSE=true                 36,183     165,853     1 s    fails, a return beat waits (F10)
-             ALLOW_GAP=true``
-   pipeline  ``READ_SAME_EDGE=true``           137        224         0 s    fails, hold buffer read before
-                                                                             its write
-   pipeline  ``NOTE_LEAD=0``                   45         64          0 s    fails, beat with no tracker entry
-   ========  ================================  =========  ==========  =====  ==================================
+   ========  ================================  ==========  ===========  =====  ==================================
+   Model     Settings                          States      Rules        Time   Result
+   ========  ================================  ==========  ===========  =====  ==================================
+   messages  as written                        56          71           0 s    fails, reserve credit lost (F1)
+   messages  all fixes but FIX_FENCE_COUNT     1,492       3,061        0 s    fails, order across a route change
+                                                                               (F2)
+   messages  all fixes but FIX_FENCE_PAIR      54,202      146,816      1 s    fails, order across a route change
+                                                                               (F3)
+   messages  all fixes but FIX_WINDOW_FENCE    43,991      121,317      1 s    fails, order across a route change
+                                                                               (F4)
+   messages  all fixes                         207,083     572,450      3 s    no error
+   messages  all fixes, ``NREQ=4``             1,489,265   4,422,061    24 s   no error
+   messages  all fixes, ``MAX_CORE_RESETS=3``  802,029     2,496,509    11 s   no error
+   messages  all fixes, ``LANE_DEPTH=1``       201,123     551,206      2 s    no error
+   messages  all fixes, ``XBAR_DEPTH=1``       203,894     561,541      3 s    no error
+   messages  all fixes, ``TAG_MOD=2``          52,539      143,502      1 s    fails, return matched the wrong
+                                                                               entry (F5)
+   messages  all fixes, ``MAX_CORE_RESETS=4``  10,404      24,639       0 s    fails, item delivered after a
+                                                                               reset (F6)
+   messages  all fixes, ``RESET_BOTH=true``    1,376       2,558        0 s    fails, item delivered after a
+                                                                               reset (F6)
+   messages  all fixes, ``EPOCH_CHECK=false``  692         1,257        0 s    fails, item delivered after a
+                                                                               reset
+   pipeline  as committed                      124,881     820,372      15 s   no error
+   pipeline  ``NREQ=4``                        2,064,221   13,980,916   282 s  no error
+   pipeline  ``NREQ=4 POSTED=4 POOL=4``        3,812,101   28,431,204   614 s  no error
+   pipeline  ``NREQ=4 MAXF=1 POSTED=4``        218,919     1,752,462    37 s   no error
+             ``POOL=4``
+   pipeline  ``MAXF=3``                        494,005     3,128,058    56 s   no error
+   pipeline  ``MAXF=4``                        1,435,509   8,794,504    195 s  no error
+   pipeline  ``NREQ=2 POSTED=2 POOL=2``        193,589     997,080      22 s   no error
+             ``MAXF=8``
+   pipeline  ``NOTE_LEAD=1``                   118,361     774,084      14 s   no error
+   pipeline  ``RET_LEAD=2``                    152,677     975,044      19 s   no error
+   pipeline  ``CREDIT_DELAY=3``                161,521     1,034,964    21 s   no error
+   pipeline  ``POOL=2``                        46,129      266,820      5 s    no error
+   pipeline  ``POOL=1``                        5,709       27,700       0 s    no check fails; the cover is not
+                                                                               hit, since one slot holds one
+                                                                               write at a time
+   pipeline  ``OTHERS=true NREQ=1 POSTED=1``   440,299     3,630,012    14 s   no error
+             ``POOL=1``
+   pipeline  ``OTHERS=true NREQ=2 POSTED=2``   14,699,741  136,050,732  303 s  no error
+             ``POOL=2``
+   pipeline  ``PEER_BLIND=true``               125,983     825,916      15 s   no error; return beats wait and
+             ``ALLOW_GAP=true``                                                the register empties (F9)
+   pipeline  ``BANK_BY_BEAT=true``             23,429      121,612      1 s    fails, waiting return beat blocked
+                                                                               again (F7)
+   pipeline  ``BANK_BY_BEAT=true NREQ=4``      22,604      123,610      1 s    fails, waiting return beat blocked
+             ``MAXF=1 POSTED=4 POOL=4``                                        again (F7)
+   pipeline  ``BANK_BY_BEAT=true``             26,725      105,948      1 s    fails, waiting return beat blocked
+             ``OTHERS=true NREQ=1 POSTED=1``                                   again (F7)
+             ``POOL=1``
+   pipeline  ``BANK_BY_BEAT=true NREQ=2``      8,186       36,602       0 s    fails, gap inside a packet (F7)
+             ``POSTED=2 POOL=2 MAXF=8``
+   pipeline  ``PEER_BLIND=true``               9,229       38,276       0 s    fails, gap inside a packet (F9)
+   pipeline  ``HOST_PAUSE=true``               3,008       9,146        0 s    fails, gap inside a packet (F10)
+   pipeline  ``HOST_PAUSE=true``               30,379      140,701      1 s    fails, a return beat waits (F10)
+             ``ALLOW_GAP=true``
+   pipeline  ``READ_SAME_EDGE=true``           1,603       4,528        0 s    fails, hold buffer read before its
+                                                                               write
+   pipeline  ``NOTE_LEAD=0``                   104         160          0 s    fails, beat with no tracker entry
+   ========  ================================  ==========  ===========  =====  ==================================
 
 State counts of failing runs vary between runs, because two threads explore
-in a different order each time. The run with four writes, credits and slots
-takes longer than the five-minute limit, and four writes with three credits
-come within 20 s of it, so ``make model`` keeps three writes. Checking the
-liveness property takes half or more of each passing run.
+in a different order each time. The runs with four writes and with two
+writes and other traffic take longer than the five-minute limit on two
+threads, and the run with writes of four beats comes near it, so ``make
+model`` keeps three writes of up to two beats and no other traffic. Checking
+the liveness property takes half or more of each passing run.
 
 The failing runs are checks on deliberately wrong settings, and each fails as
 it should. ``tests/model_test.sh``, which CI runs, repeats both models as
@@ -943,17 +964,21 @@ one-beat direct write takes bank 0 again, and the waiting beat is lost. This
 is the start of the four-item sequence of DR-13 (Loftus-ACS design review,
 section 2). The second return of that sequence is not needed for the loss and
 only adds a third write to bank 0. With four one-beat writes, four credits
-and four slots the trace is the same. The bank phase kept with each slot
-removes the loss in every run.
+and four slots the trace is the same, and with other traffic the packets of
+other sources and streams lose a beat in the same way. With long writes the
+index banking also breaks a packet. A direct write that starts while a return
+is at an even beat needs the same bank, the return's next beat waits in the
+middle of its packet, and the packet has a gap on ``rp_tx_``. The bank phase
+kept with each slot removes both in every run.
 
 F8. Under the rules of section 12.2 no return beat ever waits. Both lanes bring
 an item's beats on consecutive cycles, so two items in progress keep opposite
 banks once their first beats have chosen, and each first beat chooses the
 bank that the other lane leaves. The pipeline model states this as the
-invariant "no return beat waits", and it holds in every run. The waiting
-register is therefore a guard against a weaker choice of phase. A bench
-assertion that the register is never loaded would show that the RTL follows
-the full rule.
+invariant "no return beat waits", and it holds in every run of these rules,
+with other traffic on both lanes too. The waiting register is therefore a
+guard against a weaker choice of phase. A bench assertion that the register
+is never loaded would show that the RTL follows the full rule.
 
 F9. A peer first beat whose phase ignores the return lane (``PEER_BLIND``)
 can take the bank of a return item's next beat. That beat waits and is
@@ -981,16 +1006,17 @@ endless traffic from other sources, which would need fairness. It keeps the
 return FIFO of the first version, whatever depth the specification now
 derives.
 
-The pipeline model has one stream and one source, and other traffic appears
-only as a request held back or a stall. Other sources' peer beats and other
-streams' returns also write the hold buffer, on the same lanes and under the
-same bank rules, but are not modeled. It has no reads, no untracked items and
-no reserve slots, no epoch check and no reset. Writes have at most two beats
-(three in the ``MAXF=3`` run) and the stream has three writes (four in the
-``NREQ=4`` runs), so two 8-beat items starting together are not modeled. The
-bank phase is checked as a rule on items and banks, not on the slot and word
-addresses of the hold buffer, and the ingress buffer's banking is not
-modeled. The model's returns take no bypass, so a bypass for returns in the
+The pipeline model has one stream and one source. Other traffic appears as
+a request held back or a stall, and in the ``OTHERS`` runs also as packets on
+both lanes that take bank writes, without their slots, credits, order or
+output. The ``OTHERS`` runs leave out the liveness property, which the runs
+without other traffic check. The model has no reads, no untracked items and
+no reserve slots, no epoch check and no reset. Writes have at most two beats as committed, and up to
+four in the ``MAXF`` runs. The stream has three writes, and four in the
+``NREQ=4`` runs. Two 8-beat writes starting together are checked only with a
+stream of two writes. The bank phase is checked as a rule on items and banks,
+not on the slot and word addresses of the hold buffer, and the ingress
+buffer's banking is not modeled. The model's returns take no bypass, so a bypass for returns in the
 RTL is not checked.
 
 12.6 Bench cases
