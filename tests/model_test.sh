@@ -9,6 +9,7 @@ cases=tests/cases/model_faults.txt
 fault_build=build/model/fault
 passed=0
 failed=0
+mkdir -p build/model
 
 # ---------------------------------------------------------------- models
 for model in messages pipeline; do
