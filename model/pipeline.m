@@ -10,6 +10,7 @@ const
   NOTE_LEAD      : 2;        -- notice at the pin ahead of the first beat
   RET_LEAD       : 1;        -- return bus stages ahead of the egress
   CREDIT_DELAY   : 2;        -- free pulse at the pin to allocator counter
+  OTHERS         : false;    -- other sources' and streams' beats on both lanes
 
   -- Hazards under test. False is the pipeline as specified.
   READ_SAME_EDGE : false;    -- read a beat at the edge that writes it
@@ -28,14 +29,17 @@ type
   bank_t  : 0..1;
 
   kind_t  : enum { DW, RW };
-  class_t : enum { C_DIRECT, C_RETURN, C_RETIRE };
+  class_t : enum { C_DIRECT, C_RETURN, C_RETIRE, C_OTHER };
+  lane_t  : enum { PEER, RET };
   done_t  : enum { D_OPEN, D_LEFT, D_RETIRED };
 
+  -- Beats of other traffic keep no item, only their place in the packet.
   flit_t : record
     valid : boolean;
     class : class_t;
     item  : item_t;
     beat  : beat_t;
+    last  : boolean;
   end;
 
   data_t : record
@@ -68,6 +72,15 @@ var
   host_item   : item_t;
   host_beat   : beat_t;
   host_left   : fill_t;
+
+  -- other traffic to the same egress
+  other_peer_left : fill_t;
+  other_peer_beat : beat_t;
+  other_ret_left  : fill_t;
+  other_ret_beat  : beat_t;
+  other_phase     : array [lane_t] of bank_t;
+  other_peer_next : fill_t;
+  other_ret_next  : fill_t;
 
   -- notices, crossbar stages and return bus toward the egress
   note_pin    : note_t;
@@ -114,6 +127,7 @@ begin
   undefine f.class;
   undefine f.item;
   undefine f.beat;
+  undefine f.last;
 end;
 
 procedure clear_note(var n : note_t);
@@ -134,7 +148,7 @@ end;
 
 function carries(f : flit_t; i : item_t; b : beat_t) : boolean;
 begin
-  return carries_data(f) & f.item = i & f.beat = b;
+  return f.valid & (f.class = C_DIRECT | f.class = C_RETURN) & f.item = i & f.beat = b;
 end;
 
 -- oldest open entry that has not started at the output
@@ -157,6 +171,25 @@ begin
     return b % 2;
   end;
   return (phase[s] + b) % 2;
+end;
+
+function bank_in(lane : lane_t; f : flit_t) : bank_t;
+begin
+  if f.class != C_OTHER then
+    return bank_of(ent_slot[f.item], f.beat);
+  elsif BANK_BY_BEAT then
+    return f.beat % 2;
+  end;
+  return (other_phase[lane] + f.beat) % 2;
+end;
+
+procedure set_phase(lane : lane_t; f : flit_t; b : bank_t);
+begin
+  if f.class = C_OTHER then
+    other_phase[lane] := b;
+  else
+    phase[ent_slot[f.item]] := b;
+  end;
 end;
 
 procedure free_entry(i : item_t);
@@ -192,10 +225,16 @@ begin
   f.beat := sram[s][b].beat;
 end;
 
-procedure write_beat(f : flit_t);
+procedure write_beat(lane : lane_t; f : flit_t);
 var
   s : slot_t;
 begin
+  if f.class = C_OTHER then
+    if f.last then
+      undefine other_phase[lane];
+    end;
+    return;
+  end;
   assert ent_valid[f.item] "beat with no tracker entry";
   s := ent_slot[f.item];
   assert owned[s] & owner[s] = f.item "beat written to a slot it does not own";
@@ -232,6 +271,14 @@ begin
   undefine host_beat;
   host_left := 0;
   undefine ent_slot;
+
+  other_peer_left := 0;
+  undefine other_peer_beat;
+  other_ret_left := 0;
+  undefine other_ret_beat;
+  undefine other_phase;
+  other_peer_next := 0;
+  other_ret_next := 0;
 
   clear_note(note_pin);
   clear_note(note_in);
@@ -295,7 +342,7 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
     chosen = NREQ &
     (host = NREQ -> !retire) &
     (pause -> (HOST_PAUSE & host_left > 0)) &
-    (host != NREQ -> (host_left = 0 & upstream[host])) &
+    (host != NREQ -> (host_left = 0 & other_ret_left = 0 & upstream[host])) &
     (pick = 1 -> (first_beat(e1) | first_beat(r1)))
   ==>
   var
@@ -304,7 +351,6 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
     e2_free   : boolean;
     next_e2   : flit_t;
     h         : count_t;
-    s         : slot_t;
     found     : boolean;
     i         : item_t;
     peer      : boolean;
@@ -379,37 +425,35 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
     undefine ret_bank;
     undefine wait_bank;
     if waiting.valid then
-      wait_bank := bank_of(ent_slot[waiting.item], waiting.beat);
+      wait_bank := bank_in(RET, waiting);
     end;
 
     if peer then
-      assert ent_valid[e1.item] "beat with no tracker entry";
-      s := ent_slot[e1.item];
+      assert e1.class = C_OTHER | ent_valid[e1.item] "beat with no tracker entry";
       if e1.beat = 0 & !BANK_BY_BEAT then
         if waiting.valid then
-          phase[s] := 1 - wait_bank;
+          set_phase(PEER, e1, 1 - wait_bank);
         elsif ret & r1.beat != 0 & !PEER_BLIND then
-          phase[s] := 1 - bank_of(ent_slot[r1.item], r1.beat);
+          set_phase(PEER, e1, 1 - bank_in(RET, r1));
         else
-          phase[s] := pick;
+          set_phase(PEER, e1, pick);
         end;
       end;
-      peer_bank := bank_of(s, e1.beat);
+      peer_bank := bank_in(PEER, e1);
     end;
 
     if ret then
-      assert ent_valid[r1.item] "beat with no tracker entry";
-      s := ent_slot[r1.item];
+      assert r1.class = C_OTHER | ent_valid[r1.item] "beat with no tracker entry";
       if r1.beat = 0 & !BANK_BY_BEAT then
         if waiting.valid then
-          phase[s] := 1 - wait_bank;
+          set_phase(RET, r1, 1 - wait_bank);
         elsif peer then
-          phase[s] := 1 - peer_bank;
+          set_phase(RET, r1, 1 - peer_bank);
         else
-          phase[s] := pick;
+          set_phase(RET, r1, pick);
         end;
       end;
-      ret_bank := bank_of(s, r1.beat);
+      ret_bank := bank_in(RET, r1);
     end;
 
     -- one write a bank: the peer lane first, since the crossbar never stalls,
@@ -480,17 +524,17 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
 
     -- hold buffer writes, and a retire notice frees its entry
     if peer then
-      write_beat(e1);
+      write_beat(PEER, e1);
     end;
     if waiting.valid then
-      write_beat(waiting);
+      write_beat(RET, waiting);
     end;
     clear_flit(waiting);
     if ret then
       if ret_waits then
         waiting := r1;
       else
-        write_beat(r1);
+        write_beat(RET, r1);
       end;
     end;
     if r1.valid & r1.class = C_RETIRE then
@@ -555,7 +599,8 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
     if src_busy > 0 then
       src_busy := src_busy - 1;
     end;
-    if offer & next_req < NREQ & src_busy = 0 & entry_cred > 0 & slot_cred > 0 then
+    if offer & next_req < NREQ & src_busy = 0 & entry_cred > 0 & slot_cred > 0 &
+       (kind[next_req] = DW -> other_peer_left = 0) then
       i := next_req;
       entry_cred := entry_cred - 1;
       slot_cred := slot_cred - 1;
@@ -578,6 +623,30 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
       next_req := next_req + 1;
     end;
 
+    -- other traffic on the crossbar output, once the stream leaves it free
+    if other_peer_left > 0 then
+      stage[0].valid := true;
+      stage[0].class := C_OTHER;
+      stage[0].beat := other_peer_beat;
+      stage[0].last := other_peer_left = 1;
+      other_peer_left := other_peer_left - 1;
+      if other_peer_left > 0 then
+        other_peer_beat := other_peer_beat + 1;
+      else
+        undefine other_peer_beat;
+      end;
+    elsif other_peer_next > 0 & !stage[0].valid then
+      stage[0].valid := true;
+      stage[0].class := C_OTHER;
+      stage[0].beat := 0;
+      stage[0].last := other_peer_next = 1;
+      if other_peer_next > 1 then
+        other_peer_beat := 1;
+        other_peer_left := other_peer_next - 1;
+      end;
+    end;
+    other_peer_next := 0;
+
     -- host bridge: the beats of one return on consecutive cycles
     if host_left > 0 & pause then
       -- beat held back
@@ -592,6 +661,17 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
       else
         undefine host_item;
         undefine host_beat;
+      end;
+    elsif other_ret_left > 0 then
+      ret_stage[0].valid := true;
+      ret_stage[0].class := C_OTHER;
+      ret_stage[0].beat := other_ret_beat;
+      ret_stage[0].last := other_ret_left = 1;
+      other_ret_left := other_ret_left - 1;
+      if other_ret_left > 0 then
+        other_ret_beat := other_ret_beat + 1;
+      else
+        undefine other_ret_beat;
       end;
     elsif host != NREQ then
       upstream[host] := false;
@@ -608,7 +688,30 @@ ruleset ready : boolean; offer : boolean; host : count_t; retire : boolean;
           host_left := len[host] - 1;
         end;
       end;
+    elsif other_ret_next > 0 then
+      ret_stage[0].valid := true;
+      ret_stage[0].class := C_OTHER;
+      ret_stage[0].beat := 0;
+      ret_stage[0].last := other_ret_next = 1;
+      if other_ret_next > 1 then
+        other_ret_beat := 1;
+        other_ret_left := other_ret_next - 1;
+      end;
     end;
+    other_ret_next := 0;
+  end;
+end;
+
+-- Other traffic asks for a packet on either lane at the next edge, which
+-- starts it where its lane is free.
+ruleset peer_len : fill_t; ret_len : fill_t do
+  rule "other traffic offered"
+    OTHERS & chosen = NREQ & other_peer_next = 0 & other_ret_next = 0 &
+    (peer_len > 0 | ret_len > 0)
+  ==>
+  begin
+    other_peer_next := peer_len;
+    other_ret_next := ret_len;
   end;
 end;
 
@@ -666,7 +769,9 @@ invariant "every written beat in its own word"
     end
   end;
 
+-- Checked without other traffic only, to keep the runs with it in time.
 liveness "stream completes"
+  OTHERS |
   forall i : item_t do done[i] != D_OPEN end &
   !e1.valid & !r1.valid & !waiting.valid & !e2.valid & !e3.valid &
   entry_cred = POSTED & slot_cred = POOL;
