@@ -20,6 +20,8 @@ set_global_routing_layer_adjustment $routing_layers $layer_adjust
 # every other cell outside it. Logic carries no unit names, so a region
 # takes its flops by name and then the cells that drive nothing but those
 # flops and each other, or the unit's logic would crowd round the box.
+# Names are matched as the RTL gives them, without the escapes before the
+# brackets of bit indices.
 proc region_members {patterns} {
   global scan_master
   set flops {}
@@ -27,8 +29,9 @@ proc region_members {patterns} {
     if {[[$inst getMaster] getName] ne $scan_master} {
       continue
     }
+    set name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {[string match $pattern $name]} {
         lappend flops $inst
         break
       }
