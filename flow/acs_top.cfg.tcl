@@ -209,6 +209,7 @@ set clock_trunk          1
 set keep_clock_tree      1
 set trunk_clock          core_clk
 set trunk_clock_port     clk
+set other_clock_ports    {ring_clk}
 set trunk_buffer         BUFx24_ASAP7_75t_SL
 set branch_buffer        BUFx12f_ASAP7_75t_SL
 set leaf_buffer          BUFx24_ASAP7_75t_SL

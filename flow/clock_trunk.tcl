@@ -97,8 +97,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The other clocks' port nets get trees of their own; named nets are the
+# only ones that the builder takes, and the ring clock's 83 registers hung
+# on its pin with a slew of 940 ps at SS (run top-30).
+set other_nets {}
+foreach port $other_clock_ports {
+  set net [[$block findBTerm $port] getNet]
+  if {$net eq "NULL"} {
+    error "clock_trunk: clock port $port drives nothing"
+  }
+  lappend other_nets [$net getName]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -clk_nets [concat [[output_net $leaf_head] getName] $gated_nets]
+  -clk_nets [concat [[output_net $leaf_head] getName] $gated_nets $other_nets]
 report_cts -out_file $build_dir/reports/cts.txt
 
 # Nets of the chain from the root to the leaf buffer
