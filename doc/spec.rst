@@ -725,8 +725,7 @@ signals. They run east-west on the horizontal layers M4 (48 nm pitch, 20.8
 tracks/um) and M6 (64 nm, 15.6 tracks/um), which give 36.4 tracks/um, while
 M2 is left to the cells' own wiring. At 123 um the cut takes 88% of those
 tracks. The partition's aspect ratio is the free variable that gives the
-spine its height, and the outline is held at 3.4:1 so that the die stays
-within 350,000 um2.
+spine its height while the outline stays at 3.5:1.
 
 A band of rows along the north edge, between the edge and the partitions,
 holds a buffer for each root-port pin (4,656 in all). The partitions stand

@@ -5,9 +5,8 @@
 # ---------------------------------------------------------------- outline
 # The spine carries the return bus as well as the crossbar, about 3,950
 # signals across its middle, and the north edge a band of rows for the
-# root-port buffers. The outline is held a little under 3.5:1, so that the
-# die stays within its 350,000 um2.
-set outline_aspect       3.4
+# root-port buffers.
+set outline_aspect       3.5
 set partition_count      6
 set spine_height         123.0
 set channel_width        10.0

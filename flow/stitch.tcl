@@ -100,12 +100,22 @@ proc first_stage {flop} {
   if {$data eq "NULL"} {
     return 0
   }
+  # Back through buffers and inverters, which later repairs may take out
+  # and so leave the flop on the port itself.
+  set driver [$data getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set data   [$input getNet]
+    set driver [$data getFirstOutput]
+  }
   foreach port [$data getBTerms] {
     if {[$port getIoType] eq "INPUT"} {
       return 1
     }
   }
-  set driver [$data getFirstOutput]
   if {$driver eq "NULL"} {
     return 0
   }
