@@ -320,18 +320,17 @@ The findings are listed below.
 
 The bench has two runs, each a chain of programs after one programming of
 every partition's tables. The results below are those of the sign-off bench
-check on the RTL of this revision.
+check on the RTL of this revision (whole sign-off run on port-22).
 
 .. table:: Bench runs
 
    ===  ===============================================================  ==========================================
    Run  Plusargs                                                         Result
    ===  ===============================================================  ==========================================
-   A    ``+test=workload+notice_lead+readback+hold_fill``                fails one check: egress 3 in ``congest``
-        ``+congest+returns+reprogram+core_reset+epoch_wrap``             delivers 0.87 flits a cycle, where 0.95
-        ``+malformed +ring_ns=0.9``                                      is asked (finding B-1); every other check
-                                                                         passes, ``egress_gbyte_s`` is 38.70 and
-                                                                         ``peer_latency_max_cycles`` 21
+   A    ``+test=workload+notice_lead+readback+hold_fill``                passes: ``egress_gbyte_s`` 43.24,
+        ``+congest+returns+reprogram+core_reset+epoch_wrap``             ``peer_latency_max_cycles`` 21, egress 3
+        ``+malformed+bank_clash+redirect_64+redirect_200``               in ``congest`` 1.000 flits a cycle,
+        ``+redirect_all+returns_ooo +ring_ns=0.9``                       ``redirect_all`` 43.24 GB/s
    B    ``+test=ring_reset+resets +ring_ns=10 +seed=7``                  passes
         ``+verilator+rand+reset+2``
    ===  ===============================================================  ==========================================
@@ -343,28 +342,22 @@ by the placed timing of the request and grant paths, which meets at both
 levels after placement-stage repair, and not yet on routed wires. The top's
 global route does not finish yet, so DR-12 is open.
 
-Rows DR-13 to DR-17 are newer than the two bench runs above. Of their checks,
-the pipeline model and the layout runs top-27 to top-29 have run. The
-bench programs and the assertion of DR-13 and DR-14 are reported with the
-bench, and DR-17 waits for the IR drop of both levels.
+Rows DR-13 to DR-17 are covered by the pipeline model, the bench programs
+of run A and the assertion on consecutive return beats, and by the layout
+runs top-27 to top-31. DR-17 waits for the IR drop of both levels.
 
-Sign-off measures coverage and mutants over the same two runs, and both
-need every run to pass, so neither gives a figure while finding B-1 fails
-run A. With only the rate check of ``congest`` turned into a message, the
-runs cover 99.9% of the RTL's lines and 99.8% of its branches at the top.
-At both levels the one point not reached is three hold slots freed in one
-cycle (``acs_seq_slots``). That measurement caught 23 of 30 mutants over all
-modules and 16 of 20 in control logic at the top, where 26 and 14 are asked.
-``+test=readback`` was added after it and catches two of the survivors (a
-stuck bit of a policy word and a wrong reset value of a non-posted credit
-count) when they are run again. The runs take 69 s together, over the 40 s
-that sign-off asks, and about 26 s of it is the ring writing 127 boundaries
-into each of the six partitions.
+Sign-off's coverage check reaches 99.94% of the RTL's lines and 99.84% of
+its branches at the top over the two runs, and passes at both levels. The
+one point not reached is three hold slots freed in one cycle
+(``acs_seq_slots``). Mutants and gate simulation are reported with the
+partition's whole sign-off run. The runs take about 48 s together, over the
+40 s that sign-off asks, and about 26 s of it is the ring writing 127
+boundaries into each of the six partitions.
 
 4 Findings from the bench
 =========================
 
-The bench found the faults below in the design. The first is open.
+The bench found the faults below in the design. Each is fixed.
 
 .. list-table:: Bench findings
    :header-rows: 1
@@ -389,15 +382,12 @@ The bench found the faults below in the design. The first is open.
        ``congest`` 0.83 to 0.87 flits a cycle, as the random traffic ahead
        of it varies. ``POSTED_DEPTH`` of 16 gives the same 38.95 GB/s, so
        the entry credits are not the limit.
-     - Open. The return shares the egress's one crossbar output with the
-       direct path, so the sum of both must be exactly one flit a cycle.
-       Ways out are a second input into each egress for returns, or letting
-       a source's younger redirect go upstream while its older direct write
-       waits for an output that a return holds, with the entry notices still
-       in source order. Both change the architecture and the interface. The
-       first, a return lane into every egress, is the way taken (DR-13 and
-       DR-14), and the bench has not yet run on it.
-     - ``+test=workload`` figure ``egress_gbyte_s``; ``+test=congest``.
+     - Fixed by a return lane into every egress (DR-13 and DR-14): returns
+       reach the egress on ``xbar_ret_`` beside the peer crossbar, and the
+       hold buffer takes a peer beat and a return beat in one cycle.
+     - ``+test=workload`` figure ``egress_gbyte_s`` (43.24 GB/s),
+       ``+test=congest`` (1.000 flits a cycle) and ``+test=redirect_all``
+       (43.24 GB/s), all passing in run A.
    * - B-2
      - serious
      - A direct write stalled at ``rp_tx_ready`` after leaving its tracker

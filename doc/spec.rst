@@ -820,12 +820,11 @@ most 2,000 flops and stays within one level and one clock domain. A chain
 never ends on a synchronizer's first stage, so that stage drives only its
 second stage and never the long wire to ``scan_out``.
 
-A partition can therefore hold at most 32,000 scan flops. By the tracker
-figure of section 8.1 and about 5,000 other flops (ingress, search, launch and
-egress registers, an estimate), it holds about 30,800 at depth 16, and each
-further unit of ``POSTED_DEPTH`` adds 1,430. Depth 17 would pass the limit, so
-trial synthesis must confirm the flop count before a depth above 16 is
-chosen.
+A partition can therefore hold at most 32,000 scan flops. With the return
+lane it synthesizes to 31,656 flops at ``POSTED_DEPTH`` 11, so depth 12 would
+pass the limit and take a seventeenth chain. A chain also never ends on a
+flop whose data comes from an input port, through buffers or not, since a
+later repair may take the buffers out and leave it a port's first stage.
 
 11 Vt mix
 =========
