@@ -139,6 +139,12 @@ The SRAM views are typical only, so every figure here is an estimate.
    top-28            acs_top    one spine tree, chain      -70.5     -2,859       -27.2      not kept                        0        not kept
                                 taps, routed
    top-29            acs_top    top-28, tree held, routed  -47.9     -1,205       +12.5      9,818; free                     0        not kept
+   port-22           acs_port   return lane, pin flops,    +0.5      0            +0.2       149, first; 143 after repair    0        19,253
+                                routed
+   top-30            acs_top    port-22, return bus        -110.4    -1,457       +11.9      18,269; free                    0        not kept
+                                fenced, routed
+   top-31            acs_top    top-30, ring clock tree,   -29.7     -124         +6.6       not kept                        0        not kept
+                                routed
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -154,6 +160,9 @@ after routing, with hold at the worse corner; top-13 is read with the
 views of port-12. Port-19 and top-21 are the runs that the README quotes. Port-20 and top-22 to top-26 are
 trials that were not adopted (``top-22.rst``). Port-21 and top-27 to top-29
 keep the RTL of port-19 and try the top's clock structure (``top-27.rst``).
+Port-22, top-30 and top-31 lay out the return lane (``top-30.rst``);
+port-22 was built with eight threads, top-30 with eight and top-31 with
+four.
 
 2 Records
 =========
@@ -173,7 +182,8 @@ partition's supply pins, the clock balance at SS, the hold margin, the
 decap fillers, the SRAMs' grid and pin strips) and ``top-22.rst`` (the
 closure trials top-22 to top-26 and port-20) and ``top-27.rst`` (top-27 to
 top-29 and port-21, the top's clock structure, the north band and the
-taller spine).
+taller spine) and ``top-30.rst`` (port-22, top-30 and top-31, the return
+lane).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
 port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
 their hold at the worse corner. Pictures of the last placement of each
