@@ -145,6 +145,11 @@ The SRAM views are typical only, so every figure here is an estimate.
                                 fenced, routed
    top-31            acs_top    top-30, ring clock tree,   -29.7     -124         +6.6       not kept                        0        not kept
                                 routed
+   port-23           acs_port   port-22 at 3.5:1, chains   -4.9      -15          -1.3       193; free                       0        18,842
+                                off port registers, four
+                                threads, routed
+   top-32            acs_top    top-31 at 3.5:1, port-23,  -38.1     -129         +12.1      20,965; free                    0        10,997
+                                four threads, routed
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -157,12 +162,13 @@ branch that held only the timing changes; port-6 and top-4 add the
 functional fixes of the same revision. Top-10a to top-10c are read at
 global route after its repair, with hold at SS. Port-11 to port-19 and top-11 to top-21 are read on extracted wires
 after routing, with hold at the worse corner; top-13 is read with the
-views of port-12. Port-19 and top-21 are the runs that the README quotes. Port-20 and top-22 to top-26 are
+views of port-12. Port-20 and top-22 to top-26 are
 trials that were not adopted (``top-22.rst``). Port-21 and top-27 to top-29
 keep the RTL of port-19 and try the top's clock structure (``top-27.rst``).
 Port-22, top-30 and top-31 lay out the return lane (``top-30.rst``);
 port-22 was built with eight threads, top-30 with eight and top-31 with
-four.
+four. Port-23 and top-32 are the layouts that the landing checks built at
+commit ``b6af7fc``; the README quotes them.
 
 2 Records
 =========
@@ -182,8 +188,8 @@ partition's supply pins, the clock balance at SS, the hold margin, the
 decap fillers, the SRAMs' grid and pin strips) and ``top-22.rst`` (the
 closure trials top-22 to top-26 and port-20) and ``top-27.rst`` (top-27 to
 top-29 and port-21, the top's clock structure, the north band and the
-taller spine) and ``top-30.rst`` (port-22, top-30 and top-31, the return
-lane).
+taller spine) and ``top-30.rst`` (port-22, port-23 and top-30 to top-32,
+the return lane).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
 port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
 their hold at the worse corner. Pictures of the last placement of each

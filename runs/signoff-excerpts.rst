@@ -28,7 +28,11 @@ within its session and is not kept here.
 Partial runs were made on the layouts that followed: slack, electrical
 limits, power and IR drop on top-13 (section 6), slack, electrical limits
 and constraints on the partition's port-12 (section 7), and power and IR
-drop on port-11 with the new workload (section 8).
+drop on port-11 with the new workload (section 8). On the return lane's
+RTL, the partition's whole run on port-22 was stopped by the machine's
+memory limit after its first twelve checks (section 9), and a partial run
+of the top on top-31 gave its slack and electrical lines (section 10).
+Neither level has a whole run on the return lane's RTL.
 
 Notes that only name files are left out, long lines are wrapped, and the
 pending row's reason that sign-off prints after each listed failure is
@@ -502,8 +506,73 @@ and 12 minutes to compile and 86 minutes to run.
 The power row of the pending list has since been removed, since power
 passes at both levels.
 
-9 Reading
-=========
+9 Partition, whole run on port-22
+=================================
+
+``signoff run signoff/acs_port.toml -j 6 --record`` on the routed database
+of port-22, at commit ``5b33b27``, started at 06:27. About 47 minutes in,
+while the landing checks and the top's partial run shared the machine, the
+kernel stopped the run for want of memory (exit 137), so power, IR drop,
+mutants, gate simulation, DRC, routing, slack, the electrical limits and
+the timing audits gave no result, and no figure was recorded. The lines it
+printed:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  structure    6 of 6 items passed, 82 s
+    PASS  lvs          7 of 7 items passed, 1019 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the
+                cells' pins, and no device was extracted
+    PASS  equiv        6 of 6 items passed, 1400 s
+            note: compared only with scan_en = 0
+    FAIL  coverage     3 of 4 items passed, 1460 s
+            fail pending/*: nothing fails under the pending row acs_*:coverage:*:
+                remove the row
+    PASS  crossings    2 of 2 items passed, 1552 s
+    PASS  placement    4 of 4 items passed, 1707 s
+    PASS  bench        5 of 5 items passed, 1716 s
+            note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+    PASS  grid         7 of 7 items passed, 2847 s
+
+Coverage itself passes, and the row that the run found stale is removed.
+
+10 Top, partial run on top-31
+=============================
+
+``signoff run signoff/acs_top.toml --only slack,electrical,clocks,sdc,constrained,exceptions -j 4``
+on the routed database of top-31 with the views of port-22, at commit
+``bf1da2c`` with the pending list of the commit before ``b6af7fc``. The
+slack and electrical lines came after 16 minutes; the timing audit of both
+modes had not ended when this record was written. Each pin limit reads the
+same in both modes, so the shift lines are left out.
+
+::
+
+    FAIL  electrical   3 of 14 items passed, 984 s
+            fail pending/port_buffers: nothing fails under the pending row
+                acs_top:electrical:port_buffers: remove the row
+            fail slew/func/SS: 11 pins over; worst u_up3.hb_data[94]$_DFF_P_/D 0.5262 ns
+                (at most 0.32), hold94813/Y 0.503 ns (at most 0.32)
+            fail capacitance/func/SS: 2 pins over; worst hold94813/Y 26.11 fF (at most
+                23.04), hold94819/Y 24.64 fF (at most 23.04)
+            fail slew/func/TT: 3 pins over; worst u_up3.hb_data[94]$_DFF_P_/D 0.365 ns
+                (at most 0.32), u_up3.hb_data[108]$_DFF_P_/D 0.3397 ns (at most 0.32)
+            fail capacitance/func/TT: 2 pins over; worst hold94813/Y 26.16 fF
+            fail capacitance/func/FF: 2 pins over; worst hold94813/Y 26.22 fF
+    OPEN  slack        35 of 36 items passed, 985 s
+            fail setup/func/SS: -0.02631 ns (at least 0), rp5_tx_ready to
+                u_port5/rp_tx_ready; 10 of 35745 endpoints miss, by 0.08541 ns in all
+
+The root-port pins now have their buffers in the north band, so the row
+for them is removed. The slew and load misses are hold cells placed away
+from their loads, and the setup miss is the root-port input of the
+outermost partition.
+
+11 Reading
+==========
 
 Partition. Every failure of the whole run on port-11 is a listed miss or
 follows from one. The bench's congest check is finding B-1, and while it

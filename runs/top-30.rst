@@ -1,10 +1,10 @@
 .. ============================================================================
-.. top-30.rst : record of runs port-22, top-30 and top-31, the return lane
+.. top-30.rst : record of runs port-22, port-23 and top-30 to top-32
 .. ============================================================================
 
-=========================================================
-Runs port-22, top-30 and top-31: the return lane laid out
-=========================================================
+======================================================================
+Runs port-22, port-23 and top-30 to top-32: the return lane laid out
+======================================================================
 
 1 Changes
 =========
@@ -61,14 +61,16 @@ gone, and its hold cells from 32,833 in top-21 to 22,455.
 3 Results
 =========
 
-.. table:: Routed results, routed check
+.. table:: Routed results
 
    =========  ==================  ===============  ============  =========
    Run        Setup at SS (ps)    Hold SS/FF (ps)  Slew misses   DRC
    =========  ==================  ===============  ============  =========
    port-22    +0.5, TNS 0         +5.2 / +0.2      0             0
    top-30     -110.4, TNS -1,457  +39.2 / +11.9    83 at SS      0
-   top-31     TOP31SETUP          TOP31HOLD        TOP31SLEW     TOP31DRC
+   top-31     -29.7, TNS -124     +36.3 / +6.6     not checked   0
+   port-23    -4.9, TNS -14.5     +8.8 / -1.3      1 at SS       0
+   top-32     -38.1, TNS -128.8   +40.0 / +12.1    35 at SS      0
    =========  ==================  ===============  ============  =========
 
 The top's misses are a few long paths between the spine's middle and the
@@ -85,6 +87,16 @@ The die is 55 um wider than top-21's, so these wires are longer, and the
 path to u_port0's notes has one buffer of 171.5 ps on a long segment. Flat
 timing across both levels (top-30 with port-22) reads -112.5 ps at SS (TNS
 -1,953 ps), and hold +24.2 ps at SS and +3.9 ps at FF.
+
+Top-31's figures are the router's own report after its last repair, and
+sign-off's partial run on it reads -26.3 ps on 10 endpoints, 11 slew and 2
+load misses (``signoff-excerpts.rst``, section 10). Port-23 and top-32 are
+the layouts that the landing checks built at commit ``b6af7fc`` with four
+threads, with the outline back at 3.5:1 and the scan chains kept off the
+port registers (1,164.1 x 332.6 um, 387,220 um2; partition 184.2 x
+205.2 um). Two builds of one configuration at eight and four threads
+(port-22 and port-23) part by 5 ps of setup and 1.5 ps of hold, and the top
+by as much as 80 ps (top-30 and top-31), so a figure here is one draw.
 
 4 Not done
 ==========
