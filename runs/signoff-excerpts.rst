@@ -545,9 +545,9 @@ Coverage itself passes, and the row that the run found stale is removed.
 ``signoff run signoff/acs_top.toml --only slack,electrical,clocks,sdc,constrained,exceptions -j 4``
 on the routed database of top-31 with the views of port-22, at commit
 ``bf1da2c`` with the pending list of the commit before ``b6af7fc``. The
-slack and electrical lines came after 16 minutes; the timing audit of both
-modes had not ended when this record was written. Each pin limit reads the
-same in both modes, so the shift lines are left out.
+slack and electrical lines came after 16 minutes, and the timing audit of
+both modes after 1 hour 46 minutes. Each pin limit reads the same in both
+modes, so the shift lines are left out.
 
 ::
 
@@ -565,9 +565,17 @@ same in both modes, so the shift lines are left out.
     OPEN  slack        35 of 36 items passed, 985 s
             fail setup/func/SS: -0.02631 ns (at least 0), rp5_tx_ready to
                 u_port5/rp_tx_ready; 10 of 35745 endpoints miss, by 0.08541 ns in all
+    PASS  clocks       16 of 16 items passed, 6336 s
+    PASS  exceptions   3 of 3 items passed, 6336 s
+    PASS  constrained  19 of 19 items passed, 6338 s
+    PASS  sdc          21 of 21 items passed, 6346 s
+    figures: period_ns=0.7407 setup_slack_ns=-0.02631 hold_slack_ns=0.002681
+        timed_endpoints=82292 exceptions=16 excepted_endpoints=400 max_delays_ns=0.7407
+    SIGNOFF FAIL acs_top (not signed off): 4 passed; failed: electrical; open: slack
 
-The root-port pins now have their buffers in the north band, so the row
-for them is removed. The slew and load misses are hold cells placed away
+The clock checks pass with the new clock structure, and hold is met by
+2.7 ps at worst. The root-port pins now have their buffers in the north
+band, so the row for them is removed. The slew and load misses are hold cells placed away
 from their loads, and the setup miss is the root-port input of the
 outermost partition.
 
