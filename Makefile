@@ -22,10 +22,12 @@ all: synth
 # ---------------------------------------------------------------- content stamps
 # A stamp holds the md5 of its inputs and of the command that uses them. It
 # is rewritten only when that sum changes, so a stage runs again only when the
-# content of an input changes, never for a new file time alone.
+# content of an input changes, never for a new file time alone. The
+# checkout's own path is taken out of the command, so a build folder serves a
+# checkout laid anew in another place.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } | md5sum | cut -d' ' -f1 > $@.new
+	@{ md5sum $(1); echo '$(subst $(CURDIR)/,,$(2))'; } | md5sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
