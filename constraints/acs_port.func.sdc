@@ -47,24 +47,25 @@ set_output_delay {*}$core_edge -min 0              [all_outputs]
 # buffer to this pin by a short wire. The outside delay is the top's 300 ps
 # pin budget, 30 ps for the wires and pin, and 47 ps for a BUFx4 at SS.
 # The top times these pins against the mean arrival of its own registers,
-# whose clock paths part from this partition's at the top's delay chain,
-# and the 5% derates on the two unshared paths cost up to 35 ps of hold at
-# FF (layout run top-29). The partition's registers lead the top's by 3 to
-# 16 ps at FF, which eases hold at its inputs and adds to it at its
-# outputs. The inputs keep a margin of 40 ps and the outputs one of 60 ps,
-# of which the buffer gives at least 13 ps at FF, so the minimum delays are
-# -27 ps and -47 ps. With 60 ps at the inputs, hold padding on the
-# rp_tx_ready tree took setup at SS to -27.7 ps.
-set root_port_delay 377
-set root_input_hold  -27
-set root_output_hold -47
+# and the partition's registers lead those by up to 36 ps at SS, which the
+# inputs lose: they take 20 ps more. The 5% derates on the two unshared
+# clock paths cost up to 35 ps of hold at FF (layout run top-29). The inputs
+# keep a hold margin of 30 ps and the outputs one of 60 ps, of which the
+# buffer gives at least 13 ps at FF, so the minimum delays are -17 ps and
+# -47 ps. The top's routed hold at these inputs was 27.6 to 46.9 ps with a
+# 40 ps margin (top-32), and the padding for it held up rp_tx_ready's setup
+# at SS.
+set root_input_delay  397
+set root_output_delay 377
+set root_input_hold   -17
+set root_output_hold  -47
 set root_inputs  [get_ports -filter "direction == input"  {rp_rx_* rp_tx_*}]
 set root_outputs [get_ports -filter "direction == output" {rp_rx_* rp_tx_*}]
 
-set_input_delay  {*}$core_edge -max $root_port_delay $root_inputs
-set_input_delay  {*}$core_edge -min $root_input_hold  $root_inputs
-set_output_delay {*}$core_edge -max $root_port_delay $root_outputs
-set_output_delay {*}$core_edge -min $root_output_hold $root_outputs
+set_input_delay  {*}$core_edge -max $root_input_delay  $root_inputs
+set_input_delay  {*}$core_edge -min $root_input_hold   $root_inputs
+set_output_delay {*}$core_edge -max $root_output_delay $root_outputs
+set_output_delay {*}$core_edge -min $root_output_hold  $root_outputs
 
 # ---------------------------------------------------------------- scan ports
 # scan_in and scan_out carry data only in shift, where scan_en is 1 and the

@@ -44,7 +44,7 @@ set_output_delay {*}$scan_edge -min 0              [all_outputs]
 # ---------------------------------------------------------------- root ports
 # The same hold margin at the root-port pins as in functional mode, since
 # the top checks them in both modes, less the 13 ps of its pin buffer at FF.
-set root_input_hold  -27
+set root_input_hold  -17
 set root_output_hold -47
 set root_inputs    [get_ports -filter "direction == input"  {rp_rx_* rp_tx_*}]
 set root_outputs   [get_ports -filter "direction == output" {rp_rx_* rp_tx_*}]

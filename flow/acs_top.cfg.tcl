@@ -200,11 +200,14 @@ set sram_clock_buffer    BUFx12f_ASAP7_75t_L
 # Trunk: the root at the clock pin, a delay chain and the spine's tree at
 # trunk_y in the spine's middle, and a trunk to each partition with
 # repeaters at most trunk_step apart and a branch buffer branch_gap below
-# its clk pin. The partitions' registers lead the spine's at FF by tap_lead,
-# within tap_window either side, and at SS by at least tap_lead_ss: the
-# root ports' hold at FF needs the partitions no later than the top, and
-# setup out of the partitions needs the lead at SS. Times in ps, places in
-# um.
+# its clk pin. The partitions' registers lead the spine's at SS by
+# tap_lead_ss, within tap_window_ss either side, and at FF by no less than
+# tap_lead_ff. Setup out of the partitions needs the lead at SS, and the
+# root-port inputs and the spine's paths into the partitions lose it. A
+# lead balanced at FF alone gave the outer partitions 47 to 51 ps at SS
+# (top-32), where the root-port inputs missed by up to 38 ps. The root
+# ports' hold at FF bounds how late a partition may come there. Times in
+# ps, places in um.
 set clock_trunk          1
 set keep_clock_tree      1
 set trunk_clock          core_clk
@@ -219,9 +222,9 @@ set trunk_layers         M6-M7
 set trunk_y              55.0
 set trunk_step           60.0
 set branch_gap           3.0
-set tap_lead             12.0
-set tap_window           8.0
-set tap_lead_ss          12.0
+set tap_lead_ss          28.0
+set tap_window_ss        8.0
+set tap_lead_ff          -8.0
 set trunk_rounds         12
 set delay_step           9.0
 set setup_margin         0

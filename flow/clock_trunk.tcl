@@ -196,11 +196,13 @@ proc leaf_registers {head} {
 # A partition's registers are taken as its clk pin's arrival plus the mean
 # of the view's shortest and longest clock path, the spine's as the mean of
 # its registers' arrivals. Arrivals are read without the OCV derates, as
-# the views give theirs. The partitions should lead the spine at FF by
-# tap_lead, within tap_window either side, and at SS by at least
-# tap_lead_ss. Each round the chain grows until the latest partition leads
-# by that much, and each partition's trunk then moves along the chain by as
-# many taps as its lead is off.
+# the views give theirs. The partitions should lead the spine at SS by
+# tap_lead_ss, within tap_window_ss either side, and at FF by no less than
+# tap_lead_ff. Each round the chain grows until the latest partition can
+# lead by that much, and each partition's trunk then moves along the chain
+# by as many taps as its lead at SS is off, as far as its lead at FF allows.
+# The outer partitions' trunks hold more wire, whose delay does not scale
+# from FF to SS, so a lead balanced at FF grows at SS with the distance.
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
@@ -220,23 +222,6 @@ proc view_insertion {view} {
   }
   return [expr {$total / 2.0}]
 }
-set view_insertion_ff [view_insertion [string map {CORNER fast} [lindex $block_libs 0]]]
-set view_insertion_ss [view_insertion [string map {CORNER slow} [lindex $block_libs 0]]]
-puts [format "clock_trunk: partition insertion %.1f ps at FF, %.1f ps at SS" $view_insertion_ff $view_insertion_ss]
-
-proc insert_before {inst name count} {
-  global delay_buffer
-  for {set index 1} {$index <= $count} {incr index} {
-    set a_term [$inst findITerm A]
-    set feed   [$a_term getNet]
-    lassign [$inst getLocation] x y
-    set added [place_buffer ${name}_$index $delay_buffer [micron $x] [micron $y]]
-    $a_term disconnect
-    drive $added $feed
-    $a_term connect [output_net $added]
-  }
-}
-
 set view_insertion_ff [view_insertion [string map {CORNER fast} [lindex $block_libs 0]]]
 set view_insertion_ss [view_insertion [string map {CORNER slow} [lindex $block_libs 0]]]
 puts [format "clock_trunk: partition insertion %.1f ps at FF, %.1f ps at SS" $view_insertion_ff $view_insertion_ss]
@@ -289,11 +274,11 @@ for {set round 1} {$round <= $trunk_rounds} {incr round} {
     dict set partitions $name [list $lead_ff $lead_ss]
     puts $balance_report [format "%-6d %-9s %5d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
       $round $name [dict get $trunk_taps $name] $part_ff $spine_ff $lead_ff $part_ss $spine_ss $lead_ss]
-    set least_lead [expr {min($least_lead, $lead_ff - $tap_lead, ($lead_ss - $tap_lead_ss) * $delay_step / $spine_ss_step)}]
+    set least_lead [expr {min($least_lead, $lead_ff - $tap_lead_ff, ($lead_ss - $tap_lead_ss) * $delay_step / $spine_ss_step)}]
   }
 
   # The spine comes too early for some partition: the chain grows.
-  if {$least_lead < -$tap_window} {
+  if {$least_lead < -$tap_window_ss * $delay_step / $spine_ss_step} {
     insert_before $leaf_head clk_chain_$round [expr {int(ceil(-$least_lead / $delay_step))}]
     continue
   }
@@ -304,11 +289,12 @@ for {set round 1} {$round <= $trunk_rounds} {incr round} {
     lassign $leads lead_ff lead_ss
     set tap [dict get $trunk_taps $name]
     set shift 0
-    if {$lead_ff > $tap_lead + $tap_window} {
-      set shift [expr {min(int(round(($lead_ff - $tap_lead) / $delay_step)), \
-                           int(floor(($lead_ss - $tap_lead_ss) / $spine_ss_step)))}]
-    } elseif {$lead_ff < $tap_lead - $tap_window} {
-      set shift [expr {-int(round(($tap_lead - $lead_ff) / $delay_step))}]
+    if {$lead_ss > $tap_lead_ss + $tap_window_ss} {
+      set shift [expr {min(int(round(($lead_ss - $tap_lead_ss) / $spine_ss_step)), \
+                           int(floor(($lead_ff - $tap_lead_ff) / $delay_step)))}]
+    } elseif {$lead_ss < $tap_lead_ss - $tap_window_ss || $lead_ff < $tap_lead_ff} {
+      set shift [expr {-max(int(round(($tap_lead_ss - $lead_ss) / $spine_ss_step)), \
+                            int(ceil(($tap_lead_ff - $lead_ff) / $delay_step)), 1)}]
     }
     set target [expr {max(0, min([llength $taps] - 1, $tap + $shift))}]
     if {$target != $tap} {
