@@ -142,4 +142,14 @@ set hold_cells           {}
 set route_overflow_limit 400
 set route_iterations     64
 set route_hold_margin    3
+
+# ---------------------------------------------------------------- eco
+# The input registers of xbar_dst_ and xbar_ret_ have narrow windows
+# between setup at SS and hold at FF (port-23: -4.9 ps and -1.3 ps), so the
+# last repairs let hold take setup down to 1 ps.
+set eco_rounds             4
+set eco_setup_margin       2
+set eco_hold_margin        2
+set eco_hold_setup_margin  1
+
 set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -257,6 +257,14 @@ set route_hold_margin    16
 # and the allocators' queues to zero setup slack; a 10 ps setup margin there
 # halved the routed TNS (run top-22). Every hold repair keeps it.
 set hold_setup_margin    10
+
+# ---------------------------------------------------------------- eco
+# The last repairs keep the routed hold margin, since sign-off reads hold
+# at FF a few ps worse than the flow, and let hold take setup down to 3 ps.
+set eco_rounds             4
+set eco_setup_margin       3
+set eco_hold_margin        10
+set eco_hold_setup_margin  3
 # The spine's rows are mostly empty. Filled with two-site fillers alone they
 # took 3.4 million instances, five sixths of the routed database's 0.93 GB
 # (top-19); the decap cells of 4 to 22 sites fill the gaps first.

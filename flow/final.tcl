@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_design $build_dir/8_route.odb
+load_design $build_dir/9_eco.odb
 
 # ---------------------------------------------------------------- SRAM pin strips
 # The SRAMs have no layout, so their supply pins exist only in their LEF,

@@ -7,8 +7,8 @@ include tools/pnr.mk
 .PHONY: layout layout-port layout-top check-floorplan test-check-floorplan \
         port-floorplan port-pdn port-scan port-place port-abstract \
         top-floorplan top-pdn top-scan top-place \
-        route gds views port-cts port-groute port-route port-final port-gds \
-        top-cts top-groute top-route top-final top-gds power-sources check-power-sources \
+        route gds views port-cts port-groute port-route port-eco port-final port-gds \
+        top-cts top-groute top-route top-eco top-final top-gds power-sources check-power-sources \
         check-routed test-check-routed clock-report flat-timing test-flat-timing pictures
 
 layout: layout-port layout-top
@@ -96,19 +96,22 @@ $(PORT_DIR)/acs_port.lef: $(PORT_DIR)/abstract.md5 | $(PORT_DIR)/5_place.odb
 
 port-abstract: $(PORT_DIR)/acs_port.lef
 
-# Clock tree, routing and the final database
+# Clock tree, routing, the last repairs and the final database
 $(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV),cts,6_cts,flow/cts.tcl,\
   $(PORT_CFG) $(STAGE_COMMON) $(PORT_LAYOUT_SDC) $(PORT_DIR)/place.md5,$(PORT_DIR)/5_place.odb))
 $(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV),groute,7_groute,flow/groute.tcl,\
   $(PORT_CFG) $(STAGE_COMMON) $(PORT_LAYOUT_SDC) $(PORT_DIR)/cts.md5,$(PORT_DIR)/6_cts.odb))
 $(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV),route,8_route,flow/route.tcl,\
-  $(PORT_CFG) $(STAGE_COMMON) $(PORT_LAYOUT_SDC) $(PORT_DIR)/groute.md5,$(PORT_DIR)/7_groute.odb))
+  $(PORT_CFG) $(STAGE_COMMON) flow/detail_route.tcl $(PORT_LAYOUT_SDC) $(PORT_DIR)/groute.md5,$(PORT_DIR)/7_groute.odb))
+$(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV) ECO_HOOK=$(abspath $(ECO_HOOK)),eco,9_eco,flow/eco.tcl,\
+  $(PORT_CFG) $(STAGE_COMMON) flow/detail_route.tcl $(ECO_HOOK) $(PORT_LAYOUT_SDC) $(PORT_DIR)/route.md5,$(PORT_DIR)/8_route.odb))
 $(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV),final,final,flow/final.tcl,\
-  $(PORT_CFG) $(STAGE_COMMON) $(PORT_LAYOUT_SDC) $(PORT_DIR)/route.md5,$(PORT_DIR)/8_route.odb))
+  $(PORT_CFG) $(STAGE_COMMON) $(PORT_LAYOUT_SDC) $(PORT_DIR)/eco.md5,$(PORT_DIR)/9_eco.odb))
 
 port-cts:    $(PORT_DIR)/6_cts.odb
 port-groute: $(PORT_DIR)/7_groute.odb
 port-route:  $(PORT_DIR)/8_route.odb
+port-eco:    $(PORT_DIR)/9_eco.odb
 port-final:  $(PORT_DIR)/final.odb
 
 # GDS
@@ -163,9 +166,11 @@ $(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),cts,6_cts,flow/cts.tcl,\
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),groute,7_groute,flow/groute.tcl,\
   $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_DIR)/cts.md5,$(TOP_DIR)/6_cts.odb))
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),route,8_route,flow/route.tcl,\
-  $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_DIR)/groute.md5,$(TOP_DIR)/7_groute.odb))
+  $(TOP_CFG) $(STAGE_COMMON) flow/detail_route.tcl $(TOP_LAYOUT_SDC) $(TOP_DIR)/groute.md5,$(TOP_DIR)/7_groute.odb))
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV) ECO_HOOK=$(abspath $(ECO_HOOK)),eco,9_eco,flow/eco.tcl,\
+  $(TOP_CFG) $(STAGE_COMMON) flow/detail_route.tcl $(ECO_HOOK) $(TOP_LAYOUT_SDC) $(TOP_DIR)/route.md5,$(TOP_DIR)/8_route.odb))
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),final,final,flow/final.tcl,\
-  $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_DIR)/route.md5,$(TOP_DIR)/8_route.odb))
+  $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_DIR)/eco.md5,$(TOP_DIR)/9_eco.odb))
 $(eval $(call gds_stage,$(TOP_DIR),$(PORT_VIEWS)/acs_port.lef,$(PORT_VIEWS)/acs_port.gds))
 
 # The views' rule writes the partition's GDS copy, parasitics and timing
@@ -175,6 +180,7 @@ $(PORT_VIEWS)/acs_port.gds $(PORT_VIEWS)/acs_port.spef $(filter %.lib,$(TOP_ROUT
 top-cts:    $(TOP_DIR)/6_cts.odb
 top-groute: $(TOP_DIR)/7_groute.odb
 top-route:  $(TOP_DIR)/8_route.odb
+top-eco:    $(TOP_DIR)/9_eco.odb
 top-final:  $(TOP_DIR)/final.odb
 top-gds:    $(TOP_DIR)/final.gds
 

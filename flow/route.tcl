@@ -29,16 +29,7 @@ if {[info exists trunk_layers]} {
   set_net_routing -layers $trunk_layers [get_nets -quiet clk_trunk_*_net]
 }
 lassign [split $routing_layers -] bottom_layer top_layer
-
-proc route_in_detail {iterations} {
-  global reports bottom_layer top_layer
-  detailed_route \
-    -output_drc $reports/route_drc.rpt \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer \
-    -droute_end_iter $iterations \
-    -verbose 1
-}
+source $flow_dir/detail_route.tcl
 
 # A level may bound the routes after the repair, which change only the
 # nets around new and resized cells, more tightly than the first.
@@ -47,7 +38,7 @@ if {![info exists route_eco_iterations]} {
 }
 
 # ---------------------------------------------------------------- route
-route_in_detail $route_iterations
+route_in_detail $reports/route_drc.rpt $route_iterations
 
 # ---------------------------------------------------------------- repair on extracted wires
 # Global-route estimates leave a few ps of hold at FF unseen, and earlier
@@ -75,54 +66,10 @@ if {[llength $hold_cells] > 0} {
 }
 detailed_placement
 global_route -end_incremental
-route_in_detail $route_eco_iterations
+route_in_detail $reports/route_drc.rpt $route_eco_iterations
 
 # ---------------------------------------------------------------- last violations
-# Every line of the router's report is one of its four kinds; any other
-# stops the stage, since the count could not be trusted. Where violations
-# are left, the wires of the signal nets that they name are taken out and
-# routed again, a few rounds at most.
-proc read_violations {report} {
-  set count 0
-  set nets  {}
-  set drc [open $report]
-  foreach line [split [read $drc] "\n"] {
-    set line [string trim $line]
-    if {[string match "violation type:*" $line]} {
-      incr count
-    } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          lappend nets $name
-        }
-      }
-    } elseif {$line ne "" && ![regexp {^(bbox =|comment:)} $line]} {
-      error "route: unread line in the router's report: $line"
-    }
-  }
-  close $drc
-  return [list $count [lsort -unique $nets]]
-}
-
-set block [ord::get_db_block]
-set fix_rounds 3
-lassign [read_violations $reports/route_drc.rpt] violations names
-for {set round 1} {$round <= $fix_rounds && $violations > 0} {incr round} {
-  global_route -start_incremental
-  set rerouted 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  global_route -end_incremental
-  puts "route: round $round, $violations violations, $rerouted nets routed again"
-  route_in_detail $route_eco_iterations
-  lassign [read_violations $reports/route_drc.rpt] violations names
-}
+set violations [reroute_violations $reports/route_drc.rpt $route_eco_iterations]
 
 # ---------------------------------------------------------------- checks
 
