@@ -12,3 +12,6 @@ layout_run = env $(1) $(PNR_RUN) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; 
 
 # $(call picture_run,ENVIRONMENT,LOG)
 picture_run = env $(1) $(PICTURE_RUN) flow/picture.tcl > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+
+# The router's own repair of a routed design, which the ECO stage sources
+ECO_HOOK := tools/eco_repair.tcl
