@@ -147,7 +147,7 @@ set route_hold_margin    3
 # The input registers of xbar_dst_ and xbar_ret_ have narrow windows
 # between setup at SS and hold at FF (port-23: -4.9 ps and -1.3 ps), so the
 # last repairs let hold take setup down to 1 ps.
-set eco_rounds             4
+set eco_rounds             8
 set eco_setup_margin       2
 set eco_hold_margin        2
 set eco_hold_setup_margin  1

@@ -261,7 +261,7 @@ set hold_setup_margin    10
 # ---------------------------------------------------------------- eco
 # The last repairs keep the routed hold margin, since sign-off reads hold
 # at FF a few ps worse than the flow, and let hold take setup down to 3 ps.
-set eco_rounds             4
+set eco_rounds             8
 set eco_setup_margin       3
 set eco_hold_margin        10
 set eco_hold_setup_margin  3

@@ -27,6 +27,9 @@ if {[info exists trunk_layers]} {
 }
 lassign [split $routing_layers -] bottom_layer top_layer
 source $flow_dir/detail_route.tcl
+if {![info exists route_eco_iterations]} {
+  set route_eco_iterations $route_iterations
+}
 
 # ---------------------------------------------------------------- repairs
 # Slew and load first, then setup, then hold, routed and extracted again
