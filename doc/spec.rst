@@ -622,17 +622,19 @@ SS and FF.
 The top times the root-port pins against the mean clock arrival of its own
 registers, whose clock paths part from the partition's at the top's delay
 chain, and the 5% derates on the two unshared paths take 21 to 35 ps at FF
-(table of clock latencies below). The partitions lead the spine by 3 to
-16 ps at FF, which eases hold at the partition's inputs and adds to it at
-its outputs, so the inputs keep a hold margin of 40 ps and the outputs one
-of 60 ps. The buffer's least delay at FF counts towards each. The
-buffer's delays are those of BUFx4_ASAP7_75t_L in the kit's LVT Liberty. At
-SS the slower edge takes 44.7 ps at an input slew of 40 ps and a load of
-5.5 fF (the 5 fF of the pin and about 3 um of wire). At FF the faster edge
-takes 14.1 ps at 5 ps and 1 fF (the partition's input pin and the wire),
-extrapolated below the table's least load. The table below derives the
-partition's figures, with the delays rounded towards the safe side. The
-top's own figures at its root-port pins stay at 300 ps and 0 ps.
+(table of clock latencies below). The partitions' registers lead the
+spine's by about 28 ps at SS, which the inputs lose and the outputs gain,
+so the inputs take 20 ps more outside delay than the outputs. At FF the
+partitions lead by up to 16 ps or trail by up to 8 ps, so the inputs keep a
+hold margin of 30 ps and the outputs one of 60 ps. The buffer's least delay
+at FF counts towards each. The buffer's delays are those of
+BUFx4_ASAP7_75t_L in the kit's LVT Liberty. At SS the slower edge takes
+44.7 ps at an input slew of 40 ps and a load of 5.5 fF (the 5 fF of the
+pin and about 3 um of wire). At FF the faster edge takes 14.1 ps at 5 ps
+and 1 fF (the partition's input pin and the wire), extrapolated below the
+table's least load. The table below derives the partition's figures, with
+the delays rounded towards the safe side. The top's own figures at its
+root-port pins stay at 300 ps and 0 ps.
 
 .. table:: Root-port budget of the partition
 
@@ -642,8 +644,10 @@ top's own figures at its root-port pins stay at 300 ps and 0 ps.
    top's pin budget                                 300 ps        0 ps
    wires and pin in the north band                  30 ps         0 ps
    pin buffer, with the 5% derate                   47 ps         13 ps
-   hold margin, inputs (outputs)                                  -40 (-60) ps
-   partition's outside delay (maximum, minimum)     377 ps        -27 (-47) ps
+   partitions' lead over the spine, inputs          20 ps
+   hold margin, inputs (outputs)                                  -30 (-60) ps
+   partition's outside delay, inputs                397 ps        -17 ps
+   partition's outside delay, outputs               377 ps        -47 ps
    ===============================================  ============  ==========
 
 The core clock enters at the middle of the south edge. A root buffer there
@@ -652,7 +656,8 @@ the chain drives one tree of all the top's registers, clock gates included,
 so that every path inside the spine shares its clock down to that tree. Each
 partition's ``clk`` pin, at the middle of its south edge, is fed by a trunk
 of its own. The trunk leaves the chain at the point where the partition's
-registers come about 12 ps ahead of the spine's at FF, runs along the spine
+registers come about 28 ps ahead of the spine's at SS, and no more than
+8 ps behind them at FF, runs along the spine
 with a repeater at least every 60 um, and ends in a branch buffer just below
 the pin. A partition near the middle leaves the chain late and shares most
 of it with the spine. The trunks run on M6 under a rule of double width and

@@ -26,7 +26,8 @@ sdc  = ["constraints/acs_port.shift.sdc"]
 # ---------------------------------------------------------------- port budgets
 # Every port is registered inside the partition. The root ports take the
 # top's 300 ps pin budget, its wire and its pin buffer in the north band as
-# their outside delay (377 ps in the SDC, at least the 330 ps held here).
+# their outside delay (397 ps at inputs and 377 ps at outputs in the SDC,
+# at least the 330 ps held here).
 # Every other port keeps a quarter of the period between pin and flop, and
 # the top owns the other three quarters.
 [[timing.port]]
