@@ -13,8 +13,9 @@ Each ``acs_port`` partition holds six logical memories in SRAM macros, and the
 top holds none. The memory release used for this design withdraws the
 two-port fakeregfile_128x64, on which both 128x256 buffers were built. The
 buffers move to the two-port fakeregfile_64x64. The tables stay on their
-single-port macros. The withdrawn macro appears in neither the set-up nor the
-placed design.
+single-port macros. The withdrawn macro appears nowhere in the set-up, the
+netlists, the placed and routed designs or the hand-off views of either
+level, as ``make check-withdrawn`` shows.
 
 The logical memories of one partition are listed below with their wrappers.
 
@@ -136,7 +137,7 @@ may use either bank.
 The hold buffer takes two writes a cycle, a peer beat and a return beat, so
 every slot spans both banks and each bank has its own write port. The beats of
 an item alternate between the banks, starting from the bank that the item's
-first beat took. That bank is the slot's phase, one bit for each of the 16
+first beat took. That bank is the slot's phase, one flop for each of the 16
 slots, set when the item's first beat is written. Flit f of slot s is stored
 as shown below.
 
@@ -156,6 +157,44 @@ as shown below.
 
 Each bank holds words 0 to 63, four flits of every slot. The totals of
 section 2 do not change, because the banks, lanes and words are the same and
-only the mapping of flits to them differs. A read finds its bank from the
-slot's phase and the flit's lowest bit, enables the four macros of that bank,
-and registers the bank bit for the output select.
+only the mapping of flits to them differs.
+
+A first beat takes its phase from registered state alone. It takes the bank
+that a waiting return beat does not need, else the bank that the other lane's
+item in progress does not write in that cycle, else bank 0. The peer beat is
+always written. A return beat that meets it in its bank waits one cycle in a
+single register and is written in the next cycle, when its bank is free
+because both lanes alternate.
+
+Each bank's write port is driven from registers of its own, loaded one edge
+ahead from the peer beat, the waiting return beat or the new return beat, in
+that order. The slot lookup and the bank choice therefore stay off the
+macros' pins, and a beat is read no earlier than two edges after it leaves
+the write stage.
+
+A read enables the four macros of one bank. The egress feed keeps the bank of
+each queued packet's next beat in the packet's entry. The bank is loaded from
+the slot's phase when the packet is queued and flips at every read, so no
+phase lookup stands before the macros' read enables. A packet that streams
+past the buffer and then finds the output queue full reads its remaining
+beats back from its slot, with the phase sampled once its first beat is
+written, XOR the beat's lowest bit. The bank bit is registered for the output
+select.
+
+The banking keeps the state below in flops outside the macros. It is logic,
+not memory, and is left out of the bit totals of section 2.
+
+.. table:: Hold buffer state outside the macros, per partition
+
+   ==============================  =====  ========================================
+   State                           Flops  Use
+   ==============================  =====  ========================================
+   slot phases                     16     bank of each slot's first beat
+   lane phases                     2      bank of each lane's item in progress
+   waiting return beat             264    valid, bank, 6-bit word, 256-bit flit
+   bank write registers            526    per bank: enable, 6-bit word, 256-bit
+                                          flit
+   feed banks                      4      next read bank of three queued packets
+                                          and of the bypassed packet
+   output bank select              1      bank of the last read
+   ==============================  =====  ========================================
