@@ -7,7 +7,7 @@ include tools/pnr.mk
 .PHONY: layout layout-port layout-top check-floorplan test-check-floorplan \
         port-floorplan port-pdn port-scan port-place port-abstract \
         top-floorplan top-pdn top-scan top-place \
-        route gds views port-cts port-groute port-route port-final port-gds \
+        route gds views port-views top-views port-cts port-groute port-route port-final port-gds \
         top-cts top-groute top-route top-final top-gds power-sources check-power-sources \
         check-routed test-check-routed clock-report flat-timing test-flat-timing pictures
 
@@ -67,6 +67,28 @@ gds_command = $(GDS_MERGE) --def $(abspath $(1)/final.def) --tech $(abspath $(PL
   $(addprefix --lef ,$(abspath $(CELL_LEFS) $(2))) $(addprefix --gds ,$(abspath $(CELL_GDS) $(3))) \
   --allow-empty 'fake*' --out $(1)/final.gds
 
+# ---------------------------------------------------------------- views rule
+# $(call views_stage,DIR,LEVEL,ENVIRONMENT,INPUTS)
+# Hand-off views of a routed level: a timing view a corner, each corner in a
+# session of its own, the abstract, netlist and functional constraints in the
+# slow session, the shift constraints in a session of their own, and copies
+# of the parasitics and the GDS. The folder is written afresh, so that no
+# view of an older rule stays in the hand-off.
+define views_stage
+$(1)/views.md5: FORCE | $(1)/final.odb $(1)/final.gds $(4)
+	$$(call content_stamp,$(LAYOUT_COMMON) flow/views.tcl constraints/$(2).func.sdc constraints/$(2).shift.sdc \
+	  $(4) $(1)/final.md5 $(1)/gds.md5,$(3))
+
+$(1)/views/$(2).lef: $(1)/views.md5 | $(1)/final.odb $(1)/final.gds
+	rm -rf $(1)/views
+	$$(call layout_run,$(3) CORNER=FF,flow/views.tcl,$(1)/views_fast.log)
+	$$(call layout_run,$(3) CORNER=TT,flow/views.tcl,$(1)/views_typical.log)
+	$$(call layout_run,$(3) CORNER=SS,flow/views.tcl,$(1)/views_slow.log)
+	$$(call layout_run,$(3) SDC=$(abspath constraints/$(2).shift.sdc) MODE=shift,flow/views.tcl,$(1)/views_shift.log)
+	cp $(1)/final.spef $(1)/views/$(2).spef
+	cp $(1)/final.gds $(1)/views/$(2).gds
+endef
+
 # ---------------------------------------------------------------- partition
 PORT_CFG := flow/acs_port.cfg.tcl
 
@@ -116,22 +138,12 @@ $(eval $(call gds_stage,$(PORT_DIR),$(PORT_MACRO_LEFS),))
 
 port-gds: $(PORT_DIR)/final.gds
 
-# Hand-off views of the routed partition: timing views a corner, each
-# corner in a session of its own, the abstract, netlist and constraints in
-# the slow session, and copies of the parasitics and the GDS.
+# Hand-off views of the partition, written by the views rule below
 PORT_VIEWS := $(PORT_DIR)/views
 
-$(PORT_DIR)/views.md5: FORCE | $(PORT_DIR)/final.odb $(PORT_DIR)/final.gds
-	$(call content_stamp,$(LAYOUT_COMMON) flow/views.tcl $(PORT_CFG) $(PORT_LAYOUT_SDC) $(PORT_DIR)/final.md5 $(PORT_DIR)/gds.md5,$(PORT_ENV))
+$(eval $(call views_stage,$(PORT_DIR),acs_port,$(PORT_ENV),$(PORT_CFG)))
 
-$(PORT_VIEWS)/acs_port.lef: $(PORT_DIR)/views.md5 | $(PORT_DIR)/final.odb $(PORT_DIR)/final.gds
-	$(call layout_run,$(PORT_ENV) CORNER=FF,flow/views.tcl,$(PORT_DIR)/views_fast.log)
-	$(call layout_run,$(PORT_ENV) CORNER=TT,flow/views.tcl,$(PORT_DIR)/views_typical.log)
-	$(call layout_run,$(PORT_ENV) CORNER=SS,flow/views.tcl,$(PORT_DIR)/views_slow.log)
-	cp $(PORT_DIR)/final.spef $(PORT_VIEWS)/acs_port.spef
-	cp $(PORT_DIR)/final.gds $(PORT_VIEWS)/acs_port.gds
-
-views: $(PORT_VIEWS)/acs_port.lef
+port-views: $(PORT_VIEWS)/acs_port.lef
 
 # ---------------------------------------------------------------- top
 TOP_CFG   := flow/acs_top.cfg.tcl
@@ -172,6 +184,13 @@ $(eval $(call gds_stage,$(TOP_DIR),$(PORT_VIEWS)/acs_port.lef,$(PORT_VIEWS)/acs_
 # views with its abstract, so a clean build reaches them through it.
 $(PORT_VIEWS)/acs_port.gds $(PORT_VIEWS)/acs_port.spef $(filter %.lib,$(TOP_ROUTE_VIEWS)): $(PORT_VIEWS)/acs_port.lef ;
 
+# Hand-off views of the top. The top's own layout never reads them.
+TOP_HANDOFF := $(TOP_DIR)/views
+
+$(eval $(call views_stage,$(TOP_DIR),acs_top,$(TOP_ROUTE_ENV),$(TOP_CFG) $(TOP_ROUTE_VIEWS)))
+
+top-views: $(TOP_HANDOFF)/acs_top.lef
+
 top-cts:    $(TOP_DIR)/6_cts.odb
 top-groute: $(TOP_DIR)/7_groute.odb
 top-route:  $(TOP_DIR)/8_route.odb
@@ -181,6 +200,7 @@ top-gds:    $(TOP_DIR)/final.gds
 # ---------------------------------------------------------------- routed levels
 route: port-route top-route
 gds:   port-gds top-gds
+views: port-views top-views
 
 # ---------------------------------------------------------------- pictures
 %/reports/place.png: %/5_place.odb flow/picture.tcl

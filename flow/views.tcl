@@ -1,8 +1,13 @@
 # ============================================================================
-# views.tcl : hand-off views of the routed partition, one corner
+# views.tcl : hand-off views of a routed level, one corner or mode
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
 
 load_design $build_dir/final.odb
 set views_dir $build_dir/views
@@ -13,7 +18,7 @@ file mkdir $views_dir
 # it. Only one corner is loaded, so the view gets that corner's delays and
 # clock-to-output alone.
 set source_sdc [open $::env(SDC)]
-set view_sdc   $views_dir/$level.view.sdc
+set view_sdc   $build_dir/$level.$mode.view.sdc
 set copy       [open $view_sdc w]
 foreach line [split [read $source_sdc] "\n"] {
   if {![string match "*set_driving_cell*" $line]} {
@@ -31,7 +36,11 @@ load_constraints $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 
-write_timing_model -library_name ${level}_$corner_view $views_dir/$level.$corner_view.lib
+# The timing views are those of the functional mode. Scan shift gets its
+# constraints only.
+if {$mode eq "func"} {
+  write_timing_model -library_name ${level}_$corner_view $views_dir/$level.$corner_view.lib
+}
 
 # The supply pins on the pin layer are written as segments of about
 # supply_pin_segment um along each strap. Their union is the same metal. The
@@ -86,9 +95,15 @@ proc segment_supply_pins {lef layer length} {
   puts "views: supply pins on $layer written as $pieces segments"
 }
 
-if {$corner eq "SS"} {
+# The top keeps its supply straps whole, since the die joins them at bumps.
+if {$mode eq "func" && $corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
-  segment_supply_pins $views_dir/$level.lef $supply_pin_layer $supply_pin_segment
+  if {[info exists supply_pin_segment]} {
+    segment_supply_pins $views_dir/$level.lef $supply_pin_layer $supply_pin_segment
+  }
   write_verilog $views_dir/$level.v
-  write_sdc $views_dir/$level.sdc
+}
+
+if {$corner eq "SS"} {
+  write_sdc $views_dir/$level.$mode.sdc
 }
