@@ -9,7 +9,7 @@ include tools/pnr.mk
         top-floorplan top-pdn top-scan top-place \
         route gds views port-views top-views port-cts port-groute port-route port-final port-gds \
         top-cts top-groute top-route top-final top-gds power-sources check-power-sources \
-        check-routed test-check-routed clock-report flat-timing test-flat-timing pictures
+        check-withdrawn check-routed test-check-routed clock-report flat-timing test-flat-timing pictures
 
 layout: layout-port layout-top
 layout-port: port-abstract
@@ -226,6 +226,20 @@ check-floorplan: $(PORT_DIR)/5_place.odb $(TOP_DIR)/5_place.odb
 
 test-check-floorplan: $(PORT_DIR)/5_place.odb
 	PNR_RUN='$(PNR_RUN)' PORT_DIR=$(abspath $(PORT_DIR)) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) tests/check_floorplan_test.bash
+
+# ---------------------------------------------------------------- withdrawn macro
+# The set-up, every netlist, the placed and routed designs and every
+# hand-off view of both levels. Each is checked alone, so that the report
+# lists every one and an empty views folder fails by itself.
+WITHDRAWN_PATHS = $(PLATFORM_DIR) \
+  $(foreach dir,$(PORT_DIR) $(TOP_DIR),$(addprefix $(dir)/,1_synth.v 5_place.v 5_place.def final.v final.def final.gds views))
+
+check-withdrawn: platform $(PORT_DIR)/5_place.v $(TOP_DIR)/5_place.v $(PORT_VIEWS)/acs_port.lef $(TOP_HANDOFF)/acs_top.lef
+	@status=0; \
+	for path in $(WITHDRAWN_PATHS); do \
+	  echo "== $$path"; flow/check_withdrawn.sh $$path || status=1; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------- feed points
 # Sign-off takes the top's supply feed points from a committed file. It is

@@ -90,9 +90,25 @@ step "signoff acs_top early" \
   signoff_step signoff/acs_top.toml build/signoff/ci_top_early --early build/acs_top/5_place.def
 
 # ---------------------------------------------------------------- routing
+# A top that has not routed fails the steps that need it, without a second
+# attempt at its routing.
+top_routed() {
+  if [[ ! -f build/acs_top/final.odb ]]; then
+    echo "no routed database of acs_top"
+    return 1
+  fi
+  make "$@"
+}
+
 step "route acs_port" make port-final
-step "views acs_port" make views
+step "views acs_port" make port-views
 step "route acs_top" make top-final
+step "views acs_top" top_routed top-views
+
+# ---------------------------------------------------------------- hand-off
+# The placed designs were checked above; this call adds the routed designs,
+# the routed netlists and every hand-off view of both levels.
+step "withdrawn macro at hand-off" top_routed check-withdrawn
 
 # ---------------------------------------------------------------- routed checks
 # One step a level and class, so that a listed miss of one class hides no
@@ -115,13 +131,6 @@ for level in acs_port acs_top; do
 done
 step "routed check on a faulty layout" make test-check-routed
 
-top_routed() {
-  if [[ ! -f build/acs_top/final.odb ]]; then
-    echo "no routed database of acs_top"
-    return 1
-  fi
-  make "$@"
-}
 step "flat timing" top_routed flat-timing
 step "flat timing on a faulty input" top_routed test-flat-timing
 

@@ -47,6 +47,26 @@ printf 'not gzip data' > "$scratch/platform/lib/macros.lib.gz"
 expect 2 "unreadable compressed file" "$check" "$scratch/platform"
 rm "$scratch/platform/lib/macros.lib.gz"
 
+# Hand-off views
+mkdir -p "$scratch/views"
+cp tests/cases/withdrawn_clean.def "$scratch/views/acs_port.def"
+expect 0 "clean views folder"       "$check" "$scratch/views"
+
+cp tests/cases/withdrawn_bad.lib "$scratch/views/acs_port.slow.lib"
+expect 1 "Liberty view naming it"   "$check" "$scratch/views"
+rm "$scratch/views/acs_port.slow.lib"
+
+cp tests/cases/withdrawn_bad.lef "$scratch/views/acs_port.lef"
+expect 1 "LEF view naming it"       "$check" "$scratch/views" tests/cases/withdrawn_clean.def
+rm "$scratch/views/acs_port.lef"
+
+printf '\x00\x16\x06\x06fakeregfile_128x64\x00\x00' > "$scratch/views/acs_port.gds"
+expect 1 "GDS structure naming it"  "$check" "$scratch/views"
+rm "$scratch/views/acs_port.gds"
+
+mkdir -p "$scratch/empty"
+expect 2 "empty views folder"       "$check" "$scratch/empty"
+
 # Missing input
 expect 2 "missing path"             "$check" "$scratch/absent.def"
 expect 2 "no path"                  "$check"
