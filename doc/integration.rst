@@ -222,8 +222,8 @@ the unit at these positions, or the unit's drop has to be measured again.
 
 The specification limits the static drop to 2.5% on each rail, measured
 from the unit's bumps and shared between the levels as listed below. The
-die inherits none of this share, so its own drop up to the bumps comes on
-top of the unit's and must be budgeted by the die.
+die inherits the whole 2.5% as the unit's share of its own budget. Its drop
+up to the bumps comes on top and is the die's to budget.
 
 .. table:: Static drop share at 0.63 V
 
