@@ -104,9 +104,10 @@ both pins carry the scan clocks.
 
 The insertion delay from each clock pin to the registers behind it is given
 below, as the shortest and longest clock paths of the timing views (run
-top-32). The views were written with the unit's 5% OCV derates in force, so
-their clock and data arcs already carry them, and the die should not derate
-the unit's arcs again.
+top-32). The views were written with the unit's 5% OCV derates in force.
+The setup and hold arcs of the inputs carry them, since they are timing
+checks inside the unit. The clock paths and the clock-to-output arcs carry
+none, so the die's own derates apply to them as to its cells.
 
 .. table:: Insertion delay at the clock pins, shortest to longest (ps)
 
