@@ -98,7 +98,7 @@ set chain_limit     2000
 set synchronizers   {}
 
 # ---------------------------------------------------------------- place
-set place_density   0.70
+set place_density   0.80
 set place_options   {}
 set place_regions   {}
 set routing_layers  M2-M6

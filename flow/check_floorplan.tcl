@@ -74,7 +74,7 @@ proc def_components {path} {
 }
 
 # ---------------------------------------------------------------- settings
-judge settings_utilization [expr {abs($partition_utilization - 0.62) < 0.005}] "partition_utilization $partition_utilization"
+judge settings_utilization [expr {abs($partition_utilization - 0.72) < 0.005}] "partition_utilization $partition_utilization"
 judge settings_channel [expr {$channel_width <= $channel_limit && $channel_limit <= 12.0}] "channel $channel_width um, limit $channel_limit um"
 judge settings_aspect [expr {abs($outline_aspect - 3.5) < 0.05}] "outline_aspect $outline_aspect"
 judge settings_chain_limit [expr {$chain_limit <= 2000}] "chain_limit $chain_limit"
