@@ -118,6 +118,7 @@ set direct_ports         {}
 set clock_wire_layer     M5
 set clock_buffers        {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer    BUFx24_ASAP7_75t_SL
+set clock_gate_flavour   SL
 set sram_clock_buffer    BUFx12f_ASAP7_75t_SL
 set clock_trunk          0
 set setup_margin         0

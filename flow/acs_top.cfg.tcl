@@ -195,6 +195,7 @@ set band_buffer          BUFx4_ASAP7_75t_L
 set clock_wire_layer     M5
 set clock_buffers        {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer    BUFx24_ASAP7_75t_SL
+set clock_gate_flavour   SL
 set sram_clock_buffer    BUFx12f_ASAP7_75t_L
 
 # Trunk: the root at the clock pin, a delay chain and the spine's tree at

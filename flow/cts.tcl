@@ -135,6 +135,35 @@ if {$port_buffers} {
   }
 }
 
+# ---------------------------------------------------------------- clock gates
+# Synthesis gives LVT clock gates, while the tree is built of SLVT buffers.
+# An LVT gate slows more from FF to SS than the buffers do, so at SS the
+# gated registers fell behind the ungated ones and the mean arrival that
+# the port budgets follow, and at FF they came ahead of them: the
+# partition's input registers, ungated, lost setup at SS and hold at FF
+# together (port-23 and its rebuild, -5.2 ps at SS after the last
+# repairs). The gates take the buffers' Vt.
+if {[info exists clock_gate_flavour]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![matches_any $name $clock_gates]} {
+      continue
+    }
+    set target [regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_$clock_gate_flavour]
+    if {$target eq $name} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $target]
+    if {$master eq "NULL"} {
+      error "cts: no clock gate $target for $name"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  puts "cts: $swapped clock gates moved to $clock_gate_flavour"
+}
+
 # ---------------------------------------------------------------- SRAM clocks
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well before the flops. Their clock pins come off before the tree and go
