@@ -131,7 +131,8 @@ if {$level eq "acs_port"} {
     set start_area [expr {$start_area + $count * [micron [$master getWidth]] * [micron [$master getHeight]]}]
   }
   set start [expr {100.0 * $start_area / $core_area}]
-  judge start_utilization [expr {abs($start - 62.0) <= 1.0}] [format "%.2f %% (62 +- 1)" $start]
+  set aim [expr {100.0 * $partition_utilization}]
+  judge start_utilization [expr {abs($start - $aim) <= 1.0}] [format "%.2f %% (%.0f +- 1)" $start $aim]
 
   set centre [expr {($die_left + $die_right) / 2}]
   set middle [expr {($die_bottom + $die_top) / 2}]
