@@ -4,17 +4,65 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_design $build_dir/8_route.odb
-source $flow_dir/corners.tcl
+# ---------------------------------------------------------------- pass
+# The stage runs as one or more passes, each a session of its own that
+# reads the database that the pass before it wrote:
+#   both   setup, hold and limits at once, with SS and FF loaded
+#   setup  setup and limits, with SS alone loaded
+#   hold   hold, with FF alone loaded
+# The port budgets follow the registers' mean clock arrival, and with both
+# corners loaded that mean is taken at one pin for both, which can lie
+# 15 ps from the mean at SS alone, where sign-off reads setup (top-33).
+set pass  both
+set index 1
+if {[info exists ::env(ECO_PASS)]} {
+  set pass $::env(ECO_PASS)
+}
+if {[info exists ::env(ECO_INDEX)]} {
+  set index $::env(ECO_INDEX)
+}
+set wanted [dict get {both SS setup SS hold FF} $pass]
+if {$corner ne $wanted} {
+  error "eco: the $pass pass runs at $wanted, not at $corner"
+}
+set last [expr {[info exists ::env(ECO_LAST)] ? $::env(ECO_LAST) : 1}]
+set from [expr {$index == 1 ? "8_route" : "9_eco_[expr {$index - 1}]"}]
+set to   [expr {$last ? "9_eco" : "9_eco_$index"}]
+
+load_design $build_dir/$from.odb
 source $flow_dir/summary.tcl
 set reports $build_dir/reports
+if {$pass eq "both"} {
+  source $flow_dir/corners.tcl
+} else {
+  set scenes {}
+}
 
 # Extracted wires before constraints, as the final stage reads them.
-read_spef $build_dir/8_route.spef
+read_spef $build_dir/$from.spef
 set ::clock_tree_built 1
 load_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-write_summary eco_before
+
+proc write_pass_summary {name} {
+  global reports scenes corner
+  if {[llength $scenes] > 0} {
+    write_summary $name
+    return
+  }
+  set summary [open $reports/${name}_summary.txt w]
+  puts $summary [format "%-26s %.1f" setup_wns_${corner}_ps [worst_slack -max]]
+  puts $summary [format "%-26s %.1f" setup_tns_${corner}_ps [total_negative_slack -max]]
+  puts $summary [format "%-26s %.1f" hold_wns_${corner}_ps  [worst_slack -min]]
+  puts $summary [format "%-26s %.1f" hold_tns_${corner}_ps  [total_negative_slack -min]]
+  close $summary
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {capacitance slew fanout} -digits 1 > $reports/${name}_paths_$corner.txt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -digits 1 > $reports/${name}_hold_$corner.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.txt
+}
+write_pass_summary eco_${index}_before
 
 set_dont_use $dont_use_cells
 if {[info exists opt_config]} {
@@ -35,18 +83,67 @@ if {![info exists route_eco_iterations]} {
 # Slew and load first, then setup, then hold, routed and extracted again
 # after each round. The hold repair may spend setup slack down to
 # eco_hold_setup_margin, below the earlier stages' margin: the endpoints
-# left by then are those whose setup and hold windows are both narrow.
+# left by then are those whose setup and hold windows are both narrow. A
+# hold pass sees no setup at SS, so it only mends the ends that miss.
 # The router's own repair of a routed design serves where the flow's tools
 # give one (ECO_HOOK); otherwise the plain sequence below runs, in which
 # only new and resized cells move.
 set block [ord::get_db_block]
+set drc_report $reports/eco_${index}_drc.rpt
 remove_fillers
+
+# A hold pass may pad the wire from a root-port buffer of the north band to
+# its partition's pin, which the stages before hold. The port's own net and
+# the buffer stay as they are.
+proc band_outputs {} {
+  global direct_ports
+  set nets {}
+  if {![info exists direct_ports]} {
+    return $nets
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $direct_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $nets
+}
+set released {}
+if {$pass eq "hold"} {
+  foreach net [band_outputs] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend released $net
+    }
+  }
+  puts "eco: [llength $released] root-port buffer outputs open to hold repair"
+}
 if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
   source $::env(ECO_HOOK)
 }
 
 if {[info commands routed_repair] ne ""} {
-  routed_repair $reports/eco_drc.rpt
+  routed_repair $drc_report $pass
 } else {
   set locked {}
   foreach inst [$block getInsts] {
@@ -56,14 +153,18 @@ if {[info commands routed_repair] ne ""} {
     }
   }
   global_route -start_incremental
-  repair_design_wires
-  repair_timing -setup -setup_margin $eco_setup_margin
-  if {[llength $hold_cells] > 0} {
-    unset_dont_use $hold_cells
+  if {$pass ne "hold"} {
+    repair_design_wires
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
-  if {[llength $hold_cells] > 0} {
-    set_dont_use $hold_cells
+  if {$pass ne "setup"} {
+    if {[llength $hold_cells] > 0} {
+      unset_dont_use $hold_cells
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
+    if {[llength $hold_cells] > 0} {
+      set_dont_use $hold_cells
+    }
   }
   detailed_placement
   foreach inst $locked {
@@ -72,25 +173,30 @@ if {[info commands routed_repair] ne ""} {
     }
   }
   global_route -end_incremental
-  route_in_detail $reports/eco_drc.rpt $route_eco_iterations
+  route_in_detail $drc_report $route_eco_iterations
+}
+
+foreach net $released {
+  $net setDoNotTouch 1
 }
 
 # ---------------------------------------------------------------- route
-set violations [reroute_violations $reports/eco_drc.rpt $route_eco_iterations]
-set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+set violations [reroute_violations $drc_report $route_eco_iterations]
+set antennas [check_antennas -report_file $reports/eco_${index}_antennas.txt]
 
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-save_stage 9_eco
+save_stage $to
 
-set summary [open $reports/eco_checks.txt w]
+set summary [open $reports/eco_${index}_checks.txt w]
+puts $summary [format "%-26s %s" pass $pass]
 puts $summary [format "%-26s %d" drc_violations $violations]
 puts $summary [format "%-26s %d" antenna_violations $antennas]
 close $summary
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/9_eco.spef
-read_spef $build_dir/9_eco.spef
-write_summary eco
+write_spef $build_dir/$to.spef
+read_spef $build_dir/$to.spef
+write_pass_summary eco_$index

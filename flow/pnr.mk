@@ -41,6 +41,30 @@ $(1)/$(4).odb: $(1)/$(3).md5 | $(7)
 	$$(call layout_run,$(2),$(5),$(1)/$(3).log)
 endef
 
+# ---------------------------------------------------------------- ECO rule
+# $(call eco_stage,DIR,ENVIRONMENT,PASSES,INPUTS,BEFORE)
+# The last repairs on the routed design, one session a pass, each pass at
+# its own corner and reading the database of the pass before. The partition
+# repairs with both corners loaded. At the top the port budgets' reference
+# differs between that session and the one-corner sessions of sign-off, so
+# setup is repaired at SS alone and hold at FF alone.
+PORT_ECO_PASSES := both
+TOP_ECO_PASSES  := setup hold setup
+
+define eco_stage
+$(1)/eco.md5: FORCE | $(5)
+	$$(call content_stamp,$(LAYOUT_COMMON) flow/eco.tcl flow/detail_route.tcl $(STAGE_COMMON) $(ECO_HOOK) $(4),$(2) passes $(3))
+
+$(1)/9_eco.odb: $(1)/eco.md5 | $(5)
+	@index=0; for pass in $(3); do \
+	  index=$$$$((index + 1)); corner=SS; [ $$$$pass = hold ] && corner=FF; \
+	  last=0; [ $$$$index = $(words $(3)) ] && last=1; \
+	  echo "eco pass $$$$index: $$$$pass at $$$$corner"; \
+	  $$(call layout_run,$(2) ECO_HOOK=$(abspath $(ECO_HOOK)) ECO_PASS=$$$$pass ECO_INDEX=$$$$index \
+	    ECO_LAST=$$$$last CORNER=$$$$corner,flow/eco.tcl,$(1)/eco_$$$$index.log); \
+	done
+endef
+
 # ---------------------------------------------------------------- GDS rule
 # $(call gds_stage,DIR,MACRO_LEFS,MACRO_GDS)
 # The kit has no layout for the SRAMs, so their cells stay empty; any other
@@ -125,8 +149,8 @@ $(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV),groute,7_groute,flow/groute.t
   $(PORT_CFG) $(STAGE_COMMON) $(PORT_LAYOUT_SDC) $(PORT_DIR)/cts.md5,$(PORT_DIR)/6_cts.odb))
 $(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV),route,8_route,flow/route.tcl,\
   $(PORT_CFG) $(STAGE_COMMON) flow/detail_route.tcl $(PORT_LAYOUT_SDC) $(PORT_DIR)/groute.md5,$(PORT_DIR)/7_groute.odb))
-$(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV) ECO_HOOK=$(abspath $(ECO_HOOK)),eco,9_eco,flow/eco.tcl,\
-  $(PORT_CFG) $(STAGE_COMMON) flow/detail_route.tcl $(ECO_HOOK) $(PORT_LAYOUT_SDC) $(PORT_DIR)/route.md5,$(PORT_DIR)/8_route.odb))
+$(eval $(call eco_stage,$(PORT_DIR),$(PORT_ENV),$(PORT_ECO_PASSES),\
+  $(PORT_CFG) $(PORT_LAYOUT_SDC) $(PORT_DIR)/route.md5,$(PORT_DIR)/8_route.odb))
 $(eval $(call layout_stage,$(PORT_DIR),$(PORT_ENV),final,final,flow/final.tcl,\
   $(PORT_CFG) $(STAGE_COMMON) $(PORT_LAYOUT_SDC) $(PORT_DIR)/eco.md5,$(PORT_DIR)/9_eco.odb))
 
@@ -179,8 +203,8 @@ $(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),groute,7_groute,flow/grou
   $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_DIR)/cts.md5,$(TOP_DIR)/6_cts.odb))
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),route,8_route,flow/route.tcl,\
   $(TOP_CFG) $(STAGE_COMMON) flow/detail_route.tcl $(TOP_LAYOUT_SDC) $(TOP_DIR)/groute.md5,$(TOP_DIR)/7_groute.odb))
-$(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV) ECO_HOOK=$(abspath $(ECO_HOOK)),eco,9_eco,flow/eco.tcl,\
-  $(TOP_CFG) $(STAGE_COMMON) flow/detail_route.tcl $(ECO_HOOK) $(TOP_LAYOUT_SDC) $(TOP_DIR)/route.md5,$(TOP_DIR)/8_route.odb))
+$(eval $(call eco_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),$(TOP_ECO_PASSES),\
+  $(TOP_CFG) $(TOP_LAYOUT_SDC) $(TOP_DIR)/route.md5,$(TOP_DIR)/8_route.odb))
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),final,final,flow/final.tcl,\
   $(TOP_CFG) $(STAGE_COMMON) $(TOP_LAYOUT_SDC) $(TOP_DIR)/eco.md5,$(TOP_DIR)/9_eco.odb))
 $(eval $(call gds_stage,$(TOP_DIR),$(PORT_VIEWS)/acs_port.lef,$(PORT_VIEWS)/acs_port.gds))
