@@ -182,6 +182,7 @@ if {$end_buffer_cell eq "NULL"} {
 }
 set chain_index 0
 set lengths {}
+set orders {}
 foreach {clock_port count} $scan_chains {
   set flop_count [llength $members($clock_port)]
   if {$flop_count == 0} {
@@ -236,6 +237,7 @@ foreach {clock_port count} $scan_chains {
     }
 
     lappend lengths [list $chain_index $clock_port [llength $chain] [[lindex $chain end] getName]]
+    lappend orders [lmap flop $chain {$flop getName}]
     incr chain_index
   }
 }
@@ -246,6 +248,21 @@ puts $report [format "%-6s %-10s %6s  %s" chain clock flops last]
 foreach entry $lengths {
   lassign $entry index clock_port length last
   puts $report [format "%-6d %-10s %6d  %s" $index $clock_port $length $last]
+}
+close $report
+
+# Flops of each chain from scan_in to scan_out, the reference of the scan
+# shift check
+set report [open $build_dir/reports/scan_order.txt w]
+puts $report [format "%-6s %8s  %s" chain position flop]
+set chain_index 0
+foreach chain $orders {
+  set position 0
+  foreach name $chain {
+    puts $report [format "%-6d %8d  %s" $chain_index $position $name]
+    incr position
+  }
+  incr chain_index
 }
 close $report
 
