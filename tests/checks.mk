@@ -63,16 +63,27 @@ XCHECK_TOP  = tests/xcheck.py --level acs_top --netlist $(TOP_DIR)/1_synth.v \
   --partition-netlist $(PORT_DIR)/1_synth.v --models $(CELL_MODELS) $(MACRO_MODELS)
 XCHECK_INPUTS = $(CELL_MODELS) $(PORT_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
 
+# Besides power-up, the top takes its core reset alone from an unknown start
+# and then its ring reset alone. The partition never sees its core reset
+# without its ring reset, which the top asserts with either, so it takes its
+# ring reset alone after power-up.
 xcheck: $(XCHECK_INPUTS)
 	@status=0; \
 	$(CHECK_ENV) $(XCHECK_PORT) --dir $(CHECK_DIR)/xcheck_port || status=1; \
+	$(CHECK_ENV) $(XCHECK_PORT) --dir $(CHECK_DIR)/xcheck_port_alone --phases both,ring || status=1; \
 	$(CHECK_ENV) $(XCHECK_TOP) --dir $(CHECK_DIR)/xcheck_top || status=1; \
+	$(CHECK_ENV) $(XCHECK_TOP) --dir $(CHECK_DIR)/xcheck_top_alone --phases core,ring || status=1; \
 	exit $$status
+
+# The tied synchronizer keeps the core reset from the ring side: power-up
+# still passes, and only the core reset alone shows it.
+XCHECK_TIED := u_reset_ctl.u_core_pin_at_ring.stage1$$_DFF_P_
 
 test-xcheck: $(XCHECK_INPUTS)
 	@status=0; \
 	$(CHECK_ENV) $(XCHECK_PORT) --dir $(CHECK_DIR)/xcheck_port_unreset --unreset rp_rx_ready || status=1; \
 	$(CHECK_ENV) $(XCHECK_TOP) --dir $(CHECK_DIR)/xcheck_top_unreset --unreset hb_ready || status=1; \
+	$(CHECK_ENV) $(XCHECK_TOP) --dir $(CHECK_DIR)/xcheck_top_tied --phases core,ring --tie '$(XCHECK_TIED)' || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- bench checks on faulty inputs

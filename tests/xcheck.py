@@ -21,11 +21,15 @@ QUALIFIER = re.compile(r"(_valid|_ready|_credit|_gnt|_done|^port_id|^scan_en)$")
 
 # Both resets fall together at time 0, with every flop and memory word
 # unknown, and rise after 4 ring_clk periods, the shortest reset allowed.
-# That is 54 core_clk edges, also at the partition's own reset pins.
+# That is 54 core_clk edges, also at the partition's own reset pins. Further
+# phases apply one reset alone, or both, for the same time once the unit has
+# idled; a first phase of one reset alone keeps the other high from time 0.
+# An output that is unknown at any sample after the first release fails.
 CORE_PERIOD_PS = 740.7
 RING_PERIOD_PS = 10000.0
 RESET_PS = 4 * RING_PERIOD_PS
 IDLE_CYCLES = 300
+PHASES = {"both": ("rst_n", "ring_rst_n"), "core": ("rst_n",), "ring": ("ring_rst_n",)}
 
 
 def fail(message):
@@ -33,14 +37,21 @@ def fail(message):
 
 
 # ---------------------------------------------------------------- bench
-def write_bench(level, netlist, path):
+def write_bench(level, netlist, path, phases):
     ports, _ = module_ports(CHECK, netlist, level)
     names = {name for _, name, _ in ports}
     clocks = [name for name in ("clk", "ring_clk") if name in names]
     resets = [name for name in ("rst_n", "ring_rst_n") if name in names]
     if "clk" not in clocks or "rst_n" not in resets:
         fail(f"{level} has no clk or rst_n")
+    for phase in phases:
+        if any(name not in resets for name in PHASES[phase]):
+            fail(f"{level} has no {' and '.join(PHASES[phase])} for a phase of {phase}")
     controls = [(name, width) for direction, name, width in ports if direction == "output" and CONTROL.search(name)]
+    # A core reset alone advances hb_epoch, so from an unknown start it
+    # stays unknown until both resets clear it.
+    if phases[0] == "core":
+        controls = [(name, width) for name, width in controls if name != "hb_epoch"]
     if not controls:
         fail(f"{level} has no control outputs")
 
@@ -69,7 +80,7 @@ def write_bench(level, netlist, path):
     for name in clocks:
         emit(f"  logic {name} = 1'b0;")
     for name in resets:
-        emit(f"  logic {name} = 1'b0;")
+        emit(f"  logic {name} = 1'b{0 if name in PHASES[phases[0]] else 1};")
     emit("")
     connections = ",\n".join(f"    .{name}({name})" for _, name, _ in ports)
     emit(f"  {level} dut (\n{connections}\n  );")
@@ -109,6 +120,11 @@ def write_bench(level, netlist, path):
         emit(f"    {name} = 1'b1;")
     emit("    #1 released = 1'b1;")
     emit("    repeat (IDLE_CYCLES) @(negedge clk);")
+    for phase in phases[1:]:
+        emit(f"    {' = '.join(PHASES[phase])} = 1'b0;")
+        emit("    #RESET_TIME;")
+        emit(f"    {' = '.join(PHASES[phase])} = 1'b1;")
+        emit("    repeat (IDLE_CYCLES) @(negedge clk);")
     emit("    #1;")
     for index, (name, _) in enumerate(controls):
         emit(f"    if (unknown_late[{index}]) begin")
@@ -120,7 +136,7 @@ def write_bench(level, netlist, path):
         emit(f"      else $display(\"PASS  {name:<26} %b, last unknown at %0.3f ns\", {name},"
              f" last_unknown[{index}] / 1000.0);")
         emit("    end")
-    emit("    if (failures == 0 && samples >= IDLE_CYCLES) begin")
+    emit(f"    if (failures == 0 && samples >= {len(phases)} * IDLE_CYCLES) begin")
     emit(f"      $display(\"xcheck: PASS, {len(controls)} control outputs known through %0d samples after reset\","
          " samples);")
     emit("    end else begin")
@@ -162,11 +178,22 @@ def write_unreset(level, netlist, output, path):
     print(f"{CHECK}: {name} behind {output} holds its own output in {path}")
 
 
+# The first stage of a reset synchronizer takes a constant high in place of
+# its pin, so that reset never reaches the synchronizer's domain.
+def write_tie(level, netlist, flop, path):
+    text = read_text(CHECK, netlist)
+    found = [match for match, name, _ in cell_instances(text, FLOP_CELL) if name.lstrip("\\") == flop]
+    if len(found) != 1:
+        fail(f"no flop {flop} in {level}")
+    Path(path).write_text(reconnect(text, [(found[0], "D", "1'b1")]))
+    print(f"{CHECK}: {flop} takes a constant high in {path}")
+
+
 # ---------------------------------------------------------------- verdict
 RESULT = re.compile(r"^(PASS|FAIL)  (\w+)\s")
 
 
-def judge(controls, status, lines, seconds, unreset):
+def judge(controls, status, lines, seconds, unreset, tied):
     results = [RESULT.match(line) for line in lines]
     passed = {match.group(2) for match in results if match and match.group(1) == "PASS"}
     failed = {match.group(2) for match in results if match and match.group(1) == "FAIL"}
@@ -174,6 +201,13 @@ def judge(controls, status, lines, seconds, unreset):
     for line in lines:
         if line.startswith("FAIL  "):
             print(line)
+
+    if tied:
+        if status != 0 and failed and passed | failed == set(controls):
+            print(f"{CHECK}: fault seen, the tied synchronizer fails {', '.join(sorted(failed))} ({seconds:.0f} s)")
+            return 0
+        print(f"{CHECK}: FAIL, the tied synchronizer left every control output known, exit {status}")
+        return 1
 
     if not unreset:
         if status == 0 and not failed and passed == set(controls) and verdict and "PASS" in verdict[-1]:
@@ -199,6 +233,10 @@ def main():
     parser.add_argument("--partition-netlist")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--dir", required=True)
+    parser.add_argument("--phases", default="both",
+                        help="resets in turn, from both, core and ring; the first starts from unknown")
+    parser.add_argument("--tie", metavar="FLOP",
+                        help="tie the data input of FLOP high first and expect the check to fail")
     parser.add_argument("--unreset", metavar="OUTPUT",
                         help="take the register behind OUTPUT out of reset first and expect the check to fail")
     args = parser.parse_args()
@@ -209,16 +247,22 @@ def main():
     if args.unreset:
         netlist = str(work / "1_synth.v")
         write_unreset(args.level, args.netlist, args.unreset, netlist)
+    if args.tie:
+        netlist = str(work / "1_synth.v")
+        write_tie(args.level, args.netlist, args.tie, netlist)
 
     bench = work / "xcheck_tb.sv"
-    controls = write_bench(args.level, netlist, bench)
+    phases = args.phases.split(",")
+    if not phases or any(phase not in PHASES for phase in phases):
+        fail(f"unknown phases {args.phases}")
+    controls = write_bench(args.level, netlist, bench, phases)
 
     files = [bench, netlist]
     if args.partition_netlist:
         files.append(args.partition_netlist)
     files += args.models
     status, lines, seconds = simulate(CHECK, "xcheck_tb", files, work / "sim.log")
-    sys.exit(judge(controls, status, lines, seconds, args.unreset))
+    sys.exit(judge(controls, status, lines, seconds, args.unreset, args.tie))
 
 
 if __name__ == "__main__":
