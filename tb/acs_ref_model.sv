@@ -672,7 +672,9 @@ package acs_ref_pkg;
     int           stream_count [NUM_PORTS][NUM_PORTS][NUM_VC];
     int           tag_base [NUM_PORTS][NUM_PORTS][NUM_VC];
     int           gen [NUM_PORTS];
-    bit           fence_allowed [NUM_PORTS];
+    // writes that set update_hold, less the fences seen; a reset can let
+    // the fence of one write out after the next has been sent
+    int           fence_allowed [NUM_PORTS];
 
     int           drops_malformed [NUM_PORTS];
     int           drops_blocked [NUM_PORTS];
@@ -796,8 +798,10 @@ package acs_ref_pkg;
       acs_list #(acs_tlp) expect_list = up_expect[s];
       acs_tlp             tlp;
       if (fence) begin
-        if (!fence_allowed[s])
+        if (fence_allowed[s] == 0)
           fail($sformatf("hb_up%0d: fence without update_hold", s));
+        else
+          fence_allowed[s]--;
         if (expect_list.size() != 0)
           fail($sformatf("hb_up%0d: fence ahead of %0d earlier upstream TLPs, first %s",
                          s, expect_list.size(), expect_list.get(0).describe()));
@@ -805,7 +809,6 @@ package acs_ref_pkg;
           fail($sformatf("hb_up%0d: fence of %0d beats", s, beats.size()));
         if (tracked)
           fail($sformatf("hb_up%0d: fence marked tracked", s));
-        fence_allowed[s] = 0;
         return null;
       end
 

@@ -53,6 +53,8 @@ module acs_tb;
     bit           stale;
     bit           copy_follows;
     longint       due;
+    longint       sent;
+    bit           early;
 
     function new();
       tlp          = null;
@@ -67,6 +69,8 @@ module acs_tb;
       stale        = 0;
       copy_follows = 0;
       due          = 0;
+      sent         = -1;
+      early        = 0;
     endfunction
   endclass
 
@@ -900,7 +904,7 @@ module acs_tb;
       pkt = hb_pending[i];
       if (pkt.due > cycle)
         continue;
-      if (pkt.fence && (hb_fence_hold || hb_earlier_held(pkt)))
+      if (pkt.fence && (hb_fence_hold || (hb_earlier_held(pkt) && !pkt.early)))
         continue;
       if (!pkt.tracked && !pkt.fence && hb_egress_credit[pkt.dest] == 0)
         continue;
@@ -921,6 +925,7 @@ module acs_tb;
   endfunction
 
   function automatic void hb_start(hb_packet pkt);
+    pkt.sent = cycle;
     if (!pkt.tracked && !pkt.fence)
       hb_egress_credit[pkt.dest]--;
     if (pkt.stale || pkt.fence)
@@ -992,6 +997,8 @@ module acs_tb;
   // the egress passes an item on before its last beat is in.
   acs_ret_framing ret_framing;
   bit             fault_ret_gap;
+  bit             fault_fence_first;
+  bit             fault_late_access;
 
   always @(posedge clk) begin
     string broken;
@@ -1113,34 +1120,96 @@ module acs_tb;
   // Pass-through
   // ==========================================================================
 
-  logic         pt_prev_valid [2];
-  logic [575:0] pt_prev_data [2];
+  // The output is compared with the input two cycles earlier, and each
+  // valid beat is also looked up in the last few inputs, so a wrong latency
+  // shows as its own figure.
+  localparam int PT_HISTORY = 5;
+
+  logic         pt_prev_valid [PT_HISTORY];
+  logic [575:0] pt_prev_data [PT_HISTORY];
+  logic         pt_seen_valid;
+  logic [575:0] pt_seen_data;
   int           pt_samples;
   longint       pt_beats_checked;
+  longint       pt_beats_timed;
+  int           pt_latency_min;
+  int           pt_latency_max;
+  bit           fault_pt_slow;
+
+  function automatic logic [575:0] pt_beat();
+    return {pt_rng.next(), pt_rng.next(), pt_rng.next(), pt_rng.next(), pt_rng.next(), pt_rng.next(),
+            pt_rng.next(), pt_rng.next(), pt_rng.next(), pt_rng.next(), pt_rng.next(), pt_rng.next(),
+            pt_rng.next(), pt_rng.next(), pt_rng.next(), pt_rng.next(), pt_rng.next(), pt_rng.next()};
+  endfunction
+
+  // Cycles from a beat at pt_in to the same data at pt_out, or -1
+  function automatic int pt_latency(logic [575:0] data);
+    for (int delay = 1; delay <= PT_HISTORY; delay++)
+      if (pt_prev_valid[delay - 1] && pt_prev_data[delay - 1] === data)
+        return delay;
+    return -1;
+  endfunction
 
   always @(posedge clk) begin
-    if (pt_samples >= 2) begin
-      if (pt_out_valid !== pt_prev_valid[1])
-        fail($sformatf("pt_out_valid %b, pt_in_valid two cycles earlier %b", pt_out_valid, pt_prev_valid[1]));
-      else if (pt_out_valid && pt_out_data !== pt_prev_data[1])
+    logic         out_valid;
+    logic [575:0] out_data;
+    int           latency;
+
+    // A fault case looks at the output one register late.
+    out_valid     = fault_pt_slow ? pt_seen_valid : pt_out_valid;
+    out_data      = fault_pt_slow ? pt_seen_data : pt_out_data;
+    pt_seen_valid = pt_out_valid;
+    pt_seen_data  = pt_out_data;
+
+    if (pt_samples >= PT_HISTORY) begin
+      if (out_valid) begin
+        pt_beats_timed++;
+        latency = pt_latency(out_data);
+        if (latency < 0 || latency < pt_latency_min)
+          pt_latency_min = latency;
+        if (latency > pt_latency_max)
+          pt_latency_max = latency;
+      end
+      if (out_valid !== pt_prev_valid[1])
+        fail($sformatf("pt_out_valid %b, pt_in_valid two cycles earlier %b", out_valid, pt_prev_valid[1]));
+      else if (out_valid && out_data !== pt_prev_data[1])
         fail("pt_out_data differs from pt_in_data two cycles earlier");
-      else if (pt_out_valid)
+      else if (out_valid)
         pt_beats_checked++;
     end
-    pt_prev_valid[1] = pt_prev_valid[0];
-    pt_prev_data[1]  = pt_prev_data[0];
+    for (int k = PT_HISTORY - 1; k > 0; k--) begin
+      pt_prev_valid[k] = pt_prev_valid[k - 1];
+      pt_prev_data[k]  = pt_prev_data[k - 1];
+    end
     pt_prev_valid[0] = pt_in_valid;
     pt_prev_data[0]  = pt_in_data;
     pt_samples++;
 
+    // Data is drawn only for a valid beat, which saves most of the bench's
+    // own time per cycle.
     if (pt_rng != null) begin
-      logic [575:0] value;
-      for (int w = 0; w < 18; w++)
-        value[32*w +: 32] = pt_rng.next();
-      pt_in_valid <= pt_rng.chance(pt_percent);
-      pt_in_data  <= value;
+      if (pt_rng.chance(pt_percent)) begin
+        pt_in_valid <= 1;
+        pt_in_data  <= pt_beat();
+      end else begin
+        pt_in_valid <= 0;
+      end
     end
   end
+
+  // Latency of every pass-through beat so far, which must be exactly two
+  // cycles
+  function automatic void pt_report();
+    if (pt_beats_timed == 0) begin
+      fail("pass-through: no beat timed");
+      return;
+    end
+    $display("acs_tb: pass-through latency %0d to %0d cycles over %0d beats", pt_latency_min, pt_latency_max,
+             pt_beats_timed);
+    if (pt_latency_min != 2 || pt_latency_max != 2)
+      fail($sformatf("pass-through latency %0d to %0d cycles, expected exactly 2", pt_latency_min,
+                     pt_latency_max));
+  endfunction
 
   // ==========================================================================
   // Reset windows
@@ -1329,7 +1398,7 @@ module acs_tb;
       f.bytes[3 + b] = data[8*b +: 8];
     if (op == OP_WRITE && target == TARGET_CONTROL && index == INDEX_CONTROL && port < NUM_PORTS) begin
       if (data[1] && data[0] == models[port].tables_valid)
-        sb.fence_allowed[port] = 1;
+        sb.fence_allowed[port]++;
       if (!data[1] && data[0] == models[port].tables_valid)
         rx_blocked[port] = 0;
     end
@@ -1516,8 +1585,22 @@ module acs_tb;
     return word;
   endfunction
 
-  // Boundaries are written only where they are not known, because they
-  // take most of the ring time and a core reset keeps them.
+  // Bits of a window word that route, and of a policy word those that its
+  // enables make count
+  localparam logic [63:0] WINDOW_FIELDS = 64'h0000_000F;
+
+  function automatic logic [63:0] policy_fields(logic [63:0] word);
+    return 64'h7 | (word[0] ? 64'h00FF_FF00 : '0) | (word[2] ? 64'h3F00_0000 : '0);
+  endfunction
+
+  function automatic bit holds_standard(int port, int target, int index, logic [63:0] word, logic [63:0] fields);
+    return models[port].is_known(target, index) && (models[port].get(target, index) & fields) == (word & fields);
+  endfunction
+
+  // A word is written only where the model does not know it to hold its
+  // standard fields already, because every frame takes about 80 core cycles
+  // and a core reset keeps the tables. The boundaries alone take 127 frames
+  // a partition.
   task automatic program_standard(int ports);
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (!ports[p])
@@ -1525,10 +1608,16 @@ module acs_tb;
       if (!models[p].boundaries_known())
         for (int k = 0; k < NUM_BOUNDARIES; k++)
           void'(ring_post(OP_WRITE, p, TARGET_BOUNDARY, k, 64'(k + 1) << KEY_SHIFT));
-      for (int w = 1; w <= WINDOW_HOST; w++)
-        void'(ring_post(OP_WRITE, p, TARGET_WINDOW, w, standard_window(w)));
-      for (int f = F_DIRECT; f < F_DIRECT + NUM_FUNCS; f++)
-        void'(ring_post(OP_WRITE, p, TARGET_POLICY, f, standard_policy(f)));
+      for (int w = 1; w <= WINDOW_HOST; w++) begin
+        logic [63:0] word = standard_window(w);
+        if (!holds_standard(p, TARGET_WINDOW, w, word, WINDOW_FIELDS))
+          void'(ring_post(OP_WRITE, p, TARGET_WINDOW, w, word));
+      end
+      for (int f = F_DIRECT; f < F_DIRECT + NUM_FUNCS; f++) begin
+        logic [63:0] word = standard_policy(f);
+        if (!holds_standard(p, TARGET_POLICY, f, word, policy_fields(word)))
+          void'(ring_post(OP_WRITE, p, TARGET_POLICY, f, word));
+      end
     end
     ring_sync();
   endtask
@@ -1810,6 +1899,8 @@ module acs_tb;
     hb_beat           = 0;
     ret_framing       = new;
     fault_ret_gap     = $test$plusargs("fault=ret_gap");
+    fault_fence_first = $test$plusargs("fault=fence_first");
+    fault_late_access = $test$plusargs("fault=late_access");
     hb_live           = 0;
     hb_seq            = 0;
     hb_seq_sent_max   = 0;
@@ -1827,12 +1918,18 @@ module acs_tb;
     foreach (hb_fates[f])
       hb_fates[f] = 0;
 
-    pt_prev_valid[0] = 0;
-    pt_prev_valid[1] = 0;
-    pt_prev_data[0]  = '0;
-    pt_prev_data[1]  = '0;
+    foreach (pt_prev_valid[k]) begin
+      pt_prev_valid[k] = 0;
+      pt_prev_data[k]  = '0;
+    end
+    pt_seen_valid    = 0;
+    pt_seen_data     = '0;
     pt_samples       = 0;
     pt_beats_checked = 0;
+    pt_beats_timed   = 0;
+    pt_latency_min   = 1 << 30;
+    pt_latency_max   = 0;
+    fault_pt_slow    = $test$plusargs("fault=pt_slow");
     pt_rng           = null;
 
     core_low_edges   = 0;
@@ -1859,7 +1956,7 @@ module acs_tb;
     case (name)
       "workload":     return 110.0;
       "ring_reset":   return 25.0;
-      "resets":       return 30.0;
+      "resets":       return 40.0;
       "reprogram":    return 30.0;
       "readback":     return 20.0;
       // Run alone, these also write the boundaries of the partitions
@@ -1869,6 +1966,15 @@ module acs_tb;
       "redirect_200": return 70.0;
       "redirect_all": return 30.0;
       "returns_ooo":  return 40.0;
+      "fence_edge":   return 40.0;
+      "fence_stall":  return 30.0;
+      // A frame is about 25 ring cycles at a slow ring clock.
+      "ring_clocks":  begin
+        real ring_ns;
+        if (!$value$plusargs("ring_ns=%f", ring_ns))
+          ring_ns = 10.0;
+        return 20.0 + 0.4 * ring_ns;
+      end
       default:        return 12.0;
     endcase
   endfunction
@@ -1950,6 +2056,9 @@ module acs_tb;
         "redirect_200": test_redirect_200();
         "redirect_all": test_redirect_all();
         "returns_ooo":  test_returns_ooo();
+        "fence_edge":   test_fence_edge();
+        "fence_stall":  test_fence_stall();
+        "ring_clocks":  test_ring_clocks();
         default:        fail($sformatf("unknown test %s", program_names[i]));
       endcase
     end
@@ -1987,6 +2096,7 @@ module acs_tb;
       $display("acs_tb: at the end ring queue %0d, frame at byte %0d, %0d in flight, %0d bytes back; hb_ready %b ring_out_up %b ring_in_ready %b",
                ring_send_q.size(), (ring_current != null) ? ring_byte : -1, ring_inflight.size(), ring_rx.size(),
                hb_ready, ring_out_up, ring_in_ready);
+    pt_report();
     if (error_count == 0)
       $display("BENCH PASS");
     else

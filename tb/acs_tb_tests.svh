@@ -27,6 +27,36 @@
   // workload: latency of every pair, then sustained permutation traffic
   // ==========================================================================
 
+  // Spread of the latency over the pairs: each pair's worst write, the
+  // lowest and highest of those, and one row a source
+  function automatic void latency_spread(int pair_max [NUM_PORTS][NUM_PORTS]);
+    int    lowest  = 1 << 30;
+    int    highest = -1;
+    string row;
+    for (int s = 0; s < NUM_PORTS; s++) begin
+      row = "";
+      for (int d = 0; d < NUM_PORTS; d++) begin
+        if (s == d) begin
+          row = {row, "   -"};
+          continue;
+        end
+        row = {row, $sformatf(" %3d", pair_max[s][d])};
+        if (pair_max[s][d] < 0)
+          fail($sformatf("latency: no write from port %0d to %0d was measured", s, d));
+        if (pair_max[s][d] < lowest)
+          lowest = pair_max[s][d];
+        if (pair_max[s][d] > highest)
+          highest = pair_max[s][d];
+      end
+      $display("acs_tb: latency from port %0d to ports 0-5:%s", s, row);
+    end
+    $display("FIGURE peer_latency_pair_min_cycles %0d", lowest);
+    $display("FIGURE peer_latency_pair_max_cycles %0d", highest);
+    pt_report();
+    if (pt_latency_min == pt_latency_max)
+      $display("FIGURE pass_through_latency_cycles %0d", pt_latency_max);
+  endfunction
+
   task automatic test_workload();
     int     window_cycles;
     int     warmup_cycles;
@@ -39,6 +69,7 @@
     real    end_ns;
     real    lowest = 1.0e9;
     longint start_flits [NUM_PORTS];
+    int     pair_max [NUM_PORTS][NUM_PORTS];
 
     if (!$value$plusargs("window=%d", window_cycles))
       window_cycles = 1000;
@@ -60,6 +91,8 @@
 
     // Lone direct writes, one flit for every pair and whole packets for the
     // farthest pairs
+    foreach (pair_max[s, d])
+      pair_max[s][d] = -1;
     for (int s = 0; s < NUM_PORTS; s++)
       for (int d = 0; d < NUM_PORTS; d++) begin
         int count = ((s == 0 && d == NUM_PORTS - 1) || (s == NUM_PORTS - 1 && d == 0)) ? 2 : 1;
@@ -76,6 +109,8 @@
             worst_dest = d;
             worst_len  = len;
           end
+          if (tlp.latency > pair_max[s][d])
+            pair_max[s][d] = tlp.latency;
           if (tlp.latency > LATENCY_LIMIT)
             fail($sformatf("latency: %s took %0d cycles, limit %0d", tlp.describe(), tlp.latency, LATENCY_LIMIT));
           cycles(4);
@@ -84,6 +119,7 @@
     $display("acs_tb: worst direct write latency %0d cycles, port %0d to %0d, %0d flits, over %0d writes",
              sb.latency_max, worst_src, worst_dest, worst_len, sb.latency_count);
     $display("FIGURE peer_latency_max_cycles %0d", sb.latency_max);
+    latency_spread(pair_max);
 
     // Port s writes to port 5-s, one flit a cycle, with every eighth write
     // redirected and the redirects staggered by source.
@@ -206,12 +242,14 @@
     hb_credit_delay_max = 3;
 
     // Each fence needs every egress to have let that source's packets go.
+    // Two windows and two policies a partition are read back, each frame
+    // being about 80 core cycles.
     fence_all();
     for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int w = 1; w <= WINDOW_HOST; w++)
-        void'(ring_post(OP_READ, p, TARGET_WINDOW, w, '0));
-      for (int f = F_DIRECT; f < F_DIRECT + NUM_FUNCS; f++)
-        void'(ring_post(OP_READ, p, TARGET_POLICY, f, '0));
+      void'(ring_post(OP_READ, p, TARGET_WINDOW, 1 + (p + 1) % NUM_PORTS, '0));
+      void'(ring_post(OP_READ, p, TARGET_WINDOW, WINDOW_HOST, '0));
+      void'(ring_post(OP_READ, p, TARGET_POLICY, F_DIRECT + p % NUM_FUNCS, '0));
+      void'(ring_post(OP_READ, p, TARGET_POLICY, F_DIRECT + (p + 2) % NUM_FUNCS, '0));
     end
     ring_sync();
     release_hold(ALL_PORTS);
@@ -678,60 +716,91 @@
   // Reset sweeps over one ring frame
   // ==========================================================================
 
-  localparam int SWEEP_PORT = 5;
+  localparam int SWEEP_PORT   = 5;
+  localparam int SWEEP_WINDOW = 8;
 
-  // Starts a frame on the ring and applies the resets a given number of ring
-  // cycles after its first byte was taken. The next frame is offered while
-  // the reset is low, so that it is there in the first cycle after. A ring
-  // reset keeps update_hold, so the cut frame is a window write and the
-  // access after it reads that window back (old or new value). A core reset
-  // clears update_hold, so the cut frame sets it and the control register
-  // must read 0 afterwards.
-  task automatic reset_step(int offset, bit core, bit ring);
-    int        index = 8;
-    ring_frame cut_frame;
-    ring_frame first_frame;
+  // Frame of a sweep step. A ring reset alone keeps update_hold, so its
+  // frames write windows, each of its own, and the model can tell for each
+  // whether it was written whole or not at all. A core reset clears
+  // update_hold, so its frames set it again.
+  function automatic ring_frame sweep_frame(bit core, int step);
+    if (core)
+      return ring_post(OP_WRITE, SWEEP_PORT, TARGET_CONTROL, INDEX_CONTROL, 64'h2);
+    return ring_post(OP_WRITE, SWEEP_PORT, TARGET_WINDOW, SWEEP_WINDOW + step, rng.word());
+  endfunction
+
+  task automatic wait_ring_up(int step);
+    int edges = 0;
+    while (ring_out_up !== 1'b1) begin
+      @(posedge ring_clk);
+      if (++edges > 60) begin
+        fail($sformatf("reset sweep %0d: ring_out_up did not rise after the reset", step));
+        return;
+      end
+    end
+  endtask
+
+  // One kind of reset in every ring cycle of a frame, from its first byte
+  // in to one cycle past its last byte out. The frame offered during each
+  // reset must be taken in the first ring cycle after it, and it is the
+  // frame that the next reset cuts, so the sweep costs about one frame a
+  // step. The last frame is run to its end and checked.
+  task automatic reset_sweep(int steps, bit core, bit ring);
+    ring_frame frame;
+    ring_frame next;
 
     ring_sync();
-    if (core)
-      cut_frame = ring_post(OP_WRITE, SWEEP_PORT, TARGET_CONTROL, INDEX_CONTROL, 64'h2);
-    else
-      cut_frame = ring_post(OP_WRITE, SWEEP_PORT, TARGET_WINDOW, index, rng.word());
-    while (!cut_frame.started && !cut_frame.finished)
-      @(posedge ring_clk);
-    repeat (offset)
-      @(posedge ring_clk);
-    fork
-      apply_reset(core, ring, RESET_NS);
-      begin
-        #(period_ns);
-        if (core)
-          first_frame = ring_post(OP_READ, SWEEP_PORT, TARGET_CONTROL, INDEX_CONTROL, '0);
-        else
-          first_frame = ring_post(OP_READ, SWEEP_PORT, TARGET_WINDOW, index, '0);
-      end
-    join
-    ring_wait(first_frame);
-    if (!first_frame.returned)
-      fail($sformatf("reset sweep %0d: the first access after the reset did not return", offset));
-    else if (first_frame.status != STATUS_DONE)
-      fail($sformatf("reset sweep %0d: the first access after the reset was refused", offset));
+    frame = sweep_frame(core, 0);
+    for (int step = 0; step < steps; step++) begin
+      while (!frame.started && !frame.finished)
+        @(posedge ring_clk);
+      repeat (step)
+        @(posedge ring_clk);
+      next = null;
+      fork
+        apply_reset(core, ring, RESET_NS);
+        begin
+          #(period_ns);
+          if (!fault_late_access)
+            next = sweep_frame(core, step + 1);
+        end
+      join
+      wait_ring_up(step);
+      repeat (2)
+        @(posedge ring_clk);
+      if (next == null || !next.started)
+        fail($sformatf("reset sweep %0d: the frame offered during the reset was not taken in the first ring cycle after it",
+                       step));
+      // In the fault case the host offers the frame only now.
+      if (next == null)
+        next = sweep_frame(core, step + 1);
+      frame = next;
+    end
+    ring_wait(frame);
+    if (!frame.returned || frame.status != STATUS_DONE)
+      fail($sformatf("reset sweep: the frame after the last %s reset did not complete",
+                     core ? (ring ? "core and ring" : "core") : "ring"));
     if (core)
       wait_up();
   endtask
 
+  int frame_ring_cycles = 0;
+
   // Light traffic on every port, and the ring cycles that one frame spends
-  // between its first byte in and its last byte out
+  // between its first byte in and its last byte out, measured once a run
   task automatic sweep_setup(output int steps);
     ring_frame f;
     int        limit;
     set_ready(80);
     rx_gap_percent = 92;
     feed(ALL_PORTS, 1000000);
-    f = ring_post(OP_READ, SWEEP_PORT, TARGET_CONTROL, INDEX_CONTROL, '0);
-    ring_wait(f);
-    steps = int'(f.end_ring_cycle - f.start_ring_cycle) + 2;
-    $display("acs_tb: a ring frame takes %0d ring cycles from first byte in to last byte out", steps - 2);
+    if (frame_ring_cycles == 0) begin
+      f = ring_post(OP_READ, SWEEP_PORT, TARGET_CONTROL, INDEX_CONTROL, '0);
+      ring_wait(f);
+      frame_ring_cycles = int'(f.end_ring_cycle - f.start_ring_cycle);
+      $display("acs_tb: a ring frame takes %0d ring cycles from first byte in to last byte out", frame_ring_cycles);
+    end
+    steps = frame_ring_cycles + 2;
     if ($value$plusargs("steps=%d", limit) && limit < steps)
       steps = limit;
   endtask
@@ -744,26 +813,83 @@
     rx_gap_percent = 0;
   endtask
 
-  // Each ring cycle of the frame takes one kind of reset, in turn: the ring
-  // reset alone here, and the core reset alone and both in resets.
+  // The ring reset alone. Two windows hold a known word before the sweep
+  // and are read back after it: one whose write is cut while its bytes go
+  // in and one cut while the frame is on the core side, so a cut write that
+  // left any part of itself behind shows.
   task automatic test_ring_reset();
     int steps;
+    int checked [2];
+
     sweep_setup(steps);
     set_hold(1 << SWEEP_PORT);
     wait_fence(1 << SWEEP_PORT);
-    void'(ring_post(OP_READ, SWEEP_PORT, TARGET_WINDOW, 8, '0));
-    for (int k = 0; k < steps; k += 3)
-      reset_step(k, 0, 1);
+    checked = '{steps / 4, steps / 2};
+    foreach (checked[i])
+      void'(ring_post(OP_WRITE, SWEEP_PORT, TARGET_WINDOW, SWEEP_WINDOW + checked[i], rng.word()));
+    ring_sync();
+    reset_sweep(steps, 0, 1);
+    foreach (checked[i])
+      void'(ring_post(OP_READ, SWEEP_PORT, TARGET_WINDOW, SWEEP_WINDOW + checked[i], '0));
+    ring_sync();
     sweep_end();
   endtask
 
+  // The core reset alone, then both together
   task automatic test_resets();
     int steps;
     sweep_setup(steps);
-    for (int k = 1; k < steps; k += 3)
-      reset_step(k, 1, 0);
-    for (int k = 2; k < steps; k += 3)
-      reset_step(k, 1, 1);
+    reset_sweep(steps, 1, 0);
+    reset_sweep(steps, 1, 1);
+    sweep_end();
+  endtask
+
+  // ==========================================================================
+  // ring_clocks: the ring and its resets at the run's ring period
+  // ==========================================================================
+
+  // Each reset kind once, held for four ring periods, at a random point of
+  // a frame while every port has traffic. The frame offered during the reset
+  // must be taken at once and complete.
+  task automatic test_ring_clocks();
+    int        steps;
+    ring_frame frame;
+    ring_frame next;
+    real       length_ns = 4.0 * ring_period_ns;
+
+    // A longer reset may be asked for, to find the length that a ring
+    // clock needs.
+    void'($value$plusargs("reset_ns=%f", length_ns));
+    $display("acs_tb: resets of %0.2f ns", length_ns);
+    sweep_setup(steps);
+    for (int kind = 0; kind < 3; kind++) begin
+      bit core = kind != 0;
+      bit ring = kind != 1;
+      ring_sync();
+      frame = ring_post(OP_READ, SWEEP_PORT, TARGET_CONTROL, INDEX_STATUS, '0);
+      while (!frame.started && !frame.finished)
+        @(posedge ring_clk);
+      repeat (rng.range(0, steps - 1))
+        @(posedge ring_clk);
+      fork
+        apply_reset(core, ring, length_ns);
+        begin
+          #(period_ns);
+          next = ring_post(OP_READ, SWEEP_PORT, TARGET_CONTROL, INDEX_CONTROL, '0);
+        end
+      join
+      wait_ring_up(kind);
+      repeat (2)
+        @(posedge ring_clk);
+      if (!next.started)
+        fail($sformatf("ring_clocks: the frame offered during reset %0d was not taken in the first ring cycle after it",
+                       kind));
+      ring_wait(next);
+      if (!next.returned || next.status != STATUS_DONE)
+        fail($sformatf("ring_clocks: the frame after reset %0d did not complete", kind));
+      if (core)
+        wait_up();
+    end
     sweep_end();
   endtask
 
@@ -1022,4 +1148,125 @@
     drain();
     if (hb_reordered == reordered)
       fail("returns_ooo: no return came back out of order");
+  endtask
+
+  // ==========================================================================
+  // fence_edge: an untracked write returned in the cycle just ahead of its
+  // source's fence
+  // ==========================================================================
+
+  // Waits until the host bridge holds the packet of a TLP, or a source's
+  // fence when the TLP is null, and returns it.
+  task automatic wait_packet(acs_tlp tlp, int src, output hb_packet found, input int timeout = 600);
+    longint start = cycle;
+    found = null;
+    forever begin
+      foreach (hb_pending[i])
+        if ((tlp != null && hb_pending[i].tlp == tlp) ||
+            (tlp == null && hb_pending[i].fence && hb_pending[i].src == src))
+          found = hb_pending[i];
+      if (found != null)
+        return;
+      if (cycle - start > timeout) begin
+        fail($sformatf("fence_edge: the host bridge never held %s", (tlp != null) ? tlp.describe() : "the fence"));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  localparam int BLOCK_PORT = 1;
+
+  // Port 2 sends with tables_valid 0, so its write to window 1 + egress goes
+  // upstream untracked and comes back to that egress. The host bridge sends
+  // its last beat in the cycle before the fence. With a blocker, a direct
+  // packet of port 1 fills the stalled egress's output first, so the write
+  // waits in the hold buffer and fence_done must stay low. With a stall
+  // alone, the write itself waits in the egress's output registers. A
+  // direct write issued once tables_valid is set must leave after it.
+  task automatic fence_round(int egress, int len, bit stalled, bit blocker);
+    int          port = PROGRAM_PORT;
+    int          status;
+    logic [63:0] data;
+    acs_tlp      untracked;
+    acs_tlp      direct;
+    acs_tlp      blocking;
+    hb_packet    item;
+    hb_packet    fence;
+    longint      due;
+
+    set_hold(1 << port);
+    wait_fence(1 << port);
+    ring_expect(OP_WRITE, port, TARGET_CONTROL, INDEX_CONTROL, 64'h2, STATUS_DONE);
+    release_hold(1 << port);
+
+    untracked = make_tlp(port, KIND_WRITE, len, 0, F_DIRECT, 0, 1 + egress);
+    untracked.hb_delay = 100000;
+    send(untracked);
+    wait_packet(untracked, port, item);
+    set_hold(1 << port);
+    wait_packet(null, port, fence);
+    if (item == null || fence == null)
+      return;
+
+    if (stalled)
+      tx_ready_percent[egress] = 0;
+    if (blocker) begin
+      blocking = make_write(BLOCK_PORT, egress, MAX_FLITS, 0, F_DIRECT);
+      send(blocking);
+      while (!blocking.accepted)
+        @(posedge clk);
+      cycles(30);
+    end
+
+    // In the fault case the host bridge sends the fence first, against its
+    // rule, and the checks below must see the write left behind.
+    due         = cycle + 2;
+    item.due    = fault_fence_first ? due + 1 : due;
+    fence.due   = fault_fence_first ? due : due + len;
+    fence.early = fault_fence_first;
+    while (fence.sent < 0 && cycle < due + len + 100)
+      @(posedge clk);
+    if (fence.sent != item.sent + len)
+      fail($sformatf("fence_edge: fence sent at cycle %0d, the write's last beat at %0d", fence.sent,
+                     item.sent + len - 1));
+
+    if (stalled) begin
+      cycles(40);
+      ring_read(port, TARGET_CONTROL, INDEX_STATUS, status, data);
+      if (status == STATUS_DONE && data[1] && !sb.left.exists(untracked.id))
+        fail($sformatf("fence_edge: fence_done while %s waits at egress %0d", untracked.describe(), egress));
+      tx_ready_percent[egress] = 100;
+    end
+    wait_fence(1 << port);
+
+    set_tables_valid(1 << port, 1);
+    direct = make_write(port, egress, 1, 0, F_DIRECT);
+    send(direct);
+    release_hold(1 << port);
+    wait_left(direct, 600);
+    if (!sb.left.exists(untracked.id))
+      fail($sformatf("fence_edge: %s left before %s", direct.describe(), untracked.describe()));
+  endtask
+
+  task automatic test_fence_edge();
+    bring_up((1 << PROGRAM_PORT) | (1 << BLOCK_PORT));
+    hb_idle_percent = 0;
+    set_ready(100);
+    fence_round(4, 1, 1, 1);
+    fence_round(0, MAX_FLITS, 1, 1);
+    fence_round(5, 1, 0, 0);
+    drain();
+  endtask
+
+  // The write waits in the output registers of a stalled egress. The egress
+  // frees an untracked item when its last beat is read from the hold
+  // buffer, so fence_done rises before the root port takes it. Kept out of
+  // the runs, see the design review.
+  task automatic test_fence_stall();
+    bring_up(1 << PROGRAM_PORT);
+    hb_idle_percent = 0;
+    set_ready(100);
+    fence_round(4, 1, 1, 0);
+    drain();
   endtask

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bench_faults_test.bash : the bench's return-lane checks on bad inputs
+# bench_faults_test.bash : the bench's own checks on bad inputs
 # ============================================================================
 set -uo pipefail
 
@@ -44,6 +44,12 @@ expect "BENCH FAIL" "hb_ret_: a gap inside a return item" "host bridge pausing i
   +test=returns_ooo +fault=ret_gap
 expect "BENCH FAIL" "redirect_all: egress 5 delivered" "root port taking nine beats in ten" \
   +test=redirect_all +fault=tx_slow
+expect "BENCH FAIL" "pass-through latency 3 to 3 cycles" "pass-through output seen a cycle late" \
+  +test=ring_clocks +ring_ns=1.4815 +fault=pt_slow
+expect "BENCH FAIL" "fence_edge: fence_done while" "host bridge sending the fence ahead of a write" \
+  +test=fence_edge +fault=fence_first
+expect "BENCH FAIL" "was not taken in the first ring cycle after it" "frame offered late after a reset" \
+  +test=ring_reset +steps=3 +fault=late_access
 
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

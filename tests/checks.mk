@@ -2,7 +2,7 @@
 # checks.mk : scan shift and reset checks of both levels
 # ============================================================================
 
-.PHONY: scan-shift test-scan-shift xcheck test-xcheck test-bench-faults
+.PHONY: scan-shift test-scan-shift xcheck test-xcheck test-bench-faults bench-open
 
 CHECK_DIR    := $(BUILD_DIR)/checks
 CELL_MODELS  := $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
@@ -87,7 +87,15 @@ test-xcheck: $(XCHECK_INPUTS)
 	exit $$status
 
 # ---------------------------------------------------------------- bench checks on faulty inputs
-# The return-lane checks of the bench, run in the simulator on a host bridge
-# that pauses inside an item and on a root port that takes nine beats in ten.
+# The bench's own checks, run in the simulator on bad inputs: a host bridge
+# that pauses inside an item or sends a fence ahead of a write, a root port
+# that takes nine beats in ten, a pass-through output seen a cycle late and a
+# ring frame offered late after a reset.
 test-bench-faults:
 	$(CHECK_ENV) tests/bench_faults_test.bash
+
+# ---------------------------------------------------------------- open bench cases
+# Cases that fail on the present design, run in the simulator outside the
+# bench's runs and listed in signoff/pending until they pass.
+bench-open:
+	$(CHECK_ENV) tests/bench_open.bash
