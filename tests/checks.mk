@@ -30,16 +30,17 @@ $(TOP_DIR)/5_place.v: $(TOP_DIR)/5_place.odb tests/scan_netlist.tcl
 # ---------------------------------------------------------------- scan shift
 # The top runs with the placed partition netlist in each of its six
 # instances, so the partitions' chains are shifted through the top's ports.
-# The order of each chain comes from the stitch's report. Two flops that
-# exchange places are tried on the partition alone, since a top run takes
-# about seven minutes and the order check is the same code at both levels.
+# The order of each chain comes from the stitch's report. The top's run
+# checks the order of its own chains and leaves the partitions' to their
+# own run on the same netlist, since reading all 190,000 partition flops
+# from the top took seven minutes against seconds.
 SHIFT_PORT = tests/scan_shift.py --level acs_port --netlist $(PORT_DIR)/5_place.v \
   --chains $(PORT_DIR)/reports/scan_chains.txt --order $(PORT_DIR)/reports/scan_order.txt \
   --models $(CELL_MODELS) $(MACRO_MODELS)
 SHIFT_TOP  = tests/scan_shift.py --level acs_top --netlist $(TOP_DIR)/5_place.v \
   --chains $(TOP_DIR)/reports/scan_chains.txt --order $(TOP_DIR)/reports/scan_order.txt \
   --partition-netlist $(PORT_DIR)/5_place.v --partition-chains $(PORT_DIR)/reports/scan_chains.txt \
-  --partition-order $(PORT_DIR)/reports/scan_order.txt --partitions 6 \
+  --partitions 6 \
   --models $(CELL_MODELS) $(MACRO_MODELS)
 SHIFT_INPUTS = $(CELL_MODELS) $(PORT_DIR)/5_place.v $(TOP_DIR)/5_place.v
 
@@ -54,6 +55,7 @@ test-scan-shift: $(SHIFT_INPUTS)
 	$(CHECK_ENV) $(SHIFT_PORT) --dir $(CHECK_DIR)/shift_port_swap --swap || status=1; \
 	$(CHECK_ENV) $(SHIFT_TOP) --dir $(CHECK_DIR)/shift_top_swap --swap || status=1; \
 	$(CHECK_ENV) $(SHIFT_PORT) --dir $(CHECK_DIR)/shift_port_exchange --exchange || status=1; \
+	$(CHECK_ENV) $(SHIFT_TOP) --dir $(CHECK_DIR)/shift_top_exchange --exchange || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- unknowns after reset

@@ -84,11 +84,12 @@ def chain_table(args, netlist):
         _, partition_body = module_ports(CHECK, args.partition_netlist, "acs_port")
         if scan_cells(partition_body) != sum(length for _, _, length in inner):
             fail(f"acs_port holds {scan_cells(partition_body)} scan flops, its chains {sum(l for _, _, l in inner)}")
-        inner_order = chain_flops(args.partition_order, inner, partition_body, "acs_port")
+        # The partition's own run checks the order inside its chains, and
+        # reading its 190,000 flops from the top took minutes, so the top's
+        # run checks only their length and polarity.
         for instance in range(args.partitions):
             for index, clock, length in inner:
-                flops = [f"u_port{instance}.{escaped(name)}" for name in inner_order[index]]
-                table.append((instance * len(inner) + index, clock, length, f"u_port{instance} chain {index}", flops))
+                table.append((instance * len(inner) + index, clock, length, f"u_port{instance} chain {index}", None))
     base = len(table)
     for index, clock, length in own:
         flops = [escaped(name) for name in own_order[index]]
@@ -168,10 +169,17 @@ def write_bench(args, netlist, table, path):
     # shift of every flop
     longest = max(length for _, _, length, _, _ in table)
     emit(f"  localparam int LONGEST = {longest};")
+    emit("  bit ordered [CHAINS];")
+    emit("  initial begin")
+    for bit, _, _, _, flops in table:
+        emit(f"    ordered[{bit}] = 1'b{0 if flops is None else 1};")
+    emit("  end")
     emit("")
     emit("  function automatic logic [LONGEST-1:0] chain_state(int chain);")
     emit("    case (chain)")
     for bit, _, _, _, flops in table:
+        if flops is None:
+            continue
         outputs = ", ".join(f"dut.{flop}.QN" for flop in reversed(flops))
         emit(f"      {bit}: return LONGEST'({{{outputs}}});")
     emit("      default: return 'x;")
@@ -218,7 +226,7 @@ BENCH_BODY = r"""
   task automatic check_order(int window, int shift);
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic [LONGEST-1:0] state;
-      if (domain[chain] != window) continue;
+      if (domain[chain] != window || !ordered[chain]) continue;
       state = chain_state(chain);
       for (int position = 0; position < length[chain]; position++) begin
         if (state[position] !== (pattern(chain, shift - position) ^ !position[0])) begin
@@ -271,7 +279,9 @@ BENCH_BODY = r"""
       end
       checked++;
       check_chain(chain, cycles, out_seen[chain]);
-      if (misplaced[chain] == 0) begin
+      if (!ordered[chain]) begin
+        $display("PASS  %s scan_out[%0d] order left to the partition's run", label[chain], chain);
+      end else if (misplaced[chain] == 0) begin
         $display("PASS  %s scan_out[%0d] order of %0d flops", label[chain], chain, length[chain]);
       end else begin
         $display("FAIL  %s scan_out[%0d] order, %0d flops out of place, first at position %0d", label[chain], chain,
@@ -441,7 +451,6 @@ def main():
     parser.add_argument("--partition-netlist")
     parser.add_argument("--order", required=True, help="flops of each chain in order, from the stitch")
     parser.add_argument("--partition-chains")
-    parser.add_argument("--partition-order")
     parser.add_argument("--partitions", type=int, default=0)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--dir", required=True)
