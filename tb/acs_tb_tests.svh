@@ -742,19 +742,23 @@
 
   // One kind of reset in every ring cycle of a frame, from its first byte
   // in to one cycle past its last byte out. The frame offered during each
-  // reset must be taken in the first ring cycle after it, and it is the
-  // frame that the next reset cuts, so the sweep costs about one frame a
-  // step. The last frame is run to its end and checked.
+  // reset must be taken in the first ring cycle after ring_out_up rises, and
+  // it is the frame that the next reset cuts, so the sweep costs about one
+  // frame a step. The last frame is run to its end and checked.
   task automatic reset_sweep(int steps, bit core, bit ring);
     ring_frame frame;
     ring_frame next;
+    longint    up_cycle;
 
     ring_sync();
     frame = sweep_frame(core, 0);
     for (int step = 0; step < steps; step++) begin
       while (!frame.started && !frame.finished)
         @(posedge ring_clk);
-      repeat (step)
+      if (step > 0 && frame.start_ring_cycle > up_cycle + 2)
+        fail($sformatf("reset sweep %0d: the frame offered during the reset was not taken in the first ring cycle after it",
+                       step - 1));
+      while (ring_cycle - frame.start_ring_cycle < step && !frame.finished)
         @(posedge ring_clk);
       next = null;
       fork
@@ -766,17 +770,18 @@
         end
       join
       wait_ring_up(step);
-      repeat (2)
-        @(posedge ring_clk);
-      if (next == null || !next.started)
-        fail($sformatf("reset sweep %0d: the frame offered during the reset was not taken in the first ring cycle after it",
-                       step));
-      // In the fault case the host offers the frame only now.
-      if (next == null)
+      up_cycle = ring_cycle;
+      // In the fault case the host offers the frame three cycles late.
+      if (next == null) begin
+        repeat (3)
+          @(posedge ring_clk);
         next = sweep_frame(core, step + 1);
+      end
       frame = next;
     end
     ring_wait(frame);
+    if (frame.start_ring_cycle > up_cycle + 2)
+      fail("reset sweep: the frame offered during the last reset was not taken in the first ring cycle after it");
     if (!frame.returned || frame.status != STATUS_DONE)
       fail($sformatf("reset sweep: the frame after the last %s reset did not complete",
                      core ? (ring ? "core and ring" : "core") : "ring"));
