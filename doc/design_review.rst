@@ -21,9 +21,9 @@ the case loses data, breaks order, deadlocks or misses a target, and minor
 where it only removes margin.
 
 Bench programs are named by their plusargs (``+test=congest`` and so on).
-The bench chains them into two runs, listed with their results in section
-3. The timing, layout and sign-off checks named below have not all run yet:
-section 3 says which have.
+The bench chains them into four runs. Section 3 gives each row's present
+result, and says plainly which of the timing, layout and sign-off checks
+named below were not run for it.
 
 2 Findings
 ==========
@@ -114,9 +114,11 @@ The findings are listed below.
        node), synchronized into each domain. A partial frame is dropped and
        ``ring_out_up`` shows when the ring takes frames again.
      - ``+test=ring_reset`` and ``+test=resets`` (the ring reset alone, the
-       core reset alone and both, taken in turn at successive ring cycles of
-       one frame, so that every cycle of the transfer between the clocks is
-       hit by one of them, at the 40 ns minimum, from a random start state).
+       core reset alone and both, each kind in every ring cycle of one frame
+       at 10 ns, at the 40 ns minimum, from a random start state, with
+       traffic on every port and a frame offered during each reset that must
+       be taken in the first ring cycle after it); ``+test=ring_clocks`` at
+       other ring periods.
    * - DR-8
      - serious
      - ``rst_n`` alone in mid-traffic loses ``pt_in`` beats, lets the host
@@ -125,7 +127,8 @@ The findings are listed below.
      - The pass-through takes no reset. The host bridge takes its credits
        again after ``hb_ready`` rises, and returns carry the reset epoch.
      - ``+test=core_reset`` (core reset with the pass-through, upstream and
-       return channels busy); ``+test=epoch_wrap`` (items sent after one,
+       return channels busy, the pass-through timed at exactly two cycles
+       on every beat); ``+test=epoch_wrap`` (items sent after one,
        two and three core resets and after a reset of both are dropped by
        their epoch, and their credits come back); messages model, whose
        findings F1 and F6 on this fix are closed in the interface
@@ -224,7 +227,9 @@ The findings are listed below.
        come back and every egress has delivered that source's earlier items.
      - Messages model, whose findings F2, F3 and F4 on this fix are closed
        in the interface specification (Loftus-ACS specification, section
-       12.4); ``+test=reprogram``.
+       12.4); ``+test=reprogram``; ``+test=fence_edge`` (an untracked write
+       whose last beat reaches ``hb_ret_`` in the cycle before its source's
+       fence, and a direct write issued at ``fence_done``).
    * - DR-13
      - serious
      - At one egress, one-beat direct writes reach the hold buffer in cycles
@@ -243,8 +248,7 @@ The findings are listed below.
        loses the waiting beat in cycle n+1 with beats banked by index, as it
        should (Loftus-ACS specification, section 12.4, F7 and F8);
        ``+test=bank_clash`` (the sequence above, and 8-beat direct and
-       returned writes starting together) and ``+test=returns_ooo``, not yet
-       run.
+       returned writes starting together) and ``+test=returns_ooo``.
    * - DR-14
      - serious
      - If the beats of a return may pause inside the item, the egress must
@@ -262,7 +266,7 @@ The findings are listed below.
      - ``+test=redirect_all`` (every write redirected on one VC,
        ``egress_gbyte_s`` at least 43.0), ``+test=redirect_64``,
        ``+test=redirect_200`` and a bench assertion of consecutive return
-       beats at ``hb_ret_``, not yet run; pipeline model, which passes with
+       beats at ``hb_ret_``; pipeline model, which passes with
        consecutive return beats and leaves a gap on ``rp_tx_`` when the host
        bridge pauses inside a return (Loftus-ACS specification, section
        12.4, F10).
@@ -318,46 +322,202 @@ The findings are listed below.
 3 Runs that cover the findings
 ==============================
 
-The bench has two runs, each a chain of programs after one programming of
-every partition's tables. The results below are those of the sign-off bench
-check on the RTL of this revision (whole sign-off run on port-22).
+3.1 Bench runs
+--------------
+
+The bench has four runs. Run A is a chain of programs after one programming
+of every partition's tables, and runs B to D program no table. The results
+below are those of ``tb/run.sh`` on the RTL of this revision, with the
+simulated core cycles and the wall time of each run on this machine, which
+other jobs shared.
 
 .. table:: Bench runs
 
-   ===  ===============================================================  ==========================================
-   Run  Plusargs                                                         Result
-   ===  ===============================================================  ==========================================
-   A    ``+test=workload+notice_lead+readback+hold_fill``                passes: ``egress_gbyte_s`` 43.24,
-        ``+congest+returns+reprogram+core_reset+epoch_wrap``             ``peer_latency_max_cycles`` 21, egress 3
-        ``+malformed+bank_clash+redirect_64+redirect_200``               in ``congest`` 1.000 flits a cycle,
-        ``+redirect_all+returns_ooo +ring_ns=0.9``                       ``redirect_all`` 43.24 GB/s
-   B    ``+test=ring_reset+resets +ring_ns=10 +seed=7``                  passes
+   ===  ===============================================================  =========  =======  =====================================
+   Run  Plusargs                                                         Cycles     Time     Result
+   ===  ===============================================================  =========  =======  =====================================
+   A    ``+test=workload+notice_lead+readback+hold_fill``                123,714    34.3 s   passes, figures in section 3.3
+        ``+congest+returns+reprogram+core_reset+epoch_wrap``
+        ``+malformed+bank_clash+redirect_64+redirect_200``
+        ``+redirect_all+returns_ooo+fence_edge +ring_ns=0.9``
+   B    ``+test=ring_reset+resets +ring_ns=10 +seed=7``                  37,047     9.4 s    passes, 31 steps a reset kind
         ``+verilator+rand+reset+2``
-   ===  ===============================================================  ==========================================
+   C    ``+test=ring_clocks +ring_ns=1.4815 +seed=4``                    1,391      0.4 s    passes
+        ``+verilator+rand+reset+2``
+   D    ``+test=ring_clocks +ring_ns=25 +seed=5``                        7,199      2.1 s    passes
+        ``+verilator+rand+reset+2``
+   ===  ===============================================================  =========  =======  =====================================
 
-DR-9 and DR-12 are judged by the floorplan check and the global-route
-congestion of the placed design (Loftus-ACS layout runs). DR-10 needs the
-routed power grid, and no IR drop has been computed yet. DR-1 is also judged
-by the placed timing of the request and grant paths, which meets at both
-levels after placement-stage repair, and not yet on routed wires. The top's
-global route does not finish yet, so DR-12 is open.
+The runs take 46.2 s together, over the 40 s that sign-off asks. Before
+the reset sweeps, the fence case and runs C and D were added, the bench had
+runs A and B alone, 129,113 and 28,361 cycles, 41.0 s on the same machine.
+The
+tables of run A take 762 boundary frames and about 64,000 core cycles, half
+of the run, because the ring head lets 16 bytes onto the ring at a time and
+every node forwards only whole frames, so the ring carries one frame about
+every 84 core cycles. Every boundary must be written, since an unsorted
+table gives an undefined window, and the workload needs all six partitions.
+Words that already hold their standard fields are no longer written again
+after a core reset, and the read-back of ``readback`` takes four words a
+partition instead of twelve, which saves about 9,000 cycles. The reset
+sweeps of run B cost about 11,000 cycles a reset kind at the 10 ns ring
+clock, one frame length of ring cycles a step.
 
-Rows DR-13 to DR-17 are covered by the pipeline model, the bench programs
-of run A and the assertion on consecutive return beats, and by the layout
-runs top-27 to top-31. DR-17 waits for the IR drop of both levels.
+The workload prints the latency of a lone direct write on every pair. Every
+pair's worst write took 21 cycles (``peer_latency_pair_min_cycles`` and
+``peer_latency_pair_max_cycles`` both 21), and the pass-through's latency
+was exactly 2 cycles on each of 87,192 beats of run A.
 
-Sign-off's coverage check reaches 99.94% of the RTL's lines and 99.84% of
-its branches at the top over the two runs, and passes at both levels. The
-one point not reached is three hold slots freed in one cycle
-(``acs_seq_slots``). Mutants and gate simulation are reported with the
-partition's whole sign-off run. The runs take about 48 s together, over the
-40 s that sign-off asks, and about 26 s of it is the ring writing 127
-boundaries into each of the six partitions.
+3.2 Other checks
+----------------
+
+The checks below were also run on this revision.
+
+.. table:: Other runs
+
+   ========================================  ==============================================================
+   Check                                     Result
+   ========================================  ==============================================================
+   ``make test-bench-faults``                6 of 6 fault cases fail as they should (13 s in the simulator)
+   ``make bench-open``                       both cases fail, B-4 and B-5 below (listed in
+                                             ``signoff/pending``)
+   ``make model``                            both models pass as committed: messages 207,083 states,
+                                             pipeline 124,881 states (5 s and 20 s on one thread)
+   ``make scan-shift``                       passes, 16 partition chains and 112 top chains at their
+                                             length and polarity, and the order of each level's own
+                                             chains (5 s and 8 s)
+   ``make test-scan-shift``                  each fault case fails; two exchanged flops fail the order
+                                             alone, at places 1000 and 1005 of partition chain 0 and 71
+                                             and 76 of the top's chain 0
+   ``make xcheck``                           passes after power-up and after each reset alone, at both
+                                             levels (1 to 3 s a run)
+   ``make test-xcheck``                      each fault case fails, the tied synchronizer only after the
+                                             core reset alone
+   ========================================  ==============================================================
+
+The scan and reset checks ran on the placed and synthesized netlists of the
+last landing checks' build (port-23, top-32). Its layouts predate the stitch's
+order report, so the report was traced from the placed netlists, and the
+good case there compares each netlist with its own chains.
+
+3.3 Result by finding
+---------------------
+
+Each row below gives the present result of its finding. "Not run" means that
+the check was not run for this revision, and the last recorded figure is
+named where there is one.
+
+.. list-table:: Result by finding
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - ID
+     - Test or run
+     - Present result
+   * - DR-1
+     - Run A ``workload`` and ``notice_lead``; placed and routed timing of
+       the request and grant paths
+     - Every pair takes 21 cycles, the limit. The request and grant paths
+       were not timed again; the routed checks of port-23 and top-32 list
+       other setup misses in ``signoff/pending``.
+   * - DR-2
+     - Run A ``hold_fill`` and ``readback``; pipeline model
+     - Pass: one stream reached 17 entries while port 1 was held back
+       220 cycles. The pipeline model passes.
+   * - DR-3
+     - Run A ``congest``
+     - Pass: egress 3 delivered 0.998 flits a cycle beside congested
+       egress 0 (at least 0.95).
+   * - DR-4
+     - Run A ``reprogram``
+     - Pass.
+   * - DR-5
+     - Run A ``returns``; messages model
+     - Pass. The messages model passes.
+   * - DR-6
+     - Run A ``core_reset``; run B's core reset sweep
+     - Pass: every port's first TLP after each core reset went upstream.
+   * - DR-7
+     - Run B, every ring cycle of a frame for each reset kind; runs C and D
+     - Pass at 10 ns, 1.4815 ns and 25 ns. Fails at 0.75 ns (B-5).
+   * - DR-8
+     - Run A ``core_reset`` and ``epoch_wrap``
+     - Pass: held items sent one, two and three epochs late were dropped,
+       and the pass-through kept 2 cycles through every reset.
+   * - DR-9
+     - Floorplan check at the first placement
+     - Not run. Layout-dependent, and no layout was made for this revision.
+   * - DR-10
+     - Sign-off IR drop at both levels
+     - Not run (listed in ``signoff/pending``).
+   * - DR-11
+     - Run A ``workload``
+     - Pass: ``egress_gbyte_s`` 43.24.
+   * - DR-12
+     - Global-route congestion of the top
+     - Not run for this revision.
+   * - R2-1
+     - Run A ``notice_lead`` and ``hold_fill``; both models
+     - Pass.
+   * - R2-2
+     - Run A ``returns``; both models
+     - Pass.
+   * - R2-3
+     - Run A ``hold_fill``
+     - Pass: each egress took 200 crossed one-flit writes in 200 cycles.
+   * - R2-4
+     - Run A ``returns``; messages model
+     - Pass.
+   * - R2-5
+     - Run A ``congest`` and ``epoch_wrap``
+     - Pass: every egress had its two return credits back after each drain.
+   * - R2-6
+     - Run A ``reprogram`` and ``fence_edge``; messages model
+     - Pass with the write waiting in the hold buffer. Fails with the write
+       waiting in the egress's output registers (B-4).
+   * - DR-13
+     - Run A ``bank_clash`` and ``returns_ooo``; pipeline model
+     - Pass.
+   * - DR-14
+     - Run A ``redirect_all``, ``redirect_64`` and ``redirect_200``; the
+       assertion at ``hb_ret_`` and its fault case
+     - Pass: 43.24 GB/s, 1.000 and 0.492 flits a cycle (at least 0.41);
+       the fault case sees a gap inside a return item.
+   * - DR-15
+     - Routed clock nets of the top by layer
+     - Not run; open.
+   * - DR-16
+     - Insertion delay, skew and hold cells per level
+     - Not run for this revision; open with top-29's figures above.
+   * - DR-17
+     - Sign-off IR drop at both levels and the IR-sum script
+     - Not run; open.
+   * - B-1
+     - Run A ``workload``, ``congest`` and ``redirect_all``
+     - Pass: 43.24 GB/s, 0.998 flits a cycle, 43.24 GB/s.
+   * - B-2
+     - Run A ``reprogram`` and ``readback``
+     - Pass.
+   * - B-3
+     - Run A ``hold_fill``
+     - Pass.
+   * - B-4
+     - ``make bench-open``, ``+test=fence_stall``
+     - Fails: ``fence_done`` read while the write waits at egress 4.
+   * - B-5
+     - ``make bench-open``, ``+test=ring_clocks +ring_ns=0.75``
+     - Fails with resets of 3 ns; passes with 6 ns.
+
+Sign-off's coverage and mutant checks were not run for this revision. The
+one coverage point left at the last recorded run was three hold slots freed
+in one cycle (``acs_seq_slots``).
 
 4 Findings from the bench
 =========================
 
-The bench found the faults below in the design. Each is fixed.
+The bench found the faults below in the design. B-1 to B-3 are fixed. B-4
+and B-5 are open, and their cases stand outside the bench's runs in ``make
+bench-open``.
 
 .. list-table:: Bench findings
    :header-rows: 1
@@ -407,4 +567,42 @@ The bench found the faults below in the design. Each is fixed.
      - Fixed. The credit counts in the cycle it arrives at the pin, and a
        freed slot counts at once.
      - ``+test=hold_fill`` (one-flit writes at one a cycle).
-
+   * - B-4
+     - minor
+     - Port 2 sends with ``tables_valid`` 0, and the host bridge returns its
+       one-beat untracked write to egress 4 in the cycle before port 2's
+       fence, with ``rp4_tx_ready`` held low. The egress reads the write
+       from the hold buffer into its output registers and frees it there,
+       because an untracked item counts as gone when its last beat is read
+       (``acs_egress_feed``, ``done_desc_untracked``), and only tracked
+       packets are held until ``rp_tx_`` takes their last beat
+       (``acs_egress_depart``). ``fence_done`` then reads 1 while the write
+       has not left, against section 5.3 of the interface specification,
+       which counts on every untracked item that arrived before the fence
+       having left. Order is kept, since a later direct write can only
+       follow the write through the output registers.
+     - Open. The RTL is frozen. Either the departure count also holds
+       untracked items until their last beat is taken, as B-2 does for
+       tracked ones, or the interface specification states that an
+       untracked item counts as gone once it is in the output registers.
+     - ``make bench-open`` (``+test=fence_stall``); ``+test=fence_edge``
+       covers the same timing with the write in the hold buffer.
+   * - B-5
+     - minor
+     - The ring clock runs at 0.75 ns, nearly the core clock, and the ring
+       reset alone is held for four ring periods (3 ns). The ring side ends
+       its hold before the core side's hold has come back through the
+       synchronizers, so only the core side clears its FIFO pointers, and
+       ``ring_out_`` carries bytes while ``ring_out_up`` is low. With 6 ns
+       the case passes, and resets of four ring periods pass at 1.1 ns
+       (4.4 ns), 1.4815 ns, 2.2 ns, 2.96 ns, 10 ns and 25 ns in the
+       simulator. At 0.9 ns (3.6 ns) a core reset delivered a TLP from
+       before it, which was not traced further: the bench drops its
+       expectations at the pin's release, while the reset reaches the
+       partitions about four core cycles after the pin, so a reset this
+       short may be judged wrongly by the bench itself.
+     - Open. The specification's minimum length is derived for a ring clock
+       much slower than the core clock and gives 100 MHz only. It should
+       bound the ring clock, or state the length in periods of both clocks.
+     - ``make bench-open`` (``+test=ring_clocks +ring_ns=0.75``); runs C
+       and D.

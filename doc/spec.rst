@@ -1188,9 +1188,10 @@ program that holds it. The programs run chained in two bench runs
    ``core_reset``                         core reset with an untracked write held by the host
                                           bridge, which sends it after ``hb_ready`` rises; the
                                           egress must regain its reserve credit (F1)
-   ``reprogram``, in part                 untracked write returned just ahead of the fence,
-                                          ``tables_valid`` set at ``fence_done``, direct write at
-                                          once; the untracked write leaves first (F2)
+   ``fence_edge``                         untracked write returned in the cycle just ahead of
+                                          the fence, ``tables_valid`` set at ``fence_done``,
+                                          direct write at once; the untracked write leaves
+                                          first (F2)
    ``reprogram``                          ``update_hold`` cleared before ``fence_done`` and set
                                           again after an upstream write; ``tables_valid`` must
                                           not change before that write has left (F3)
@@ -1225,8 +1226,8 @@ exercise the epoch check. An item held across four core resets, or sent in
 epoch 0 before a reset of both, matches the new epoch and cannot be told
 apart by the unit, so the bench still discards it. The lead of the notice is
 inside the unit, and ``notice_lead`` judges it only through the delivered
-packets and their latency. The untracked write of ``fence_untracked_in_flight``
-is not timed to return just ahead of the fence. The fence is checked
-against untracked items upstream and held at the egress instead.
-``bank_clash`` and the assertion at ``hb_ret_`` belong to the return lane and
-have not yet run.
+packets and their latency. In ``fence_edge`` the host bridge sends the last
+beat of an untracked write in the cycle before its source's fence (F2). The
+write waits in the hold buffer of a stalled egress, behind a packet of
+another source, while ``fence_done`` is read, and a direct write issued at
+``fence_done`` must leave after it.
