@@ -363,6 +363,12 @@ partition instead of twelve, which saves about 9,000 cycles. The reset
 sweeps of run B cost about 11,000 cycles a reset kind at the 10 ns ring
 clock, one frame length of ring cycles a step.
 
+The specification gives the ring clock as 100 MHz and no range, so the
+fastest and the slowest ring clock that it allows are both the 10 ns of run
+B. Runs C and D take the ring at 1.4815 ns (exactly twice the core period)
+and at 25 ns, each reset held for four ring periods. Run A takes it at
+0.9 ns, faster than its constraint, to save time, with resets of 40 ns.
+
 The workload prints the latency of a lone direct write on every pair. Every
 pair's worst write took 21 cycles (``peer_latency_pair_min_cycles`` and
 ``peer_latency_pair_max_cycles`` both 21), and the pass-through's latency
