@@ -348,7 +348,10 @@ other jobs shared.
         ``+verilator+rand+reset+2``
    ===  ===============================================================  =========  =======  =====================================
 
-The runs take 46.2 s together, over the 40 s that sign-off asks. Before
+The runs take 46.2 s together, over the 40 s that sign-off asks.
+Sign-off's bench check (``signoff run --only lock,design,bench`` on the top)
+passes all eight items with these runs, and its note reads 56 s for the
+runs in all, taken while other jobs loaded the machine. Before
 the reset sweeps, the fence case and runs C and D were added, the bench had
 runs A and B alone, 129,113 and 28,361 cycles, 41.0 s on the same machine.
 The
