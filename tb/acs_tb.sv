@@ -1979,6 +1979,15 @@ module acs_tb;
     endcase
   endfunction
 
+  // The ring clock's own initial block may not have run yet, so its
+  // period is read here again.
+  function automatic real power_up_reset_ns();
+    real ring_ns;
+    if (!$value$plusargs("ring_ns=%f", ring_ns))
+      ring_ns = 10.0;
+    return (4.0 * ring_ns > RESET_NS) ? 4.0 * ring_ns : RESET_NS;
+  endfunction
+
   function automatic void split_names(string text, ref string names [$]);
     int start = 0;
     for (int i = 0; i <= text.len(); i++)
@@ -2025,8 +2034,9 @@ module acs_tb;
 
     $display("acs_tb: test %s seed %0d period %0.4f ns ring %0.2f ns", test_name, seed, period_ns, ring_period_ns);
 
-    // Both resets together at the specification's minimum length.
-    #(RESET_NS);
+    // Both resets together at the specification's minimum length, four
+    // ring periods and never under 40 ns.
+    #(power_up_reset_ns());
     expected_epoch = 0;
     core_released();
     rst_n      = 1;
