@@ -344,11 +344,13 @@ other jobs shared.
         ``+verilator+rand+reset+2``
    C    ``+test=ring_clocks +ring_ns=1.4815 +seed=4``                    1,391      0.4 s    passes
         ``+verilator+rand+reset+2``
-   D    ``+test=ring_clocks +ring_ns=25 +seed=5``                        7,199      2.1 s    passes
+   D    ``+test=ring_clocks +ring_ns=25 +seed=5``                        7,290      2.1 s    passes
         ``+verilator+rand+reset+2``
    ===  ===============================================================  =========  =======  =====================================
 
-The runs take 46.2 s together, over the 40 s that sign-off asks.
+The runs take 46.2 s together, and 49.4 s in a later pass under more load,
+over the 40 s that sign-off asks. Runs B, C and D also pass from an all-ones
+start.
 Sign-off's bench check (``signoff run --only lock,design,bench`` on the top)
 passes all eight items with these runs, and its note reads 56 s for the
 runs in all, taken while other jobs loaded the machine. Before
