@@ -2,7 +2,7 @@
 # checks.mk : scan shift and reset checks of both levels
 # ============================================================================
 
-.PHONY: scan-shift test-scan-shift xcheck test-xcheck test-bench-faults
+.PHONY: scan-shift test-scan-shift xcheck test-xcheck test-bench-faults bench-open
 
 CHECK_DIR    := $(BUILD_DIR)/checks
 CELL_MODELS  := $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
@@ -30,11 +30,17 @@ $(TOP_DIR)/5_place.v: $(TOP_DIR)/5_place.odb tests/scan_netlist.tcl
 # ---------------------------------------------------------------- scan shift
 # The top runs with the placed partition netlist in each of its six
 # instances, so the partitions' chains are shifted through the top's ports.
+# The order of each chain comes from the stitch's report. The top's run
+# checks the order of its own chains and leaves the partitions' to their
+# own run on the same netlist, since reading all 190,000 partition flops
+# from the top took seven minutes against seconds.
 SHIFT_PORT = tests/scan_shift.py --level acs_port --netlist $(PORT_DIR)/5_place.v \
-  --chains $(PORT_DIR)/reports/scan_chains.txt --models $(CELL_MODELS) $(MACRO_MODELS)
+  --chains $(PORT_DIR)/reports/scan_chains.txt --order $(PORT_DIR)/reports/scan_order.txt \
+  --models $(CELL_MODELS) $(MACRO_MODELS)
 SHIFT_TOP  = tests/scan_shift.py --level acs_top --netlist $(TOP_DIR)/5_place.v \
-  --chains $(TOP_DIR)/reports/scan_chains.txt --partition-netlist $(PORT_DIR)/5_place.v \
-  --partition-chains $(PORT_DIR)/reports/scan_chains.txt --partitions 6 \
+  --chains $(TOP_DIR)/reports/scan_chains.txt --order $(TOP_DIR)/reports/scan_order.txt \
+  --partition-netlist $(PORT_DIR)/5_place.v --partition-chains $(PORT_DIR)/reports/scan_chains.txt \
+  --partitions 6 \
   --models $(CELL_MODELS) $(MACRO_MODELS)
 SHIFT_INPUTS = $(CELL_MODELS) $(PORT_DIR)/5_place.v $(TOP_DIR)/5_place.v
 
@@ -48,6 +54,8 @@ test-scan-shift: $(SHIFT_INPUTS)
 	@status=0; \
 	$(CHECK_ENV) $(SHIFT_PORT) --dir $(CHECK_DIR)/shift_port_swap --swap || status=1; \
 	$(CHECK_ENV) $(SHIFT_TOP) --dir $(CHECK_DIR)/shift_top_swap --swap || status=1; \
+	$(CHECK_ENV) $(SHIFT_PORT) --dir $(CHECK_DIR)/shift_port_exchange --exchange || status=1; \
+	$(CHECK_ENV) $(SHIFT_TOP) --dir $(CHECK_DIR)/shift_top_exchange --exchange || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- unknowns after reset
@@ -57,20 +65,39 @@ XCHECK_TOP  = tests/xcheck.py --level acs_top --netlist $(TOP_DIR)/1_synth.v \
   --partition-netlist $(PORT_DIR)/1_synth.v --models $(CELL_MODELS) $(MACRO_MODELS)
 XCHECK_INPUTS = $(CELL_MODELS) $(PORT_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
 
+# Besides power-up, the top takes its core reset alone from an unknown start
+# and then its ring reset alone. The partition never sees its core reset
+# without its ring reset, which the top asserts with either, so it takes its
+# ring reset alone after power-up.
 xcheck: $(XCHECK_INPUTS)
 	@status=0; \
 	$(CHECK_ENV) $(XCHECK_PORT) --dir $(CHECK_DIR)/xcheck_port || status=1; \
+	$(CHECK_ENV) $(XCHECK_PORT) --dir $(CHECK_DIR)/xcheck_port_alone --phases both,ring || status=1; \
 	$(CHECK_ENV) $(XCHECK_TOP) --dir $(CHECK_DIR)/xcheck_top || status=1; \
+	$(CHECK_ENV) $(XCHECK_TOP) --dir $(CHECK_DIR)/xcheck_top_alone --phases core,ring || status=1; \
 	exit $$status
+
+# The tied synchronizer keeps the core reset from the ring side: power-up
+# still passes, and only the core reset alone shows it.
+XCHECK_TIED := u_reset_ctl.u_core_pin_at_ring.stage1$$_DFF_P_
 
 test-xcheck: $(XCHECK_INPUTS)
 	@status=0; \
 	$(CHECK_ENV) $(XCHECK_PORT) --dir $(CHECK_DIR)/xcheck_port_unreset --unreset rp_rx_ready || status=1; \
 	$(CHECK_ENV) $(XCHECK_TOP) --dir $(CHECK_DIR)/xcheck_top_unreset --unreset hb_ready || status=1; \
+	$(CHECK_ENV) $(XCHECK_TOP) --dir $(CHECK_DIR)/xcheck_top_tied --phases core,ring --tie '$(XCHECK_TIED)' || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- bench checks on faulty inputs
-# The return-lane checks of the bench, run in the simulator on a host bridge
-# that pauses inside an item and on a root port that takes nine beats in ten.
+# The bench's own checks, run in the simulator on bad inputs: a host bridge
+# that pauses inside an item or sends a fence ahead of a write, a root port
+# that takes nine beats in ten, a pass-through output seen a cycle late and a
+# ring frame offered late after a reset.
 test-bench-faults:
 	$(CHECK_ENV) tests/bench_faults_test.bash
+
+# ---------------------------------------------------------------- open bench cases
+# Cases that fail on the present design, run in the simulator outside the
+# bench's runs and listed in signoff/pending until they pass.
+bench-open:
+	$(CHECK_ENV) tests/bench_open.bash
