@@ -10,6 +10,8 @@ source [file join [file dirname [info script]] load.tcl]
 #   both   setup, hold and limits at once, with SS and FF loaded
 #   setup  setup and limits, with SS alone loaded
 #   hold   hold, with FF alone loaded
+#   recover  spare setup slack given back for leakage and area, with SS
+#          alone loaded, which takes SLVT cells back to LVT
 # The port budgets follow the registers' mean clock arrival, and with both
 # corners loaded that mean is taken at one pin for both, which can lie
 # 15 ps from the mean at SS alone, where sign-off reads setup (top-33).
@@ -21,7 +23,7 @@ if {[info exists ::env(ECO_PASS)]} {
 if {[info exists ::env(ECO_INDEX)]} {
   set index $::env(ECO_INDEX)
 }
-set wanted [dict get {both SS setup SS hold FF} $pass]
+set wanted [dict get {both SS setup SS hold FF recover SS} $pass]
 if {$corner ne $wanted} {
   error "eco: the $pass pass runs at $wanted, not at $corner"
 }
@@ -77,6 +79,9 @@ lassign [split $routing_layers -] bottom_layer top_layer
 source $flow_dir/detail_route.tcl
 if {![info exists route_eco_iterations]} {
   set route_eco_iterations $route_iterations
+}
+if {![info exists eco_recover_percent]} {
+  set eco_recover_percent 100
 }
 
 # ---------------------------------------------------------------- repairs
@@ -142,7 +147,7 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
   source $::env(ECO_HOOK)
 }
 
-if {[info commands routed_repair] ne ""} {
+if {[info commands routed_repair] ne "" && $pass ne "recover"} {
   routed_repair $drc_report $pass
 } else {
   set locked {}
@@ -153,11 +158,13 @@ if {[info commands routed_repair] ne ""} {
     }
   }
   global_route -start_incremental
-  if {$pass ne "hold"} {
+  if {$pass eq "recover"} {
+    repair_timing -recover_power $eco_recover_percent -setup_margin $eco_setup_margin
+  } elseif {$pass ne "hold"} {
     repair_design_wires
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  if {$pass ne "setup"} {
+  if {$pass in {both hold}} {
     if {[llength $hold_cells] > 0} {
       unset_dont_use $hold_cells
     }

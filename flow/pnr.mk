@@ -47,9 +47,11 @@ endef
 # its own corner and reading the database of the pass before. The partition
 # repairs with both corners loaded. At the top the port budgets' reference
 # differs between that session and the one-corner sessions of sign-off, so
-# setup is repaired at SS alone and hold at FF alone.
+# setup is repaired at SS alone and hold at FF alone. Before the last setup
+# pass the top gives spare slack back, since its repairs took SLVT cells to
+# 31% of the top's cells (top-35) against the specification's 28%.
 PORT_ECO_PASSES := both
-TOP_ECO_PASSES  := setup hold setup
+TOP_ECO_PASSES  := setup hold recover setup
 
 define eco_stage
 $(1)/eco.md5: FORCE | $(5)
