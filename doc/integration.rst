@@ -16,16 +16,16 @@ ring. Nothing is shared between the two instances, and their pins carry the
 same names. The block holds six ``acs_port`` partitions in one row along its
 north edge and the spine of the top's own logic along its south edge.
 
-The sizes below come from the routed layouts of the run table, top-32 for
-the unit and port-23 for the partition.
+The sizes below come from the routed layouts of the run table, top-35 for
+the unit and port-26 for the partition.
 
 .. table:: Block sizes
 
    ==============  ======================  ===========  ===========================
    Block           Size (um)               Area (um2)   Contents
    ==============  ======================  ===========  ===========================
-   ``acs_top``     1,164.096 x 332.640     387,225      six partitions, the spine
-   ``acs_port``    184.176 x 205.200       37,793       21 SRAM macros
+   ``acs_top``     1,101.888 x 315.360     347,491      six partitions, the spine
+   ``acs_port``    173.808 x 187.920       32,662       21 SRAM macros
    ==============  ======================  ===========  ===========================
 
 The layout view blocks every layer from M1 to M9 over the whole outline, so
@@ -43,25 +43,25 @@ sign-off.
 Every signal pin is a rectangle on the block's edge, 0.384 um deep. Pins on
 the north and south edges alternate between M3 and M5, and pins on the west
 and east edges between M4 and M6. The pins of each interface are listed
-below by edge (run top-32). Spans are measured along the edge, from the west
+below by edge (run top-35). Spans are measured along the edge, from the west
 end for the north and south edges and from the south end for the west and
-east edges.
+east edges, to the centres of the outermost pins.
 
 .. table:: Signal pins of acs_top
 
    =============================================  ======  ==========  =====  ======================
    Pins                                           Edge    Layers      Count  Span (um)
    =============================================  ======  ==========  =====  ======================
-   ``rp<i>_rx_*``                                 north   M3, M5      2,328  8.412 to 1,063.449
-   ``rp<i>_tx_*``                                 north   M3, M5      2,328  100.476 to 1,155.537
-   ``hb_up<i>_*``                                 south   M3, M5      2,418  8.364 to 1,020.300
-   ``hb_ret_*``, ``hb_ready``, ``hb_epoch``       south   M3, M5      415    454.092 to 535.404
-   ``scan_in``, ``scan_out``, ``scan_en``         south   M3, M5      225    536.748 to 580.236
-   ``rst_n``                                      south   M5          1      558.684
-   ``clk``                                        south   M5          1      582.060
-   ``pt_in_*``                                    west    M4, M6      577    3.372 to 46.524
-   ``ring_*``, its clock and reset                west    M4, M6      22     101.868 to 119.312
-   ``pt_out_*``                                   east    M4, M6      577    3.372 to 46.524
+   ``rp<i>_rx_*``                                 north   M3, M5      2,328  8.172 to 1,006.641
+   ``rp<i>_tx_*``                                 north   M3, M5      2,328  95.100 to 1,093.545
+   ``hb_up<i>_*``                                 south   M3, M5      2,418  8.124 to 966.012
+   ``hb_ret_*``, ``hb_ready``, ``hb_epoch``       south   M3, M5      415    429.852 to 506.796
+   ``scan_in``, ``scan_out``, ``scan_en``         south   M3, M5      225    508.044 to 549.228
+   ``rst_n``                                      south   M5          1      528.828
+   ``clk``                                        south   M5          1      550.956
+   ``pt_in_*``                                    west    M4, M6      577    3.180 to 44.124
+   ``ring_*``, its clock and reset                west    M4, M6      22     96.588 to 113.104
+   ``pt_out_*``                                   east    M4, M6      577    3.180 to 44.124
    =============================================  ======  ==========  =====  ======================
 
 The root-port pins of port i stand straight above partition i, and the
@@ -72,12 +72,12 @@ upstream pins of port i straight below it, as listed below.
    ====  ======================  ======================  ======================
    Port  ``rp<i>_rx_*``          ``rp<i>_tx_*``          ``hb_up<i>_*``
    ====  ======================  ======================  ======================
-   0     8.412 to 92.889         100.476 to 184.977      8.364 to 49.740
-   1     202.524 to 287.001      294.588 to 379.089      202.476 to 243.852
-   2     396.636 to 481.113      488.700 to 573.201      396.588 to 437.964
-   3     590.748 to 675.225      682.812 to 767.313      590.700 to 632.076
-   4     784.860 to 869.337      876.924 to 961.425      784.812 to 826.188
-   5     978.972 to 1,063.449    1,071.036 to 1,155.537  978.924 to 1,020.300
+   0     8.172 to 87.921         95.100 to 174.825       8.124 to 47.292
+   1     191.916 to 271.665      278.844 to 358.569      191.868 to 231.036
+   2     375.660 to 455.409      462.588 to 542.313      375.612 to 414.780
+   3     559.404 to 639.153      646.332 to 726.057      559.356 to 598.524
+   4     743.148 to 822.897      830.076 to 909.801      743.100 to 782.268
+   5     926.892 to 1,006.641    1,013.820 to 1,093.545  926.844 to 966.012
    ====  ======================  ======================  ======================
 
 The meaning of every pin is given in the Loftus-ACS interface
@@ -104,24 +104,25 @@ both pins carry the scan clocks.
 
 The insertion delay from each clock pin to the registers behind it is given
 below, as the shortest and longest clock paths of the timing views (run
-top-32). The views were written with the unit's 5% OCV derates in force.
-The setup and hold arcs of the inputs carry them, since they are timing
-checks inside the unit. The clock paths and the clock-to-output arcs carry
-none, so the die's own derates apply to them as to its cells.
+top-35), for either edge at the pin with the least input slew of the view.
+The views were written with the unit's 5% OCV derates in force. The setup
+and hold arcs of the inputs carry them, since they are timing checks inside
+the unit. The clock paths and the clock-to-output arcs carry none, so the
+die's own derates apply to them as to its cells.
 
 .. table:: Insertion delay at the clock pins, shortest to longest (ps)
 
    ==============  ==============  ==============  ==============
    Pin             SS              TT              FF
    ==============  ==============  ==============  ==============
-   ``clk``         524.1 to 710.3  422.4 to 558.5  369.3 to 482.2
-   ``ring_clk``    160.2 to 231.6  129.9 to 183.0  114.2 to 157.7
+   ``clk``         506.3 to 653.1  402.5 to 505.6  348.7 to 430.2
+   ``ring_clk``    181.2 to 249.7  147.4 to 199.4  130.1 to 173.2
    ==============  ==============  ==============  ==============
 
-The registers that face the unit's ports are clocked 580.6 to 652.9 ps after
-the edge at ``clk`` at SS, 599.8 ps on average, and 392.8 to 458.3 ps at FF,
-412.1 ps on average (routed check of top-32). The partitions' port registers
-are within 27.5 ps of that average at SS and 13.1 ps at FF.
+The registers that face the unit's ports are clocked 528.8 to 579.3 ps after
+the edge at ``clk`` at SS, 551.8 ps on average, and 363.6 to 403.9 ps at FF,
+377.4 ps on average (routed check of top-35). The partitions' port registers
+are within 21.1 ps of that average at SS and 22.8 ps at FF.
 
 4 Port budgets
 ==============
@@ -151,12 +152,18 @@ Chain 111 and the ring take ``ring_clk`` (``scan_ring_clk`` in the shift
 mode). The reset pins are bounded by a maximum delay to their
 synchronizers, without clock latency and without a hold check.
 
+Inside the unit the partitions' root-port pins are timed with 397 ps of
+outside delay at the inputs and 377 ps at the outputs, with a hold margin
+of 30 ps at the inputs and 60 ps at the outputs. These budgets cover the
+north band's buffers and wires and are the unit's own concern. The die sees
+only the top's budgets above.
+
 The timing views turn these budgets into arcs at the pins. The table below
 gives the worst arc of each interface, in ps from the edge at the clock pin
-(run top-32). A setup of -230.8 ps means that the data may reach the pin up
-to 230.8 ps after the edge at ``clk``, because the port registers are
-clocked later than the pin. Outputs give the clock-to-output delay at the
-smallest load of the view.
+(run top-35), at the least input slew of the view. A setup of -185.1 ps
+means that the data may reach the pin up to 185.1 ps after the edge at
+``clk``, because the port registers are clocked later than the pin. Outputs
+give the clock-to-output delay at the smallest load of the view.
 
 .. table:: Worst arcs of the timing views at the pins (ps)
 
@@ -164,23 +171,23 @@ smallest load of the view.
    Pins                                              Setup at SS  Hold at FF   Output, SS max,
                                                                                FF min
    ================================================  ===========  ===========  ================
-   ``rp<i>_rx_*`` inputs                             -230.8       348.3
-   ``rp<i>_rx_ready``                                                          803.1, 490.2
-   ``rp<i>_tx_*`` outputs                                                      854.8, 474.3
-   ``rp<i>_tx_ready``                                -184.2       346.7
-   ``hb_up<i>_*`` outputs                                                      853.2, 443.4
-   ``hb_up<i>_credit``                               -302.8       350.9
-   ``hb_ret_*`` inputs                               -290.1       346.1
-   ``hb_ret_credit``, ``hb_ready``, ``hb_epoch``                               802.1, 473.1
-   ``pt_in_*``                                       -327.3       358.1
-   ``pt_out_*``                                                                880.4, 480.1
-   ``ring_in_*`` inputs                              152.5        109.8
-   ``ring_in_ready``, ``ring_out_*``                                           715.3, 228.1
+   ``rp<i>_rx_*`` inputs                             -185.1       332.8
+   ``rp<i>_rx_ready``                                                          746.7, 455.9
+   ``rp<i>_tx_*`` outputs                                                      802.3, 443.4
+   ``rp<i>_tx_ready``                                -174.3       327.8
+   ``hb_up<i>_*`` outputs                                                      799.3, 414.2
+   ``hb_up<i>_credit``                               -270.7       319.7
+   ``hb_ret_*`` inputs                               -245.3       321.0
+   ``hb_ret_credit``, ``hb_ready``, ``hb_epoch``                               753.7, 443.0
+   ``pt_in_*``                                       -230.6       324.3
+   ``pt_out_*``                                                                811.3, 455.2
+   ``ring_in_*`` inputs                              99.4         119.8
+   ``ring_in_ready``, ``ring_out_*``                                           741.4, 219.0
    ================================================  ===========  ===========  ================
 
-``rp<i>_tx_ready`` leaves the least time after the edge, and the top misses
-setup on the same paths (section 9). The views hold the unit's timing as
-routed, misses included.
+``rp<i>_tx_ready`` leaves the least time after the edge, and the top's least
+setup slack at SS, 3.4 ps, is on the same path into partition 0 (section
+9). The views hold the unit's timing as routed.
 
 5 Resets
 ========
@@ -213,13 +220,14 @@ gives.
 =======
 
 The unit has one supply, VDD at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF),
-and ground VSS. Both are pins on M9 only. Each is 145 straps of 1.6 um,
-north to south over the whole height, at a pitch of 8 um, and the straps of
-VDD and VSS alternate 4 um apart. The unit's drop analysis feeds it at 464
-bump positions on M9, 232 for each net, on a grid of 40 um for each net
-with pads of 16 um. The VSS grid is offset from the VDD grid by 20 um in
-both directions (run top-32). The die must feed
-the unit at these positions, or the unit's drop has to be measured again.
+and ground VSS. Both are pins on M9 only, straps of 1.6 um that run north
+to south over the whole height at a pitch of 8 um, 137 for VDD and 138 for
+VSS. The straps of VDD and VSS alternate 4 um apart. The unit's drop
+analysis feeds it at 420 bump positions on M9, 224 for VDD and 196 for VSS,
+on a grid of 40 um for each net with pads of 16 um. The VSS grid is offset
+from the VDD grid by 20 um to the east and north, so it has one row fewer
+(run top-35). The die must feed the unit at these positions, or the unit's
+drop has to be measured again.
 
 The specification limits the static drop to 2.5% on each rail, measured
 from the unit's bumps and shared between the levels as listed below. The
@@ -239,7 +247,7 @@ up to the bumps comes on top and is the die's to budget.
 The measured figures come from the whole sign-off runs on port-19 and
 top-21, before the return lane, with the SRAMs' power raised by the
 specification's figure for each macro. The VSS rail misses its limit there.
-The drop has not been measured on the present layouts (port-23 and top-32).
+The drop has not been measured on the present layouts (port-26 and top-35).
 The same runs gave 1.40 W for each unit at 1.35 GHz, with 213.5 mW in each
 partition. Both figures are estimates (section 9).
 
@@ -248,7 +256,7 @@ partition. Both figures are estimates (section 9).
 
 The unit has 112 scan chains, and each chain has a port pair of its own.
 Chains never leave a level or a clock domain. They are listed below with
-their lengths (runs port-23 and top-32).
+their lengths (runs port-26 and top-35).
 
 .. table:: Scan chains
 
@@ -274,13 +282,26 @@ the shift mode's constraints alone.
 
 A direct peer posted write takes at most 21 cycles of ``core_clk`` from the
 acceptance of its header at ``rp<i>_rx`` to its acceptance at ``rp<j>_tx``,
-without contention. The bench measured 21 cycles as the present maximum, the
-farthest pairs of ports included (bench run A). The pass-through delivers
-``pt_in`` on ``pt_out`` exactly two cycles later, in every cycle of both
-bench runs, and keeps that latency through a core reset. The bench runs are
-those of the Loftus-ACS design review, section 3. The split of the 21 cycles
-between the levels is given in the Loftus-ACS interface specification,
-section 7.
+without contention. The pass-through delivers ``pt_in`` on ``pt_out``
+exactly two cycles later and keeps that latency through a core reset.
+
+Both latencies were measured by the bench in run A, the workload, as listed
+below. The worst lone write of every pair of ports took exactly 21 cycles,
+the farthest pairs included, so the latency does not depend on the pair.
+
+.. table:: Latencies measured in bench run A
+
+   ==============================  ==========  ==========  =====================
+   Path                            Least       Most        Checked
+   ==============================  ==========  ==========  =====================
+   direct peer posted write,       21 cycles   21 cycles   every pair of ports,
+   worst of each pair                                      spread 0 cycles
+   pass-through                    2 cycles    2 cycles    87,192 beats
+   ==============================  ==========  ==========  =====================
+
+The bench runs are those of the Loftus-ACS design review, section 3.1. The
+split of the 21 cycles between the levels is given in the Loftus-ACS
+interface specification, section 7.
 
 9 Estimates
 ===========
@@ -288,7 +309,7 @@ section 7.
 The kit gives the SRAM macros a typical view only, which the slow and fast
 analyses share with a derate. Every figure that rests on it is an estimate.
 All 126 macros sit in the partitions, so this covers the partition's own
-timing (port-23 misses setup by 4.9 ps at SS and hold by 1.3 ps at FF), the
+timing (port-26 meets setup at SS by 2.3 ps and hold at FF by 3.1 ps), the
 power of both levels and the static drop of section 6. The timing views'
 arcs at the pins do not pass through an SRAM, because every partition port
 is registered, but the partition's clock tree drives the SRAMs' clock pins,
@@ -300,10 +321,16 @@ replace with the layouts of the memory release before its own DRC and LVS.
 Sign-off's LVS traced the unit's metal and vias to the cells' pins and
 extracted no device.
 
-The unit is not signed off. The top misses setup at SS by 38.1 ps, mostly
-at the partitions' ``rp_tx_ready`` inputs, and 35 pins exceed the slew
-limit at SS (routed check of top-32). Its timing views carry these misses
-as they stand.
+The unit is not signed off, and no sign-off result has been recorded for
+port-26 and top-35. The routed check of port-26 passes every class in both
+modes at both corners. The routed check of top-35 meets setup at SS by
+3.4 ps, at the ``rp_tx_ready`` input of partition 0, and hold by 37.5 ps at
+SS and 10.0 ps at FF, with no pin over the slew or load limit and no router
+DRC violation. It fails the Vt class, because 41,165 of the top's 132,734 cells
+are SLVT (31.0%), over the specification's limit of 28%. Timed flat across
+both levels, which reads the port budgets against the mean arrival of all
+registers, the unit misses setup at SS by 0.9 ps at one output
+(``hb_up5_data[253]``) and meets hold by 21.9 ps at SS and 3.5 ps at FF.
 
 10 Views
 ========
@@ -336,7 +363,7 @@ their ``set_driving_cell`` line, so that no input arc carries the delay of
 the slow driving cell. The SDC files are written by the router from the
 same constraints, with every port budget resolved to a clock and a
 reference pin. The partition's abstract gives each supply strap on M6 as
-segments of about 10.8 um, one under each VDD strap of the top's M7, for the
+segments of about 10.7 um, one under each VDD strap of the top's M7, for the
 top's drop analysis. The top's abstract keeps its straps whole.
 
 The commands below build the views. Each rebuilds what is out of date
@@ -360,5 +387,4 @@ A stage runs again only when the content of one of its inputs changes. The
 top's own layout never reads its views, so rebuilding them leaves the top's
 route alone. The stage stamps hold the absolute path of the checkout, so a
 build folder copied from another checkout runs every layout stage again.
-The views of port-23 and top-32 were built this way in about two minutes,
-the top's GDS merge included.
+For top-35 the top's GDS merge and its views took under two minutes.
