@@ -10,8 +10,8 @@ source [file join [file dirname [info script]] load.tcl]
 #   both   setup, hold and limits at once, with SS and FF loaded
 #   setup  setup and limits, with SS alone loaded
 #   hold   hold, with FF alone loaded
-#   recover  spare setup slack given back for leakage and area, with SS
-#          alone loaded, which takes SLVT cells back to LVT
+#   recover  SLVT cells with setup slack to spare back to LVT, with SS
+#          alone loaded
 # The port budgets follow the registers' mean clock arrival, and with both
 # corners loaded that mean is taken at one pin for both, which can lie
 # 15 ps from the mean at SS alone, where sign-off reads setup (top-33).
@@ -80,8 +80,8 @@ source $flow_dir/detail_route.tcl
 if {![info exists route_eco_iterations]} {
   set route_eco_iterations $route_iterations
 }
-if {![info exists eco_recover_percent]} {
-  set eco_recover_percent 100
+if {![info exists eco_recover_slack]} {
+  set eco_recover_slack 40.0
 }
 
 # ---------------------------------------------------------------- repairs
@@ -147,7 +147,52 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
   source $::env(ECO_HOOK)
 }
 
-if {[info commands routed_repair] ne "" && $pass ne "recover"} {
+# ---------------------------------------------------------------- recover
+# SLVT cells of the data paths whose output has more setup slack at SS
+# than eco_recover_slack go back to their LVT twin, which has the same
+# footprint, so nothing moves or is routed again. Clock cells keep their
+# Vt, and the setup pass that follows mends a path that several swaps
+# took too far.
+proc recover_slvt {} {
+  global eco_recover_slack
+  set db [ord::get_db]
+  set swapped 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_SL$} $name -> base] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+      continue
+    }
+    set twin [$db findMaster ${base}_ASAP7_75t_L]
+    if {$twin eq "NULL"} {
+      incr kept
+      continue
+    }
+    set outputs [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set worst 1e9
+    set clock 0
+    foreach pin $outputs {
+      if {[sta::is_clock $pin]} {
+        set clock 1
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+    if {$clock || [llength $outputs] == 0 || $worst <= $eco_recover_slack} {
+      incr kept
+      continue
+    }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts "eco: $swapped SLVT cells to LVT, $kept kept"
+}
+
+if {$pass eq "recover"} {
+  recover_slvt
+} elseif {[info commands routed_repair] ne ""} {
   routed_repair $drc_report $pass
 } else {
   set locked {}
@@ -158,9 +203,7 @@ if {[info commands routed_repair] ne "" && $pass ne "recover"} {
     }
   }
   global_route -start_incremental
-  if {$pass eq "recover"} {
-    repair_timing -recover_power $eco_recover_percent -setup_margin $eco_setup_margin
-  } elseif {$pass ne "hold"} {
+  if {$pass ne "hold"} {
     repair_design_wires
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -188,20 +231,24 @@ foreach net $released {
 }
 
 # ---------------------------------------------------------------- route
-set violations [reroute_violations $drc_report $route_eco_iterations]
-set antennas [check_antennas -report_file $reports/eco_${index}_antennas.txt]
+# A recover pass changes no footprint, so its wires stand as they were.
+set summary [open $reports/eco_${index}_checks.txt w]
+puts $summary [format "%-26s %s" pass $pass]
+if {$pass ne "recover"} {
+  set violations [reroute_violations $drc_report $route_eco_iterations]
+  set antennas [check_antennas -report_file $reports/eco_${index}_antennas.txt]
+  puts $summary [format "%-26s %d" drc_violations $violations]
+  puts $summary [format "%-26s %d" antenna_violations $antennas]
+} else {
+  puts $summary [format "%-26s %s" drc_violations "not routed again"]
+}
+close $summary
 
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
 save_stage $to
-
-set summary [open $reports/eco_${index}_checks.txt w]
-puts $summary [format "%-26s %s" pass $pass]
-puts $summary [format "%-26s %d" drc_violations $violations]
-puts $summary [format "%-26s %d" antenna_violations $antennas]
-close $summary
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$to.spef
