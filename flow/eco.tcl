@@ -150,9 +150,9 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
 # ---------------------------------------------------------------- recover
 # SLVT cells of the data paths whose output has more setup slack at SS
 # than eco_recover_slack go back to their LVT twin, which has the same
-# footprint, so nothing moves or is routed again. Clock cells keep their
-# Vt, and the setup pass that follows mends a path that several swaps
-# took too far.
+# footprint, so nothing moves or is routed again. Clock cells and the
+# held root-port buffers keep their Vt, and the setup pass that follows
+# mends a path that several swaps took too far.
 proc recover_slvt {} {
   global eco_recover_slack
   set db [ord::get_db]
@@ -161,6 +161,10 @@ proc recover_slvt {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^(.+)_ASAP7_75t_SL$} $name -> base] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+      continue
+    }
+    if {[$inst isDoNotTouch]} {
+      incr kept
       continue
     }
     set twin [$db findMaster ${base}_ASAP7_75t_L]
