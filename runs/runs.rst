@@ -150,6 +150,18 @@ The SRAM views are typical only, so every figure here is an estimate.
                                 threads, routed
    top-32            acs_top    top-31 at 3.5:1, port-23,  -38.1     -129         +12.1      20,965; free                    0        10,997
                                 four threads, routed
+   port-24           acs_port   port-23, root-port         -5.2      -58          +0.2       420; free                       0        not kept
+                                budget, ECO stage
+   port-25           acs_port   port-24 at 72%             +2.5      0            -1.9       1,225; free                     0        not kept
+   port-26           acs_port   port-25, SLVT clock        +2.3      0            +3.1       2,284; free                     0        not kept
+                                gates
+   top-33            acs_top    port-26, trunks balanced   -15.0     -1,025       -0.0       18,210; free                    0        not kept
+                                at SS, ECO stage
+   top-34            acs_top    top-33, ECO in passes      -2.4      -2           +10.1      18,210; free                    0        not kept
+   top-35            acs_top    top-34, SLVT band          +3.4      0            +10.0      not kept                        0        not kept
+                                buffers
+   top-37            acs_top    top-35, SLVT cells with    +4.0      0            +10.0      as top-35                       0        not kept
+                                slack back to LVT
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -168,7 +180,12 @@ keep the RTL of port-19 and try the top's clock structure (``top-27.rst``).
 Port-22, top-30 and top-31 lay out the return lane (``top-30.rst``);
 port-22 was built with eight threads, top-30 with eight and top-31 with
 four. Port-23 and top-32 are the layouts that the landing checks built at
-commit ``b6af7fc``; the README quotes them.
+commit ``b6af7fc``. Port-24 to port-26 and top-33 to top-37 are read after
+the ECO stage, one corner a session as the routed check reads them, except
+port-24 and port-25, whose figures are the ECO stage's own with both
+corners loaded (``top-33.rst``). Top-36 tried the resizer's own power
+recovery, which left the locked cells as they were, and is not listed. The
+README quotes port-26 and top-37.
 
 2 Records
 =========
@@ -189,7 +206,9 @@ decap fillers, the SRAMs' grid and pin strips) and ``top-22.rst`` (the
 closure trials top-22 to top-26 and port-20) and ``top-27.rst`` (top-27 to
 top-29 and port-21, the top's clock structure, the north band and the
 taller spine) and ``top-30.rst`` (port-22, port-23 and top-30 to top-32,
-the return lane).
+the return lane) and ``top-33.rst`` (port-24 to port-26 and top-33 to
+top-37, the ECO stage, the root-port budget, the trunks balanced at SS,
+the 72% outline and the SLVT clock gates).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
 port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
 their hold at the worse corner. Pictures of the last placement of each

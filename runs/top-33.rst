@@ -1,9 +1,9 @@
 .. ============================================================================
-.. top-33.rst : record of runs port-24 to port-26 and top-33 to top-35
+.. top-33.rst : record of runs port-24 to port-26 and top-33 to top-37
 .. ============================================================================
 
 =====================================================================
-Runs port-24 to port-26 and top-33 to top-35: closure and the outline
+Runs port-24 to port-26 and top-33 to top-37: closure and the outline
 =====================================================================
 
 1 Changes
@@ -44,7 +44,13 @@ change below answers a line of those reports.
   each in a session of its own, and its hold pass may pad the wire between
   a root-port buffer and its partition.
 - **Band buffers.** The root-port buffers of the north band are SLVT
-  (top-35 only).
+  (top-35 on).
+- **Vt recovery.** After its hold pass the top's ECO stage takes every SLVT
+  cell of the data paths whose output has over 40 ps of setup slack at SS
+  back to its LVT twin, which has the same footprint, and then repairs
+  setup once more (top-37). Top-35's repairs had taken SLVT cells to 31.0%
+  of the top's cells against the specification's 28%. The resizer's own
+  power recovery, tried first (top-36), left the locked cells as they were.
 
 2 Results
 =========
@@ -64,6 +70,8 @@ both corners loaded. All runs use four threads.
    port-26    72%        +2.3, TNS 0            +10.0 / +3.1     0             0     2,284, 2,230
    top-33     port-26    -15.0, TNS -1,025      +30.3 / -0.0     0             0     18,210, 11,072
    top-34     port-26    -2.4, TNS -2.4         +36.2 / +10.1    0             0     18,210, 11,072
+   top-35     port-26    +3.4, TNS 0            +37.5 / +10.0    0             0     not kept
+   top-37     port-26    +4.0, TNS 0            +37.5 / +10.0    0             0     as top-35
    =========  =========  =====================  ===============  ============  ====  ================
 
 Port-24 kept the LVT clock gates and the 62% outline, and its last misses
@@ -80,32 +88,38 @@ could not touch. Top-34 is the same routed design through the ECO passes.
 Its one miss is ``rp5_tx_ready`` at -2.4 ps. The partitions' paths to the
 spine had 3.6 to 8.0 ps at SS, so a later tap for partition 5 (13.5 ps a
 step at SS) would move the miss there, which the SLVT band buffers of
-top-35 answer.
+top-35 answer. Top-35 met every class of the routed check but the Vt mix,
+41,165 of 132,734 cells SLVT (31.0%). Top-37's recover pass took 28,068
+SLVT cells back to LVT and kept 13,092, which left setup at -8.4 ps and
+18 pins at a limit, and its last setup pass ended at +4.0 ps with no pin
+over. Top-37 passes every class of the routed check in both modes at both
+corners, with 13,125 of its 132,787 cells SLVT (9.9%) and the partitions'
+clocks within 21.1 ps of the spine's at SS and 22.8 ps at FF.
 
-The routed top-34 holds 135,859 cells, 33,172 of them synthesized, and the
+The routed top-37 holds 132,787 cells, 33,172 of them synthesized, and the
 die is 1,101.9 x 315.4 um, 347,491 um2 against the goal of 350,000 um2. The
 partition is 173.8 x 187.9 um.
 
-.. table:: Cells by kind, synthesis against layout (port-26, top-34)
+.. table:: Cells by kind, synthesis against layout (port-26, top-37)
 
    ============  =========  =========  =========  =========
-   Kind          port-26    port-26    top-34     top-34
+   Kind          port-26    port-26    top-37     top-37
                  netlist    routed     netlist    routed
    ============  =========  =========  =========  =========
    flops         31,656     31,656     14,234     14,234
    clock gates   1,930      1,930      33         33
-   clock cells   0          2,657      0          652
-   hold cells    0          15,134     0          31,824
-   buffers       193        6,844      16         59,190
-   logic         50,069     54,923     18,889     18,918
+   clock cells   0          2,657      0          583
+   hold cells    0          15,134     0          27,171
+   buffers       193        6,844      16         60,853
+   logic         50,069     54,923     18,889     18,905
    taps          0          4,709      0          11,008
-   total         83,848     117,853    33,172     135,859
+   total         83,848     117,853    33,172     132,787
    ============  =========  =========  =========  =========
 
-The top's hold cells rose from 25,852 in top-32 to 31,824. Most stand on
-the spine's paths to its own ports, padded by the stages before the ECO
-against the reference of the session with both corners; the ECO passes
-take out only what setup needs.
+The top's hold cells rose from 25,852 in top-32 to 31,824 in top-34 and
+27,171 in top-37. Most stand on the spine's paths to its own ports, padded
+by the stages before the ECO against the reference of the session with
+both corners; the ECO passes take out only what setup needs.
 
 .. table:: Trunk taps and leads after balancing (top-34, ps, no derates)
 
@@ -123,8 +137,13 @@ take out only what setup needs.
 3 Not done
 ==========
 
-Top-35 and the sign-off runs on these layouts are recorded in
+The sign-off runs on these layouts are recorded in
 ``signoff-excerpts.rst``. Flat timing across both levels reads the port
 budgets against the mean arrival of both levels' registers, which the
-partitions' lead at SS moves 23 ps ahead of the spine's own, so the top's
-``hb_up2_`` outputs read -37.9 ps there on top-33.
+partitions' lead at SS moves 23 ps ahead of the spine's own. The top's
+output ports read -37.9 ps there on top-33, -0.9 ps on top-35 and
+-24.7 ps on top-37 (``hb_up5_data[253]``), where the recover pass slowed
+their drivers; hold across both levels is met (+21.9 ps at SS, +4.2 ps at
+FF on top-37). The stages before the ECO still repair with both corners
+loaded, and pad hold against a reference that lies up to 15 ps from the
+one-corner ones.
