@@ -32,7 +32,9 @@ drop on port-11 with the new workload (section 8). On the return lane's
 RTL, the partition's whole run on port-22 was stopped by the machine's
 memory limit after its first twelve checks (section 9), and a partial run
 of the top on top-31 gave its slack and electrical lines (section 10).
-Neither level has a whole run on the return lane's RTL.
+On the layouts of ``top-33.rst``, the partition's whole run on port-26
+(section 11) and a partial run of the top on top-37 (section 12) had not
+given their verdicts when this record was written.
 
 Notes that only name files are left out, long lines are wrapped, and the
 pending row's reason that sign-off prints after each listed failure is
@@ -579,7 +581,71 @@ band, so the row for them is removed. The slew and load misses are hold cells pl
 from their loads, and the setup miss is the root-port input of the
 outermost partition.
 
-11 Reading
+11 Partition, whole run on port-26
+==================================
+
+``signoff run signoff/acs_port.toml -j 3`` on the routed database of
+port-26 (``top-33.rst``), from a checkout of the revision that built it,
+with the pending list of that revision. It started at 11:00 and had not
+given its verdict when this record was written, two and a half hours in:
+its gate-level runs of the four bench runs, its mutant runs and the power
+run's activity were still going. Its checks up to then are below, and the
+only failure is that of a pending row that port-26 made stale, since
+removed.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    6 of 6 items passed, 66 s
+    PASS  lvs          7 of 7 items passed, 329 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to
+                the cells' pins, and no device was extracted
+    PASS  equiv        6 of 6 items passed, 1113 s
+            note: compared only with scan_en = 0
+    PASS  crossings    2 of 2 items passed, 1218 s
+    PASS  bench        5 of 5 items passed, 1260 s
+            note: the runs took 46 s in all; over 40 s makes gatesim and
+                mutants slow
+    PASS  placement    4 of 4 items passed, 2976 s
+    PASS  coverage     3 of 3 items passed, 7155 s
+    FAIL  slack        36 of 37 items passed, 7738 s
+            fail pending/setup/func/SS: nothing fails under the pending row
+                acs_port:slack:setup/func/SS: remove the row
+    PASS  corners      11 of 11 items passed, 7738 s
+    PASS  grid         7 of 7 items passed, 8014 s
+
+12 Top, partial run on top-37
+=============================
+
+``signoff run signoff/acs_top.toml --only slack,electrical,clocks,sdc,constrained,exceptions,goals -j 2``
+on the routed database of top-37 with the views of port-26, from the same
+checkout as the routed build. The slack and electrical lines came after
+20 minutes. The clock, constraint, exception and goal checks had not
+ended when this record was written. Each pin limit reads the same in both
+modes, so the shift lines are left out. Both failing pending rows have
+since been removed.
+
+::
+
+    FAIL  electrical   11 of 14 items passed, 1171 s
+            fail pending/capacitance/*: nothing fails under the pending row
+                acs_top:electrical:capacitance/*: remove the row
+            fail slew/func/SS: 28 pins over; worst u_port0/scan_en 0.326 ns (at most
+                0.2928), u_xbar.g_out[0].u_out.dst_data_n[0]$_DFF_P_/SE 0.3238 ns
+                (at most 0.32)
+    FAIL  slack        36 of 37 items passed, 1172 s
+            fail pending/setup/*: nothing fails under the pending row
+                acs_top:slack:setup/*: remove the row
+
+Every slack item of the top passes, setup and hold at every corner in both
+modes. The 28 slew misses are the scan-enable tree that feeds partition 0
+and the output registers of crossbar output 0. scan_en is held constant by
+case analysis in both modes, so the flow's repairs and its routed check see
+no slew on that tree, while sign-off reads it.
+
+13 Reading
 ==========
 
 Partition. Every failure of the whole run on port-11 is a listed miss or
