@@ -587,11 +587,10 @@ outermost partition.
 ``signoff run signoff/acs_port.toml -j 3`` on the routed database of
 port-26 (``top-33.rst``), from a checkout of the revision that built it,
 with the pending list of that revision. It started at 11:00 and had not
-given its verdict when this record was written, two and a half hours in:
-its gate-level runs of the four bench runs, its mutant runs and the power
-run's activity were still going. Its checks up to then are below, and the
-only failure is that of a pending row that port-26 made stale, since
-removed.
+given its verdict when this record was written, nearly three hours in:
+its mutant runs and the power run's activity were still going. Its checks up to then are below. Its
+failures are the pending rows that port-26 made stale, since
+removed, and the slew misses of the scan-enable tree, now listed.
 
 ::
 
@@ -610,11 +609,24 @@ removed.
                 mutants slow
     PASS  placement    4 of 4 items passed, 2976 s
     PASS  coverage     3 of 3 items passed, 7155 s
+    PASS  parasitics   3 of 3 items passed, 7730 s
+    FAIL  electrical   11 of 13 items passed, 7730 s
+            fail slew/func/SS: 41 pins over; worst load_slew46905/A 0.3796 ns (at most
+                0.32), load_slew46906/A 0.3682 ns (at most 0.32)
     FAIL  slack        36 of 37 items passed, 7738 s
             fail pending/setup/func/SS: nothing fails under the pending row
                 acs_port:slack:setup/func/SS: remove the row
     PASS  corners      11 of 11 items passed, 7738 s
     PASS  grid         7 of 7 items passed, 8014 s
+    FAIL  gatesim      4 of 5 items passed, 9827 s
+            fail pending/*: nothing fails under the pending row acs_*:gatesim:*:
+                remove the row
+
+The gate-level runs of the synthesized and the routed netlist pass from
+three random starts and from all ones. The 41 slew misses are the
+scan-enable tree in the egress (load_slew and rebuffer cells and the
+scan-enable pins of the streams' header registers), which the flow does
+not see, since scan_en is constant under case analysis in both modes.
 
 12 Top, partial run on top-37
 =============================
