@@ -137,6 +137,17 @@ both corners; the ECO passes take out only what setup needs.
 3 Not done
 ==========
 
+Sign-off reads the scan-enable trees of both levels over the slew limit at
+SS (41 pins in port-26, 28 in top-37), which the flow does not see: its
+constraints hold ``scan_en`` constant by case analysis in both modes, so
+neither its repairs nor its routed check compute a slew on that tree. A
+trial on a copy of port-26's routed design, outside the flow, took the
+case analysis off ``scan_en``, found 53 pins over (the flow's reading is a
+little more pessimistic than sign-off's), and a repair of limits with
+incremental routing left none, with 9 buffers on 7 nets. That step is not
+yet in the ECO stage, since it changes the partition's views and so the
+whole top after them.
+
 The sign-off runs on these layouts are recorded in
 ``signoff-excerpts.rst``. Flat timing across both levels reads the port
 budgets against the mean arrival of both levels' registers, which the
