@@ -321,16 +321,19 @@ replace with the layouts of the memory release before its own DRC and LVS.
 Sign-off's LVS traced the unit's metal and vias to the cells' pins and
 extracted no device.
 
-The unit is not signed off, and no sign-off result has been recorded for
-port-26 and top-35. The routed check of port-26 passes every class in both
-modes at both corners. The routed check of top-35 meets setup at SS by
-3.4 ps, at the ``rp_tx_ready`` input of partition 0, and hold by 37.5 ps at
-SS and 10.0 ps at FF, with no pin over the slew or load limit and no router
-DRC violation. It fails the Vt class, because 41,165 of the top's 132,734 cells
-are SLVT (31.0%), over the specification's limit of 28%. Timed flat across
-both levels, which reads the port budgets against the mean arrival of all
-registers, the unit misses setup at SS by 0.9 ps at one output
-(``hb_up5_data[253]``) and meets hold by 21.9 ps at SS and 3.5 ps at FF.
+The unit is not signed off. The routed check of port-26 passes every class
+in both modes at both corners. Top-37 is top-35 after a last repair that
+took SLVT cells with setup slack to spare back to LVT, with the same
+outline and pins. Its routed check passes every class: setup at SS by
+4.0 ps, hold by 37.5 ps at SS and 10.0 ps at FF, no pin over the slew or
+load limit, no router DRC violation, and 9.9% of its cells SLVT. Sign-off
+passes every slack item of both levels (port-26 and top-37), and finds the
+scan-enable trees over the slew limit at SS, 41 pins in the partition and
+28 at the top, which the flow does not see while ``scan_en`` is held
+constant. Timed flat across both levels, which reads the port budgets
+against the mean arrival of all registers, the unit misses setup at SS by
+24.7 ps at the top's output ports (``hb_up5_data[253]``) and meets hold by
+21.9 ps at SS and 4.2 ps at FF.
 
 10 Views
 ========
