@@ -239,17 +239,18 @@ up to the bumps comes on top and is the die's to budget.
    ==============  =====  ========  ===========================
    Level           Share  Drop      Measured, VDD / VSS
    ==============  =====  ========  ===========================
-   partition       0.7%   4.4 mV    0.805% / 0.732% (port-19)
-   top             1.8%   11.3 mV   1.36% / 1.82% (top-21)
-   unit            2.5%   15.8 mV   2.17% / 2.55%
+   partition       0.7%   4.4 mV    0.66% / 0.57% (port-26)
+   top             1.8%   11.3 mV   not measured on top-37
+   unit            2.5%   15.8 mV   not summed
    ==============  =====  ========  ===========================
 
-The measured figures come from the whole sign-off runs on port-19 and
-top-21, before the return lane, with the SRAMs' power raised by the
-specification's figure for each macro. The VSS rail misses its limit there.
-The drop has not been measured on the present layouts (port-26 and top-35).
-The same runs gave 1.40 W for each unit at 1.35 GHz, with 213.5 mW in each
-partition. Both figures are estimates (section 9).
+The partition's figures come from sign-off's whole run on port-26, at
+188.7 mW for the partition on the workload's steady window, with the
+SRAMs' power as their Liberty gives it. The top's drop was last measured
+on top-21 (1.36% on VDD and 1.82% on VSS, with the partitions of port-19
+at 213.5 mW each), before the return lane and the present outline, and
+has not been measured on top-37. Power and drop are estimates
+(section 9).
 
 7 Scan
 ======

@@ -587,8 +587,8 @@ outermost partition.
 ``signoff run signoff/acs_port.toml -j 3`` on the routed database of
 port-26 (``top-33.rst``), from a checkout of the revision that built it,
 with the pending list of that revision. It started at 11:00 and had not
-given its verdict when this record was written, nearly three hours in:
-its mutant runs and the power run's activity were still going. Its checks up to then are below. Its
+given its verdict when this record was written, three and a half hours
+in: its mutant runs were still going. Its checks up to then are below. Its
 failures are the pending rows that port-26 made stale, since
 removed, and the slew misses of the scan-enable tree, now listed.
 
@@ -621,6 +621,24 @@ removed, and the slew misses of the scan-enable tree, now listed.
     FAIL  gatesim      4 of 5 items passed, 9827 s
             fail pending/*: nothing fails under the pending row acs_*:gatesim:*:
                 remove the row
+    PASS  routing      6 of 6 items passed, 10773 s
+    PASS  power        3 of 3 items passed, 11739 s
+            note: activity comes from a run without cell delays, so glitch power
+                is left out
+    PASS  macros       23 of 23 items passed, 11794 s
+    PASS  rtl          6 of 6 items passed, 11959 s
+    FAIL  ir           2 of 3 items passed, 12023 s
+            fail pending/drop/*: nothing fails under the pending row
+                acs_port:ir:drop/*: remove the row
+            note: static, with ideal supplies: VDD over its 35 pin shapes on M6;
+                VSS over its 35 pin shapes on M6
+    PASS  drc          3 of 3 items passed, 12172 s
+            note: the deck ran on 69 of the die's 342 windows; --seed draws others
+
+The partition draws 188.7 mW over the workload's steady window, and its
+static drop is 0.66% on VDD (4.61 mV worst) and 0.57% on VSS (4.01 mV),
+within its 0.7% share, with each SRAM's power as its Liberty gives it
+(7.44 mW for each two-port macro).
 
 The gate-level runs of the synthesized and the routed netlist pass from
 three random starts and from all ones. The 41 slew misses are the

@@ -65,10 +65,10 @@ reason = "scan flops are swapped in and chains stitched after placement"
 # permutation traffic that the program measures for throughput.
 [power]
 workload = "+test=workload +ring_ns=10 +timeout_us=300"
-# Each partition draws what its own power run on port-11 measured over the
-# same window (211.06 mW); without it the partitions count as drawing
+# Each partition draws what its own power run on port-26 measured over the
+# same window (188.73 mW); without it the partitions count as drawing
 # nothing, and the top's IR drop leaves their current out.
-macro_mw.acs_port = 211.06
+macro_mw.acs_port = 188.73
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
 
