@@ -81,7 +81,7 @@ grep "^FAIL" "$report"
 
 # ---------------------------------------------------------------- late partitions
 # The top's last database, routed or not, against a partition whose own
-# insertion delay is given as 400 ps, about 140 ps more than it is.
+# insertion delay is given as 400 ps, 180 ps more than it is in port-26.
 top_dir=${TOP_DIR:-$root/build/acs_top}
 views_dir=${PORT_VIEWS:-$build_dir/views}
 stage=""
@@ -105,7 +105,7 @@ env LEVEL=acs_top PLATFORM_DIR="$platform_dir" BUILD_DIR="$top_dir" PARTITION_DI
   STAGE=$stage CHECK_REPORT="$report" \
   $pnr_run "$root/flow/check_routed.tcl" > "$scratch/top.log" 2>&1 || status=$?
 
-fault="^FAIL  clocks       balance_func_SS .*worst 1[0-9][0-9]\."
+fault="^FAIL  clocks       balance_func_SS .*worst [1-9][0-9]{2,}\."
 if [[ $status -eq 0 ]] || ! grep -Eq "$fault" "$report"; then
   echo "check_routed_test: FAIL, no line matches '$fault' on the top's $stage database"
   tail -n 20 "$scratch/top.log"

@@ -30,13 +30,17 @@ puts "fault: [$unpowered getName] without VDD"
 # takes the arrival away, and scan enable is a constant in this mode, so the
 # timer would read no slew on either.
 proc buffer_source {inst} {
-  while {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+  while {[regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[$inst getMaster] getName]]} {
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} {
       return ""
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
+      # A net driven from a port is named after the port it comes from.
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
       return [$net getName]
     }
     set inst [$driver getInst]
