@@ -587,8 +587,9 @@ outermost partition.
 ``signoff run signoff/acs_port.toml -j 3`` on the routed database of
 port-26 (``top-33.rst``), from a checkout of the revision that built it,
 with the pending list of that revision. It started at 11:00 and had not
-given its verdict when this record was written, three and a half hours
-in: its mutant runs were still going. Its checks up to then are below. Its
+given its verdict when this record was written, nearly four hours in:
+the timing audit of its clock check was still going, and the run was
+stopped there to leave the machine to the landing checks. Its checks up to then are below. Its
 failures are the pending rows that port-26 made stale, since
 removed, and the slew misses of the scan-enable tree, now listed.
 
@@ -634,6 +635,16 @@ removed, and the slew misses of the scan-enable tree, now listed.
                 VSS over its 35 pin shapes on M6
     PASS  drc          3 of 3 items passed, 12172 s
             note: the deck ran on 69 of the die's 342 windows; --seed draws others
+    OPEN  mutants      0 of 2 items passed, 13637 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+                equivalent, 1 set aside)
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved
+                equivalent)
+
+The surviving mutants sit in the egress's streams (header write enables,
+match enable, read valid, the ahead counters' reset), the hold slots' bank
+phase, the return context, a ring node's counter, a compare of the window
+search and the write data of a level-6 table macro.
 
 The partition draws 188.7 mW over the workload's steady window, and its
 static drop is 0.66% on VDD (4.61 mV worst) and 0.57% on VSS (4.01 mV),
