@@ -138,7 +138,11 @@ module acs_alloc_array
       .free           (src_free[s])
     );
 
-    assign up_ok[s]  = up_credit > UPCRD_W'(head_beats_less_one[s]);
+    // A credit registered from the pin at this edge counts at once, so a
+    // grant may spend it at the next edge (specification, section 4.4):
+    // up_ok is up_kept > beats - 1, without the adder on the grant's path.
+    assign up_ok[s]  = up_credit > UPCRD_W'(head_beats_less_one[s]) ||
+                       (up_credit_in[s] && up_credit == UPCRD_W'(head_beats_less_one[s]));
     assign up_gnt[s] = head_up[s] && src_free[s] && up_ok[s];
     assign take_up   = gnt_any[s] && !head_direct[s];
     assign up_kept   = up_credit + UPCRD_W'(up_credit_in[s]);

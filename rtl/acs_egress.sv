@@ -856,25 +856,29 @@ module acs_egress
   // ---------------------------------------------------------------- credits and status
   logic [NUM_SRC-1:0] source_empty;
 
-  // A packet popped from the tracker has not left until rp_tx_ takes its
-  // last beat, and a fence must wait for it.
+  // A packet popped from the tracker, or an untracked packet read from the
+  // hold buffer, has not left until rp_tx_ takes its last beat, and a fence
+  // must wait for it.
   logic [NUM_PORTS-1:0] departing;
+  logic                 departing_untracked;
 
   acs_egress_depart u_depart (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .push         (grant_out | bypass_start),
-    .push_src     (bypass_start ? in_src : g_src),
-    .push_tracked (bypass_start | ~grant[NS]),
-    .tx_valid     (rp_tx_valid),
-    .tx_ready     (rp_tx_ready),
-    .tx_eop       (rp_tx_eop),
-    .busy         (departing)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .push           (grant_out | bypass_start),
+    .push_src       (bypass_start ? in_src : g_src),
+    .push_tracked   (bypass_start | ~grant[NS]),
+    .tx_valid       (rp_tx_valid),
+    .tx_ready       (rp_tx_ready),
+    .tx_eop         (rp_tx_eop),
+    .busy           (departing),
+    .busy_untracked (departing_untracked)
   );
 
   always_comb begin
     for (int s = 0; s < NUM_SRC; s++) begin
-      source_empty[s] = &stream_empty[s*NUM_VC +: NUM_VC] & ~((src_of[s] == 3'(s)) ? departing[s] : departing[s+1]);
+      source_empty[s] = &stream_empty[s*NUM_VC +: NUM_VC] & ~((src_of[s] == 3'(s)) ? departing[s] : departing[s+1])
+                        & ~departing_untracked;
     end
   end
 

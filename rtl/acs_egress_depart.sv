@@ -18,7 +18,8 @@ module acs_egress_depart
   input  logic                 tx_valid,
   input  logic                 tx_ready,
   input  logic                 tx_eop,
-  output logic [NUM_PORTS-1:0] busy
+  output logic [NUM_PORTS-1:0] busy,
+  output logic                 busy_untracked
 );
 
   // ---------------------------------------------------------------- order of departure
@@ -96,5 +97,23 @@ module acs_egress_depart
       busy[p] = count[p] != '0;
     end
   end
+
+  // ---------------------------------------------------------------- untracked packets
+  // An untracked packet returns its credit when its last beat is read from
+  // the hold buffer, before it leaves rp_tx_. Its source is not known here,
+  // so while one is on its way every source is kept from showing empty, and
+  // a fence waits until the packet has left.
+  logic [CNT_W-1:0] untracked_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      untracked_count <= '0;
+    end else begin
+      untracked_count <= untracked_count + CNT_W'(push & ~push_tracked)
+                                         - CNT_W'(leave_q & ~queue_tracked[rd_ptr]);
+    end
+  end
+
+  assign busy_untracked = untracked_count != '0;
 
 endmodule

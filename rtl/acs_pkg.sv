@@ -16,7 +16,7 @@ package acs_pkg;
   localparam int HOLD_SLOTS       = 16;
   localparam int HOLD_RESERVE     = 2;
   localparam int REQ_QUEUE_DEPTH  = 4;
-  localparam int UP_CREDITS       = 16;
+  localparam int UP_CREDITS       = 23;
   localparam int LAUNCH_DELAY     = 2;
   localparam int SCAN_CHAINS_PORT = 16;
   localparam int SCAN_CHAINS_TOP  = 16;

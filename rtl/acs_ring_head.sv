@@ -59,13 +59,18 @@ module acs_ring_head
   assign in_wr         = ring_in_valid && ring_in_ready;
   assign out_rd        = !ring_hold && !out_empty;
 
+  // Each data register loads a FIFO word only on that word's read, once the
+  // synchronized write pointer shows it written, so it never samples a word
+  // while the other clock writes it.
   always_ff @(posedge ring_clk) begin
     if (ring_hold) begin
       ring_out_valid <= 1'b0;
       ring_out_data  <= '0;
     end else begin
       ring_out_valid <= out_rd;
-      ring_out_data  <= out_rd_data;
+      if (out_rd) begin
+        ring_out_data <= out_rd_data;
+      end
     end
   end
 
@@ -123,7 +128,9 @@ module acs_ring_head
     end else begin
       injected      <= injected + (ADDR_W+1)'(in_rd);
       seg_out_valid <= in_rd;
-      seg_out_data  <= in_rd_data;
+      if (in_rd) begin
+        seg_out_data <= in_rd_data;
+      end
       back_valid[0] <= seg_in_valid;
       back_data[0]  <= seg_in_data;
       for (int k = 1; k < RETURN_STAGES; k++) begin

@@ -15,7 +15,7 @@ package acs_ref_pkg;
   localparam int NUM_FUNCTIONS  = 256;
   localparam int MAX_FLITS      = 8;
   localparam int HOLD_RESERVE   = 2;
-  localparam int UP_CREDITS     = 16;
+  localparam int UP_CREDITS     = 23;
   localparam int LATENCY_LIMIT  = 21;
   localparam int FRAME_BYTES    = 11;
 
