@@ -98,7 +98,7 @@ set chain_limit     2000
 set synchronizers   {}
 
 # ---------------------------------------------------------------- place
-set place_density   0.80
+set place_density   0.70
 set place_options   {}
 set place_regions   {}
 set routing_layers  M2-M6
@@ -141,9 +141,8 @@ set hold_cells           {}
 # With the return lane's pins and the second header port of every posted
 # entry the first route ended 149 tracks over on 146 edges, none full, and
 # 483 on 467 edges after the root-port budget moved, all in one block of
-# the egress, 40 x 40 um. At 72% utilization the same block took 1,225 and
-# 2,284 tracks over, none full, and routed with no violation (port-25).
-set route_overflow_limit 4000
+# the egress, 40 x 40 um.
+set route_overflow_limit 1500
 set route_iterations     64
 set route_hold_margin    3
 

@@ -74,7 +74,9 @@ proc def_components {path} {
 }
 
 # ---------------------------------------------------------------- settings
-judge settings_utilization [expr {abs($partition_utilization - 0.72) < 0.005}] "partition_utilization $partition_utilization"
+# The requirements start a partition at 62% utilization.
+set required_utilization 0.62
+judge settings_utilization [expr {abs($partition_utilization - $required_utilization) < 0.005}] "partition_utilization $partition_utilization (required $required_utilization)"
 judge settings_channel [expr {$channel_width <= $channel_limit && $channel_limit <= 12.0}] "channel $channel_width um, limit $channel_limit um"
 judge settings_aspect [expr {abs($outline_aspect - 3.5) < 0.05}] "outline_aspect $outline_aspect"
 judge settings_chain_limit [expr {$chain_limit <= 2000}] "chain_limit $chain_limit"
@@ -131,7 +133,7 @@ if {$level eq "acs_port"} {
     set start_area [expr {$start_area + $count * [micron [$master getWidth]] * [micron [$master getHeight]]}]
   }
   set start [expr {100.0 * $start_area / $core_area}]
-  set aim [expr {100.0 * $partition_utilization}]
+  set aim [expr {100.0 * $required_utilization}]
   judge start_utilization [expr {abs($start - $aim) <= 1.0}] [format "%.2f %% (%.0f +- 1)" $start $aim]
 
   set centre [expr {($die_left + $die_right) / 2}]

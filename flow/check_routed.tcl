@@ -126,6 +126,23 @@ item electrical capacitance {
 report_check_types -max_slew -max_capacitance -violators -digits 1 \
   > $build_dir/reports/routed_electrical_${mode}_$corner.txt
 
+# The modes hold scan_en constant, so its tree has no slew above; the
+# limits still hold for it, and it is read with the case analysis lifted.
+item electrical scan_enable {
+  set held [scan_enable_free]
+  if {$held eq ""} {
+    judge electrical scan_enable 0 "no case analysis on $scan_enable found in $::env(SDC)"
+  } else {
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    report_check_types -max_slew -max_capacitance -violators -digits 1 \
+      > $build_dir/reports/routed_scan_enable_${mode}_$corner.txt
+    scan_enable_hold $held
+    judge electrical scan_enable [expr {$slews == 0 && $loads == 0}] \
+      "$slews pins over the slew limit and $loads over the load limit with $scan_enable free"
+  }
+}
+
 # ---------------------------------------------------------------- clocks
 # Insertion delay at a register is the mean of its early and late clock
 # arrival. Port registers are the flops that take an input or drive an

@@ -12,6 +12,8 @@ source [file join [file dirname [info script]] load.tcl]
 #   hold   hold, with FF alone loaded
 #   recover  SLVT cells with setup slack to spare back to LVT, with SS
 #          alone loaded
+#   scan   slew and load of the scan-enable tree, with SS alone loaded and
+#          the case analysis that holds scan_en constant lifted
 # The port budgets follow the registers' mean clock arrival, and with both
 # corners loaded that mean is taken at one pin for both, which can lie
 # 15 ps from the mean at SS alone, where sign-off reads setup (top-33).
@@ -23,7 +25,7 @@ if {[info exists ::env(ECO_PASS)]} {
 if {[info exists ::env(ECO_INDEX)]} {
   set index $::env(ECO_INDEX)
 }
-set wanted [dict get {both SS setup SS hold FF recover SS} $pass]
+set wanted [dict get {both SS setup SS hold FF recover SS scan SS} $pass]
 if {$corner ne $wanted} {
   error "eco: the $pass pass runs at $wanted, not at $corner"
 }
@@ -175,16 +177,20 @@ proc recover_slvt {} {
     set outputs [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
     set worst 1e9
     set clock 0
+    set timed 0
     foreach pin $outputs {
       if {[sta::is_clock $pin]} {
         set clock 1
       }
       set slack [get_property $pin slack_max]
-      if {[string is double -strict $slack]} {
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
         set worst [expr {min($worst, $slack)}]
+        set timed 1
       }
     }
-    if {$clock || [llength $outputs] == 0 || $worst <= $eco_recover_slack} {
+    # A cell with no timed output, such as a buffer of the scan-enable tree
+    # under case analysis, keeps the Vt that its limits were repaired with.
+    if {$clock || !$timed || $worst <= $eco_recover_slack} {
       incr kept
       continue
     }
@@ -196,7 +202,7 @@ proc recover_slvt {} {
 
 if {$pass eq "recover"} {
   recover_slvt
-} elseif {[info commands routed_repair] ne ""} {
+} elseif {$pass ne "scan" && [info commands routed_repair] ne ""} {
   routed_repair $drc_report $pass
 } else {
   set locked {}
@@ -207,7 +213,9 @@ if {$pass eq "recover"} {
     }
   }
   global_route -start_incremental
-  if {$pass ne "hold"} {
+  if {$pass eq "scan"} {
+    repair_design_wires
+  } elseif {$pass ne "hold"} {
     repair_design_wires
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -258,3 +266,15 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$to.spef
 read_spef $build_dir/$to.spef
 write_pass_summary eco_$index
+
+# The scan-enable tree read on the new extracted wires, with its case
+# analysis lifted.
+if {$pass eq "scan"} {
+  set held [scan_enable_free]
+  set summary [open $reports/eco_${index}_scan.txt w]
+  puts $summary [format "%-26s %d" slew_violations [sta::max_slew_violation_count]]
+  puts $summary [format "%-26s %d" capacitance_violations [sta::max_capacitance_violation_count]]
+  close $summary
+  report_check_types -max_slew -max_capacitance -violators -digits 1 >> $reports/eco_${index}_scan.txt
+  scan_enable_hold $held
+}

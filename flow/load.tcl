@@ -70,12 +70,43 @@ proc load_constraints {sdc} {
 # ---------------------------------------------------------------- repair
 # Design repair also splits wires longer than max_wire_length (um) where a
 # level sets it, so that a long wire gets repeaters along its way.
+# The modes hold scan_en constant by case analysis, and a constant net has
+# no slew, so repair would leave the scan-enable tree as it is; the case
+# analysis is lifted for the repair alone.
 proc repair_design_wires {} {
   global max_wire_length
+  set held [scan_enable_free]
   if {[info exists max_wire_length] && $max_wire_length > 0} {
     repair_design -max_wire_length $max_wire_length
   } else {
     repair_design
+  }
+  scan_enable_hold $held
+}
+
+# Lifts the case analysis that the session's constraints (SDC in the
+# environment) set on the scan enable, and returns its value, or an empty
+# string where they set none.
+proc scan_enable_free {} {
+  global scan_enable
+  if {![info exists scan_enable] || ![info exists ::env(SDC)]} {
+    return ""
+  }
+  set file [open $::env(SDC)]
+  set text [read $file]
+  close $file
+  set pattern "set_case_analysis\\s+(\\d)\\s+\\\[get_ports\\s+\\{?$scan_enable\\}?\\\]"
+  if {![regexp -line $pattern $text -> value]} {
+    return ""
+  }
+  unset_case_analysis [get_ports $scan_enable]
+  return $value
+}
+
+proc scan_enable_hold {value} {
+  global scan_enable
+  if {$value ne ""} {
+    set_case_analysis $value [get_ports $scan_enable]
   }
 }
 

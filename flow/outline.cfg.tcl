@@ -15,10 +15,9 @@ set die_margin_north     4.32
 set die_margin_side      4.32
 
 # ---------------------------------------------------------------- partition
-# At the plan's 62% the partition came out at 184.2 x 205.2 um and the die
-# at 387,220 um2 (top-32), since the return lane's second header write port
-# grew it by 23,000 cells; the die's goal of 350,000 um2 needs about 72%.
-set partition_utilization 0.72
+# The requirements start a partition at 62% utilization. The die then
+# misses its goal of 350,000 um2, which needed about 72%.
+set partition_utilization 0.62
 set partition_core_inset  1.08
 
 # Partition origins sit on this grid, which holds every vertical track of

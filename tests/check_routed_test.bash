@@ -64,6 +64,7 @@ for fault in "^FAIL  constraints  unmatched_func_SS .*no_such_port" \
              "^FAIL  hold         slack_func_SS +WNS -" \
              "^FAIL  electrical   slew_func_SS +[1-9][0-9]* pins over" \
              "^FAIL  electrical   capacitance_func_SS +[1-9][0-9]* pins over" \
+             "^FAIL  electrical   scan_enable_func_SS +[1-9][0-9]* pins over the slew limit" \
              "^FAIL  drc          router_func_SS +1 violations" \
              "^FAIL  nets         unrouted_func_SS +1 nets without wires" \
              "^FAIL  supply       pins_func_SS .*/VDD on nothing" \
@@ -112,4 +113,4 @@ if [[ $status -eq 0 ]] || ! grep -Eq "$fault" "$report"; then
   exit 1
 fi
 grep -E "$fault" "$report"
-echo "check_routed_test: PASS, the check failed on all thirteen faults"
+echo "check_routed_test: PASS, the check failed on all fourteen faults"

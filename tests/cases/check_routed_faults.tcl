@@ -69,6 +69,28 @@ if {![$overdriven swapMaster $weak]} {
 }
 puts "fault: [$overdriven getName] behind [buffer_source $overdriven] driving [expr {$widest - 1}] loads as HB1xp67"
 
+# The buffer with the largest fanout on the scan-enable tree, swapped for
+# the same weak delay cell, which the check reads with scan_en free
+set widest 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]] || $inst eq $overdriven} {
+    continue
+  }
+  set out [$inst findITerm Y]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+    continue
+  }
+  set fanout [llength [[$out getNet] getITerms]]
+  if {$fanout > $widest && [string match scan_en* [buffer_source $inst]]} {
+    set widest      $fanout
+    set enable_weak $inst
+  }
+}
+if {$widest == 0 || ![$enable_weak swapMaster $weak]} {
+  error "check_routed_faults: no buffer of the scan-enable tree takes [$weak getName]"
+}
+puts "fault: [$enable_weak getName] of the scan-enable tree driving [expr {$widest - 1}] loads as HB1xp67"
+
 # A scan flop whose clock pin is cut off, which leaves its data unclocked
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
