@@ -102,6 +102,9 @@ both pins carry the scan clocks.
    ``ring_clk``    shift       10 ns     ``scan_ring_clk``
    ==============  ==========  ========  ================================
 
+``core_clk`` may run from 250 MHz to 1.35 GHz and ``ring_clk`` at up to
+100 MHz.
+
 The insertion delay from each clock pin to the registers behind it is given
 below, as the shortest and longest clock paths of the timing views (run
 top-35), for either edge at the pin with the least input slew of the view.
@@ -200,21 +203,37 @@ specification, section 6.1.
 
 .. table:: Resets
 
-   ==============  ===========  =========================================
-   Pin             Least low    Ready again
-   ==============  ===========  =========================================
-   ``rst_n``       40 ns        core side 4 ``core_clk`` cycles after the
-                                release, ``hb_ready`` high once the
-                                credits may flow
-   ``ring_rst_n``  40 ns        ring side 2 ``ring_clk`` cycles after the
-                                release, ``ring_out_up`` high once the
-                                ring path takes commands
-   ==============  ===========  =========================================
+   ==============  ==================  =========================================
+   Pin             Least low           Ready again
+   ==============  ==================  =========================================
+   ``rst_n``       4 ``ring_clk``      top 4 and partitions 5 ``core_clk``
+                   periods (40 ns at   cycles after the release, ``hb_ready``
+                   100 MHz)            high once the credits may flow
+   ``ring_rst_n``  4 ``ring_clk``      ring side 2 ``ring_clk`` cycles after
+                   periods (40 ns at   the release, ``ring_out_up`` high once
+                   100 MHz)            the ring path takes commands
+   ==============  ==================  =========================================
 
 The least length is four periods of ``ring_clk``, because either reset must
 reach both sides of the ring head's clock crossing. The derivation is in the
 Loftus-ACS specification, section 6.2. Each reset pin is timed as section 4
-gives.
+gives. ``ring_out_up`` rises 7 to 9 ``ring_clk`` cycles after the release of
+the later reset.
+
+The ports follow ``rst_n`` at the ``core_clk`` edges below, counting the
+first edge after the pin changes as the 1st. Each edge comes one edge later
+where the synchronizer's first stage misses the pin's edge.
+
+.. table:: Port edges after a change of rst_n
+
+   ======================  ========================  ==========================
+   Port                    Sampled low, after the    First sampled high, after
+                           pin falls                 the release
+   ======================  ========================  ==========================
+   ``hb_ready``            from the 6th edge         at the 6th edge
+   ``rp<i>_rx_ready``      from the 7th edge         at the 7th edge
+   ``rp<i>_tx_valid``      from the 7th edge
+   ======================  ========================  ==========================
 
 6 Power
 =======

@@ -31,7 +31,7 @@ localparams of ``acs_pkg``.
    ``HOLD_SLOTS``          16       hold buffer slots of 8 flits
    ``HOLD_RESERVE``        2        hold slots an egress keeps for untracked items
    ``REQ_QUEUE_DEPTH``     4        requests the top queues for each source
-   ``UP_CREDITS``          16       beats the host bridge grants each upstream
+   ``UP_CREDITS``          23       beats the host bridge grants each upstream
                                     channel after it sees ``hb_ready`` rise
    ``LAUNCH_DELAY``        2        cycles from grant at the partition pin to the
                                     first beat at its output pin
@@ -194,9 +194,9 @@ partition, next to its pin. ``port_id`` is tied in the top.
    ``xbar_dst_entry_vc``             out   1
    ``xbar_dst_entry_np``             out   1
    ``xbar_dst_slot_free``            out   1      pulse: a pool hold slot freed
-   ``xbar_dst_untracked_free``       out   1      pulse: an untracked item left
+   ``xbar_dst_untracked_free``       out   1      pulse: an untracked item read out
    ``xbar_dst_untracked_empty``      out   1      level: no untracked item held
-   ``xbar_dst_stream_empty``         out   6      level: bit s, no entry of source s held
+   ``xbar_dst_stream_empty``         out   6      level: bit s, source s empty (section 5.3)
    ``up_valid``                      out   1      upstream channel
    ``up_sop``                        out   1
    ``up_eop``                        out   1
@@ -271,9 +271,9 @@ below, and the first rule that applies wins.
 
 The window is the number of boundaries that are less than or equal to the key
 (0 to 127), so window w covers the keys from boundary w-1 (inclusive) to
-boundary w (exclusive). Boundaries must be written in ascending order, and a
-table that is not sorted gives an undefined window but never an undefined
-route outcome.
+boundary w (exclusive). Boundaries must be written in non-decreasing order
+(equal neighbours allowed), and a table that is not sorted gives an undefined
+window but never an undefined route outcome.
 
 5.2 Requests and grants
 -----------------------
@@ -284,7 +284,8 @@ for each request and regains one on each ``xbar_src_req_credit``. The unit tag
 is counted for each target egress and VC, and increases by one with every
 direct or redirect request to them. At most ``POSTED_DEPTH`` + ``NP_DEPTH``
 entries of one stream are outstanding, so a tag never repeats among them.
-Upstream and fence requests carry tag 0.
+Upstream and fence requests carry tag 0. Every egress and VC's tag starts at
+0 after a core reset.
 
 The top keeps each source's requests in order, and only the oldest one
 competes. It is granted when every resource in the table below is free in the
@@ -306,6 +307,11 @@ Returns reach the egress on the return lane (section 4.1) and book nothing.
    upstream  upstream credits for ``max(len, 1)`` beats; source channel free
    fence     as upstream, one beat
    ========  ============================================================================
+
+The host bridge returns one pulse on ``hb_up<i>_credit`` for every beat that
+it takes from ``hb_up<i>_``. The channel keeps one beat a cycle for items of
+every length (up to 8 beats) while each pulse comes within 11 cycles of its
+beat.
 
 When ``xbar_src_gnt`` is high at the partition pin in cycle t, the partition
 puts the first beat of the oldest request on ``xbar_src_*`` (direct) or
@@ -336,14 +342,16 @@ it on the return bus. When the top takes the fence at its return input, it
 takes a snapshot of these counts. It signals ``xbar_src_fence_done`` once every egress
 has returned as many ``xbar_dst_untracked_free`` pulses as its snapshot and
 shows ``xbar_dst_stream_empty`` for that source. That bit is low while the
-egress holds an entry of the source, and also while a packet of the source
-that has left its entry waits for ``rp_tx_`` to take its last beat. It rises
-at most two edges after that beat. Untracked items leave an
-egress in arrival order, so every untracked item that arrived before the fence
-has then left.
+egress holds an entry of the source, while a packet of the source that has
+left its entry waits for ``rp_tx_`` to take its last beat, and while any
+untracked packet read from the hold buffer waits in the same way.
+``xbar_src_fence_done`` therefore rises only once every untracked item that
+arrived before the fence has left ``rp_tx_``. The bit rises at most two edges
+after the last of those beats.
 
-A partition has at most one fence outstanding. Clearing ``update_hold`` clears
-``drained`` and ``fence_done``. If it is cleared before its fence has
+Writing ``update_hold`` as 1 while it is 1 changes nothing. A partition has
+at most one fence outstanding. Clearing ``update_hold`` clears ``drained``
+and ``fence_done``. If it is cleared before its fence has
 completed, the partition ignores that fence's ``xbar_src_fence_done``, and a
 later hold sends its own fence only after the old one has completed, so
 ``fence_done`` always answers the fence of the current hold.
@@ -412,10 +420,11 @@ untracked item only while it holds a credit of that egress.
 The return channel takes a beat in every cycle and has no credit of its own.
 The host bridge must send the beats of one item on consecutive cycles, from
 the beat with ``hb_ret_sop`` to the beat with ``hb_ret_eop``, with
-``hb_ret_valid`` high throughout. The egress passes a returned item on to
-``rp_tx_`` as it arrives, before its last beat is in, so a gap inside an item
-can deliver a beat that was never written. The next item may start in the
-cycle after the last beat.
+``hb_ret_valid`` high throughout. A retire notice is one beat, with
+``hb_ret_sop`` and ``hb_ret_eop``, and carries the request's header. The
+egress passes a returned item on to ``rp_tx_`` as it arrives, before its last
+beat is in, so a gap inside an item can deliver a beat that was never
+written. The next item may start in the cycle after the last beat.
 
 7 Latency
 =========
@@ -443,9 +452,9 @@ edge N.
    root port accepts                          ``rp<j>_tx`` handshake         A+21
    =========================================  =============================  ======
 
-The top may grant one cycle earlier (A+11) when the source's request queue is
-empty. The entry notice of a direct request reaches ``xbar_dst_note_*`` at
-least two cycles before the first beat of its data reaches ``xbar_dst_*``.
+The grant is registered at A+12 in every case. The entry notice of a direct
+request reaches ``xbar_dst_note_*`` at least two cycles before the first beat
+of its data reaches ``xbar_dst_*``.
 
 8 Register ring
 ===============
@@ -470,8 +479,8 @@ The ring carries 11-byte frames on ``ring_in_`` and returns each one on
 
 The partition whose ``port_id`` equals the frame's port performs the access
 and sets ``done``, or sets ``refused`` where the table below does not allow it.
-A read replaces the data bytes. A frame that matches no partition returns with
-status 0.
+A read replaces the data bytes. A refused frame returns its data bytes as
+sent. A frame that matches no partition returns with status 0.
 
 8.2 Registers
 -------------
@@ -488,7 +497,8 @@ Each partition has the targets below.
                                                  [2] ``update_hold``
    0       2          32      read               ``drop_malformed``
    0       3          32      read               ``drop_blocked``
-   1       0-126      46      read, write        boundaries, ascending
+   1       0-126      46      read, write        boundaries, in non-decreasing
+                                                 order (equal neighbours allowed)
    2       0-127      64      read, write        window table
    3       0-255      64      read, write        policy table, by function
    ======  =========  ======  =================  ============================================
@@ -504,6 +514,7 @@ control register that changes ``tables_valid`` is refused unless
 ``update_hold`` and ``fence_done`` are both 1, and then it changes only
 ``tables_valid``. A
 refused write changes nothing. Index values outside the table are refused.
+Bits above a register's width are ignored on write and read as 0.
 
 The window word is [0] ``peer`` and [3:1] ``port``. The policy word is [0]
 ``sv_en``, [1] ``rr``, [2] ``ec_en``, [15:8] ``bus_lo``, [23:16] ``bus_hi`` and
@@ -516,11 +527,13 @@ The window word is [0] ``peer`` and [3:1] ``port``. The policy word is [0]
 also resets the whole ring path: the ring head on both clocks, its FIFOs and
 every partition's ring node, so a partial frame is dropped and
 ``ring_out_up`` falls. Both are synchronized in the top. Each must be held low
-for at least 4 periods of ``ring_clk`` (40 ns). While the core is in reset,
-``rp<i>_rx_ready`` is 0, ``hb_ready`` is 0 and no credit pulse leaves the unit.
+for at least 4 periods of ``ring_clk`` (40 ns at 100 MHz). While the core
+is in reset, ``rp<i>_rx_ready`` is 0, ``hb_ready`` is 0 and no credit pulse
+leaves the unit.
 After ``hb_ready`` rises, the host bridge must take the unit's return credits
 as ``HOLD_RESERVE`` items for each egress, and
 send ``UP_CREDITS`` credit pulses on each ``hb_up<i>_credit``. A core reset
 alone advances ``hb_epoch`` by one, clears ``tables_valid`` and
-``update_hold``, and leaves the tables and the pass-through as they were. A
-reset of both clears ``hb_epoch`` to 0.
+``update_hold``, and leaves the tables and the pass-through as they were.
+``ring_rst_n`` low for at least 40 ns while ``hb_ready`` is low clears
+``hb_epoch`` to 0. A shorter overlap may clear it or advance it by one.

@@ -165,10 +165,9 @@ interface specification (section 7). The stages are placed on the edges below.
    A+21       partition  ``rp<j>_tx`` accepts the header
    =========  =========  ==================================================================
 
-The first allocation of this budget left one cycle spare. The request queue
-in the top now takes it (edge A+11), so the budget is exactly 21 cycles. When the
-source's queue is empty the allocator grants from the arriving request and
-registers the grant at A+11, and the write then takes 20 cycles.
+The request queue in the top takes edge A+11, and the allocator reads only
+the queue's head register, which a request reaches at that edge. The grant is
+registered at A+12 in every case.
 
 Because every partition port is registered, the route stage cannot read the
 ingress buffer on the grant itself. The first beat of the oldest request is
@@ -209,7 +208,7 @@ The loops are listed below with their sizes.
    entry credits       allocator            11 posted, 2 read     79 cycles
                                             a stream
    hold slots          allocator            14 pool a egress      87 cycles
-   upstream credits    top                  16 beats a channel    5 + host bridge
+   upstream credits    top                  23 beats a channel    5 + host bridge
    untracked reserve   host bridge          2 items a egress      about 23 + host
                                                                   bridge
    ==================  ===================  ====================  ==================
@@ -330,10 +329,14 @@ ceil(87 / 8) = 11 slots for full rate. It has ``HOLD_SLOTS`` -
 4.4 Upstream credits
 --------------------
 
-A grant debits ``max(len, 1)`` beats. The first beat reaches ``hb_up<i>`` at
-G+3, and a credit that the host bridge returns L cycles later is registered at
-G+4+L and spent at G+5+L. The 16 credits keep one beat a cycle while the host
-bridge returns each credit within 11 cycles.
+A grant debits ``max(len, 1)`` beats at once. The first beat reaches
+``hb_up<i>`` at G+3, and a credit that the host bridge returns L cycles after
+its beat is registered at G+4+L and spent at G+5+L, so the loop is 5 + L. The
+credits of an item's later beats come back one a cycle after the first, so
+items of n beats keep one beat a cycle only while ``UP_CREDITS`` is at least
+L + 4 + n. With 23 credits, a host bridge that returns each credit within 11
+cycles keeps one beat a cycle for items of every length (up to 8 beats, 256
+bytes).
 
 4.5 Return channel
 ------------------
@@ -512,7 +515,8 @@ reset. The effect of each reset is given below.
    State                   ``rst_n`` alone         ``ring_rst_n`` alone    both
    ======================  ======================  ======================  ======================
    core logic, queues,     reset                   kept, traffic goes on   reset
-   credits, FIFOs
+   credits, FIFOs, drop
+   counters
    ring path (head, both   reset, partial frame    reset, partial frame    reset
    FIFO sides, nodes)      dropped                 dropped
    ``ring_out_up``         falls, rises after      falls, rises after      falls, rises after
@@ -539,9 +543,9 @@ no returned frame in either case and must read the word back.
 6.2 Minimum length
 ------------------
 
-Each reset must be held low for at least 4 periods of ``ring_clk`` (40 ns).
-The slow clock sets the length, because either reset must reach both sides of
-the ring head's FIFOs. The derivation is given below.
+Each reset must be held low for at least 4 periods of ``ring_clk`` (40 ns at
+100 MHz). The slow clock sets the length, because either reset must reach
+both sides of the ring head's FIFOs. The derivation is given below.
 
 .. table:: Minimum reset length
 
@@ -558,18 +562,27 @@ the ring head's FIFOs. The derivation is given below.
    total                                                       4
    ==========================================================  ==============
 
-Each pin has a 2-stage synchronizer on each clock, so ``rst_n`` reaches the
-ring side of the head and ``ring_rst_n`` reaches the core side of the head and
-every partition's ring node. On the core side, 40 ns is 54 periods of
-``core_clk``. The path needs 2 cycles of synchronizer, 1 register in the top
-and the ``rst_n`` or ``ring_rst_n`` input register of each partition (4
-cycles), and every flop is cleared at the first edge that sees the reset,
-so the core side has 50 cycles of margin. ``hb_ready`` stays low for the whole
-reset, far longer than the one cycle the host bridge needs to see it. On
-release, the core side leaves reset 4 ``core_clk`` cycles after the pin and
-the ring side 2 ``ring_clk`` cycles after. The head raises ``ring_out_up`` once
-the core side's release has passed a further 2-stage synchronizer into the
-ring domain.
+Each pin has a 2-stage synchronizer on each clock, so either reset holds both
+sides of the head. The ring side's hold, synchronized back to ``core_clk``,
+clears the core side's pointers and every partition's ring node. The path
+from ``rst_n`` to a partition's logic is the synchronizer, two registers in
+the top (``core_pin_q_n``, then ``port_rst_n``) and the partition's ``rst_n``
+input register, 5 cycles. Every flop is cleared at the first edge that sees
+the reset, so one cycle of reset is enough on the core side, where 40 ns is
+54 periods of ``core_clk`` at 1.35 GHz and 10 at 250 MHz. ``hb_ready`` stays
+low for the whole reset, far longer than the one cycle the host bridge needs
+to see it.
+
+The 4 periods hold for every clock frequency of section 7, because the core
+side's hold reaches the ring side of the head within 4 ``core_clk`` periods
+(16 ns at 250 MHz), inside the 2 ``ring_clk`` periods of the table's last
+row.
+
+On release, the top's own logic leaves reset 4 ``core_clk`` cycles after the
+pin, the partitions 5, and the ring side 2 ``ring_clk`` cycles after. The
+head raises ``ring_out_up`` once the core side's release has passed a further
+2-stage synchronizer into the ring domain. ``ring_out_up`` rises 7 to 9
+``ring_clk`` cycles after the release of the later reset.
 
 7 Clocks and modes
 ==================
@@ -587,10 +600,11 @@ The design has two clocks and two modes, listed below.
    shift    ``scan_ring_clk``  ``ring_clk``  10 ns     ring-domain chain
    =======  =================  ============  ========  =========================
 
-Uncertainty is 22 ps for setup and 8 ps for hold, with 5% OCV. Setup is
-checked at SS, 0.63 V, 100 C, and hold there and at FF. The only clock-domain
-crossings are in the ring head and the reset synchronizers. In ``shift`` every
-clock gate is open.
+``core_clk`` may run from 250 MHz to 1.35 GHz and ``ring_clk`` at up to
+100 MHz. Uncertainty is 22 ps for setup and 8 ps for hold, with 5% OCV. Setup
+is checked at SS, 0.63 V, 100 C, and hold there and at FF. The only
+clock-domain crossings are in the ring head and the reset synchronizers. In
+``shift`` every clock gate is open.
 
 The I/O delays of the top are given below, from the mean clock arrival at the
 port registers.
@@ -1083,7 +1097,9 @@ model counts untracked items on their way as well (FIX_FENCE_COUNT). A
 count of untracked items sent to each egress, snapshotted when the fence
 leaves the FIFO and compared with the egress's free pulses, would also end the
 wait for an egress that never empties under other sources' traffic, which the
-present condition allows. With the return lane, the item waits on the lane
+present condition allows. An untracked packet on its way to ``rp_tx_`` holds
+every source's stream-empty bit low, so a steady flow of other sources'
+untracked items into one egress can hold a fence off as well. With the return lane, the item waits on the lane
 while the direct write goes ahead on the crossbar output.
 
 F3. ``fence_done`` can answer an older fence. Software sets ``update_hold``,
