@@ -717,14 +717,12 @@ the south. The figures in this section are estimates from the kit's LEF
 views, whose SRAM macros are abstract, and from the cell estimates of
 section 1. Trial synthesis sets them.
 
-A partition was first sized at 62% utilization, counting standard cells
-after the scan swap and macros, as estimated below. With the return lane's
-second header write port the partition came to 17,690 um2 of cells and
-5,050 um2 of macros, and at 62% the die was 387,220 um2 (layout run
-top-32). The partition is therefore laid out at 72%, which gives
-173.8 x 187.9 um and a die of 1,101.9 x 315.4 um, 347,491 um2, within the
-goal of 350,000 um2 (top-37). Routing and timing closed at 72% (port-26),
-with 82% of the core taken by cells and macros after routing.
+A partition starts at 62% utilization, counting standard cells after the
+scan swap, taps and macros, as estimated below. With the return lane's
+second header write port the partition came to 17,710 um2 of cells and
+5,050 um2 of macros, which at 62% gives 184.8 x 205.2 um and a die of
+1,167.6 x 332.6 um, 388,375 um2 (layout runs port-27 and top-38). That
+misses the goal of 350,000 um2 by 11%, which needs about 72%.
 
 .. table:: Partition area
 

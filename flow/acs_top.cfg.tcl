@@ -33,13 +33,16 @@ set pin_layers_vertical   {M5 M3}
 set pin_layers_horizontal {M4 M6}
 set pin_depth             0.384
 # The middle group stays west of the clock, since partition 3's upstream
-# pins begin just east of the middle. The pass-through keeps to the south
+# pins begin just east of the middle. An upstream credit is registered at
+# its pin and reaches the allocators' grant in the next cycle, so the six
+# credit pins stand in the middle, below the allocators. The pass-through keeps to the south
 # band of the spine, below the crossbar, whose channels fill the rows next
 # to the partitions.
 set pin_spans {
   south {hb_ret_* hb_ready hb_epoch*}                    0.390 0.460
   south {scan_in* rst_n}                                 0.461 0.480
-  south {scan_en scan_out*}                              0.481 0.4985
+  south {scan_en scan_out*}                              0.481 0.4920
+  south {hb_up*_credit}                                  0.4925 0.4985
   south {clk}                                            0.4995 0.5005
   west  {pt_in_*}                                        0.010 0.140
   west  {ring_clk ring_rst_n ring_in_* ring_out_*}       0.305 0.360

@@ -41,10 +41,10 @@ foreach port [lsort -integer [dict keys $partitions]] {
   }
 
   # Upstream ports that the partition does not have sit just east of the
-  # others.
+  # others, except the credit, which goes to the allocators.
   set rest {}
   foreach name [ports_matching [list hb_up${port}_*]] {
-    if {[[$block findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
+    if {[[$block findBTerm $name] getFirstPinPlacementStatus] eq "NONE" && ![string match *_credit $name]} {
       lappend rest $name
     }
   }

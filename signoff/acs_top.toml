@@ -102,13 +102,13 @@ reason = "each clock's reset hold, passed to the other clock through a two-stage
 scheme = "qualified"
 from   = ["u_ring_head.u_in_fifo.mem"]
 to     = ["u_ring_head.seg_out_data"]
-reason = "FIFO words, read only once the synchronized write pointer shows them written"
+reason = "FIFO words; the register loads only on a FIFO read, which the synchronized write pointer allows once the word is written"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_head.u_out_fifo.mem"]
 to     = ["u_ring_head.ring_out_data"]
-reason = "FIFO words, read only once the synchronized write pointer shows them written"
+reason = "FIFO words; the register loads only on a FIFO read, which the synchronized write pointer allows once the word is written"
 
 [[crossing]]
 scheme = "static"
