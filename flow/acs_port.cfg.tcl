@@ -138,11 +138,10 @@ set hold_cells           {}
 # Global routing may end a few tracks over the adjusted capacity on edges
 # that still have free tracks, which the detailed router absorbs; a full
 # edge, or more overflow than this, stops the flow before detailed routing.
-# With the return lane's pins and the second header port of every posted
-# entry the first route ended 149 tracks over on 146 edges, none full, and
-# 483 on 467 edges after the root-port budget moved, all in one block of
-# the egress, 40 x 40 um.
-set route_overflow_limit 1500
+# At the 62% start the partition ends 212 tracks over on 206 edges, none
+# full, and 197 on 194 after repair (port-27); earlier 62% layouts took up
+# to 483 on 467 edges in one block of the egress, 40 x 40 um.
+set route_overflow_limit 500
 set route_iterations     64
 set route_hold_margin    3
 

@@ -37,12 +37,13 @@ proc read_violations {report} {
 }
 
 # Where violations are left, the wires of the signal nets that they name
-# are taken out and routed again, a few rounds at most. Returns the count
-# that is left.
+# are taken out and routed again, six rounds at most. Returns the count
+# that is left. At the top a round can move a few violations to new nets
+# (69, 17, 34 and 4 left in top-38), so three rounds were not enough.
 proc reroute_violations {report iterations} {
   set block [ord::get_db_block]
   lassign [read_violations $report] violations names
-  for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+  for {set round 1} {$round <= 6 && $violations > 0} {incr round} {
     global_route -start_incremental
     set rerouted 0
     foreach name $names {
