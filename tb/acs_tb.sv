@@ -391,6 +391,7 @@ module acs_tb;
   int             hb_late_min;
   int             hb_late_max;
   int             hb_idle_percent;
+  int             hb_credit_delay_min;
   int             hb_credit_delay_max;
   int             hb_stale_percent;
   bit             hb_fence_hold;
@@ -843,7 +844,7 @@ module acs_tb;
           fail($sformatf("hb_up%0d: beat sent without credit", i));
         hb_up_outstanding[i]--;
         if (hb_live)
-          credits.push_back(cycle + hb_rng.range(1, hb_credit_delay_max));
+          credits.push_back(cycle + hb_rng.range(hb_credit_delay_min, hb_credit_delay_max));
 
         if (up_sop[i]) begin
           if (up_in_packet[i])
@@ -1271,6 +1272,8 @@ module acs_tb;
 
   ring_frame ring_send_q [$];
   ring_frame ring_current;
+  logic [7:0] ring_out_last;
+  bit        ring_out_seen;
   int        ring_byte;
   ring_frame ring_inflight [$];
   logic [7:0] ring_rx [$];
@@ -1350,6 +1353,15 @@ module acs_tb;
     end
     ring_in_reset = reset_low;
 
+    // Between bytes ring_out_data holds the last byte out. A ring hold
+    // clears it, and ring_out_up is low in the cycle after that edge.
+    if (monitors_on && ring_out_seen && ring_out_up === 1'b1 && ring_out_valid !== 1'b1 &&
+        ring_out_data !== ring_out_last)
+      fail($sformatf("ring_out_data changed from %h to %h with ring_out_valid low", ring_out_last,
+                     ring_out_data));
+    ring_out_last = ring_out_data;
+    ring_out_seen = 1;
+
     if (monitors_on && ring_out_valid === 1'b1) begin
       if (ring_inflight.size() == 0) begin
         fail($sformatf("ring_out byte %h with no frame in flight", ring_out_data));
@@ -1382,6 +1394,23 @@ module acs_tb;
     ring_in_valid <= ring_current != null;
     if (ring_current != null)
       ring_in_data <= ring_current.bytes[ring_byte];
+  end
+
+  // Core side of the ring head
+  logic [7:0] seg_out_last;
+  bit         seg_out_seen;
+  logic       seg_zero_last;
+
+  // The byte sent into the ring segment holds between bytes as well. The
+  // head's core-side zero clears it at the next edge.
+  always @(posedge clk) begin
+    if (monitors_on && seg_out_seen && seg_zero_last === 1'b0 && dut.u_ring_head.seg_out_valid !== 1'b1 &&
+        dut.u_ring_head.seg_out_data !== seg_out_last)
+      fail($sformatf("ring head seg_out_data changed from %h to %h with seg_out_valid low", seg_out_last,
+                     dut.u_ring_head.seg_out_data));
+    seg_out_last  = dut.u_ring_head.seg_out_data;
+    seg_zero_last = dut.u_ring_head.core_zero;
+    seg_out_seen  = 1;
   end
 
   function automatic ring_frame ring_post(int op, int port, int target, int index, logic [63:0] data);
@@ -1804,6 +1833,7 @@ module acs_tb;
     hb_late_min         = 1200;
     hb_late_max         = 2000;
     hb_idle_percent     = 5;
+    hb_credit_delay_min = 1;
     hb_credit_delay_max = 3;
     hb_stale_percent    = 50;
     hb_fence_hold       = 0;
@@ -1939,6 +1969,11 @@ module acs_tb;
     ring_up_deadline = 0;
 
     ring_current         = null;
+    ring_out_last        = '0;
+    ring_out_seen        = 0;
+    seg_out_last         = '0;
+    seg_out_seen         = 0;
+    seg_zero_last        = 1;
     ring_byte            = 0;
     ring_resolve_pending = 0;
     ring_in_reset        = 0;
@@ -1968,6 +2003,7 @@ module acs_tb;
       "returns_ooo":  return 40.0;
       "fence_edge":   return 40.0;
       "fence_stall":  return 30.0;
+      "up_credits":   return 20.0;
       // A frame is about 25 ring cycles at a slow ring clock.
       "ring_clocks":  begin
         real ring_ns;
@@ -2068,6 +2104,7 @@ module acs_tb;
         "returns_ooo":  test_returns_ooo();
         "fence_edge":   test_fence_edge();
         "fence_stall":  test_fence_stall();
+        "up_credits":   test_up_credits();
         "ring_clocks":  test_ring_clocks();
         default:        fail($sformatf("unknown test %s", program_names[i]));
       endcase

@@ -1264,14 +1264,137 @@
     drain();
   endtask
 
-  // The write waits in the output registers of a stalled egress. The egress
-  // frees an untracked item when its last beat is read from the hold
-  // buffer, so fence_done rises before the root port takes it. Kept out of
-  // the runs, see the design review.
+  // ==========================================================================
+  // fence_stall: untracked writes held at a stalled egress at their fence
+  // ==========================================================================
+
+  // Clears tables_valid under a completed fence, so that the port sends
+  // everything upstream untracked.
+  task automatic drop_tables(int port);
+    if (!models[port].tables_valid)
+      return;
+    set_hold(1 << port);
+    wait_fence(1 << port);
+    ring_expect(OP_WRITE, port, TARGET_CONTROL, INDEX_CONTROL, 64'h2, STATUS_DONE);
+    release_hold(1 << port);
+  endtask
+
+  // Port 2 sends two one-flit writes upstream with tables_valid 0, and the
+  // host bridge returns each 20 cycles after it arrived, untracked, to an
+  // egress whose root port holds rp_tx_ready low from the start. The hold
+  // is set about 300 cycles later, and its fence returns after both writes.
+  // fence_done must stay low until both have left, whether they wait in the
+  // output registers or, behind a direct packet of port 1, in the hold
+  // buffer.
+  task automatic stall_round(int egress, bit blocker);
+    int          port = PROGRAM_PORT;
+    int          status;
+    logic [63:0] data;
+    acs_tlp      writes [2];
+    acs_tlp      blocking;
+    int          fences;
+
+    drop_tables(port);
+    tx_ready_percent[egress] = 0;
+    cycles(4);
+    if (blocker) begin
+      blocking = make_write(BLOCK_PORT, egress, MAX_FLITS, 0, F_DIRECT);
+      send(blocking);
+      while (!blocking.accepted)
+        @(posedge clk);
+      cycles(30);
+    end
+
+    foreach (writes[i]) begin
+      writes[i] = make_tlp(port, KIND_WRITE, 1, 0, F_DIRECT, 0, 1 + egress);
+      writes[i].hb_delay = 20;
+      send(writes[i]);
+    end
+    wait_rx_idle();
+    cycles(300);
+    fences = hb_fences;
+    void'(ring_post(OP_WRITE, port, TARGET_CONTROL, INDEX_CONTROL, 64'h2));
+    ring_sync();
+
+    // Status polled every 300 cycles while the root port is stalled
+    for (int poll = 0; poll < 4; poll++) begin
+      cycles(300);
+      foreach (writes[i])
+        if (sb.left.exists(writes[i].id))
+          fail($sformatf("fence_stall: %s left rp%0d_tx while rp%0d_tx_ready was low", writes[i].describe(),
+                         egress, egress));
+      ring_read(port, TARGET_CONTROL, INDEX_STATUS, status, data);
+      if (status == STATUS_DONE && data[1])
+        fail($sformatf("fence_stall: fence_done at poll %0d while two writes wait at egress %0d%s", poll, egress,
+                       blocker ? " behind a direct packet" : ""));
+    end
+    if (hb_fences == fences || hb_busy() > 0)
+      fail("fence_stall: the host bridge has not returned the fence");
+
+    tx_ready_percent[egress] = 100;
+    wait_fence(1 << port);
+    foreach (writes[i])
+      if (!sb.left.exists(writes[i].id))
+        fail($sformatf("fence_stall: fence_done before %s left", writes[i].describe()));
+    release_hold(1 << port);
+  endtask
+
+  // The write of fence_edge's timing first, with its egress stalled after
+  // the fence has gone up
   task automatic test_fence_stall();
-    bring_up(1 << PROGRAM_PORT);
+    bring_up((1 << PROGRAM_PORT) | (1 << BLOCK_PORT));
     hb_idle_percent = 0;
     set_ready(100);
     fence_round(4, 1, 1, 0);
+    stall_round(4, 0);
+    stall_round(0, 1);
     drain();
+  endtask
+
+  // ==========================================================================
+  // up_credits: upstream rate with the host bridge's credits back after a
+  // fixed delay
+  // ==========================================================================
+
+  localparam int CREDIT_PORT = 3;
+  localparam int CREDIT_LOOP = 11;
+
+  // Back-to-back writes of one length go upstream from a port with
+  // tables_valid 0 to the host's window, which the host bridge consumes. A
+  // credit pulse is driven at the edge CREDIT_LOOP - 1 after the one that
+  // took its beat, so the unit samples it CREDIT_LOOP edges after the beat.
+  task automatic upstream_rate(int len, output real rate);
+    int warmup_cycles = 100;
+    int window_cycles = 400;
+    int beats         = 0;
+
+    hb_credit_delay_min = CREDIT_LOOP - 1;
+    hb_credit_delay_max = CREDIT_LOOP - 1;
+    for (int n = 0; n < (warmup_cycles + window_cycles + 100) / len; n++)
+      send(make_tlp(CREDIT_PORT, KIND_WRITE, len, 0, F_DIRECT, 0, WINDOW_HOST));
+    cycles(warmup_cycles);
+    repeat (window_cycles) begin
+      @(posedge clk);
+      if (up_valid[CREDIT_PORT])
+        beats++;
+    end
+    rate = real'(beats) / real'(window_cycles);
+    $display("acs_tb: hb_up%0d carried %0d beats in %0d cycles of %0d-beat writes, %0.3f a cycle, with %0d credits back after %0d edges",
+             CREDIT_PORT, beats, window_cycles, len, rate, UP_CREDITS, CREDIT_LOOP);
+    drain();
+  endtask
+
+  // One-beat writes and writes of 256 bytes (eight beats)
+  task automatic test_up_credits();
+    int  lengths [2] = '{1, MAX_FLITS};
+    real rate;
+
+    drop_tables(CREDIT_PORT);
+    set_ready(100);
+    foreach (lengths[i]) begin
+      upstream_rate(lengths[i], rate);
+      if (rate < 1.0)
+        fail($sformatf("up_credits: hb_up%0d carried %0.3f beats a cycle of %0d-beat writes, expected 1.000",
+                       CREDIT_PORT, rate, lengths[i]));
+    end
   endtask

@@ -37,11 +37,6 @@ run() {
   fi
 }
 
-# An untracked write waiting in a stalled egress's output registers: the
-# egress frees it when its last beat is read from the hold buffer, so the
-# fence completes before the root port takes it.
-run "untracked write held in the output registers at its fence" +test=fence_stall +ring_ns=0.9
-
 # A ring clock nearly as fast as the core clock: four ring periods of reset
 # end before the ring head's handshake has held both sides.
 run "resets of four ring periods with a 0.75 ns ring clock" +test=ring_clocks +ring_ns=0.75 +seed=3
