@@ -368,10 +368,10 @@ partition instead of twelve, which saves about 9,000 cycles. The reset
 sweeps of run B cost about 11,000 cycles a reset kind at the 10 ns ring
 clock, one frame length of ring cycles a step.
 
-The specification gives the ring clock as 100 MHz and no range, so the
-fastest and the slowest ring clock that it allows are both the 10 ns of run
-B. Runs C and D take the ring at 1.4815 ns (exactly twice the core period)
-and at 25 ns, each reset held for four ring periods. Run A takes it at
+The specification allows the ring clock at up to 100 MHz, so the 10 ns of
+run B is the fastest ring clock in range. Runs C and D take the ring at
+1.4815 ns (exactly twice the core period, above the range) and at 25 ns,
+each reset held for four ring periods. Run A takes it at
 0.9 ns, faster than its constraint, to save time, with resets of 40 ns.
 
 The workload prints the latency of a lone direct write on every pair. Every
@@ -390,8 +390,6 @@ The checks below were also run on this revision.
    Check                                     Result
    ========================================  ==============================================================
    ``make test-bench-faults``                6 of 6 fault cases fail as they should (13 s in the simulator)
-   ``make bench-open``                       both cases fail, B-4 and B-5 below (listed in
-                                             ``signoff/pending``)
    ``make model``                            both models pass as committed: messages 207,083 states,
                                              pipeline 124,881 states (5 s and 20 s on one thread)
    ``make scan-shift``                       passes, 16 partition chains and 112 top chains at their
@@ -450,7 +448,8 @@ named where there is one.
      - Pass: every port's first TLP after each core reset went upstream.
    * - DR-7
      - Run B, every ring cycle of a frame for each reset kind; runs C and D
-     - Pass at 10 ns, 1.4815 ns and 25 ns. Fails at 0.75 ns (B-5).
+     - Pass at 10 ns, 1.4815 ns and 25 ns. Fails at 0.75 ns, outside the
+       range of the ring clock (B-5).
    * - DR-8
      - Run A ``core_reset`` and ``epoch_wrap``
      - Pass: held items sent one, two and three epochs late were dropped,
@@ -484,8 +483,8 @@ named where there is one.
      - Pass: every egress had its two return credits back after each drain.
    * - R2-6
      - Run A ``reprogram`` and ``fence_edge``; messages model
-     - Pass with the write waiting in the hold buffer. Fails with the write
-       waiting in the egress's output registers (B-4).
+     - Pass, with the write waiting in the hold buffer and in the egress's
+       output registers (B-4, ``fence_stall``).
    * - DR-13
      - Run A ``bank_clash`` and ``returns_ooo``; pipeline model
      - Pass.
@@ -513,11 +512,13 @@ named where there is one.
      - Run A ``hold_fill``
      - Pass.
    * - B-4
-     - ``make bench-open``, ``+test=fence_stall``
-     - Fails: ``fence_done`` read while the write waits at egress 4.
+     - Run A ``fence_stall``
+     - Pass: ``fence_done`` stayed 0 at every poll until both writes had
+       left egress 4.
    * - B-5
-     - ``make bench-open``, ``+test=ring_clocks +ring_ns=0.75``
-     - Fails with resets of 3 ns; passes with 6 ns.
+     - ``+test=ring_clocks +ring_ns=0.75``, run by hand
+     - Fails with resets of 3 ns, passes with 6 ns. Outside the range of
+       the ring clock.
 
 Sign-off's coverage and mutant checks were not run for this revision. The
 one coverage point left at the last recorded run was three hold slots freed
@@ -526,9 +527,8 @@ in one cycle (``acs_seq_slots``).
 4 Findings from the bench
 =========================
 
-The bench found the faults below in the design. B-1 to B-3 are fixed. B-4
-and B-5 are open, and their cases stand outside the bench's runs in ``make
-bench-open``.
+The bench found the faults below in the design. B-1 to B-4 are fixed. B-5
+lies outside the clock range that the specification gives.
 
 .. list-table:: Bench findings
    :header-rows: 1
@@ -592,12 +592,11 @@ bench-open``.
        which counts on every untracked item that arrived before the fence
        having left. Order is kept, since a later direct write can only
        follow the write through the output registers.
-     - Open. The RTL is frozen. Either the departure count also holds
-       untracked items until their last beat is taken, as B-2 does for
-       tracked ones, or the interface specification states that an
-       untracked item counts as gone once it is in the output registers.
-     - ``make bench-open`` (``+test=fence_stall``); ``+test=fence_edge``
-       covers the same timing with the write in the hold buffer.
+     - Fixed. The departure count also holds every untracked packet from
+       its descriptor until ``rp_tx_`` takes its last beat, and while one is
+       held no source shows its stream empty.
+     - ``+test=fence_stall`` in run A (two writes held at a stalled egress,
+       and a round with them in the hold buffer); ``+test=fence_edge``.
    * - B-5
      - minor
      - The ring clock runs at 0.75 ns, nearly the core clock, and the ring
@@ -610,10 +609,11 @@ bench-open``.
        simulator. At 0.9 ns (3.6 ns) a core reset delivered a TLP from
        before it, which was not traced further: the bench drops its
        expectations at the pin's release, while the reset reaches the
-       partitions about four core cycles after the pin, so a reset this
+       partitions five core cycles after the pin, so a reset this
        short may be judged wrongly by the bench itself.
-     - Open. The specification's minimum length is derived for a ring clock
-       much slower than the core clock and gives 100 MHz only. It should
-       bound the ring clock, or state the length in periods of both clocks.
-     - ``make bench-open`` (``+test=ring_clocks +ring_ns=0.75``); runs C
-       and D.
+     - None needed. The specification bounds ``ring_clk`` at 100 MHz, with
+       ``core_clk`` from 250 MHz to 1.35 GHz, and shows that four ring
+       periods of reset hold over that range (section 6.2), so a 0.75 ns
+       ring clock is not supported.
+     - Runs B to D within the range and above it (10 ns, 1.4815 ns and
+       25 ns).

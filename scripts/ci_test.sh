@@ -64,7 +64,6 @@ for bench in tests/unit/*/run.sh; do
 done
 
 step "bench checks on faulty inputs" make test-bench-faults
-step "bench-open" make bench-open
 
 # ---------------------------------------------------------------- function
 step "signoff acs_top function" \

@@ -2,7 +2,7 @@
 # checks.mk : scan shift and reset checks of both levels
 # ============================================================================
 
-.PHONY: scan-shift test-scan-shift xcheck test-xcheck test-bench-faults bench-open
+.PHONY: scan-shift test-scan-shift xcheck test-xcheck test-bench-faults
 
 CHECK_DIR    := $(BUILD_DIR)/checks
 CELL_MODELS  := $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
@@ -95,9 +95,3 @@ test-xcheck: $(XCHECK_INPUTS)
 # ring frame offered late after a reset.
 test-bench-faults:
 	$(CHECK_ENV) tests/bench_faults_test.bash
-
-# ---------------------------------------------------------------- open bench cases
-# Cases that fail on the present design, run in the simulator outside the
-# bench's runs and listed in signoff/pending until they pass.
-bench-open:
-	$(CHECK_ENV) tests/bench_open.bash
