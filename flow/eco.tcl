@@ -200,6 +200,51 @@ proc recover_slvt {} {
   puts "eco: $swapped SLVT cells to LVT, $kept kept"
 }
 
+# ---------------------------------------------------------------- scan enable
+# The scan pass repairs the scan-enable tree alone: every other signal net
+# is held for its repair, which would otherwise also buffer nets that the
+# later passes judge with timing.
+proc scan_enable_nets {} {
+  global scan_enable
+  set block [ord::get_db_block]
+  set nets {}
+  set level [list [[$block findBTerm $scan_enable] getNet]]
+  while {[llength $level] > 0} {
+    set next {}
+    foreach net $level {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  return $nets
+}
+
+proc hold_all_but_scan_enable {} {
+  set tree {}
+  foreach net [scan_enable_nets] {
+    dict set tree [$net getName] 1
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $tree [$net getName]]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "eco: [dict size $tree] scan-enable nets repaired, [llength $held] other nets held"
+  return $held
+}
+
 if {$pass eq "recover"} {
   recover_slvt
 } elseif {$pass ne "scan" && [info commands routed_repair] ne ""} {
@@ -214,7 +259,11 @@ if {$pass eq "recover"} {
   }
   global_route -start_incremental
   if {$pass eq "scan"} {
+    set held [hold_all_but_scan_enable]
     repair_design_wires
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
   } elseif {$pass ne "hold"} {
     repair_design_wires
     repair_timing -setup -setup_margin $eco_setup_margin
