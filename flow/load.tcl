@@ -124,3 +124,103 @@ proc micron {dbu} {
 proc dbu {micron} {
   return [expr {round($micron * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# ---------------------------------------------------------------- regions
+# A buffer that repair adds next to a region's cells joins no region, and
+# the detailed placer keeps it out of every region, so the buffers of the
+# nets that leave a region pile up along its edge (top-38: 521 buffers
+# within 7 x 14 um at the allocators' west edge, where detailed routing
+# could not close). A buffer within region_reach of a region's box that is
+# driven from a member, or whose loads are all members, joins the region
+# while its cells fill at most region_fill of its area. Buffers further out
+# are repeaters along the way and stay where they are.
+proc regions_take_buffers {} {
+  global region_fill region_reach
+  set block [ord::get_db_block]
+  if {[llength [$block getRegions]] == 0} {
+    return
+  }
+  if {![info exists region_fill]} {
+    set region_fill 0.7
+  }
+  if {![info exists region_reach]} {
+    set region_reach 5.0
+  }
+  set room {}
+  set boxes {}
+  foreach region [$block getRegions] {
+    set area 0.0
+    foreach box [$region getBoundaries] {
+      set area [expr {$area + [micron [$box getDX]] * [micron [$box getDY]]}]
+      dict lappend boxes [$region getName] [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
+    }
+    set used 0.0
+    foreach inst [$region getRegionInsts] {
+      set master [$inst getMaster]
+      set used [expr {$used + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+    }
+    dict set room [$region getName] [expr {$region_fill * $area - $used}]
+  }
+  set joined 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set target ""
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] getRegion] ne "NULL"} {
+      set target [[[$driver getInst] getRegion] getName]
+    } else {
+      set regions {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set region [[$iterm getInst] getRegion]
+          lappend regions [expr {$region eq "NULL" ? "" : [$region getName]}]
+        }
+      }
+      set regions [lsort -unique $regions]
+      if {[llength $regions] == 1} {
+        set target [lindex $regions 0]
+      }
+    }
+    if {$target eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [micron $x]
+    set y [micron $y]
+    set near 0
+    foreach box [dict get $boxes $target] {
+      lassign $box left bottom right top
+      if {$x >= $left - $region_reach && $x <= $right + $region_reach &&
+          $y >= $bottom - $region_reach && $y <= $top + $region_reach} {
+        set near 1
+      }
+    }
+    if {$near} {
+      lappend candidates $inst $target
+    }
+  }
+  foreach {inst name} $candidates {
+    set master [$inst getMaster]
+    set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+    if {[dict get $room $name] < $area} {
+      continue
+    }
+    dict set room $name [expr {[dict get $room $name] - $area}]
+    [$block findRegion $name] addInst $inst
+    incr joined
+  }
+  puts "regions: $joined buffers joined the regions of their cells"
+}
+
+proc place_in_detail {} {
+  regions_take_buffers
+  detailed_placement
+}
