@@ -105,7 +105,7 @@ if {$port_buffers} {
       $inst swapMaster $master
     }
   }
-  place_in_detail
+  detailed_placement
 
   if {[info exists partition_master]} {
     set band_low 0.0
@@ -297,7 +297,7 @@ while {$joined > 0} {
     }
   }
 }
-place_in_detail
+detailed_placement
 
 # ---------------------------------------------------------------- constraints again
 # Port budgets count from the mean arrival at the registers, which the
@@ -322,7 +322,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
 if {[llength $hold_cells] > 0} {
   set_dont_use $hold_cells
 }
-place_in_detail
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -119,7 +119,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
 if {[llength $hold_cells] > 0} {
   set_dont_use $hold_cells
 }
-place_in_detail
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 check_placement -verbose
 

@@ -257,7 +257,7 @@ source $flow_dir/stitch.tcl
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design_wires
-place_in_detail
+detailed_placement
 
 # The stitch and the legalization lengthen late paths again. This pass has
 # inverters barred, so that it buffers with buffers alone and every scan
@@ -267,7 +267,7 @@ set_dont_use INV*
 repair_timing -setup -skip_pin_swap
 unset_dont_use INV*
 set_dont_use $dont_use_cells
-place_in_detail
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -64,7 +64,7 @@ repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_ma
 if {[llength $hold_cells] > 0} {
   set_dont_use $hold_cells
 }
-place_in_detail
+detailed_placement
 global_route -end_incremental
 route_in_detail $reports/route_drc.rpt $route_eco_iterations
 
