@@ -377,7 +377,7 @@ each reset held for four ring periods. Run A takes it at
 The workload prints the latency of a lone direct write on every pair. Every
 pair's worst write took 21 cycles (``peer_latency_pair_min_cycles`` and
 ``peer_latency_pair_max_cycles`` both 21), and the pass-through's latency
-was exactly 2 cycles on each of 87,192 beats of run A.
+was exactly 2 cycles on each of 93,124 beats of run A.
 
 3.2 Other checks
 ----------------

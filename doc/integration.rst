@@ -16,16 +16,16 @@ ring. Nothing is shared between the two instances, and their pins carry the
 same names. The block holds six ``acs_port`` partitions in one row along its
 north edge and the spine of the top's own logic along its south edge.
 
-The sizes below come from the routed layouts of the run table, top-35 for
-the unit and port-26 for the partition.
+The sizes below come from the routed layouts of the run table, top-38 for
+the unit and port-27 for the partition.
 
 .. table:: Block sizes
 
    ==============  ======================  ===========  ===========================
    Block           Size (um)               Area (um2)   Contents
    ==============  ======================  ===========  ===========================
-   ``acs_top``     1,101.888 x 315.360     347,491      six partitions, the spine
-   ``acs_port``    173.808 x 187.920       32,662       21 SRAM macros
+   ``acs_top``     1,167.552 x 332.640     388,375      six partitions, the spine
+   ``acs_port``    184.752 x 205.200       37,911       21 SRAM macros
    ==============  ======================  ===========  ===========================
 
 The layout view blocks every layer from M1 to M9 over the whole outline, so
@@ -43,7 +43,7 @@ sign-off.
 Every signal pin is a rectangle on the block's edge, 0.384 um deep. Pins on
 the north and south edges alternate between M3 and M5, and pins on the west
 and east edges between M4 and M6. The pins of each interface are listed
-below by edge (run top-35). Spans are measured along the edge, from the west
+below by edge (run top-38). Spans are measured along the edge, from the west
 end for the north and south edges and from the south end for the west and
 east edges, to the centres of the outermost pins.
 
@@ -52,33 +52,40 @@ east edges, to the centres of the outermost pins.
    =============================================  ======  ==========  =====  ======================
    Pins                                           Edge    Layers      Count  Span (um)
    =============================================  ======  ==========  =====  ======================
-   ``rp<i>_rx_*``                                 north   M3, M5      2,328  8.172 to 1,006.641
-   ``rp<i>_tx_*``                                 north   M3, M5      2,328  95.100 to 1,093.545
-   ``hb_up<i>_*``                                 south   M3, M5      2,418  8.124 to 966.012
-   ``hb_ret_*``, ``hb_ready``, ``hb_epoch``       south   M3, M5      415    429.852 to 506.796
-   ``scan_in``, ``scan_out``, ``scan_en``         south   M3, M5      225    508.044 to 549.228
-   ``rst_n``                                      south   M5          1      528.828
-   ``clk``                                        south   M5          1      550.956
-   ``pt_in_*``                                    west    M4, M6      577    3.180 to 44.124
-   ``ring_*``, its clock and reset                west    M4, M6      22     96.588 to 113.104
-   ``pt_out_*``                                   east    M4, M6      577    3.180 to 44.124
+   ``rp<i>_rx_*``                                 north   M3, M5      2,328  8.412 to 1,066.617
+   ``rp<i>_tx_*``                                 north   M3, M5      2,328  100.812 to 1,158.993
+   ``hb_up<i>_*`` except ``hb_up<i>_credit``      south   M3, M5      2,412  8.364 to 1,023.129
+   ``hb_up<i>_credit``                            south   M3, M5      6      575.580 to 581.445
+   ``hb_ret_*``, ``hb_ready``, ``hb_epoch``       south   M3, M5      415    455.436 to 536.988
+   ``scan_in``, ``scan_out``, ``scan_en``         south   M3, M5      225    538.332 to 574.380
+   ``rst_n``                                      south   M5          1      560.316
+   ``clk``                                        south   M5          1      583.788
+   ``pt_in_*``                                    west    M4, M6      577    3.372 to 46.524
+   ``ring_*``, its clock and reset                west    M4, M6      22     101.868 to 119.312
+   ``pt_out_*``                                   east    M4, M6      577    3.372 to 46.524
    =============================================  ======  ==========  =====  ======================
 
 The root-port pins of port i stand straight above partition i, and the
-upstream pins of port i straight below it, as listed below.
+upstream pins of port i straight below it, with the exception of
+``hb_up<i>_credit``. The six credit pins stand together in the middle of
+the south edge, below the allocators that spend the credits. The credit
+registers are placed next to the allocators, so a credit pin beside its
+partition was up to 500 um from its register and missed setup. The spans
+of ``hb_up<i>_*`` below leave the credit pins out, and the last column
+gives the centre of each credit pin.
 
 .. table:: Pin spans of each root port (um from the west end)
 
-   ====  ======================  ======================  ======================
-   Port  ``rp<i>_rx_*``          ``rp<i>_tx_*``          ``hb_up<i>_*``
-   ====  ======================  ======================  ======================
-   0     8.172 to 87.921         95.100 to 174.825       8.124 to 47.292
-   1     191.916 to 271.665      278.844 to 358.569      191.868 to 231.036
-   2     375.660 to 455.409      462.588 to 542.313      375.612 to 414.780
-   3     559.404 to 639.153      646.332 to 726.057      559.356 to 598.524
-   4     743.148 to 822.897      830.076 to 909.801      743.100 to 782.268
-   5     926.892 to 1,006.641    1,013.820 to 1,093.545  926.844 to 966.012
-   ====  ======================  ======================  ======================
+   ====  ======================  ======================  ======================  ===================
+   Port  ``rp<i>_rx_*``          ``rp<i>_tx_*``          ``hb_up<i>_*``          ``hb_up<i>_credit``
+   ====  ======================  ======================  ======================  ===================
+   0     8.412 to 93.177         100.812 to 185.553      8.364 to 49.689         575.580
+   1     203.100 to 287.865      295.500 to 380.241      203.052 to 244.377      576.765
+   2     397.788 to 482.553      490.188 to 574.929      397.740 to 439.065      577.932
+   3     592.476 to 677.241      684.876 to 769.617      592.428 to 633.753      579.105
+   4     787.164 to 871.929      879.564 to 964.305      787.116 to 828.441      580.284
+   5     981.852 to 1,066.617    1,074.252 to 1,158.993  981.804 to 1,023.129    581.445
+   ====  ======================  ======================  ======================  ===================
 
 The meaning of every pin is given in the Loftus-ACS interface
 specification, section 3.
@@ -107,7 +114,7 @@ both pins carry the scan clocks.
 
 The insertion delay from each clock pin to the registers behind it is given
 below, as the shortest and longest clock paths of the timing views (run
-top-35), for either edge at the pin with the least input slew of the view.
+top-38), for either edge at the pin with the least input slew of the view.
 The views were written with the unit's 5% OCV derates in force. The setup
 and hold arcs of the inputs carry them, since they are timing checks inside
 the unit. The clock paths and the clock-to-output arcs carry none, so the
@@ -118,14 +125,14 @@ die's own derates apply to them as to its cells.
    ==============  ==============  ==============  ==============
    Pin             SS              TT              FF
    ==============  ==============  ==============  ==============
-   ``clk``         506.3 to 653.1  402.5 to 505.6  348.7 to 430.2
-   ``ring_clk``    181.2 to 249.7  147.4 to 199.4  130.1 to 173.2
+   ``clk``         542.9 to 705.0  438.3 to 549.3  379.9 to 474.6
+   ``ring_clk``    186.3 to 255.5  152.1 to 203.7  134.4 to 176.6
    ==============  ==============  ==============  ==============
 
-The registers that face the unit's ports are clocked 528.8 to 579.3 ps after
-the edge at ``clk`` at SS, 551.8 ps on average, and 363.6 to 403.9 ps at FF,
-377.4 ps on average (routed check of top-35). The partitions' port registers
-are within 21.1 ps of that average at SS and 22.8 ps at FF.
+The registers that face the unit's ports are clocked 578.4 to 643.2 ps after
+the edge at ``clk`` at SS, 598.5 ps on average, and 393.8 to 451.4 ps at FF,
+411.7 ps on average (routed check of top-38). The partitions' port registers
+are within 22.3 ps of that average at SS and 20.1 ps at FF.
 
 4 Port budgets
 ==============
@@ -163,8 +170,8 @@ only the top's budgets above.
 
 The timing views turn these budgets into arcs at the pins. The table below
 gives the worst arc of each interface, in ps from the edge at the clock pin
-(run top-35), at the least input slew of the view. A setup of -185.1 ps
-means that the data may reach the pin up to 185.1 ps after the edge at
+(run top-38), at the least input slew of the view. A setup of -250.2 ps
+means that the data may reach the pin up to 250.2 ps after the edge at
 ``clk``, because the port registers are clocked later than the pin. Outputs
 give the clock-to-output delay at the smallest load of the view.
 
@@ -174,23 +181,24 @@ give the clock-to-output delay at the smallest load of the view.
    Pins                                              Setup at SS  Hold at FF   Output, SS max,
                                                                                FF min
    ================================================  ===========  ===========  ================
-   ``rp<i>_rx_*`` inputs                             -185.1       332.8
-   ``rp<i>_rx_ready``                                                          746.7, 455.9
-   ``rp<i>_tx_*`` outputs                                                      802.3, 443.4
-   ``rp<i>_tx_ready``                                -174.3       327.8
-   ``hb_up<i>_*`` outputs                                                      799.3, 414.2
-   ``hb_up<i>_credit``                               -270.7       319.7
-   ``hb_ret_*`` inputs                               -245.3       321.0
-   ``hb_ret_credit``, ``hb_ready``, ``hb_epoch``                               753.7, 443.0
-   ``pt_in_*``                                       -230.6       324.3
-   ``pt_out_*``                                                                811.3, 455.2
-   ``ring_in_*`` inputs                              99.4         119.8
-   ``ring_in_ready``, ``ring_out_*``                                           741.4, 219.0
+   ``rp<i>_rx_*`` inputs                             -250.2       363.9
+   ``rp<i>_rx_ready``                                                          801.8, 497.1
+   ``rp<i>_tx_*`` outputs                                                      863.4, 483.2
+   ``rp<i>_tx_ready``                                -228.3       364.5
+   ``hb_up<i>_*`` outputs                                                      857.2, 452.9
+   ``hb_up<i>_credit``                               -300.4       347.8
+   ``hb_ret_*`` inputs                               -299.3       356.3
+   ``hb_ret_credit``, ``hb_ready``, ``hb_epoch``                               826.0, 464.1
+   ``pt_in_*``                                       -270.3       322.6
+   ``pt_out_*``                                                                898.6, 520.9
+   ``ring_in_*`` inputs                              148.1        117.6
+   ``ring_in_ready``, ``ring_out_*``                                           747.0, 244.3
    ================================================  ===========  ===========  ================
 
-``rp<i>_tx_ready`` leaves the least time after the edge, and the top's least
-setup slack at SS, 3.4 ps, is on the same path into partition 0 (section
-9). The views hold the unit's timing as routed.
+``rp<i>_tx_ready`` leaves the least time after the edge, and its path into
+partition 0 holds the top's least hold slack at FF, 9.6 ps. The top's least
+setup slack at SS, 5.1 ps, is on a path within the spine (section 9). The
+views hold the unit's timing as routed.
 
 5 Resets
 ========
@@ -240,12 +248,12 @@ where the synchronizer's first stage misses the pin's edge.
 
 The unit has one supply, VDD at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF),
 and ground VSS. Both are pins on M9 only, straps of 1.6 um that run north
-to south over the whole height at a pitch of 8 um, 137 for VDD and 138 for
+to south over the whole height at a pitch of 8 um, 145 for VDD and 146 for
 VSS. The straps of VDD and VSS alternate 4 um apart. The unit's drop
-analysis feeds it at 420 bump positions on M9, 224 for VDD and 196 for VSS,
-on a grid of 40 um for each net with pads of 16 um. The VSS grid is offset
-from the VDD grid by 20 um to the east and north, so it has one row fewer
-(run top-35). The die must feed the unit at these positions, or the unit's
+analysis feeds it at 464 bump positions on M9, 232 for each net in 29
+columns and 8 rows, on a grid of 40 um for each net with pads of 16 um. The
+VSS grid is offset from the VDD grid by 20 um to the east and north
+(run top-38). The die must feed the unit at these positions, or the unit's
 drop has to be measured again.
 
 The specification limits the static drop to 2.5% on each rail, measured
@@ -259,7 +267,7 @@ up to the bumps comes on top and is the die's to budget.
    Level           Share  Drop      Measured, VDD / VSS
    ==============  =====  ========  ===========================
    partition       0.7%   4.4 mV    0.66% / 0.57% (port-26)
-   top             1.8%   11.3 mV   not measured on top-37
+   top             1.8%   11.3 mV   not measured on top-38
    unit            2.5%   15.8 mV   not summed
    ==============  =====  ========  ===========================
 
@@ -268,15 +276,16 @@ The partition's figures come from sign-off's whole run on port-26, at
 SRAMs' power as their Liberty gives it. The top's drop was last measured
 on top-21 (1.36% on VDD and 1.82% on VSS, with the partitions of port-19
 at 213.5 mW each), before the return lane and the present outline, and
-has not been measured on top-37. Power and drop are estimates
-(section 9).
+has not been measured on top-38. The power run of port-27 has not
+finished, so the partition's figures are still those of port-26, whose
+outline was smaller. Power and drop are estimates (section 9).
 
 7 Scan
 ======
 
 The unit has 112 scan chains, and each chain has a port pair of its own.
 Chains never leave a level or a clock domain. They are listed below with
-their lengths (runs port-26 and top-35).
+their lengths (runs port-27 and top-38).
 
 .. table:: Scan chains
 
@@ -329,7 +338,7 @@ interface specification, section 7.
 The kit gives the SRAM macros a typical view only, which the slow and fast
 analyses share with a derate. Every figure that rests on it is an estimate.
 All 126 macros sit in the partitions, so this covers the partition's own
-timing (port-26 meets setup at SS by 2.3 ps and hold at FF by 3.1 ps), the
+timing (port-27 meets setup at SS by 0.4 ps and hold at FF by 1.4 ps), the
 power of both levels and the static drop of section 6. The timing views'
 arcs at the pins do not pass through an SRAM, because every partition port
 is registered, but the partition's clock tree drives the SRAMs' clock pins,
@@ -341,19 +350,22 @@ replace with the layouts of the memory release before its own DRC and LVS.
 Sign-off's LVS traced the unit's metal and vias to the cells' pins and
 extracted no device.
 
-The unit is not signed off. The routed check of port-26 passes every class
-in both modes at both corners. Top-37 is top-35 after a last repair that
-took SLVT cells with setup slack to spare back to LVT, with the same
-outline and pins. Its routed check passes every class: setup at SS by
-4.0 ps, hold by 37.5 ps at SS and 10.0 ps at FF, no pin over the slew or
-load limit, no router DRC violation, and 9.9% of its cells SLVT. Sign-off
-passes every slack item of both levels (port-26 and top-37), and finds the
-scan-enable trees over the slew limit at SS, 41 pins in the partition and
-28 at the top, which the flow does not see while ``scan_en`` is held
-constant. Timed flat across both levels, which reads the port budgets
-against the mean arrival of all registers, the unit misses setup at SS by
-24.7 ps at the top's output ports (``hb_up5_data[253]``) and meets hold by
-21.9 ps at SS and 4.2 ps at FF.
+The unit is not signed off. The routed check of port-27 passes every class
+in both modes at both corners, with setup at SS by 0.4 ps and hold by
+5.8 ps at SS and 1.4 ps at FF. So does the routed check of top-38, with
+setup at SS by 5.1 ps, hold by 24.9 ps at SS and 9.6 ps at FF, the
+partitions' port registers within 22.3 ps of the top's mean at SS and
+20.1 ps at FF (limit 30 ps), no router DRC violation and 9.7% of its cells
+SLVT. The scan-enable trees are now repaired. Both checks read them with
+``scan_en`` free and find no pin of either level over the slew or load
+limit.
+Sign-off's whole run on port-27 passes its electrical checks (13 of 13) and
+its slack checks (36 of 36), and sign-off has not been run on top-38. The
+unit misses its area goal, 388,375 um2 against 350,000 um2, because the
+partitions start at the required 62% utilization. Timed flat across both
+levels (port-27 and top-38), which reads the port budgets against the mean
+arrival of all registers, the unit meets setup at SS by 4.5 ps in the
+functional mode and hold by 10.2 ps at SS and 4.6 ps at FF in both modes.
 
 10 Views
 ========
@@ -410,4 +422,4 @@ A stage runs again only when the content of one of its inputs changes. The
 top's own layout never reads its views, so rebuilding them leaves the top's
 route alone. The stage stamps hold the absolute path of the checkout, so a
 build folder copied from another checkout runs every layout stage again.
-For top-35 the top's GDS merge and its views took under two minutes.
+For top-38 the top's GDS merge and its views took under four minutes.

@@ -162,6 +162,12 @@ The SRAM views are typical only, so every figure here is an estimate.
                                 buffers
    top-37            acs_top    top-35, SLVT cells with    +4.0      0            +10.0      as top-35                       0        not kept
                                 slack back to LVT
+   port-27           acs_port   revised RTL at 62%, scan   +0.4      0            +1.4       212; free                       0        18,869
+                                enable repaired
+   top-38            acs_top    port-27, credit pins at    +5.1      0            +9.6       18,288; free                    0        11,065
+                                the allocators
+   top-39            acs_top    top-38, buffers join       -17.6     -57          +10.7      30,911; free                    0        11,058
+                                their regions
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -185,7 +191,9 @@ the ECO stage, one corner a session as the routed check reads them, except
 port-24 and port-25, whose figures are the ECO stage's own with both
 corners loaded (``top-33.rst``). Top-36 tried the resizer's own power
 recovery, which left the locked cells as they were, and is not listed. The
-README quotes port-26 and top-37.
+Port-27, top-38 and top-39 lay out the revised RTL from the 62% start
+(``port-27.rst``); top-39 is read by its final stage with both corners
+loaded and was not kept. The README quotes port-27 and top-38.
 
 2 Records
 =========
@@ -208,7 +216,9 @@ top-29 and port-21, the top's clock structure, the north band and the
 taller spine) and ``top-30.rst`` (port-22, port-23 and top-30 to top-32,
 the return lane) and ``top-33.rst`` (port-24 to port-26 and top-33 to
 top-37, the ECO stage, the root-port budget, the trunks balanced at SS,
-the 72% outline and the SLVT clock gates).
+the 72% outline and the SLVT clock gates) and ``port-27.rst`` (port-27,
+top-38 and top-39, the 62% start, the scan-enable tree and the upstream
+credit pins).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
 port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
 their hold at the worse corner. Pictures of the last placement of each
