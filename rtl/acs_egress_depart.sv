@@ -104,13 +104,17 @@ module acs_egress_depart
   // so while one is on its way every source is kept from showing empty, and
   // a fence waits until the packet has left.
   logic [CNT_W-1:0] untracked_count;
+  logic             untracked_arrive;
+  logic             untracked_leave;
+
+  assign untracked_arrive = push & ~push_tracked;
+  assign untracked_leave  = leave_q & ~queue_tracked[rd_ptr];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       untracked_count <= '0;
     end else begin
-      untracked_count <= untracked_count + CNT_W'(push & ~push_tracked)
-                                         - CNT_W'(leave_q & ~queue_tracked[rd_ptr]);
+      untracked_count <= untracked_count + CNT_W'(untracked_arrive) - CNT_W'(untracked_leave);
     end
   end
 
