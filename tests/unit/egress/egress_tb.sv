@@ -57,6 +57,7 @@ module egress_tb;
 
   int cyc;
   int left_cyc [NUM_PORTS] = '{default: -100};
+  int untracked_left_cyc    = -100;
   always @(posedge clk) cyc <= cyc + 1;
 
   // ---------------------------------------------------------------- items
@@ -344,6 +345,16 @@ module egress_tb;
       if (cyc - left_cyc[src] <= 2) begin
         held++;
       end
+      // An untracked packet, whose source the egress does not know, holds
+      // every source's bit low until rp_tx_ has taken its last beat.
+      for (int id = 0; id < n_items; id++) begin
+        if (it_sent[id] && !it_done[id] && it_untracked[id]) begin
+          held++;
+        end
+      end
+      if (cyc - untracked_left_cyc <= 2) begin
+        held++;
+      end
       if (rst_n && !xbar_dst_stream_empty[src] && held == 0) begin
         fail($sformatf("stream_empty[%0d] low with no entry of that source", src));
       end
@@ -407,6 +418,8 @@ module egress_tb;
           it_done[id] = 1'b1;
           if (!it_untracked[id]) begin
             left_cyc[it_src[id]] = cyc;
+          end else begin
+            untracked_left_cyc = cyc;
           end
           delivered++;
           out_item = -1;

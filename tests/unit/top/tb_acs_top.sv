@@ -1107,22 +1107,27 @@ module tb_acs_top;
     check_direct("posted entries");
   endtask
 
+  // Two eight-beat requests fit in UP_CREDITS and leave spare credits
+  // short of the third, which waits until the host bridge has returned
+  // enough for exactly eight.
   task automatic test_upstream_credits();
     logic [TAG_W-1:0] tag;
+    int               spare;
     clear_all();
     up_auto[4] = 1'b0;
+    spare      = UP_CREDITS - 16;
     for (int k = 0; k < 3; k++) begin
       req(4, REQ_UPSTREAM, 1'b0, 3'd0, 1'b0, 4'd8, tag);
     end
     wait_cycles(100);
     check(n_granted(4) == 2, $sformatf("upstream credits: %0d of 3 eight-beat requests granted on %0d credits", n_granted(4), UP_CREDITS));
-    up_owed[4] += 7;
+    up_owed[4] += 7 - spare;
     wait_cycles(60);
     check(n_granted(4) == 2, "upstream credits: seven credits are not enough for eight beats");
     up_owed[4] += 1;
     wait_cycles(60);
     check(n_granted(4) == 3, "upstream credits: third request granted on the eighth credit");
-    up_owed[4] += 16;
+    up_owed[4] += 16 + spare;
     up_auto[4] = 1'b1;
     wait_quiet(300);
     check_upstream("upstream credits");
