@@ -275,7 +275,9 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
-  if {$level eq "acs_top"} {
+  # A root-port or upstream pin that a span names, such as an upstream
+  # credit at the allocators, is judged by its span alone.
+  if {$level eq "acs_top" && $want eq ""} {
     set pin_port ""
     if {[regexp {^rp(\d)_} $name -> pin_port]} {
       set want north
@@ -289,9 +291,9 @@ foreach bterm [$block getBTerms] {
         lappend wrong_edge "$name at x [format %.1f $x], not at u_port$pin_port"
       }
     }
-    if {$name eq "clk" && abs([pin_x $bterm] - ($die_left + $die_right) / 2) > 0.01 * $die_width} {
-      lappend wrong_edge "clk at x [format %.1f [pin_x $bterm]], not at the middle"
-    }
+  }
+  if {$level eq "acs_top" && $name eq "clk" && abs([pin_x $bterm] - ($die_left + $die_right) / 2) > 0.01 * $die_width} {
+    lappend wrong_edge "clk at x [format %.1f [pin_x $bterm]], not at the middle"
   }
   set edge [pin_edge $bterm]
   if {$want eq "" || $edge ne $want} {
