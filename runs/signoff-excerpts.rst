@@ -34,7 +34,10 @@ memory limit after its first twelve checks (section 9), and a partial run
 of the top on top-31 gave its slack and electrical lines (section 10).
 On the layouts of ``top-33.rst``, the partition's whole run on port-26
 (section 11) and a partial run of the top on top-37 (section 12) had not
-given their verdicts when this record was written.
+given their verdicts when this record was written. On the layouts of ``port-27.rst``, the
+partition's whole run on port-27 (section 13) had not given its verdict
+when this record was written, and a partial run of the top on top-38
+(section 14) took its slack and electrical checks.
 
 Notes that only name files are left out, long lines are wrapped, and the
 pending row's reason that sign-off prints after each listed failure is
@@ -686,7 +689,94 @@ and the output registers of crossbar output 0. scan_en is held constant by
 case analysis in both modes, so the flow's repairs and its routed check see
 no slew on that tree, while sign-off reads it.
 
-13 Reading
+13 Partition, whole run on port-27
+==================================
+
+``signoff run signoff/acs_port.toml -j 3`` on the routed database of
+port-27 (``port-27.rst``), from the checkout that built it. It started at
+02:30 and had not given its verdict when this revision landed. Its checks
+up to then are below.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 69 s
+    PASS  structure    6 of 6 items passed, 81 s
+    PASS  equiv        6 of 6 items passed, 1509 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2],
+                scan_out[3], scan_out[4] and 11 more
+    PASS  lvs          7 of 7 items passed, 5779 s
+            note: black boxes with no layout, taken as their LEF pins:
+                fakeram7_128x64, fakeram7_64x28, fakeram_256x64, fakeram_32x46,
+                fakeregfile_64x64
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced
+                to the cells' pins, and no device was extracted
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        7 of 7 items passed, 7577 s
+            note: the runs took 63 s in all; over 40 s makes gatesim and
+                mutants slow
+            note: tested through a level above, as acs_tb.dut.u_port0,
+                acs_tb.dut.u_port1, acs_tb.dut.u_port2, acs_tb.dut.u_port3,
+                acs_tb.dut.u_port4 and 1 more
+    PASS  crossings    2 of 2 items passed, 7586 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as
+                synchronous unless a [[crossing]] names it
+    PASS  placement    4 of 4 items passed, 7654 s
+    PASS  electrical   13 of 13 items passed, 9199 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 9202 s
+    PASS  slack        36 of 36 items passed, 9208 s
+            note: paths that touch fakeram7_128x64, fakeram7_64x28,
+                fakeram_256x64 and 2 more are estimates: the timing views are
+                typical only
+    PASS  corners      11 of 11 items passed, 9208 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  grid         7 of 7 items passed, 10763 s
+    PASS  coverage     3 of 3 items passed, 12814 s
+
+Every check that it reached passes. The scan-enable tree is within the
+slew limit (electrical 13 of 13), and every slack item passes at every
+corner in both modes.
+
+14 Top, partial run on top-38
+=============================
+
+``signoff run signoff/acs_top.toml --only slack,electrical -j 3`` on the
+routed database of top-38 with the views of port-27, from the checkout
+that built them.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1223 s
+            note: neither Liberty nor the SDC limits fanout
+    FAIL  slack        35 of 36 items passed, 1225 s
+            fail setup/func/SS: -0.007052 ns (at least 0),
+                u_port0/xbar_src_req_len[0] to
+                u_alloc_array.g_queue[0].u_queue.entry[66]$_SDFF_PP0_/D; 3 of
+                35747 endpoints miss, by 0.01468 ns in all
+            note: timed by the project's Liberty views as given, not flat:
+                acs_port
+            note: the worst paths are in /var/cache/loftus-
+                acs/build/signoff/top_partial/timing/MODE/CORNER/setup.rpt and
+                hold.rpt
+    SIGNOFF FAIL acs_top (not signed off): 1 passed; failed: slack; not run:
+        lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+        structure, crossings, frozen, placement, macros, grid, routing, antenna,
+        power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained,
+        exceptions, rebuilt, levels, goals, faults, record
+
+The electrical limits pass, the scan-enable tree included. Setup at SS
+misses by 7.1 ps on three endpoints of request queue 0 in the allocators,
+fed from partition 0 over about 500 um, where the routed check reads
++5.1 ps (listed in ``signoff/pending``). Hold passes, by 2.1 ps at the
+worst corner.
+
+15 Reading
 ==========
 
 Partition. Every failure of the whole run on port-11 is a listed miss or
