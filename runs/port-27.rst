@@ -121,3 +121,14 @@ these layouts. The mutant survivors of port-26 have no new tests. The
 bench takes about 60 s against sign-off's 40 s. Top-39's approach, buffers
 that join the region next to them, would need trunks and root-port
 budgets set again before it could be kept.
+
+The top's partial sign-off run misses setup at SS by 7.1 ps on three
+endpoints of request queue 0, fed from partition 0, which the routed check
+reads at +5.1 ps. A trial (top-40, in a copy of the build, not kept) raised
+the ECO stage's setup margin at the top from 3 ps to 15 ps: the routed
+check then read +10.2 ps at SS and +8.2 ps of hold at FF, but sign-off
+still missed by 1.8 ps on the same three endpoints (hold +0.8 ps), and flat
+timing missed by 11.1 ps at the top's output ports (``hb_up5_epoch[1]``),
+whose drivers the recover pass had slowed. Closing that path needs the
+difference between the flow's extraction and sign-off's on the long wires
+from partition 0 understood first.

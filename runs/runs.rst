@@ -168,6 +168,8 @@ The SRAM views are typical only, so every figure here is an estimate.
                                 the allocators
    top-39            acs_top    top-38, buffers join       -17.6     -57          +10.7      30,911; free                    0        11,058
                                 their regions
+   top-40            acs_top    top-38, ECO setup margin   +10.2     0            +8.2       as top-38                       0        as top-38
+                                15 ps
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -193,7 +195,8 @@ corners loaded (``top-33.rst``). Top-36 tried the resizer's own power
 recovery, which left the locked cells as they were, and is not listed. The
 Port-27, top-38 and top-39 lay out the revised RTL from the 62% start
 (``port-27.rst``); top-39 is read by its final stage with both corners
-loaded and was not kept. The README quotes port-27 and top-38.
+loaded and was not kept, and top-40 was a trial in a copy of the build,
+not kept. The README quotes port-27 and top-38.
 
 2 Records
 =========
