@@ -1396,23 +1396,6 @@ module acs_tb;
       ring_in_data <= ring_current.bytes[ring_byte];
   end
 
-  // Core side of the ring head
-  logic [7:0] seg_out_last;
-  bit         seg_out_seen;
-  logic       seg_zero_last;
-
-  // The byte sent into the ring segment holds between bytes as well. The
-  // head's core-side zero clears it at the next edge.
-  always @(posedge clk) begin
-    if (monitors_on && seg_out_seen && seg_zero_last === 1'b0 && dut.u_ring_head.seg_out_valid !== 1'b1 &&
-        dut.u_ring_head.seg_out_data !== seg_out_last)
-      fail($sformatf("ring head seg_out_data changed from %h to %h with seg_out_valid low", seg_out_last,
-                     dut.u_ring_head.seg_out_data));
-    seg_out_last  = dut.u_ring_head.seg_out_data;
-    seg_zero_last = dut.u_ring_head.core_zero;
-    seg_out_seen  = 1;
-  end
-
   function automatic ring_frame ring_post(int op, int port, int target, int index, logic [63:0] data);
     ring_frame f = new;
     f.op     = op;
@@ -1971,9 +1954,6 @@ module acs_tb;
     ring_current         = null;
     ring_out_last        = '0;
     ring_out_seen        = 0;
-    seg_out_last         = '0;
-    seg_out_seen         = 0;
-    seg_zero_last        = 1;
     ring_byte            = 0;
     ring_resolve_pending = 0;
     ring_in_reset        = 0;

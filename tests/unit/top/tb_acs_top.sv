@@ -269,6 +269,22 @@ module tb_acs_top;
     end
   end
 
+  // ---------------------------------------------------------------- segment hold watch
+  // Between bytes the head holds the byte that it last sent into the ring
+  // segment: it loads seg_out_data only with a byte read from its FIFO. Its
+  // core-side zero clears it at the next edge.
+  logic [7:0] seg_last;
+  logic       seg_zero_last = 1'b1;
+  int         seg_changed   = 0;
+
+  always @(posedge clk) begin
+    if (seg_zero_last === 1'b0 && dut.link_valid[0] !== 1'b1 && dut.link_data[0] !== seg_last) begin
+      seg_changed++;
+    end
+    seg_last      = dut.link_data[0];
+    seg_zero_last = dut.head_zero;
+  end
+
   // ---------------------------------------------------------------- reset watch
   // While the core is in reset, hb_ready must be low. The top's flops take
   // the registered reset one edge after it falls, so hb_ready is checked
@@ -1435,6 +1451,7 @@ module tb_acs_top;
     end
     check(errors == 0, $sformatf("partition models saw %0d protocol errors", errors));
     check(ring_stray == 0, $sformatf("ring: %0d bytes entered the segment that ring_in never gave", ring_stray));
+    check(seg_changed == 0, $sformatf("ring: seg_out_data changed %0d times with seg_out_valid low", seg_changed));
     check(pt_bad == 0 && pt_checked > 1000, $sformatf("pass-through: %0d of %0d cycles off by more than two", pt_bad, pt_checked));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
