@@ -18,7 +18,7 @@ proc routed_repair {drc_report pass} {
     -route_args [list -output_drc $drc_report -bottom_routing_layer $bottom_layer \
                    -top_routing_layer $top_layer -droute_end_iter $route_eco_iterations]]
   switch $pass {
-    setup {
+    setup - wires {
       lappend options -skip_hold
     }
     hold {
