@@ -14,6 +14,8 @@ source [file join [file dirname [info script]] load.tcl]
 #          alone loaded
 #   scan   slew and load of the scan-enable tree, with SS alone loaded and
 #          the case analysis that holds scan_en constant lifted
+#   wires  setup as in setup, with late wire delays read eco_wire_derate
+#          times their value in place of the constraints' derate
 # The port budgets follow the registers' mean clock arrival, and with both
 # corners loaded that mean is taken at one pin for both, which can lie
 # 15 ps from the mean at SS alone, where sign-off reads setup (top-33).
@@ -25,7 +27,7 @@ if {[info exists ::env(ECO_PASS)]} {
 if {[info exists ::env(ECO_INDEX)]} {
   set index $::env(ECO_INDEX)
 }
-set wanted [dict get {both SS setup SS hold FF recover SS scan SS} $pass]
+set wanted [dict get {both SS setup SS hold FF recover SS scan SS wires SS} $pass]
 if {$corner ne $wanted} {
   error "eco: the $pass pass runs at $wanted, not at $corner"
 }
@@ -47,6 +49,24 @@ read_spef $build_dir/$from.spef
 set ::clock_tree_built 1
 load_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Sign-off extracts the routed layout with another extractor, which lumps
+# the capacitance of a long straight wire at its ends where this flow's
+# spreads it along the wire. On top-38 it read the worst top path, 500 um
+# from partition 0 to request queue 0 through eleven buffers, 12.2 ps
+# slower: its launch clock 14.6 ps later, its data 5.0 ps later and its
+# capture clock 6.9 ps later. In this flow's timing that endpoint reads the
+# same slack as in sign-off's once late wire delays are derated by 1.126 in
+# place of the constraints' 1.05 (a late derate of 1.10 gave -2.9 ps, 1.12
+# -6.1 ps, against sign-off's -7.05 ps). The last setup pass of the top
+# repairs with late wires at 1.13, so that the long wires get a margin in
+# proportion to their delay. Other paths, whose wires sign-off reads closer
+# to this flow, get more margin than they need, which costs cells but no
+# timing. Hold and the final reports keep the constraints' derates.
+set eco_wire_derate 1.13
+if {$pass eq "wires"} {
+  set_timing_derate -late -net_delay $eco_wire_derate
+}
 
 proc write_pass_summary {name} {
   global reports scenes corner
@@ -289,6 +309,12 @@ if {$pass eq "recover"} {
 
 foreach net $released {
   $net setDoNotTouch 1
+}
+
+# The reports that follow read the constraints' own derates.
+if {$pass eq "wires"} {
+  load_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # ---------------------------------------------------------------- route

@@ -49,11 +49,13 @@ endef
 # differs between that session and the one-corner sessions of sign-off, so
 # setup is repaired at SS alone and hold at FF alone. Before the last setup
 # pass the top gives spare slack back, since its repairs took SLVT cells to
-# 31% of the top's cells (top-35) against the specification's 28%. Both
+# 31% of the top's cells (top-35) against the specification's 28%. The
+# last setup pass reads long wires as sign-off's extraction does (wires, in
+# eco.tcl). Both
 # levels first repair the scan-enable tree, which the other passes do not
 # see, since the modes hold scan_en constant.
 PORT_ECO_PASSES := scan both
-TOP_ECO_PASSES  := scan setup hold recover setup
+TOP_ECO_PASSES  := scan setup hold recover wires
 
 define eco_stage
 $(1)/eco.md5: FORCE | $(5)
