@@ -50,19 +50,10 @@ set ::clock_tree_built 1
 load_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Sign-off extracts the routed layout with another extractor, which lumps
-# the capacitance of a long straight wire at its ends where this flow's
-# spreads it along the wire. On top-38 it read the worst top path, 500 um
-# from partition 0 to request queue 0 through eleven buffers, 12.2 ps
-# slower: its launch clock 14.6 ps later, its data 5.0 ps later and its
-# capture clock 6.9 ps later. In this flow's timing that endpoint reads the
-# same slack as in sign-off's once late wire delays are derated by 1.126 in
-# place of the constraints' 1.05 (a late derate of 1.10 gave -2.9 ps, 1.12
-# -6.1 ps, against sign-off's -7.05 ps). The last setup pass of the top
-# repairs with late wires at 1.13, so that the long wires get a margin in
-# proportion to their delay. Other paths, whose wires sign-off reads closer
-# to this flow, get more margin than they need, which costs cells but no
-# timing. Hold and the final reports keep the constraints' derates.
+# Sign-off's extractor lumps a long straight wire's capacitance at its ends,
+# and read the worst top path of top-38 12.2 ps slower than this flow does.
+# A late wire derate of 1.126 in place of 1.05 gave that path sign-off's
+# slack, so the wires pass repairs setup at 1.13 (runs/top-41.rst).
 set eco_wire_derate 1.13
 if {$pass eq "wires"} {
   set_timing_derate -late -net_delay $eco_wire_derate
