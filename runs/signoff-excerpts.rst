@@ -776,7 +776,29 @@ fed from partition 0 over about 500 um, where the routed check reads
 +5.1 ps (listed in ``signoff/pending``). Hold passes, by 2.1 ps at the
 worst corner.
 
-15 Reading
+15 Top, partial run on top-41
+=============================
+
+``signoff run signoff/acs_top.toml --only slack,electrical -j 3`` on the
+routed database of top-41 with the views of port-27, from a checkout at
+commit ``23dc6f9`` with the setup row still in ``signoff/pending``, which
+the run reports as stale.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1150 s
+            note: neither Liberty nor the SDC limits fanout
+    FAIL  slack        36 of 37 items passed, 1151 s
+            fail pending/setup/func/SS: nothing fails under the pending row
+                acs_top:slack:setup/func/SS: remove the row
+            note: timed by the project's Liberty views as given, not flat: acs_port
+    figures: period_ns=0.7407 setup_slack_ns=0.00795 hold_slack_ns=0.002186
+
+Setup at SS now passes by 7.95 ps, and request queue 0's worst endpoint
+by 8.7 ps (``top-41.rst``). Hold passes by 2.2 ps at FF, and the
+electrical limits pass. The stale row is removed.
+
+16 Reading
 ==========
 
 Partition. Every failure of the whole run on port-11 is a listed miss or
