@@ -171,12 +171,45 @@ proc recover_slvt {} {
   set db [ord::get_db]
   set swapped 0
   set kept 0
+
+  # Cells that drive the level's outputs keep their Vt. Flat timing reads
+  # those ports' budgets against the mean clock arrival of both levels'
+  # registers, which at the top's pass-through outputs took 48.8 ps more
+  # than the top's own reading (top-41).
+  set to_outputs {}
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [dict exists $to_outputs [$inst getName]]} {
+        continue
+      }
+      dict set to_outputs [$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^(.+)_ASAP7_75t_SL$} $name -> base] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
       continue
     }
-    if {[$inst isDoNotTouch]} {
+    if {[$inst isDoNotTouch] || [dict exists $to_outputs [$inst getName]]} {
       incr kept
       continue
     }
@@ -208,7 +241,7 @@ proc recover_slvt {} {
     $inst swapMaster $twin
     incr swapped
   }
-  puts "eco: $swapped SLVT cells to LVT, $kept kept"
+  puts "eco: $swapped SLVT cells to LVT, $kept kept, [dict size $to_outputs] cells drive outputs"
 }
 
 # ---------------------------------------------------------------- scan enable
