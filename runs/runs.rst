@@ -172,6 +172,8 @@ The SRAM views are typical only, so every figure here is an estimate.
                                 15 ps
    top-41            acs_top    top-38, last ECO pass      +12.3     0            +9.7       as top-38                       0        as top-38
                                 with late wires at 1.13
+   top-42            acs_top    top-41, output cells keep  +11.8     0            +9.7       as top-38                       0        as top-38
+                                their Vt
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -199,8 +201,9 @@ Port-27, top-38 and top-39 lay out the revised RTL from the 62% start
 (``port-27.rst``); top-39 is read by its final stage with both corners
 loaded and was not kept, and top-40 was a trial in a copy of the build,
 not kept. Top-41 repeats top-38's last ECO pass with late wire delays
-derated as sign-off's extraction reads them (``top-41.rst``). The README
-quotes port-27 and top-41.
+derated as sign-off's extraction reads them, and top-42 also keeps the
+Vt of the cells that drive the top's outputs (``top-41.rst``). The README
+quotes port-27 and top-42.
 
 2 Records
 =========
@@ -225,8 +228,8 @@ the return lane) and ``top-33.rst`` (port-24 to port-26 and top-33 to
 top-37, the ECO stage, the root-port budget, the trunks balanced at SS,
 the 72% outline and the SLVT clock gates) and ``port-27.rst`` (port-27,
 top-38 and top-39, the 62% start, the scan-enable tree and the upstream
-credit pins) and ``top-41.rst`` (the difference between the flow's
-extraction and sign-off's, and the wires pass).
+credit pins) and ``top-41.rst`` (top-41 and top-42, the difference between the flow's
+extraction and sign-off's, the wires pass and the output cells' Vt).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
 port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
 their hold at the worse corner. Pictures of the last placement of each

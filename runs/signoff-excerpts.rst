@@ -798,7 +798,25 @@ Setup at SS now passes by 7.95 ps, and request queue 0's worst endpoint
 by 8.7 ps (``top-41.rst``). Hold passes by 2.2 ps at FF, and the
 electrical limits pass. The stale row is removed.
 
-16 Reading
+16 Top, partial run on top-42
+=============================
+
+``signoff run signoff/acs_top.toml --only slack,electrical -j 3`` on the
+routed database of top-42 with the views of port-27, from a checkout at
+commit ``53493f4``.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1089 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        36 of 36 items passed, 1090 s
+            note: timed by the project's Liberty views as given, not flat: acs_port
+    figures: period_ns=0.7407 setup_slack_ns=0.004564 hold_slack_ns=0.002133
+
+Both checks pass. Setup at SS passes by 4.6 ps, at request queue 0's
+``entry[66]``, and hold by 2.1 ps at FF, at ``rp0_tx_ready``.
+
+17 Reading
 ==========
 
 Partition. Every failure of the whole run on port-11 is a listed miss or

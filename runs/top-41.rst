@@ -1,10 +1,10 @@
 .. ============================================================================
-.. top-41.rst : record of run top-41
+.. top-41.rst : record of runs top-41 and top-42
 .. ============================================================================
 
-==========================================================
-Run top-41: setup repaired against sign-off's wire delays
-==========================================================
+=====================================================================
+Runs top-41 and top-42: setup repaired against sign-off's wire delays
+=====================================================================
 
 1 Cause
 =======
@@ -94,18 +94,53 @@ Sign-off's worst setup end is now ``u_port5`` to
 every class in both modes at both corners, and the clocks of the
 partitions stay within 22.2 ps of the spine's mean at SS.
 
-4 Not met
-=========
+4 Flat timing and top-42
+========================
 
-Flat timing misses setup at SS by 7.0 ps (TNS -150.4 ps) at the top's
-pass-through outputs (``pt_out_data[50]``, ``[85]`` and ``[42]``). Top-38
-met it by 4.5 ps. Flat timing reads those ports' budgets against the mean
-clock arrival of both levels' registers, a register of partition 1 at
-545.5 ps with 24.2 ps of common clock path. Sign-off and the routed check
-read them against a register of the spine at 558.5 ps with 60.0 ps of
-common path, and find +41.8 ps on ``pt_out_data[50]``. Hold is met in flat
-timing, +11.5 ps at SS and +4.6 ps at FF. The miss is listed.
+Top-41 missed setup in flat timing by 7.0 ps at SS (TNS -150.4 ps) at the
+top's pass-through outputs (``pt_out_data[50]``, ``[85]`` and ``[42]``),
+where top-38 had met it by 4.5 ps. Flat timing reads those ports' budgets
+against the mean clock arrival of both levels' registers, a register of
+partition 1 at 545.5 ps with 24.2 ps of common clock path. Sign-off and
+the routed check read them against a register of the spine at 558.5 ps
+with 60.0 ps of common path, and find +41.8 ps on ``pt_out_data[50]``, so
+the recover pass, which keeps SLVT only below 40 ps of slack, had taken
+two of that path's three buffers (``load_slew37202``, ``rebuffer20890``)
+to LVT. The recover pass now leaves every cell that drives a level's
+outputs at its Vt, found by walking back from the output ports to the
+registers and blocks. Top-42 repeats the recover and wires passes of
+top-41 with that change.
+
+.. table:: Top-41 against top-42
+
+   ==========================  ===============  ===============
+   Figure                      top-41           top-42
+   ==========================  ===============  ===============
+   recover pass, SLVT to LVT   25,288           23,698
+   output cells held at Vt     none             15,318
+   routed check, setup SS      +12.3 ps         +11.8 ps
+   routed check, hold SS/FF    +24.9 / +9.7 ps  +24.6 / +9.7 ps
+   flat timing, setup SS       -7.0 ps          +12.3 ps
+   flat timing, hold SS/FF     +11.5 / +4.6 ps  +10.4 / +4.6 ps
+   sign-off, setup             +7.95 ps         +4.6 ps
+   sign-off, hold              +2.2 ps          +2.1 ps
+   sign-off, electrical        13 of 13         13 of 13
+   SLVT cells                  13,162 (9.7%)    14,743 (10.9%)
+   cells                       135,374          135,370
+   router DRC                  0                0
+   ==========================  ===============  ===============
+
+Top-42 passes the routed check in every class, flat timing in both modes
+at both corners, and sign-off's slack and electrical checks. Sign-off's
+worst setup end is again request queue 0's ``entry[66]``, fed from
+``u_port0``, at +4.6 ps, and its worst hold end the input
+``rp0_tx_ready`` into ``u_port0`` at +2.1 ps at FF. The README quotes
+top-42.
+
+5 Not done
+==========
 
 The derate is set from one path of one layout. A later layout whose long
 wires differ may need it set again, and only sign-off's own run shows
-whether it still covers them.
+whether it still covers them. Top-41 and top-42 had sign-off's slack and
+electrical checks only, not a whole run.
