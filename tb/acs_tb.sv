@@ -1984,6 +1984,14 @@ module acs_tb;
       "fence_edge":   return 40.0;
       "fence_stall":  return 30.0;
       "up_credits":   return 20.0;
+      "boundary_edge": return 20.0;
+      "fence_depart": return 20.0;
+      "stream_order": return 30.0;
+      "hold_phase":   return 20.0;
+      "table_bits":      return 70.0;
+      "stream_credits":  return 30.0;
+      "return_headers":  return 30.0;
+      "bypass_fallback": return 30.0;
       // A frame is about 25 ring cycles at a slow ring clock.
       "ring_clocks":  begin
         real ring_ns;
@@ -2085,6 +2093,14 @@ module acs_tb;
         "fence_edge":   test_fence_edge();
         "fence_stall":  test_fence_stall();
         "up_credits":   test_up_credits();
+        "boundary_edge": test_boundary_edge();
+        "fence_depart": test_fence_depart();
+        "stream_order": test_stream_order();
+        "hold_phase":   test_hold_phase();
+        "table_bits":      test_table_bits();
+        "stream_credits":  test_stream_credits();
+        "return_headers":  test_return_headers();
+        "bypass_fallback": test_bypass_fallback();
         "ring_clocks":  test_ring_clocks();
         default:        fail($sformatf("unknown test %s", program_names[i]));
       endcase

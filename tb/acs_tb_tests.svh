@@ -1398,3 +1398,463 @@
                        CREDIT_PORT, rate, lengths[i]));
     end
   endtask
+
+  // ==========================================================================
+  // boundary_edge: a boundary of every search level read back, and keys on
+  // both sides of boundaries with low bits set
+  // ==========================================================================
+
+  localparam int EDGE_PORT = 1;
+
+  function automatic acs_tlp make_keyed(int src, logic [45:0] key);
+    acs_tlp tlp = make_tlp(src, KIND_WRITE, 1, 0, F_DIRECT, 0, 1);
+    tlp.hdr[95:50] = key;
+    return tlp;
+  endfunction
+
+  function automatic logic [63:0] window_to(int port);
+    logic [63:0] word = rng.word();
+    word[3:0] = {3'(port), 1'b1};
+    return word;
+  endfunction
+
+  // Levels 1 to 5 hold boundaries 63, 31, 15, 7 and 3 among others, level 6
+  // holds 4n + 1 and level 7 holds 2n.
+  task automatic test_boundary_edge();
+    int          port        = EDGE_PORT;
+    int          levels [7]  = '{63, 31, 15, 7, 3, 1, 0};
+    int          edges [2]   = '{15, 47};
+    int          lower       = (port + 1) % NUM_PORTS;
+    int          upper       = (port + 2) % NUM_PORTS;
+    logic [45:0] bound [2];
+    acs_tlp      below [2];
+    acs_tlp      above [2];
+
+    // Once a run has failed, this program and the three below are skipped,
+    // since their rounds would only wait out their time-outs behind the fault.
+    if (error_count != 0)
+      return;
+
+    bring_up(1 << port);
+    hb_idle_percent = 0;
+    set_ready(100);
+    set_hold(1 << port);
+    wait_fence(1 << port);
+    foreach (levels[i])
+      void'(ring_post(OP_READ, port, TARGET_BOUNDARY, levels[i], '0));
+
+    // Boundaries 15 and 47 are compared at level 3, one on each side of its
+    // pair. Each moves to an odd value inside its neighbours, so that the key
+    // just below it differs from it in bit 0 alone.
+    foreach (edges[i]) begin
+      int          k    = edges[i];
+      logic [45:0] low  = models[port].get(TARGET_BOUNDARY, k - 1)[45:0];
+      logic [45:0] high = models[port].get(TARGET_BOUNDARY, k + 1)[45:0];
+      bound[i] = (low + 46'd1 + 46'(rng.word() % 64'(high - low - 46'd2))) | 46'd1;
+      void'(ring_post(OP_WRITE, port, TARGET_BOUNDARY, k, {18'd0, bound[i]}));
+      void'(ring_post(OP_WRITE, port, TARGET_WINDOW, k, window_to(lower)));
+      void'(ring_post(OP_WRITE, port, TARGET_WINDOW, k + 1, window_to(upper)));
+    end
+    ring_sync();
+    release_hold(1 << port);
+
+    foreach (edges[i]) begin
+      below[i] = make_keyed(port, bound[i] - 46'd1);
+      above[i] = make_keyed(port, bound[i]);
+      send(below[i]);
+      send(above[i]);
+    end
+    foreach (edges[i]) begin
+      wait_left(below[i], 600);
+      wait_left(above[i], 600);
+      if (below[i].dest != lower || above[i].dest != upper)
+        fail($sformatf("bench: keys at boundary %0d routed by the model to %0d and %0d", edges[i],
+                       below[i].dest, above[i].dest));
+    end
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // fence_depart: a fence held only by tracked packets that have left their
+  // entries and wait at a stalled egress
+  // ==========================================================================
+
+  localparam int DEPART_PORT   = 3;
+  localparam int DEPART_EGRESS = 0;
+
+  // The packets reach the stalled egress before the hold is set, so at the
+  // fence no entry of the port is left and only the packets on their way out
+  // can keep fence_done low.
+  task automatic depart_round(acs_tlp tlps [$], string what);
+    int          port   = DEPART_PORT;
+    int          egress = DEPART_EGRESS;
+    int          status;
+    int          fences;
+    logic [63:0] data;
+
+    tx_ready_percent[egress] = 0;
+    cycles(4);
+    foreach (tlps[i])
+      send(tlps[i]);
+    wait_rx_idle();
+    cycles(200);
+    fences = hb_fences;
+    set_hold(1 << port);
+
+    for (int poll = 0; poll < 3; poll++) begin
+      cycles(100);
+      foreach (tlps[i])
+        if (sb.left.exists(tlps[i].id))
+          fail($sformatf("fence_depart: %s left rp%0d_tx while rp%0d_tx_ready was low", tlps[i].describe(),
+                         egress, egress));
+      ring_read(port, TARGET_CONTROL, INDEX_STATUS, status, data);
+      if (status == STATUS_DONE && data[1])
+        fail($sformatf("fence_depart: fence_done at poll %0d while port %0d has %s waiting at egress %0d",
+                       poll, port, what, egress));
+    end
+    if (hb_fences == fences || hb_busy() > 0)
+      fail("fence_depart: the host bridge has not returned the fence");
+
+    tx_ready_percent[egress] = 100;
+    wait_fence(1 << port);
+    foreach (tlps[i])
+      if (!sb.left.exists(tlps[i].id))
+        fail($sformatf("fence_depart: fence_done before %s left", tlps[i].describe()));
+    release_hold(1 << port);
+  endtask
+
+  // A returned redirect is taken by the scheduler while no peer packet is
+  // at the egress's input. Eight one-flit writes fill the output registers,
+  // the output queue and the feed's descriptors.
+  task automatic test_fence_depart();
+    acs_tlp tlps [$];
+
+    if (error_count != 0)
+      return;
+
+    bring_up(1 << DEPART_PORT);
+    hb_idle_percent = 0;
+    set_ready(100);
+
+    tlps.push_back(make_held(DEPART_PORT, DEPART_EGRESS, 1, 0, FATE_RETURN, 20));
+    depart_round(tlps, "a returned redirect");
+
+    tlps.delete();
+    for (int n = 0; n < 8; n++)
+      tlps.push_back(make_write(DEPART_PORT, DEPART_EGRESS, 1, 0, F_DIRECT));
+    depart_round(tlps, "eight one-flit writes");
+    drain();
+  endtask
+
+  // ==========================================================================
+  // stream_order: every stream of every egress around its entries, with
+  // one-flit bursts, reads behind redirected writes, redirected reads and
+  // retire notices
+  // ==========================================================================
+
+  localparam int POSTED_ENTRIES = 11;
+  localparam int READ_ENTRIES   = 2;
+
+  // One-flit writes at one a cycle, each source to the port k on from it,
+  // so that several entries of a stream wait for their data at once. Each
+  // stream goes twice round its entries.
+  task automatic stream_bursts();
+    for (int k = 1; k < NUM_PORTS; k++)
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        for (int s = 0; s < NUM_PORTS; s++)
+          for (int n = 0; n < 2 * POSTED_ENTRIES + 2; n++)
+            send(make_write(s, (s + k) % NUM_PORTS, 1, vc, F_DIRECT));
+        wait_rx_idle(3000);
+      end
+    if (error_count == 0)
+      drain(4000);
+  endtask
+
+  // Each read follows a redirected write, and the second write returns
+  // later than the first, so each read entry of a stream is at the head
+  // while a posted write ahead of it still waits.
+  task automatic stream_reads_behind(int vc);
+    for (int s = 0; s < NUM_PORTS; s++)
+      for (int d = 0; d < NUM_PORTS; d++)
+        if (s != d) begin
+          send(make_held(s, d, 1, vc, FATE_RETURN, 120));
+          send(make_read(s, d, vc));
+          send(make_held(s, d, 1, vc, FATE_RETURN, 260));
+          send(make_read(s, d, vc));
+        end
+    wait_rx_idle(3000);
+    if (error_count == 0)
+      drain(4000);
+  endtask
+
+  // A redirected read in each read entry, a retire notice in each posted
+  // entry, and a direct write behind them that must still leave
+  task automatic stream_returns(int vc);
+    for (int s = 0; s < NUM_PORTS; s++)
+      for (int d = 0; d < NUM_PORTS; d++)
+        if (s != d) begin
+          for (int n = 0; n < READ_ENTRIES; n++) begin
+            acs_tlp tlp = make_tlp(s, KIND_READ, 0, vc, F_REDIRECT, 0, 1 + d);
+            tlp.hb_fate  = FATE_RETURN;
+            tlp.hb_delay = 30;
+            send(tlp);
+          end
+          for (int n = 0; n < POSTED_ENTRIES; n++)
+            send(make_held(s, d, 1, vc, FATE_RETIRE, 20));
+          send(make_write(s, d, 1, vc, F_DIRECT));
+        end
+    wait_rx_idle(3000);
+    if (error_count == 0)
+      drain(4000);
+  endtask
+
+  task automatic test_stream_order();
+    int retired = sb.retired;
+
+    if (error_count != 0)
+      return;
+
+    bring_up(ALL_PORTS);
+    hb_idle_percent = 0;
+    set_ready(100);
+    // A stuck stream stalls every later round, so the first error ends
+    // the program.
+    stream_bursts();
+    for (int vc = 0; vc < NUM_VC && error_count == 0; vc++) begin
+      stream_reads_behind(vc);
+      if (error_count == 0)
+        stream_returns(vc);
+    end
+    if (error_count != 0)
+      return;
+    if (sb.retired - retired != NUM_VC * NUM_PORTS * (NUM_PORTS - 1) * POSTED_ENTRIES)
+      fail($sformatf("stream_order: %0d retire notices, expected %0d", sb.retired - retired,
+                     NUM_VC * NUM_PORTS * (NUM_PORTS - 1) * POSTED_ENTRIES));
+  endtask
+
+  // ==========================================================================
+  // hold_phase: the last pool slots of an egress taken by one-flit writes
+  // while untracked returns stream in beside them
+  // ==========================================================================
+
+  localparam int PHASE_EGRESS = 4;
+
+  // Late redirects of port 1 hold eleven of the fourteen pool slots, so port
+  // 0's one-flit writes share the last three. Port 4's writes to its own
+  // window come back to the same egress as untracked eight-beat returns,
+  // which keep the feed busy and give the direct writes first beats in both
+  // banks, so most of them are read back from the hold buffer.
+  task automatic test_hold_phase();
+    acs_tlp moving [$];
+
+    if (error_count != 0)
+      return;
+
+    bring_up('b010011);
+    hb_idle_percent  = 0;
+    hb_untracked_min = 0;
+    hb_untracked_max = 8;
+    set_ready(100);
+    for (int n = 0; n < 11; n++)
+      send(make_held(1, PHASE_EGRESS, 1, n % 2, FATE_RETURN, 600));
+    wait_rx_idle();
+    cycles(40);
+
+    for (int n = 0; n < 16; n++)
+      moving.push_back(make_write(PHASE_EGRESS, PHASE_EGRESS, MAX_FLITS, 0, F_DIRECT));
+    for (int n = 0; n < 40; n++)
+      moving.push_back(make_write(0, PHASE_EGRESS, 1, 0, F_DIRECT));
+    foreach (moving[i])
+      send(moving[i]);
+    foreach (moving[i])
+      wait_left(moving[i], 1200);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // table_bits: table words with every bit 0 and 1, and keys next to
+  // boundaries whose low-order bits are set
+  // ==========================================================================
+
+  localparam int LOW_PORT    = 0;
+  localparam int MIDDLE_PORT = 3;
+  localparam int WORD_FUNC   = 'h30;
+  localparam int WORD_WINDOW = 100;
+
+  function automatic logic [45:0] standard_boundary(int index);
+    return 46'(index + 1) << KEY_SHIFT;
+  endfunction
+
+  task automatic keyed_writes(int src, logic [45:0] boundary, int below);
+    acs_tlp tlps [$];
+    for (int k = below; k >= 0; k--)
+      tlps.push_back(make_keyed(src, boundary - 46'(k)));
+    foreach (tlps[i])
+      send(tlps[i]);
+    foreach (tlps[i])
+      wait_left(tlps[i], 600);
+  endtask
+
+  // Ports 0 and 3 store a random word and its complement at a function and
+  // a window that no traffic uses, and read them back. Port 0 then moves
+  // level-5 boundaries 3 and 11 up by 3, which sets their two lowest bits,
+  // and maps windows 11 and 12 to ports 4 and 5. Port 3 moves boundary 1 up
+  // by 2^33. Keys at each boundary and just below it must land in the
+  // windows that the model gives. Both hold sessions are shared with the
+  // ports' bring-up and the boundaries' restore.
+  task automatic test_table_bits();
+    int          ports = (1 << LOW_PORT) | (1 << MIDDLE_PORT);
+    logic [45:0] low_moved [2];
+    logic [45:0] middle_moved;
+
+    set_ready(100);
+    low_moved[0] = standard_boundary(3) | 46'd3;
+    low_moved[1] = standard_boundary(11) | 46'd3;
+    middle_moved = standard_boundary(1) | (46'd1 << 33);
+
+    set_hold(ports);
+    wait_fence(ports);
+    program_standard(ports);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [63:0] policy = rng.word();
+      logic [63:0] window = rng.word();
+      if (!ports[p])
+        continue;
+      void'(ring_post(OP_WRITE, p, TARGET_POLICY, WORD_FUNC, policy));
+      void'(ring_post(OP_WRITE, p, TARGET_POLICY, WORD_FUNC + 1, ~policy));
+      void'(ring_post(OP_WRITE, p, TARGET_WINDOW, WORD_WINDOW, window));
+      void'(ring_post(OP_WRITE, p, TARGET_WINDOW, WORD_WINDOW + 1, ~window));
+      void'(ring_post(OP_READ, p, TARGET_POLICY, WORD_FUNC, '0));
+      void'(ring_post(OP_READ, p, TARGET_POLICY, WORD_FUNC + 1, '0));
+      void'(ring_post(OP_READ, p, TARGET_WINDOW, WORD_WINDOW, '0));
+      void'(ring_post(OP_READ, p, TARGET_WINDOW, WORD_WINDOW + 1, '0));
+    end
+    void'(ring_post(OP_WRITE, LOW_PORT, TARGET_BOUNDARY, 3, {18'd0, low_moved[0]}));
+    void'(ring_post(OP_WRITE, LOW_PORT, TARGET_BOUNDARY, 11, {18'd0, low_moved[1]}));
+    void'(ring_post(OP_WRITE, LOW_PORT, TARGET_WINDOW, 11, {60'd0, 3'd4, 1'b1}));
+    void'(ring_post(OP_WRITE, LOW_PORT, TARGET_WINDOW, 12, {60'd0, 3'd5, 1'b1}));
+    void'(ring_post(OP_WRITE, MIDDLE_PORT, TARGET_BOUNDARY, 1, {18'd0, middle_moved}));
+    ring_sync();
+    set_tables_valid(ports, 1);
+    release_hold(ports);
+
+    keyed_writes(LOW_PORT, low_moved[0], 3);
+    keyed_writes(LOW_PORT, low_moved[1], 3);
+    keyed_writes(MIDDLE_PORT, middle_moved, 1);
+    keyed_writes(MIDDLE_PORT, standard_boundary(1) + 46'd1, 0);
+
+    set_hold(ports);
+    wait_fence(ports);
+    void'(ring_post(OP_WRITE, LOW_PORT, TARGET_BOUNDARY, 3, {18'd0, standard_boundary(3)}));
+    void'(ring_post(OP_WRITE, LOW_PORT, TARGET_BOUNDARY, 11, {18'd0, standard_boundary(11)}));
+    void'(ring_post(OP_WRITE, MIDDLE_PORT, TARGET_BOUNDARY, 1, {18'd0, standard_boundary(1)}));
+    ring_sync();
+    release_hold(ports);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // stream_credits: posted entries of a stream held upstream
+  // ==========================================================================
+
+  localparam int CREDIT_SRC  = 5;
+  localparam int CREDIT_DEST = 4;
+
+  function automatic bit hb_holds(acs_tlp tlp);
+    foreach (hb_pending[i])
+      if (hb_pending[i].tlp == tlp && hb_pending[i].tracked)
+        return 1;
+    return 0;
+  endfunction
+
+  // Port 5 sends twelve redirected writes to egress 4 on VC 1 and the host
+  // bridge keeps every return. The stream has eleven posted entry credits,
+  // so the twelfth write must wait in the top's request queue until the
+  // first one has returned and left.
+  task automatic test_stream_credits();
+    acs_tlp held [12];
+
+    bring_up(1 << CREDIT_SRC);
+    hb_idle_percent = 0;
+    set_ready(100);
+    foreach (held[i]) begin
+      held[i] = make_held(CREDIT_SRC, CREDIT_DEST, 1, 1, FATE_RETURN, 100000);
+      send(held[i]);
+    end
+    for (int i = 0; i < 11; i++)
+      wait_held(held[i]);
+    cycles(200);
+    if (hb_holds(held[11]))
+      fail($sformatf("stream_credits: 12 redirected writes of port %0d to egress %0d VC 1 granted at once",
+                     CREDIT_SRC, CREDIT_DEST));
+
+    hb_schedule(held[0], cycle);
+    wait_held(held[11], 600);
+    foreach (held[i])
+      hb_schedule(held[i], cycle);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // return_headers: returned writes in every posted entry of a stream
+  // ==========================================================================
+
+  // Eleven redirected writes of port 2 to egress 5 on VC 1 follow each
+  // other, so whatever the stream's position, one fills each of its posted
+  // entries and leaves with the header stored there.
+  task automatic test_return_headers();
+    bring_up(1 << PROGRAM_PORT);
+    set_ready(100);
+    for (int n = 0; n < 11; n++)
+      send(make_held(PROGRAM_PORT, 5, 1 + n % MAX_FLITS, 1, FATE_RETURN, 63));
+    drain();
+  endtask
+
+  // ==========================================================================
+  // bypass_fallback: a stalled bypass read back from its slot while the
+  // return lane writes
+  // ==========================================================================
+
+  localparam int FALLBACK_EGRESS = 5;
+
+  // Eleven redirected writes of port 1 are held upstream and fill pool slots
+  // 0 to 10 of egress 5, so each direct 8-beat write of port 2 takes slot
+  // 11. The root port holds rp_tx_ready low, so the write starts on the
+  // bypass and the rest is read back from its slot. Each round returns the
+  // next held write one cycle later against the direct write, so a return
+  // beat meets the direct write's first beat at a different beat of the
+  // return, which sweeps the bank that the first beat takes.
+  task automatic test_bypass_fallback();
+    acs_tlp held [11];
+    acs_tlp direct;
+
+    bring_up('b000110);
+    hb_idle_percent = 0;
+    set_ready(100);
+    foreach (held[i]) begin
+      held[i] = make_held(1, FALLBACK_EGRESS, MAX_FLITS, 0, FATE_RETURN, 100000);
+      send(held[i]);
+    end
+    foreach (held[i])
+      wait_held(held[i]);
+    cycles(20);
+
+    for (int round = 1; round < 11; round++) begin
+      tx_ready_percent[FALLBACK_EGRESS] = 0;
+      cycles(2);
+      direct = make_write(PROGRAM_PORT, FALLBACK_EGRESS, MAX_FLITS, 0, F_DIRECT);
+      send(direct);
+      while (direct.sop_cycle < 0)
+        @(posedge clk);
+      hb_schedule(held[round], direct.sop_cycle + 5 + round);
+      cycles(45);
+      tx_ready_percent[FALLBACK_EGRESS] = 100;
+      wait_left(direct, 200);
+
+      // The next write bypasses only once this one has left whole.
+      cycles(16);
+    end
+
+    hb_schedule(held[0], cycle);
+    drain();
+  endtask
