@@ -327,33 +327,78 @@ The findings are listed below.
 
 The bench has four runs. Run A is a chain of programs after one programming
 of every partition's tables, and runs B to D program no table. The results
-below are those of ``tb/run.sh`` on the RTL of this revision, with the
-simulated core cycles and the wall time of each run on this machine, which
-other jobs shared.
+below are those of sign-off's bench check on the top at commit
+``c3e4883``, with the simulated core cycles and the wall time of each run
+on this machine, which other jobs shared.
 
 .. table:: Bench runs
 
    ===  ===============================================================  =========  =======  =====================================
    Run  Plusargs                                                         Cycles     Time     Result
    ===  ===============================================================  =========  =======  =====================================
-   A    ``+test=workload+notice_lead+readback+hold_fill``                123,714    34.3 s   passes, figures in section 3.3
+   A    ``+test=workload+notice_lead+readback+hold_fill``                145,768    51.9 s   passes, figures in section 3.3
         ``+congest+returns+reprogram+core_reset+epoch_wrap``
         ``+malformed+bank_clash+redirect_64+redirect_200``
-        ``+redirect_all+returns_ooo+fence_edge +ring_ns=0.9``
-   B    ``+test=ring_reset+resets +ring_ns=10 +seed=7``                  37,047     9.4 s    passes, 31 steps a reset kind
+        ``+redirect_all+returns_ooo+fence_edge+fence_stall``
+        ``+up_credits+boundary_edge+fence_depart+stream_order``
+        ``+hold_phase+table_bits+stream_credits``
+        ``+return_headers+bypass_fallback +ring_ns=0.9``
+   B    ``+test=ring_reset+resets +ring_ns=10 +seed=7``                  37,047     13.2 s   passes, 31 steps a reset kind
         ``+verilator+rand+reset+2``
-   C    ``+test=ring_clocks +ring_ns=1.4815 +seed=4``                    1,391      0.4 s    passes
+   C    ``+test=ring_clocks +ring_ns=1.4815 +seed=4``                    1,391      0.6 s    passes
         ``+verilator+rand+reset+2``
-   D    ``+test=ring_clocks +ring_ns=25 +seed=5``                        7,290      2.1 s    passes
+   D    ``+test=ring_clocks +ring_ns=25 +seed=5``                        7,290      3.0 s    passes
         ``+verilator+rand+reset+2``
    ===  ===============================================================  =========  =======  =====================================
 
-The runs take 46.2 s together, and 49.4 s in a later pass under more load,
-over the 40 s that sign-off asks. Runs B, C and D also pass from an all-ones
-start.
-Sign-off's bench check (``signoff run --only lock,design,bench`` on the top)
-passes all eight items with these runs, and its note reads 56 s for the
-runs in all, taken while other jobs loaded the machine. Before
+The last eight programs of run A were written for mutants that survived
+the mutant check of either level. They work through the ports alone, and
+each failed run A with at least one of those mutants switched on.
+
+.. table:: Bench programs for surviving mutants
+
+   ====================  ===============================================================
+   Program               What it checks
+   ====================  ===============================================================
+   ``boundary_edge``     every search level's boundary read back, and keys just
+                         below and at two moved boundaries routed to the windows
+                         on either side
+   ``fence_depart``      ``fence_done`` low while a returned redirect, and then
+                         eight one-flit writes, wait at a stalled egress after
+                         leaving their entries
+   ``stream_order``      bursts twice round every stream's entries, reads behind
+                         late redirected writes, redirected reads and retire
+                         notices ahead of a direct write, on both VCs
+   ``hold_phase``        one-flit writes in the last three hold slots of an egress
+                         while 8-beat returns arrive, data checked
+   ``table_bits``        policy and window words with every bit 0 and 1 read
+                         back, and keys at moved boundaries of two ports
+   ``stream_credits``    no more than 11 redirected writes of one source granted
+                         to one egress and VC before the first one returns
+   ``return_headers``    eleven returned redirects filling every posted entry of
+                         one stream, headers checked as they leave
+   ``bypass_fallback``   a direct 8-beat write in the last hold slot that starts on
+                         the bypass and is read back from its slot, in ten bank
+                         phases
+   ====================  ===============================================================
+
+Five survivors have no test, because no input sequence shows them at the
+ports within a short run. In the partition, bit 13 of the blocked-drop
+counter held at 0 needs 8,193 blocked drops, and the counter has no preset.
+A reset value of 1 for ``ret_ctx_keep`` matters only for a return beat
+without a start of packet before any first beat, which the host bridge
+never sends, and ``ret_ctx_write`` is reset to 0 as well. A direct read's
+``read_valid`` held at 1 changes nothing, since the notice always arrives
+before the read's first beat. At the top, an inverted bit in partition 3's
+departure count for source 3 is never read, because egress 3 takes no
+packets from its own port. A request queue's ``move[2]`` set together with
+``load[2]`` ORs in entry 3, which is always zero when three requests are
+queued.
+
+The runs took 69 s together in that check, under load, over the 40 s that
+sign-off asks, and 46.2 s before the last ten programs were added. Runs B,
+C and D also pass from an all-ones start. Sign-off's bench check passes all
+eight items with these runs. Before
 the reset sweeps, the fence case and runs C and D were added, the bench had
 runs A and B alone, 129,113 and 28,361 cycles, 41.0 s on the same machine.
 The
