@@ -17,7 +17,8 @@ same names. The block holds six ``acs_port`` partitions in one row along its
 north edge and the spine of the top's own logic along its south edge.
 
 The sizes below come from the routed layouts of the run table, top-38 for
-the unit and port-27 for the partition.
+the unit and port-27 for the partition. Top-42 differs from top-38 only in
+its last ECO passes, so its size, pins and clock tree are the same.
 
 .. table:: Block sizes
 
@@ -266,19 +267,17 @@ up to the bumps comes on top and is the die's to budget.
    ==============  =====  ========  ===========================
    Level           Share  Drop      Measured, VDD / VSS
    ==============  =====  ========  ===========================
-   partition       0.7%   4.4 mV    0.66% / 0.57% (port-26)
-   top             1.8%   11.3 mV   not measured on top-38
+   partition       0.7%   4.4 mV    0.65% / 0.65% (port-27)
+   top             1.8%   11.3 mV   not measured on top-42
    unit            2.5%   15.8 mV   not summed
    ==============  =====  ========  ===========================
 
-The partition's figures come from sign-off's whole run on port-26, at
-188.7 mW for the partition on the workload's steady window, with the
+The partition's figures come from sign-off's whole run on port-27, at
+189.13 mW for the partition on the workload's steady window, with the
 SRAMs' power as their Liberty gives it. The top's drop was last measured
 on top-21 (1.36% on VDD and 1.82% on VSS, with the partitions of port-19
 at 213.5 mW each), before the return lane and the present outline, and
-has not been measured on top-38. The power run of port-27 has not
-finished, so the partition's figures are still those of port-26, whose
-outline was smaller. Power and drop are estimates (section 9).
+has not been measured on top-42. Power and drop are estimates (section 9).
 
 7 Scan
 ======
@@ -352,20 +351,21 @@ extracted no device.
 
 The unit is not signed off. The routed check of port-27 passes every class
 in both modes at both corners, with setup at SS by 0.4 ps and hold by
-5.8 ps at SS and 1.4 ps at FF. So does the routed check of top-38, with
-setup at SS by 5.1 ps, hold by 24.9 ps at SS and 9.6 ps at FF, the
-partitions' port registers within 22.3 ps of the top's mean at SS and
-20.1 ps at FF (limit 30 ps), no router DRC violation and 9.7% of its cells
+5.8 ps at SS and 1.4 ps at FF. So does the routed check of top-42, with
+setup at SS by 11.8 ps, hold by 24.6 ps at SS and 9.7 ps at FF, the
+partitions' port registers within 22.2 ps of the top's mean at SS and
+20.1 ps at FF (limit 30 ps), no router DRC violation and 10.9% of its cells
 SLVT. The scan-enable trees are now repaired. Both checks read them with
 ``scan_en`` free and find no pin of either level over the slew or load
 limit.
-Sign-off's whole run on port-27 passes its electrical checks (13 of 13) and
-its slack checks (36 of 36), and sign-off has not been run on top-38. The
+Sign-off's whole run on port-27 passes every check but its record and
+mutant checks, and sign-off's slack and electrical checks pass on top-42,
+with setup at SS by 4.6 ps and hold by 2.1 ps. The
 unit misses its area goal, 388,375 um2 against 350,000 um2, because the
 partitions start at the required 62% utilization. Timed flat across both
-levels (port-27 and top-38), which reads the port budgets against the mean
-arrival of all registers, the unit meets setup at SS by 4.5 ps in the
-functional mode and hold by 10.2 ps at SS and 4.6 ps at FF in both modes.
+levels (port-27 and top-42), which reads the port budgets against the mean
+arrival of all registers, the unit meets setup at SS by 12.3 ps in the
+functional mode and hold by 10.4 ps at SS and 4.6 ps at FF in both modes.
 
 10 Views
 ========
