@@ -18,7 +18,7 @@ north edge and the spine of the top's own logic along its south edge.
 
 The sizes below come from the routed layouts of the run table, top-38 for
 the unit and port-27 for the partition. Top-42 differs from top-38 only in
-its last ECO passes, so its size, pins and clock tree are the same.
+its last ECO passes, so its size, pins and clock trunks are the same.
 
 .. table:: Block sizes
 
