@@ -51,6 +51,7 @@ module acs_egress
   output logic                 xbar_dst_untracked_free,
   output logic                 xbar_dst_untracked_empty,
   output logic [NUM_PORTS-1:0] xbar_dst_stream_empty,
+  output logic                 xbar_dst_untracked_left,
 
   // ---------------------------------------------------------------- root port
   output logic                 rp_tx_valid,
@@ -856,11 +857,9 @@ module acs_egress
   // ---------------------------------------------------------------- credits and status
   logic [NUM_SRC-1:0] source_empty;
 
-  // A packet popped from the tracker, or an untracked packet read from the
-  // hold buffer, has not left until rp_tx_ takes its last beat, and a fence
-  // must wait for it.
+  // A packet popped from the tracker has not left until rp_tx_ takes its
+  // last beat, and a fence of its source must wait for it.
   logic [NUM_PORTS-1:0] departing;
-  logic                 departing_untracked;
 
   acs_egress_depart u_depart (
     .clk            (clk),
@@ -872,13 +871,12 @@ module acs_egress
     .tx_ready       (rp_tx_ready),
     .tx_eop         (rp_tx_eop),
     .busy           (departing),
-    .busy_untracked (departing_untracked)
+    .untracked_left (xbar_dst_untracked_left)
   );
 
   always_comb begin
     for (int s = 0; s < NUM_SRC; s++) begin
-      source_empty[s] = &stream_empty[s*NUM_VC +: NUM_VC] & ~((src_of[s] == 3'(s)) ? departing[s] : departing[s+1])
-                        & ~departing_untracked;
+      source_empty[s] = &stream_empty[s*NUM_VC +: NUM_VC] & ~((src_of[s] == 3'(s)) ? departing[s] : departing[s+1]);
     end
   end
 

@@ -5,7 +5,7 @@
 module acs_egress_depart
   import acs_pkg::*;
 #(
-  localparam int DEPTH = 16,
+  localparam int DEPTH = DEPART_DEPTH,
   localparam int PTR_W = $clog2(DEPTH),
   localparam int CNT_W = PTR_W + 1
 )
@@ -19,7 +19,7 @@ module acs_egress_depart
   input  logic                 tx_ready,
   input  logic                 tx_eop,
   output logic [NUM_PORTS-1:0] busy,
-  output logic                 busy_untracked
+  output logic                 untracked_left
 );
 
   // ---------------------------------------------------------------- order of departure
@@ -99,25 +99,15 @@ module acs_egress_depart
   end
 
   // ---------------------------------------------------------------- untracked packets
-  // An untracked packet returns its credit when its last beat is read from
-  // the hold buffer, before it leaves rp_tx_. Its source is not known here,
-  // so while one is on its way every source is kept from showing empty, and
-  // a fence waits until the packet has left.
-  logic [CNT_W-1:0] untracked_count;
-  logic             untracked_arrive;
-  logic             untracked_leave;
-
-  assign untracked_arrive = push & ~push_tracked;
-  assign untracked_leave  = leave_q & ~queue_tracked[rd_ptr];
-
+  // The top counts these pulses against the untracked items that it sent
+  // here, so a fence waits for each of its items to leave rp_tx_ without
+  // waiting for the items that arrive after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      untracked_count <= '0;
+      untracked_left <= 1'b0;
     end else begin
-      untracked_count <= untracked_count + CNT_W'(untracked_arrive) - CNT_W'(untracked_leave);
+      untracked_left <= leave_q & ~queue_tracked[rd_ptr];
     end
   end
-
-  assign busy_untracked = untracked_count != '0;
 
 endmodule

@@ -15,6 +15,7 @@ package acs_pkg;
   localparam int ING_SLOTS        = 16;
   localparam int HOLD_SLOTS       = 16;
   localparam int HOLD_RESERVE     = 2;
+  localparam int DEPART_DEPTH     = 16;
   localparam int REQ_QUEUE_DEPTH  = 4;
   localparam int UP_CREDITS       = 23;
   localparam int LAUNCH_DELAY     = 2;

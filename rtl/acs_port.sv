@@ -67,6 +67,7 @@ module acs_port
   output logic                         xbar_dst_untracked_free,
   output logic                         xbar_dst_untracked_empty,
   output logic [NUM_PORTS-1:0]         xbar_dst_stream_empty,
+  output logic                         xbar_dst_untracked_left,
 
   // ---------------------------------------------------------------- return lane
   input  logic                         xbar_ret_valid,
@@ -393,6 +394,7 @@ module acs_port
     .xbar_dst_untracked_free  (xbar_dst_untracked_free),
     .xbar_dst_untracked_empty (xbar_dst_untracked_empty),
     .xbar_dst_stream_empty    (xbar_dst_stream_empty),
+    .xbar_dst_untracked_left  (xbar_dst_untracked_left),
     .rp_tx_valid              (rp_tx_valid),
     .rp_tx_ready              (rp_tx_ready),
     .rp_tx_sop                (rp_tx_sop),

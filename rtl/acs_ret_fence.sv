@@ -10,22 +10,24 @@ module acs_ret_fence
   input  logic                                fence_left,
   input  logic [2:0]                          fence_src,
   input  logic [NUM_PORTS-1:0]                untracked_sent,
-  input  logic [NUM_PORTS-1:0]                untracked_free,
+  input  logic [NUM_PORTS-1:0]                untracked_left,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] stream_empty,
   output logic [NUM_PORTS-1:0]                fence_done
 );
 
-  // An egress holds at most HOLD_RESERVE untracked items, because the host
-  // bridge sends one only on a credit of that egress.
-  localparam int COUNT_W = $clog2(HOLD_RESERVE + 1) + 1;
+  // An item is counted from the return bus until its last beat has left
+  // rp_tx_. The host bridge holds at most HOLD_RESERVE of them short of the
+  // egress output, which holds at most DEPART_DEPTH packets, and the two
+  // registers that carry the pulses here hold two more.
+  localparam int COUNT_W = $clog2(HOLD_RESERVE + DEPART_DEPTH + 2 + 1);
 
-  // ---------------------------------------------------------------- untracked items held by each egress
+  // ---------------------------------------------------------------- untracked items not yet left each egress
   logic [NUM_PORTS-1:0][COUNT_W-1:0] held;
   logic [NUM_PORTS-1:0][COUNT_W-1:0] held_next;
 
   always_comb begin
     for (int e = 0; e < NUM_PORTS; e++) begin
-      held_next[e] = held[e] + COUNT_W'(untracked_sent[e]) - COUNT_W'(untracked_free[e]);
+      held_next[e] = held[e] + COUNT_W'(untracked_sent[e]) - COUNT_W'(untracked_left[e]);
     end
   end
 
@@ -38,9 +40,10 @@ module acs_ret_fence
   end
 
   // ---------------------------------------------------------------- fences
-  // When the fence leaves the FIFO, the items still held by each egress are
-  // taken as a snapshot. Untracked items leave an egress in arrival order, so
-  // once that many have left, every one that arrived before the fence has.
+  // When the fence leaves the FIFO, the items that have not yet left each
+  // egress are taken as a snapshot. Untracked items leave an egress in
+  // arrival order, so once that many have left, every one that arrived
+  // before the fence has.
   for (genvar s = 0; s < NUM_PORTS; s++) begin : g_src
     logic                              pending;
     logic [NUM_PORTS-1:0][COUNT_W-1:0] remain;
@@ -73,7 +76,7 @@ module acs_ret_fence
             pending <= 1'b0;
           end
           for (int e = 0; e < NUM_PORTS; e++) begin
-            if (untracked_free[e] && remain[e] != '0) begin
+            if (untracked_left[e] && remain[e] != '0) begin
               remain[e] <= remain[e] - 1'b1;
             end
           end

@@ -280,6 +280,7 @@ module acs_top
   logic [NUM_PORTS-1:0]               pin_untracked_free;
   logic [NUM_PORTS-1:0]               pin_untracked_empty;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] pin_stream_empty;
+  logic [NUM_PORTS-1:0]               pin_untracked_left;
 
   // ---------------------------------------------------------------- egress status, registered
   logic [NUM_PORTS-1:0]               entry_free;
@@ -289,6 +290,7 @@ module acs_top
   logic [NUM_PORTS-1:0]               slot_free;
   logic [NUM_PORTS-1:0]               untracked_free;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] stream_empty;
+  logic [NUM_PORTS-1:0]               untracked_left;
 
   // ---------------------------------------------------------------- upstream channels
   logic [NUM_PORTS-1:0]               up_valid;
@@ -403,6 +405,7 @@ module acs_top
     .xbar_dst_untracked_free  (pin_untracked_free[0]),
     .xbar_dst_untracked_empty (pin_untracked_empty[0]),
     .xbar_dst_stream_empty    (pin_stream_empty[0]),
+    .xbar_dst_untracked_left  (pin_untracked_left[0]),
     .up_valid                 (up_valid[0]),
     .up_sop                   (up_sop[0]),
     .up_eop                   (up_eop[0]),
@@ -482,6 +485,7 @@ module acs_top
     .xbar_dst_untracked_free  (pin_untracked_free[1]),
     .xbar_dst_untracked_empty (pin_untracked_empty[1]),
     .xbar_dst_stream_empty    (pin_stream_empty[1]),
+    .xbar_dst_untracked_left  (pin_untracked_left[1]),
     .up_valid                 (up_valid[1]),
     .up_sop                   (up_sop[1]),
     .up_eop                   (up_eop[1]),
@@ -561,6 +565,7 @@ module acs_top
     .xbar_dst_untracked_free  (pin_untracked_free[2]),
     .xbar_dst_untracked_empty (pin_untracked_empty[2]),
     .xbar_dst_stream_empty    (pin_stream_empty[2]),
+    .xbar_dst_untracked_left  (pin_untracked_left[2]),
     .up_valid                 (up_valid[2]),
     .up_sop                   (up_sop[2]),
     .up_eop                   (up_eop[2]),
@@ -640,6 +645,7 @@ module acs_top
     .xbar_dst_untracked_free  (pin_untracked_free[3]),
     .xbar_dst_untracked_empty (pin_untracked_empty[3]),
     .xbar_dst_stream_empty    (pin_stream_empty[3]),
+    .xbar_dst_untracked_left  (pin_untracked_left[3]),
     .up_valid                 (up_valid[3]),
     .up_sop                   (up_sop[3]),
     .up_eop                   (up_eop[3]),
@@ -719,6 +725,7 @@ module acs_top
     .xbar_dst_untracked_free  (pin_untracked_free[4]),
     .xbar_dst_untracked_empty (pin_untracked_empty[4]),
     .xbar_dst_stream_empty    (pin_stream_empty[4]),
+    .xbar_dst_untracked_left  (pin_untracked_left[4]),
     .up_valid                 (up_valid[4]),
     .up_sop                   (up_sop[4]),
     .up_eop                   (up_eop[4]),
@@ -798,6 +805,7 @@ module acs_top
     .xbar_dst_untracked_free  (pin_untracked_free[5]),
     .xbar_dst_untracked_empty (pin_untracked_empty[5]),
     .xbar_dst_stream_empty    (pin_stream_empty[5]),
+    .xbar_dst_untracked_left  (pin_untracked_left[5]),
     .up_valid                 (up_valid[5]),
     .up_sop                   (up_sop[5]),
     .up_eop                   (up_eop[5]),
@@ -921,7 +929,7 @@ module acs_top
     .fence_left      (fence_left),
     .fence_src       (fence_src),
     .untracked_sent  (untracked_sent),
-    .untracked_free  (untracked_free),
+    .untracked_left  (untracked_left),
     .stream_empty    (stream_empty),
     .fence_done      (fence_done)
   );
@@ -1100,13 +1108,15 @@ module acs_top
       .slot_free_in       (pin_slot_free[i]),
       .untracked_free_in  (pin_untracked_free[i]),
       .stream_empty_in    (pin_stream_empty[i]),
+      .untracked_left_in  (pin_untracked_left[i]),
       .entry_free         (entry_free[i]),
       .entry_src          (entry_src[i]),
       .entry_vc           (entry_vc[i]),
       .entry_np           (entry_np[i]),
       .slot_free          (slot_free[i]),
       .untracked_free     (untracked_free[i]),
-      .stream_empty       (stream_empty[i])
+      .stream_empty       (stream_empty[i]),
+      .untracked_left     (untracked_left[i])
     );
   end
 

@@ -16,6 +16,7 @@ module acs_top_status
   input  logic                 slot_free_in,
   input  logic                 untracked_free_in,
   input  logic [NUM_PORTS-1:0] stream_empty_in,
+  input  logic                 untracked_left_in,
 
   // ---------------------------------------------------------------- registered
   output logic                 entry_free,
@@ -24,7 +25,8 @@ module acs_top_status
   output logic                 entry_np,
   output logic                 slot_free,
   output logic                 untracked_free,
-  output logic [NUM_PORTS-1:0] stream_empty
+  output logic [NUM_PORTS-1:0] stream_empty,
+  output logic                 untracked_left
 );
 
   // The stream levels reset to 0, so that a fence never completes on a value
@@ -38,6 +40,7 @@ module acs_top_status
       slot_free       <= 1'b0;
       untracked_free  <= 1'b0;
       stream_empty    <= '0;
+      untracked_left  <= 1'b0;
     end else begin
       entry_free      <= entry_free_in;
       entry_src       <= entry_src_in;
@@ -46,6 +49,7 @@ module acs_top_status
       slot_free       <= slot_free_in;
       untracked_free  <= untracked_free_in;
       stream_empty    <= stream_empty_in;
+      untracked_left  <= untracked_left_in;
     end
   end
 

@@ -43,6 +43,7 @@ module egress_tb;
   logic                 xbar_dst_untracked_free;
   logic                 xbar_dst_untracked_empty;
   logic [NUM_PORTS-1:0] xbar_dst_stream_empty;
+  logic                 xbar_dst_untracked_left;
   logic                 rp_tx_valid;
   logic                 rp_tx_ready;
   logic                 rp_tx_sop;
@@ -57,7 +58,7 @@ module egress_tb;
 
   int cyc;
   int left_cyc [NUM_PORTS] = '{default: -100};
-  int untracked_left_cyc    = -100;
+  int untracked_due [$];
   always @(posedge clk) cyc <= cyc + 1;
 
   // ---------------------------------------------------------------- items
@@ -326,6 +327,21 @@ module egress_tb;
       fail("own stream_empty bit low");
     end
 
+    // every untracked packet gives one pulse, two edges after its last beat
+    if (untracked_due.size() > 0 && untracked_due[0] < cyc) begin
+      fail($sformatf("no untracked_left pulse at cycle %0d", untracked_due[0]));
+      void'(untracked_due.pop_front());
+    end
+    if (xbar_dst_untracked_left === 1'b1) begin
+      if (untracked_due.size() == 0 || untracked_due[0] != cyc) begin
+        fail("untracked_left pulse with no untracked packet leaving");
+      end else begin
+        void'(untracked_due.pop_front());
+      end
+    end else if (rst_n && xbar_dst_untracked_left !== 1'b0) begin
+      fail("untracked_left unknown");
+    end
+
     // a status level may report an entry or item held only while one is
     for (int src = 0; src < NUM_PORTS; src++) begin
       int held;
@@ -343,16 +359,6 @@ module egress_tb;
         end
       end
       if (cyc - left_cyc[src] <= 2) begin
-        held++;
-      end
-      // An untracked packet, whose source the egress does not know, holds
-      // every source's bit low until rp_tx_ has taken its last beat.
-      for (int id = 0; id < n_items; id++) begin
-        if (it_sent[id] && !it_done[id] && it_untracked[id]) begin
-          held++;
-        end
-      end
-      if (cyc - untracked_left_cyc <= 2) begin
         held++;
       end
       if (rst_n && !xbar_dst_stream_empty[src] && held == 0) begin
@@ -419,7 +425,7 @@ module egress_tb;
           if (!it_untracked[id]) begin
             left_cyc[it_src[id]] = cyc;
           end else begin
-            untracked_left_cyc = cyc;
+            untracked_due.push_back(cyc + 2);
           end
           delivered++;
           out_item = -1;
@@ -671,6 +677,7 @@ module egress_tb;
     if (cred_untracked != HOLD_RESERVE) fail($sformatf("%s: untracked credits %0d", phase, cred_untracked));
     if (xbar_dst_stream_empty !== '1) fail($sformatf("%s: stream_empty %b", phase, xbar_dst_stream_empty));
     if (xbar_dst_untracked_empty !== 1'b1) fail($sformatf("%s: untracked_empty low", phase));
+    if (untracked_due.size() != 0) fail($sformatf("%s: %0d untracked_left pulses missing", phase, untracked_due.size()));
     $display("%s: items %0d, delivered %0d, retired %0d, errors %0d", phase, n_items, delivered, retired, errors);
   endtask
 
@@ -1037,7 +1044,7 @@ module egress_tb;
     cov_free_depth = 0;
     repeat (5) @(negedge clk);
     if (rp_tx_valid !== 1'b0 || xbar_dst_entry_free !== 1'b0 || xbar_dst_slot_free !== 1'b0 ||
-        xbar_dst_untracked_free !== 1'b0) begin
+        xbar_dst_untracked_free !== 1'b0 || xbar_dst_untracked_left !== 1'b0) begin
       fail("output valid or credit not low in reset");
     end
     rst_n = 1'b1;

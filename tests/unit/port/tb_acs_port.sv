@@ -88,6 +88,7 @@ module tb_acs_port;
   logic                untracked_free;
   logic                untracked_empty;
   logic [NUM_PORTS-1:0] stream_empty;
+  logic                untracked_left;
 
   logic                up_valid;
   logic                up_sop;
@@ -168,6 +169,7 @@ module tb_acs_port;
     .xbar_dst_untracked_free  (untracked_free),
     .xbar_dst_untracked_empty (untracked_empty),
     .xbar_dst_stream_empty    (stream_empty),
+    .xbar_dst_untracked_left  (untracked_left),
     .up_valid                 (up_valid),
     .up_sop                   (up_sop),
     .up_eop                   (up_eop),

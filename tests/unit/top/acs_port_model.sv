@@ -65,6 +65,7 @@ module acs_port
   output logic                 xbar_dst_untracked_free,
   output logic                 xbar_dst_untracked_empty,
   output logic [NUM_PORTS-1:0] xbar_dst_stream_empty,
+  output logic                 xbar_dst_untracked_left,
   input  logic                 xbar_ret_valid,
   input  logic                 xbar_ret_sop,
   input  logic [HDR_W-1:0]     xbar_ret_hdr,
@@ -109,6 +110,7 @@ module acs_port
   int        ret_left;
   int        errors;
   bit        auto_free         = 1'b1;
+  bit        auto_left         = 1'b1;
   bit        auto_slots        = 1'b1;
   bit        manual_levels     = 1'b0;
   bit        hold_requests     = 1'b0;
@@ -215,6 +217,7 @@ module acs_port
       xbar_dst_untracked_free  <= 1'b0;
       xbar_dst_untracked_empty <= 1'b1;
       xbar_dst_stream_empty    <= '1;
+      xbar_dst_untracked_left  <= 1'b0;
     end else begin
       // inputs, as driven after the previous edge
       if (xbar_src_req_credit) begin
@@ -371,6 +374,7 @@ module acs_port
       xbar_dst_entry_free     <= 1'b0;
       xbar_dst_slot_free      <= 1'b0;
       xbar_dst_untracked_free <= 1'b0;
+      xbar_dst_untracked_left <= 1'b0;
       send_frees();
 
       // levels
@@ -413,8 +417,8 @@ module acs_port
   endtask
 
   task automatic send_frees();
-    bit sent [3];
-    sent = '{1'b0, 1'b0, 1'b0};
+    bit sent [4];
+    sent = '{1'b0, 1'b0, 1'b0, 1'b0};
     for (int k = 0; k < free_q.size(); k++) begin
       if (free_q[k].delay > 0) begin
         free_q[k].delay--;
@@ -433,10 +437,14 @@ module acs_port
           xbar_dst_entry_np   <= free_q[k].np;
         end
         1: xbar_dst_slot_free <= 1'b1;
-        default: begin
+        2: begin
           xbar_dst_untracked_free <= 1'b1;
           untracked_held--;
+          if (auto_left) begin
+            queue_free(3, '0, 1'b0, 1'b0, 2);
+          end
         end
+        default: xbar_dst_untracked_left <= 1'b1;
       endcase
       free_q.delete(k);
       k--;

@@ -530,6 +530,32 @@ module tb_acs_top;
     endcase
   endtask
 
+  // An untracked item read out leaves rp_tx_ only on this call while the
+  // port's auto_left is 0.
+  task automatic leave_untracked(input int p);
+    case (p)
+      0: dut.u_port0.queue_free(3, 3'd0, 1'b0, 1'b0, 0);
+      1: dut.u_port1.queue_free(3, 3'd0, 1'b0, 1'b0, 0);
+      2: dut.u_port2.queue_free(3, 3'd0, 1'b0, 1'b0, 0);
+      3: dut.u_port3.queue_free(3, 3'd0, 1'b0, 1'b0, 0);
+      4: dut.u_port4.queue_free(3, 3'd0, 1'b0, 1'b0, 0);
+      5: dut.u_port5.queue_free(3, 3'd0, 1'b0, 1'b0, 0);
+      default: ;
+    endcase
+  endtask
+
+  task automatic set_auto_left(input int p, input bit auto_left);
+    case (p)
+      0: dut.u_port0.auto_left = auto_left;
+      1: dut.u_port1.auto_left = auto_left;
+      2: dut.u_port2.auto_left = auto_left;
+      3: dut.u_port3.auto_left = auto_left;
+      4: dut.u_port4.auto_left = auto_left;
+      5: dut.u_port5.auto_left = auto_left;
+      default: ;
+    endcase
+  endtask
+
   task automatic drop_requests(input int p);
     case (p)
       0: dut.u_port0.to_send.delete();
@@ -1293,6 +1319,7 @@ module tb_acs_top;
     // An untracked item ahead of the fence holds it until egress 4 frees it.
     clear_all();
     set_mode(4, 1'b0, 1'b1, 1'b0, '1, 1'b1);
+    set_auto_left(4, 1'b0);
     ret_q.push_back(make_ret(3'd4, 3'd5, 8'h21, 1'b0, 1'b0, 1'b0, 2, hb_epoch));
     req(5, REQ_FENCE, 1'b0, 3'd0, 1'b0, 4'd0, tag);
     wait_quiet(100);
@@ -1302,10 +1329,32 @@ module tb_acs_top;
     check(n_fence(5) == 0, "fence: not done while egress 4 holds an untracked item from before it");
     free_untracked(4);
     wait_cycles(30);
-    check(n_fence(5) == 1, "fence: done once egress 4 has freed that item");
+    check(n_fence(5) == 0, "fence: not done while the item read out at egress 4 has not left rp_tx_");
+    leave_untracked(4);
+    wait_cycles(30);
+    check(n_fence(5) == 1, "fence: done once that item has left egress 4");
     set_mode(4, 1'b1, 1'b1, 1'b0, '1, 1'b1);
+    set_auto_left(4, 1'b1);
     check(n_fence(0) + n_fence(1) + n_fence(2) + n_fence(3) + n_fence(4) == 0, "fence: no other source sees fence_done");
     set_mode(2, 1'b1, 1'b1, 1'b0, '1, 1'b1);
+
+    // An untracked item returned after the fence does not hold it.
+    clear_all();
+    set_auto_left(4, 1'b0);
+    ret_q.push_back(make_ret(3'd4, 3'd5, 8'h22, 1'b0, 1'b0, 1'b0, 2, hb_epoch));
+    req(5, REQ_FENCE, 1'b0, 3'd0, 1'b0, 4'd0, tag);
+    wait_quiet(100);
+    ret_q.push_back(make_ret(3'd0, 3'd5, tag, 1'b0, 1'b0, 1'b1, 1, hb_epoch));
+    ret_q.push_back(make_ret(3'd4, 3'd5, 8'h23, 1'b0, 1'b0, 1'b0, 2, hb_epoch));
+    wait_cycles(60);
+    check(return_beats_total() == 4, "fence after: both untracked items were delivered");
+    check(n_fence(5) == 0, "fence after: not done while the item ahead of it waits at egress 4");
+    leave_untracked(4);
+    wait_cycles(30);
+    check(n_fence(5) == 1, "fence after: done while the item behind it still waits at egress 4");
+    leave_untracked(4);
+    set_auto_left(4, 1'b1);
+    wait_cycles(10);
   endtask
 
   task automatic test_ring_round_trip();
