@@ -26,12 +26,15 @@ runs='+test=workload+notice_lead+readback+hold_fill+congest+returns+reprogram+co
 +test=ring_clocks +ring_ns=1.4815 +seed=4 +verilator+rand+reset+2
 +test=ring_clocks +ring_ns=25 +seed=5 +verilator+rand+reset+2'
 
+# Logs are named by run, since run A's plusargs are longer than a file name
+# may be.
 passed=0
 failed=0
+index=0
 total_start=$(date +%s.%N)
 while IFS= read -r args; do
-  name=$(echo "$args" | sed 's/^+//; s/ +/,/g; s/=/-/g')
-  log="$build/$name.log"
+  index=$((index + 1))
+  log="$build/run_$(echo "$index" | tr 1-9 A-I).log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   "$build/obj/acs_tb" $args +period_ns=$period_ns > "$log" 2>&1
