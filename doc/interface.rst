@@ -197,6 +197,7 @@ partition, next to its pin. ``port_id`` is tied in the top.
    ``xbar_dst_untracked_free``       out   1      pulse: an untracked item read out
    ``xbar_dst_untracked_empty``      out   1      level: no untracked item held
    ``xbar_dst_stream_empty``         out   6      level: bit s, source s empty (section 5.3)
+   ``xbar_dst_untracked_left``       out   1      pulse: an untracked item left ``rp_tx_`` (5.3)
    ``up_valid``                      out   1      upstream channel
    ``up_sop``                        out   1
    ``up_eop``                        out   1
@@ -338,16 +339,28 @@ bridge returns the fence on ``hb_ret_`` with ``hb_ret_fence`` 1 and
 ``hb_ret_src`` set, after every earlier item of that source.
 
 The top counts, for each egress, the untracked items that it has sent toward
-it on the return bus. When the top takes the fence at its return input, it
-takes a snapshot of these counts. It signals ``xbar_src_fence_done`` once every egress
-has returned as many ``xbar_dst_untracked_free`` pulses as its snapshot and
-shows ``xbar_dst_stream_empty`` for that source. That bit is low while the
-egress holds an entry of the source, while a packet of the source that has
-left its entry waits for ``rp_tx_`` to take its last beat, and while any
-untracked packet read from the hold buffer waits in the same way.
-``xbar_src_fence_done`` therefore rises only once every untracked item that
-arrived before the fence has left ``rp_tx_``. The bit rises at most two edges
-after the last of those beats.
+it on the return bus and that have not yet left ``rp_tx_``. The egress pulses
+``xbar_dst_untracked_left`` once for each untracked packet, at the first edge
+after the one at which ``rp_tx_`` takes its last beat, and the top takes one
+from the count for each pulse. When the top takes the fence at its return
+input, it takes a snapshot of these counts, and it counts each snapshot down
+with the same pulses. Untracked items leave an egress in the order in which
+they arrived there, so once a snapshot has reached zero, every untracked item
+that arrived at that egress before the fence has left ``rp_tx_``. Items that
+arrive after the fence do not delay it. The egress's own port is counted in
+the same way, so a fence also waits for its source's untracked items that
+the host bridge returned to the source's own root port.
+
+``xbar_src_fence_done`` rises once every snapshot of the fence has reached
+zero and every egress shows ``xbar_dst_stream_empty`` for the source. That
+bit is low while the egress holds an entry of the source and while a packet
+of the source that has left its entry waits for ``rp_tx_`` to take its last
+beat. It rises at the second edge after the one that takes that beat, and the
+bit of the egress's own port is always 1. Whether the last beat that holds a
+fence is tracked or untracked, ``xbar_src_fence_done`` rises at the fourth
+edge after the one that takes it. ``xbar_dst_untracked_free`` returns the
+reserve credit to the host bridge when the item is read from the hold buffer
+and plays no part in the fence.
 
 Writing ``update_hold`` as 1 while it is 1 changes nothing. A partition has
 at most one fence outstanding. Clearing ``update_hold`` clears ``drained``

@@ -491,12 +491,13 @@ Software sets ``update_hold``. The partition stops ``rp_rx_`` at the next TLP
 boundary, and once every accepted TLP has been decided and launched it sets
 ``drained`` and sends one fence upstream. The host bridge returns the fence
 after every earlier item of that source. The top signals
-``xbar_src_fence_done`` once the fence has been taken at the return input, no egress
-holds an entry of that source, and every egress has been seen with no
-untracked item since. Only then may ``tables_valid`` change, so a direct write
-issued afterwards cannot overtake an untracked write of the same source that
-was still upstream. Section 12.4 lists the cases in which this sequence, as
-the interface specification now states it, still lets a write overtake.
+``xbar_src_fence_done`` once the fence has been taken at the return input, no
+egress holds an entry or an unfinished packet of that source, and every
+untracked item that reached an egress before the fence has left its root
+port. Only then may ``tables_valid`` change, so a direct write issued
+afterwards cannot overtake an untracked write of the same source that was
+still upstream. Section 12.4 lists the cases that the first version of this
+sequence left open.
 
 6 Resets
 ========
@@ -1091,14 +1092,14 @@ F2. The fence completes while an earlier untracked item is still on its way
 to the egress. The egress reports no untracked item because the item has
 not reached it, ``tables_valid`` is set, and a direct write issued next leaves
 first, since the egress orders untracked items freely against streams. The
-model counts untracked items on their way as well (FIX_FENCE_COUNT). A
-count of untracked items sent to each egress, snapshotted when the fence
-leaves the FIFO and compared with the egress's free pulses, would also end the
-wait for an egress that never empties under other sources' traffic, which the
-present condition allows. An untracked packet on its way to ``rp_tx_`` holds
-every source's stream-empty bit low, so a steady flow of other sources'
-untracked items into one egress can hold a fence off as well. With the return lane, the item waits on the lane
-while the direct write goes ahead on the crossbar output.
+model counts untracked items on their way as well (FIX_FENCE_COUNT). With
+the return lane, the item waits on the lane while the direct write goes
+ahead on the crossbar output. The interface specification closes F2 with a
+count, for each egress, of the untracked items sent toward it that have not
+yet left ``rp_tx_``, taken as a snapshot when the fence leaves the FIFO
+(section 5.3). The egress's own port is counted like any other, and items
+that arrive after the fence are not in the snapshot, so a steady flow of
+other sources' untracked items into one egress does not hold a fence off.
 
 F3. ``fence_done`` can answer an older fence. Software sets ``update_hold``,
 clears it before ``fence_done`` and sets it again, with an upstream write sent
