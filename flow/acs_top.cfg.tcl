@@ -213,8 +213,10 @@ set sram_clock_buffer    BUFx12f_ASAP7_75t_L
 # root-port inputs and the spine's paths into the partitions lose it. A
 # lead balanced at FF alone gave the outer partitions 47 to 51 ps at SS
 # (top-32), where the root-port inputs missed by up to 38 ps. The root
-# ports' hold at FF bounds how late a partition may come there. Times in
-# ps, places in um.
+# ports' hold at FF bounds how late a partition may come there. The routed
+# clock reaches the western partitions 20 to 30 ps later than the estimate
+# on placed wires (u_port0 in top-42 and top-43), so no partition may trail
+# the spine at FF in the estimate. Times in ps, places in um.
 set clock_trunk          1
 set keep_clock_tree      1
 set trunk_clock          core_clk
@@ -231,7 +233,7 @@ set trunk_step           60.0
 set branch_gap           3.0
 set tap_lead_ss          28.0
 set tap_window_ss        8.0
-set tap_lead_ff          -8.0
+set tap_lead_ff          0.0
 set trunk_rounds         12
 set delay_step           9.0
 set setup_margin         0
