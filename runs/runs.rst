@@ -174,6 +174,11 @@ The SRAM views are typical only, so every figure here is an estimate.
                                 with late wires at 1.13
    top-42            acs_top    top-41, output cells keep  +11.8     0            +9.7       as top-38                       0        as top-38
                                 their Vt
+   port-28           acs_port   fence counts untracked     +0.4      0            +4.1       162, 153; free                  0        18,867
+                                items to the root port
+   top-43            acs_top    port-28                    +7.6      0            +3.8       17,945, 16,900; free            0        11,158
+   top-44            acs_top    top-43, no partition       +4.8      0            +10.6      as top-43                       0        as top-43
+                                behind the spine at FF
    ================  =========  =========================  ========  ===========  =========  ==============================  =======  ==========
 
 Every run reached detailed placement but port-1. Every top run reads the
@@ -202,8 +207,12 @@ Port-27, top-38 and top-39 lay out the revised RTL from the 62% start
 loaded and was not kept, and top-40 was a trial in a copy of the build,
 not kept. Top-41 repeats top-38's last ECO pass with late wire delays
 derated as sign-off's extraction reads them, and top-42 also keeps the
-Vt of the cells that drive the top's outputs (``top-41.rst``). The README
-quotes port-27 and top-42.
+Vt of the cells that drive the top's outputs (``top-41.rst``). Port-28,
+top-43 and top-44 lay out the RTL whose fence counts each untracked item
+until it leaves ``rp_tx_``, and top-44 keeps every partition's clock from
+trailing the spine's at FF in the trunk's estimate (``port-28.rst``). They
+are read after the ECO stage by the routed check. The README quotes port-28
+and top-44.
 
 2 Records
 =========
@@ -229,7 +238,9 @@ top-37, the ECO stage, the root-port budget, the trunks balanced at SS,
 the 72% outline and the SLVT clock gates) and ``port-27.rst`` (port-27,
 top-38 and top-39, the 62% start, the scan-enable tree and the upstream
 credit pins) and ``top-41.rst`` (top-41 and top-42, the difference between the flow's
-extraction and sign-off's, the wires pass and the output cells' Vt).
+extraction and sign-off's, the wires pass and the output cells' Vt) and
+``port-28.rst`` (port-28, top-43 and top-44, the fence's count of untracked
+items and the trunk taps at FF).
 ``signoff-excerpts.rst`` holds the lines of the sign-off runs. Figures of
 port-7 to port-11, top-6 and top-9 are read on extracted parasitics, and
 their hold at the worse corner. Pictures of the last placement of each
