@@ -79,7 +79,7 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload+notice_lead+readback+hold_fill+congest+returns+reprogram+core_reset+epoch_wrap+malformed+bank_clash+redirect_64+redirect_200+redirect_all+returns_ooo+fence_edge+fence_stall+up_credits+boundary_edge+fence_depart+stream_order+hold_phase+table_bits+stream_credits+return_headers+bypass_fallback +ring_ns=0.9",
+      "+test=workload+notice_lead+readback+hold_fill+congest+returns+reprogram+core_reset+epoch_wrap+malformed+bank_clash+redirect_64+redirect_200+redirect_all+returns_ooo+fence_edge+fence_stall+up_credits+boundary_edge+fence_depart+stream_order+hold_phase+table_bits+stream_credits+return_headers+bypass_fallback+fence_own_egress+fence_flow +ring_ns=0.9",
       "+test=ring_reset+resets +ring_ns=10 +seed=7 +verilator+rand+reset+2",
       "+test=ring_clocks +ring_ns=1.4815 +seed=4 +verilator+rand+reset+2",
       "+test=ring_clocks +ring_ns=25 +seed=5 +verilator+rand+reset+2"

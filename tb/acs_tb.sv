@@ -1960,6 +1960,8 @@ module acs_tb;
     ring_frames_done     = 0;
     ring_frames_lost     = 0;
     ring_frames_aborted  = 0;
+
+    flow_on = 0;
   endfunction
 
   // ==========================================================================
@@ -1992,6 +1994,8 @@ module acs_tb;
       "stream_credits":  return 30.0;
       "return_headers":  return 30.0;
       "bypass_fallback": return 30.0;
+      "fence_own_egress": return 40.0;
+      "fence_flow":       return 15.0;
       // A frame is about 25 ring cycles at a slow ring clock.
       "ring_clocks":  begin
         real ring_ns;
@@ -2101,6 +2105,8 @@ module acs_tb;
         "stream_credits":  test_stream_credits();
         "return_headers":  test_return_headers();
         "bypass_fallback": test_bypass_fallback();
+        "fence_own_egress": test_fence_own_egress();
+        "fence_flow":       test_fence_flow();
         "ring_clocks":  test_ring_clocks();
         default:        fail($sformatf("unknown test %s", program_names[i]));
       endcase

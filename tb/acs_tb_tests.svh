@@ -1858,3 +1858,245 @@
     hb_schedule(held[0], cycle);
     drain();
   endtask
+
+  // ==========================================================================
+  // fence_own_egress: untracked writes returned to their source's own
+  // stalled egress at its fence
+  // ==========================================================================
+
+  localparam int OWN_PORT   = 1;
+  localparam int OWN_DIRECT = 2;
+
+  // A write whose key lies in the host bridge's window of an egress, so an
+  // untracked return goes there whatever the partition's boundaries hold
+  function automatic acs_tlp make_returned(int src, int egress, int len);
+    acs_tlp tlp = make_tlp(src, KIND_WRITE, len, 0, F_DIRECT, 0, 1 + egress);
+    tlp.hdr[95:50] = (46'(1 + egress) << KEY_SHIFT) | 46'(rng.word() % (64'd1 << KEY_SHIFT));
+    return tlp;
+  endfunction
+
+  function automatic int waiting(acs_tlp tlps [2]);
+    int count = 0;
+    foreach (tlps[i])
+      if (!sb.left.exists(tlps[i].id))
+        count++;
+    return count;
+  endfunction
+
+  // Port 1 sends two one-flit writes with tables_valid 0, and the host
+  // bridge returns both untracked to egress 1, whose root port holds
+  // rp_tx_ready low. The hold follows 300 cycles later and status is read
+  // every 300 cycles, with the stall lifted after the third read. Software
+  // acts on the first fence_done that it reads: it sets tables_valid, and
+  // the next write goes direct to egress 2. That write must leave after
+  // both returns.
+  task automatic test_fence_own_egress();
+    int          port  = OWN_PORT;
+    int          other = OWN_DIRECT;
+    int          status;
+    logic [63:0] data;
+    bit          done = 0;
+    acs_tlp      writes [2];
+    acs_tlp      direct;
+
+    bring_up(1 << port);
+    hb_idle_percent = 0;
+    set_ready(100);
+    drop_tables(port);
+    tx_ready_percent[port] = 0;
+    cycles(4);
+
+    foreach (writes[i]) begin
+      writes[i] = make_returned(port, port, 1);
+      writes[i].hb_delay = 20;
+      send(writes[i]);
+    end
+    wait_rx_idle();
+    cycles(300);
+    void'(ring_post(OP_WRITE, port, TARGET_CONTROL, INDEX_CONTROL, 64'h2));
+    ring_sync();
+
+    // Status polls
+    for (int poll = 0; poll < 6 && !done; poll++) begin
+      if (poll == 3)
+        tx_ready_percent[port] = 100;
+      cycles(300);
+      foreach (writes[i])
+        if (poll < 3 && sb.left.exists(writes[i].id))
+          fail($sformatf("fence_own_egress: %s left rp%0d_tx while rp%0d_tx_ready was low", writes[i].describe(),
+                         port, port));
+      ring_read(port, TARGET_CONTROL, INDEX_STATUS, status, data);
+      done = status == STATUS_DONE && data[1];
+      if (done && waiting(writes) > 0)
+        fail($sformatf("fence_own_egress: fence_done at poll %0d while %0d untracked writes of port %0d wait at its own egress",
+                       poll, waiting(writes), port));
+    end
+    if (!done) begin
+      fail($sformatf("fence_own_egress: no fence_done after rp%0d_tx_ready was raised", port));
+      return;
+    end
+    sb.fence_observed(port);
+
+    // Direct write under the new tables
+    set_tables_valid(1 << port, 1);
+    direct = make_write(port, other, 1, 0, F_DIRECT);
+    send(direct);
+    release_hold(1 << port);
+    wait_left(direct, 600);
+    if (direct.route != ROUTE_DIRECT || direct.dest != other)
+      fail($sformatf("bench: %s not routed direct to egress %0d", direct.describe(), other));
+    if (waiting(writes) > 0)
+      fail($sformatf("fence_own_egress: %s left rp%0d_tx while %0d earlier untracked writes of port %0d wait at egress %0d (rule 8)",
+                     direct.describe(), other, waiting(writes), port, port));
+    tx_ready_percent[port] = 100;
+    drain();
+  endtask
+
+  // ==========================================================================
+  // fence_flow: a fence returned in the middle of a steady flow of untracked
+  // items into one egress
+  // ==========================================================================
+
+  localparam int FLOW_PORT    = 1;
+  localparam int FLOW_EGRESS  = 4;
+  localparam int FLOW_START   = 1500;
+  localparam int FLOW_AHEAD   = 24;
+  localparam int FLOW_POLL    = 50;
+
+  bit flow_on;
+
+  // Cycles allowed from the last pre-fence beat on rp4_tx to a read that
+  // shows fence_done. The bit rises two edges after that beat, and with a
+  // poll every 50 cycles and a status read of about 90 cycles on the ring
+  // clock of run A it is read within about 200. The bound there is about
+  // 400 cycles, and a slower ring clock adds two frames.
+  function automatic int flow_bound();
+    return 250 + 2 * int'(60.0 * ring_period_ns / period_ns);
+  endfunction
+
+  // Keeps FLOW_AHEAD eight-beat writes of the other ports on their way to
+  // egress 4 while flow_on is set, so that the host bridge always has the
+  // next one when a return credit comes back.
+  task automatic flow_feed();
+    longint base = tx_packets[FLOW_EGRESS];
+    int     sent = 0;
+    while (flow_on) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (p != FLOW_PORT && rx_queue[p].size() == 0 && sent - (tx_packets[FLOW_EGRESS] - base) < FLOW_AHEAD) begin
+          acs_tlp tlp = make_returned(p, FLOW_EGRESS, MAX_FLITS);
+          tlp.hb_delay = 20;
+          send(tlp);
+          sent++;
+        end
+      @(posedge clk);
+    end
+  endtask
+
+  // Every port has tables_valid 0 and root port 4 takes a beat every other
+  // cycle. The other ports' writes come back untracked to egress 4 after 20
+  // cycles. Port 1 sends two writes to the host and sets update_hold, and
+  // its fence is returned mid-flow. fence_done must follow the last beat of
+  // the last untracked item returned ahead of the fence within flow_bound()
+  // cycles, and must not show before that beat.
+  task automatic test_fence_flow();
+    int          port   = FLOW_PORT;
+    int          egress = FLOW_EGRESS;
+    int          valid  = ALL_PORTS & ~not_valid(ALL_PORTS);
+    int          bound  = flow_bound();
+    int          status;
+    bit          done   = 0;
+    logic [63:0] data;
+    longint      start;
+    longint      last_beat = -1;
+    longint      packets_at_beat;
+    acs_tlp      last;
+    acs_tlp      writes [2];
+    hb_packet    fence;
+
+    hb_idle_percent     = 0;
+    hb_credit_delay_min = 2;
+    hb_credit_delay_max = 2;
+    set_ready(100);
+    if (valid != 0) begin
+      set_hold(valid);
+      wait_fence(valid);
+      set_tables_valid(valid, 0);
+      release_hold(valid);
+    end
+    tx_toggle[egress] = 1;
+
+    flow_on = 1;
+    fork
+      flow_feed();
+    join_none
+    cycles(FLOW_START);
+
+    // Hold with the fence kept at the host bridge until it is found
+    foreach (writes[i]) begin
+      writes[i] = make_tlp(port, KIND_WRITE, 1, 0, F_DIRECT, 0, WINDOW_HOST);
+      send(writes[i]);
+    end
+    foreach (writes[i])
+      while (!writes[i].accepted)
+        @(posedge clk);
+    hb_fence_hold = 1;
+    void'(ring_post(OP_WRITE, port, TARGET_CONTROL, INDEX_CONTROL, 64'h2));
+    wait_packet(null, port, fence);
+    hb_fence_hold = 0;
+    if (fence == null) begin
+      flow_on = 0;
+      return;
+    end
+    fence.due = cycle + 20;
+    start     = cycle;
+
+    fork
+      // Last pre-fence item out of rp4_tx. Sampled at the falling edge, so
+      // that the host bridge and the root port sink have both moved on.
+      begin
+        acs_list #(acs_tlp) returned = sb.untracked[egress];
+        while (fence.sent < 0 && cycle - start < 2000)
+          @(negedge clk);
+        if (fence.sent < 0 || returned.size() == 0) begin
+          fail($sformatf("fence_flow: no untracked item at egress %0d when the fence was returned", egress));
+        end else begin
+          last = returned.get(returned.size() - 1);
+          while (!(sb.left.exists(last.id) && tx_current[egress] != last) && cycle - start < 4000)
+            @(negedge clk);
+          last_beat       = cycle;
+          packets_at_beat = tx_packets[egress];
+        end
+      end
+
+      // Status polls
+      begin
+        while (!done) begin
+          ring_read(port, TARGET_CONTROL, INDEX_STATUS, status, data);
+          done = status == STATUS_DONE && data[1];
+          if (done && last_beat < 0) begin
+            fail($sformatf("fence_flow: fence_done before the last item returned ahead of the fence left rp%0d_tx",
+                           egress));
+          end else if (done) begin
+            $display("acs_tb: fence_flow: fence_done read %0d cycles after the last pre-fence beat on rp%0d_tx",
+                     cycle - last_beat, egress);
+          end else if (last_beat >= 0 && cycle - last_beat > bound) begin
+            fail($sformatf("fence_flow: fence_done still 0 %0d cycles after the last pre-fence beat on rp%0d_tx, %0d packets later",
+                           cycle - last_beat, egress, tx_packets[egress] - packets_at_beat));
+            break;
+          end else if (cycle - start > 4000) begin
+            fail($sformatf("fence_flow: neither fence_done nor the last pre-fence item at rp%0d_tx in 4000 cycles",
+                           egress));
+            break;
+          end else begin
+            cycles(FLOW_POLL);
+          end
+        end
+      end
+    join
+
+    // Flow stopped, then the fence taken and the hold released
+    flow_on = 0;
+    drain();
+    wait_fence(1 << port);
+    release_hold(1 << port);
+  endtask
