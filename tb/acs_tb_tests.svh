@@ -1173,7 +1173,7 @@
       if (found != null)
         return;
       if (cycle - start > timeout) begin
-        fail($sformatf("fence_edge: the host bridge never held %s", (tlp != null) ? tlp.describe() : "the fence"));
+        fail($sformatf("bench: the host bridge never held %s", (tlp != null) ? tlp.describe() : $sformatf("the fence of port %0d", src)));
         return;
       end
       @(posedge clk);
@@ -1966,8 +1966,8 @@
   bit flow_on;
 
   // Cycles allowed from the last pre-fence beat on rp4_tx to a read that
-  // shows fence_done. The bit rises two edges after that beat, and with a
-  // poll every 50 cycles and a status read of about 90 cycles on the ring
+  // shows fence_done. The fence completes four edges after that beat, and
+  // with a poll every 50 cycles and a status read of about 90 cycles on the ring
   // clock of run A it is read within about 200. The bound there is about
   // 400 cycles, and a slower ring clock adds two frames.
   function automatic int flow_bound();
