@@ -328,31 +328,33 @@ The findings are listed below.
 The bench has four runs. Run A is a chain of programs after one programming
 of every partition's tables, and runs B to D program no table. The results
 below are those of sign-off's bench check on the top at commit
-``c3e4883``, with the simulated core cycles and the wall time of each run
-on this machine, which other jobs shared.
+``c76d717``, which passes all eight items, with the simulated core cycles
+and the wall time of each run under ``tb/run.sh`` on this machine, which
+other jobs shared.
 
 .. table:: Bench runs
 
    ===  ===============================================================  =========  =======  =====================================
    Run  Plusargs                                                         Cycles     Time     Result
    ===  ===============================================================  =========  =======  =====================================
-   A    ``+test=workload+notice_lead+readback+hold_fill``                145,768    51.9 s   passes, figures in section 3.3
+   A    ``+test=workload+notice_lead+readback+hold_fill``                153,649    41.3 s   passes, figures in section 3.3
         ``+congest+returns+reprogram+core_reset+epoch_wrap``
         ``+malformed+bank_clash+redirect_64+redirect_200``
         ``+redirect_all+returns_ooo+fence_edge+fence_stall``
         ``+up_credits+boundary_edge+fence_depart+stream_order``
         ``+hold_phase+table_bits+stream_credits``
-        ``+return_headers+bypass_fallback +ring_ns=0.9``
-   B    ``+test=ring_reset+resets +ring_ns=10 +seed=7``                  37,047     13.2 s   passes, 31 steps a reset kind
+        ``+return_headers+bypass_fallback+fence_own_egress``
+        ``+fence_flow +ring_ns=0.9``
+   B    ``+test=ring_reset+resets +ring_ns=10 +seed=7``                  37,047     9.6 s    passes, 31 steps a reset kind
         ``+verilator+rand+reset+2``
-   C    ``+test=ring_clocks +ring_ns=1.4815 +seed=4``                    1,391      0.6 s    passes
+   C    ``+test=ring_clocks +ring_ns=1.4815 +seed=4``                    1,391      0.5 s    passes
         ``+verilator+rand+reset+2``
-   D    ``+test=ring_clocks +ring_ns=25 +seed=5``                        7,290      3.0 s    passes
+   D    ``+test=ring_clocks +ring_ns=25 +seed=5``                        7,290      2.5 s    passes
         ``+verilator+rand+reset+2``
    ===  ===============================================================  =========  =======  =====================================
 
-The last eight programs of run A were written for mutants that survived
-the mutant check of either level. They work through the ports alone, and
+The programs from ``boundary_edge`` to ``bypass_fallback`` were written
+for mutants that survived the mutant check of either level. They work through the ports alone, and
 each failed run A with at least one of those mutants switched on.
 
 .. table:: Bench programs for surviving mutants
@@ -395,8 +397,10 @@ packets from its own port. A request queue's ``move[2]`` set together with
 ``load[2]`` ORs in entry 3, which is always zero when three requests are
 queued.
 
-The runs took 69 s together in that check, under load, over the 40 s that
-sign-off asks, and 46.2 s before the last ten programs were added. Runs B,
+The runs took 63 s together in that check and 53.9 s under ``tb/run.sh``,
+both under load, over the 40 s that sign-off asks, and 46.2 s before the
+last twelve programs were added. The last two, ``fence_own_egress`` and
+``fence_flow``, check finding B-4 (section 4). Runs B,
 C and D also pass from an all-ones start. Sign-off's bench check passes all
 eight items with these runs. Before
 the reset sweeps, the fence case and runs C and D were added, the bench had
@@ -422,7 +426,7 @@ each reset held for four ring periods. Run A takes it at
 The workload prints the latency of a lone direct write on every pair. Every
 pair's worst write took 21 cycles (``peer_latency_pair_min_cycles`` and
 ``peer_latency_pair_max_cycles`` both 21), and the pass-through's latency
-was exactly 2 cycles on each of 93,124 beats of run A.
+was exactly 2 cycles on each of 108,135 beats of run A.
 
 3.2 Other checks
 ----------------
@@ -557,9 +561,11 @@ named where there is one.
      - Run A ``hold_fill``
      - Pass.
    * - B-4
-     - Run A ``fence_stall``
+     - Run A ``fence_stall``, ``fence_own_egress`` and ``fence_flow``
      - Pass: ``fence_done`` stayed 0 at every poll until both writes had
-       left egress 4.
+       left egress 4, and until both writes had left the source's own root
+       port. Under the untracked flow it was read as 1 89 cycles after the
+       last earlier item had left egress 4, against a bound of 400.
    * - B-5
      - ``+test=ring_clocks +ring_ns=0.75``, run by hand
      - Fails with resets of 3 ns, passes with 6 ns. Outside the range of
@@ -624,24 +630,34 @@ lies outside the clock range that the specification gives.
        freed slot counts at once.
      - ``+test=hold_fill`` (one-flit writes at one a cycle).
    * - B-4
-     - minor
+     - serious
      - Port 2 sends with ``tables_valid`` 0, and the host bridge returns its
        one-beat untracked write to egress 4 in the cycle before port 2's
        fence, with ``rp4_tx_ready`` held low. The egress reads the write
        from the hold buffer into its output registers and frees it there,
-       because an untracked item counts as gone when its last beat is read
-       (``acs_egress_feed``, ``done_desc_untracked``), and only tracked
-       packets are held until ``rp_tx_`` takes their last beat
-       (``acs_egress_depart``). ``fence_done`` then reads 1 while the write
-       has not left, against section 5.3 of the interface specification,
-       which counts on every untracked item that arrived before the fence
-       having left. Order is kept, since a later direct write can only
-       follow the write through the output registers.
-     - Fixed. The departure count also holds every untracked packet from
-       its descriptor until ``rp_tx_`` takes its last beat, and while one is
-       held no source shows its stream empty.
+       and the top counted an untracked item as gone at that free pulse.
+       ``fence_done`` then reads 1 while the write has not left, against
+       section 5.3 of the interface specification. A first fix held every
+       source's stream-empty bit low while any untracked packet was on its
+       way out of an egress. That bit is always 1 for the egress's own
+       port, so a fence still completed while its source's untracked writes
+       waited at its own root port, and a later direct write to another
+       egress could leave first. A root port slower than its untracked flow
+       also always had such a packet on its way out, which held every
+       fence off for as long as the flow lasted.
+     - Fixed. Each egress pulses ``xbar_dst_untracked_left`` when
+       ``rp_tx_`` takes the last beat of an untracked packet, and the top
+       counts each untracked item from the return bus until that pulse. A
+       fence waits until its snapshot of those counts has reached zero, and
+       no untracked packet holds a stream-empty bit low (Loftus-ACS
+       interface specification, section 5.3).
      - ``+test=fence_stall`` in run A (two writes held at a stalled egress,
-       and a round with them in the hold buffer); ``+test=fence_edge``.
+       and a round with them in the hold buffer); ``+test=fence_edge``;
+       ``+test=fence_own_egress`` (two writes held at the source's own
+       stalled root port, then a direct write to another egress) and
+       ``+test=fence_flow`` (a fence under a steady untracked flow into a
+       root port that takes a beat every other cycle), both of which fail
+       on the first fix.
    * - B-5
      - minor
      - The ring clock runs at 0.75 ns, nearly the core clock, and the ring

@@ -1218,6 +1218,15 @@ program that holds it. The programs run chained in two bench runs
                                           the fence, ``tables_valid`` set at ``fence_done``,
                                           direct write at once; the untracked write leaves
                                           first (F2)
+   ``fence_own_egress``                   two untracked writes returned to their source's own
+                                          stalled root port ahead of its fence; ``fence_done``
+                                          waits until both have left, and a direct write into
+                                          another egress issued at ``fence_done`` leaves after
+                                          them (F2)
+   ``fence_flow``                         a fence returned within a steady untracked flow into
+                                          an egress whose root port takes a beat every other
+                                          cycle; ``fence_done`` follows the last earlier item,
+                                          not the end of the flow (F2)
    ``reprogram``                          ``update_hold`` cleared before ``fence_done`` and set
                                           again after an upstream write; ``tables_valid`` must
                                           not change before that write has left (F3)
