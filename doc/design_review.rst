@@ -384,8 +384,10 @@ each failed run A with at least one of those mutants switched on.
                          phases
    ====================  ===============================================================
 
-Five survivors have no test, because no input sequence shows them at the
-ports within a short run. In the partition, bit 13 of the blocked-drop
+In the mutant checks at commit ``c3e4883``, on the RTL before the fence's
+count, five survivors have no test, because no input sequence shows them at
+the ports within a short run. No mutant check has ended on the present
+RTL. In the partition, bit 13 of the blocked-drop
 counter held at 0 needs 8,193 blocked drops, and the counter has no preset.
 A reset value of 1 for ``ret_ctx_keep`` matters only for a return beat
 without a start of packet before any first beat, which the host bridge

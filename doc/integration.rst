@@ -16,9 +16,8 @@ ring. Nothing is shared between the two instances, and their pins carry the
 same names. The block holds six ``acs_port`` partitions in one row along its
 north edge and the spine of the top's own logic along its south edge.
 
-The sizes below come from the routed layouts of the run table, top-38 for
-the unit and port-27 for the partition. Top-42 differs from top-38 only in
-its last ECO passes, so its size, pins and clock trunks are the same.
+The sizes below come from the routed layouts of the run table, top-44 for
+the unit and port-28 for the partition.
 
 .. table:: Block sizes
 
@@ -268,23 +267,25 @@ up to the bumps comes on top and is the die's to budget.
    Level           Share  Drop      Measured, VDD / VSS
    ==============  =====  ========  ===========================
    partition       0.7%   4.4 mV    0.65% / 0.65% (port-27)
-   top             1.8%   11.3 mV   not measured on top-42
-   unit            2.5%   15.8 mV   not summed
+   top             1.8%   11.3 mV   1.21% / 1.13% (top-44)
+   unit            2.5%   15.8 mV   1.86% / 1.78%
    ==============  =====  ========  ===========================
 
 The partition's figures come from sign-off's whole run on port-27, at
 189.13 mW for the partition on the workload's steady window, with the
-SRAMs' power as their Liberty gives it. The top's drop was last measured
-on top-21 (1.36% on VDD and 1.82% on VSS, with the partitions of port-19
-at 213.5 mW each), before the return lane and the present outline, and
-has not been measured on top-42. Power and drop are estimates (section 9).
+SRAMs' power as their Liberty gives it. The top's come from sign-off's
+power and drop checks on top-44 with the views of port-28, at 1,272 mW for
+the unit at TT, and the unit's sum is that of ``scripts/ir_budget.py`` over
+both runs. The partition's drop has not been read on port-28, whose RTL
+differs from port-27's only in the fence's count. Power and drop are
+estimates (section 9).
 
 7 Scan
 ======
 
 The unit has 112 scan chains, and each chain has a port pair of its own.
 Chains never leave a level or a clock domain. They are listed below with
-their lengths (runs port-27 and top-38).
+their lengths (runs port-28 and top-44).
 
 .. table:: Scan chains
 
@@ -292,7 +293,7 @@ their lengths (runs port-27 and top-38).
    Ports                         Chains    Level         Clock         Flops a chain
    ============================  ========  ============  ============  ==============
    ``scan_in[16i+15:16i]``       16 each   partition i   ``clk``       1,978 or 1,979
-   ``scan_in[110:96]``           15        top           ``clk``       936 or 937
+   ``scan_in[110:96]``           15        top           ``clk``       942 or 943
    ``scan_in[111]``              1         top           ``ring_clk``  185
    ============================  ========  ============  ============  ==============
 
@@ -337,7 +338,7 @@ interface specification, section 7.
 The kit gives the SRAM macros a typical view only, which the slow and fast
 analyses share with a derate. Every figure that rests on it is an estimate.
 All 126 macros sit in the partitions, so this covers the partition's own
-timing (port-27 meets setup at SS by 0.4 ps and hold at FF by 1.4 ps), the
+timing (port-28 meets setup at SS by 0.4 ps and hold at FF by 4.1 ps), the
 power of both levels and the static drop of section 6. The timing views'
 arcs at the pins do not pass through an SRAM, because every partition port
 is registered, but the partition's clock tree drives the SRAMs' clock pins,
@@ -349,23 +350,24 @@ replace with the layouts of the memory release before its own DRC and LVS.
 Sign-off's LVS traced the unit's metal and vias to the cells' pins and
 extracted no device.
 
-The unit is not signed off. The routed check of port-27 passes every class
+The unit is not signed off. The routed check of port-28 passes every class
 in both modes at both corners, with setup at SS by 0.4 ps and hold by
-5.8 ps at SS and 1.4 ps at FF. So does the routed check of top-42, with
-setup at SS by 11.8 ps, hold by 24.6 ps at SS and 9.7 ps at FF, the
-partitions' port registers within 22.2 ps of the top's mean at SS and
-20.1 ps at FF (limit 30 ps), no router DRC violation and 10.9% of its cells
-SLVT. The scan-enable trees are now repaired. Both checks read them with
-``scan_en`` free and find no pin of either level over the slew or load
-limit.
-Sign-off's whole run on port-27 passes every check but its record and
-mutant checks, and sign-off's slack and electrical checks pass on top-42,
-with setup at SS by 4.6 ps and hold by 2.1 ps. The
+17.7 ps at SS and 4.1 ps at FF. So does the routed check of top-44, with
+setup at SS by 4.8 ps, hold by 34.8 ps at SS and 10.6 ps at FF, the
+partitions' port registers within 13.5 ps of the top's mean at SS and
+13.4 ps at FF (limit 30 ps), no router DRC violation and 10.4% of its cells
+SLVT. Both checks read the scan-enable trees with ``scan_en`` free and find
+no pin of either level over the slew or load limit.
+Sign-off's whole run on port-28 had passed every check that it had
+finished when this revision was made, slack with setup at SS by 0.2 ps and
+hold by 3.2 ps among them, and had no verdict. Sign-off's slack and
+electrical checks pass on top-44, with setup at SS by 5.9 ps and hold by
+6.2 ps. The
 unit misses its area goal, 388,375 um2 against 350,000 um2, because the
 partitions start at the required 62% utilization. Timed flat across both
-levels (port-27 and top-42), which reads the port budgets against the mean
-arrival of all registers, the unit meets setup at SS by 12.3 ps in the
-functional mode and hold by 10.4 ps at SS and 4.6 ps at FF in both modes.
+levels (port-28 and top-44), which reads the port budgets against the mean
+arrival of all registers, the unit meets setup at SS by 8.9 ps in the
+functional mode and hold by 12.2 ps at SS and 6.9 ps at FF in both modes.
 
 10 Views
 ========

@@ -93,7 +93,7 @@ level's synthesized netlist (``flow/cell_kinds.py``).
 ==========
 
 The sign-off lines of these runs are in ``signoff-excerpts.rst``, sections
-20 and 21.
+19 and 20.
 
 4 Not done
 ==========
