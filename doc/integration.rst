@@ -360,7 +360,8 @@ SLVT. Both checks read the scan-enable trees with ``scan_en`` free and find
 no pin of either level over the slew or load limit.
 Sign-off's whole run on port-28 had passed every check that it had
 finished but its RTL check when this revision was made, slack with setup at
-SS by 0.2 ps and hold by 3.2 ps among them, and had no verdict. Sign-off's slack and
+SS by 0.2 ps and hold by 3.2 ps among them, and was stopped before its
+verdict. Sign-off's slack and
 electrical checks pass on top-44, with setup at SS by 5.9 ps and hold by
 6.2 ps. The
 unit misses its area goal, 388,375 um2 against 350,000 um2, because the
